@@ -1,0 +1,156 @@
+.. ======================================================================
+.. design_review.rst
+.. Review findings of the engine plan and their cover
+.. ======================================================================
+
+=============================================
+Sparse Triangular-Solve Engine: Design Review
+=============================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked from the requirements and the plan alone. Each finding was
+shown with a concrete failing case, and the plan was fixed before the RTL.
+The findings are listed below with the run that covers each one. Bench
+runs are named as ``bench test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - One partition per panel packet filled only 128 bits of each beat, so
+       ``s_axis_tready`` was low half the time. Four 1,024-value panels took
+       about 1,060 cycles, 3.9 FMAs a cycle against 7.5, and narrow panels
+       fell to 2.6 to 3.2 because of their index beats.
+     - critical
+     - A packet carries two partitions' panels, one per half. The loading
+       slot is written at 128 bits a cycle while the solving slot is read
+       from the other pair of macros. Index half-beats are buffered.
+     - ``bench test=workload``: ``FIGURE fma_per_kcycle`` of at least 7,400
+       and ``s_axis_tready`` high on at least 95% of steady-state beats.
+   * - DR-02
+     - A postorder stream filled all eight slots with level-1 panels while
+       a level-0 panel waited behind them, so the barrier never opened.
+     - high
+     - Panel levels never decrease in the stream. A decrease is dropped and
+       reported as a stream error.
+     - ``bench test=errors``: decreasing level reported, no hang, the next
+       solve correct.
+   * - DR-03
+     - On the single-port bank, an accumulate accepted 6 cycles after
+       another needed the port in the other's write cycle, and same-word
+       updates one cycle apart took 10 cycles. Both break the 8-cycle limit.
+     - high
+     - Alternate read and write port phases, acceptance only when every
+       stage can run, forwarding from adder, write stage and last-written
+       word, crossbar queues sized for w = 4.
+     - ``xb_bank`` latency assertion in every run, ``bench test=narrow``,
+       ``bench test=bank_hazards``, ``make model`` (bank pipeline).
+   * - DR-04
+     - An uncorrectable word read by an accumulate, or returned as b(k),
+       was re-encoded clean, so wrong x left egress unflagged.
+     - high
+     - Poison pattern on write, poison bit on every forwarding source,
+       ``req_err`` on x(k) and every update using it, flag at egress.
+     - ``bench test=ecc``: single errors corrected, every dependent value
+       flagged.
+   * - DR-05
+     - Descriptors sent all ahead of their panels overflowed the table at
+       the 257th, with no panel able to free an entry. A read-out right
+       after the last panel returned b of a root still solving.
+     - high
+     - Descriptors at most 256 ahead, overflow dropped and reported. The
+       configuration gives the supernode count, and egress starts by itself
+       when all are done and the banks are drained.
+     - ``bench test=ahead`` and ``bench test=wide``.
+   * - DR-06
+     - Chain balance was checked per level, but the 105% rule is over all
+       40 chains. With a spine of 64 to 66% of a partition's scan cells,
+       partition chains came to 106.6 to 107.7% of the mean.
+     - medium
+     - The rule is applied to all 40 chains, which needs T >= 0.762 P.
+       Scan cells are counted at the first synthesis, and queues or
+       interface stages move into the spine if it falls short.
+     - Chain balance check on the stitched netlist, in the CI placement
+       check and at sign-off.
+   * - DR-07
+     - The IR split gave a partition 0.8% where its own drop is about 0.2%,
+       and the top 1.6% where a 50 um bump mesh at about 2 W/mm2 drops
+       1.8% or more.
+     - medium
+     - 2.0% for the top and 0.4% for a partition at workload power, which
+       is 3% at 1.25 times. Bumps feed the straps over their pads, and the
+       M8 and M9 straps are sized for partition density.
+     - ``signoff`` IR check at both levels, and the project script that
+       adds the two drops.
+   * - DR-08
+     - The two 8-cycle loops sit inside a partition and a bank, out of the
+       bench's sight, so a 9-cycle bank passed every run.
+     - medium
+     - Both limits are RTL assertions, in ``supernode_sequencer`` and
+       ``xb_bank``, active in RTL and netlist runs.
+     - Mutant runs: a loop made one stage longer must fail through its
+       assertion.
+   * - DR-09
+     - Clock gates had no override. In MBIST mode without traffic the
+       macros got no clock, and from a random start a closed gate kept a
+       stale bank write stage through reset.
+     - medium
+     - Gate enables are forced open by the synchronous reset and by the
+       BIST. The ``rst_n`` minimum covers the reset pipeline and one open
+       edge per gated branch.
+     - BIST on the final netlist, four-state run with no unknown control
+       output after reset, ``bench test=reset`` from random starts,
+       ``bench test=mbist_reset``.
+   * - DR-10
+     - The next solve's right-hand side reached the banks and overwrote x
+       before egress had read it.
+     - high
+     - ``s_axis_tready`` stays low from the last panel of the solve to the
+       last egress beat (Interface, section 7.4).
+     - ``bench test=next_solve_hold``, ``make model`` (message model).
+   * - DR-11
+     - A dropped panel or descriptor left its supernode unfinished, so the
+       solve hung and the host was never told.
+     - high
+     - Dropped supernodes count as finished, egress runs, and a solve with
+       any stream error sets every ``m_axis_tuser`` bit (Interface, section
+       7.5).
+     - ``bench test=errors``, ``make model`` (message model).
+   * - DR-12
+     - Poison did not spread inside the diagonal block, so values solved
+       from a poisoned x(k) left unflagged.
+     - high
+     - Every y and x carries a poison bit, ORed on every fma (Interface,
+       section 6.2).
+     - ``bench test=ecc``, with an uncorrectable b in the first column of
+       a wide supernode.
+   * - DR-13
+     - Table entries were held until their supernode finished, so a legal
+       descriptor 256 ahead of its panel found the table full and was
+       dropped.
+     - high
+     - An entry is freed when its panel header is accepted, and the
+       descriptor travels to the slot with LOAD (Interface, sections 4.4
+       and 9.1).
+     - ``bench test=ahead``, with descriptors exactly 255 ahead.
+   * - DR-14
+     - The stream ports were timed against the block's mean clock arrival
+       rather than the chip's 600 ps balance point, so the port budgets were
+       600 ps optimistic on inputs and pessimistic on outputs.
+     - high
+     - The stream port delays refer to an external clock that arrives
+       600 ps after the ``clk`` pin.
+     - Timing script with that external clock. Open.
+
+The protocol models found three more timing rules after this review. They
+are given in the specification, sections 2.3 and 10, with the runs that
+cover them.

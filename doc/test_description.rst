@@ -1,0 +1,173 @@
+.. ======================================================================
+.. test_description.rst
+.. Scan chains, TAP instructions and memory BIST use
+.. ======================================================================
+
+================================================
+Sparse Triangular-Solve Engine: Test Description
+================================================
+
+1 Test access
+=============
+
+``sptrsv_engine`` is tested through 40 scan chains on the west edge, an
+IEEE 1149.1 TAP that the chip daisy-chains, and one IEEE 1500-style wrapper
+around each of its four ``solve_partition`` copies. The TAP also starts
+and reads the memory BIST of all 25 SRAM macros. The test pins are listed
+below.
+
+===============  ====  =====  =================================================
+Pin              Dir   Width  Function
+===============  ====  =====  =================================================
+``scan_in``      in    40     scan chain inputs
+``scan_out``     out   40     scan chain outputs
+``scan_en``      in    1      shift enable, also the clock gates' test enable
+``test_mode``    in    1      test mode, high in capture
+``tck``          in    1      TAP clock, 25 MHz
+``trst_n``       in    1      TAP reset, active low, asynchronous
+``tms``          in    1      TAP mode select
+``tdi``          in    1      TAP data in
+``tdo``          out   1      TAP data out, changes on the falling edge of TCK
+===============  ====  =====  =================================================
+
+Scan shift runs ``clk`` at 100 MHz with ``scan_en`` high. Capture runs
+``clk`` at 900 MHz with ``test_mode`` high and ``scan_en`` low. Scan pins
+are timed with 4 ns of external delay in shift, and TAP pins with 40% of
+the TCK period. ``rst_n`` must be held low for at least 16 ``clk`` cycles
+and ``trst_n`` for at least 2 TCK periods.
+
+2 Scan chains
+=============
+
+Every ``clk`` register is on a scan chain, including the wrapper boundary
+cells. Registers on ``tck`` (the TAP, the WIRs and the WBYs) are not
+scanned. Each level instance has eight chains, assigned as below.
+
+==============  ===========================================  ==========================
+Block chains    Pins                                         Owner
+==============  ===========================================  ==========================
+0 to 7          ``scan_in[7:0]``, ``scan_out[7:0]``          spine
+8 to 15         ``scan_in[15:8]``, ``scan_out[15:8]``        ``u_part0``
+16 to 23        ``scan_in[23:16]``, ``scan_out[23:16]``      ``u_part1``
+24 to 31        ``scan_in[31:24]``, ``scan_out[31:24]``      ``u_part2``
+32 to 39        ``scan_in[39:32]``, ``scan_out[39:32]``      ``u_part3``
+==============  ===========================================  ==========================
+
+Block chain 8p + 8 + i is chain i of partition p. It runs straight from
+block pin ``scan_in[8p+8+i]`` to the partition's ``scan_in[i]``, through
+the partition, and from its ``scan_out[i]`` to block pin
+``scan_out[8p+8+i]``, with no spine flop on the way. The four partition
+copies have identical chains.
+
+Chains are ordered by placement. A lockup latch (DLLx1) ends every
+partition chain and holds the last bit for half a cycle where the chain
+leaves the partition, because hold in shift is tightest there at the fast
+corner. A lockup latch also
+stands wherever a chain passes from one clock-gate branch or clock root
+to another. The latches add no scan cell to a chain's length.
+
+No chain is longer than 105% of the mean of all 40. The length of each
+chain, its first and last cell and its lockup latches are filled in from
+the stitched netlist of the release.
+
+3 TAP
+=====
+
+3.1 Instructions
+----------------
+
+The TAP has a 4-bit instruction register. Test-Logic-Reset, entered by
+``trst_n`` or by five TCK cycles with ``tms`` high, loads IDCODE.
+Capture-IR loads 0b0001. The instructions are listed below.
+
+============  ======  =========  ===========================================
+Instruction   Code    DR length  Data register
+============  ======  =========  ===========================================
+IDCODE        0b0001  32         0x05701001, the reset instruction
+WIR_SCAN      0b0010  12         the four WIRs in series
+WBY_SCAN      0b0011  4          the four WBYs in series
+MBIST_CTRL    0b0100  1          BIST run request
+MBIST_STATUS  0b0101  26         BIST done and fail bits
+BYPASS        0b1111  1          bypass, also for every unlisted code
+============  ======  =========  ===========================================
+
+In WIR_SCAN and WBY_SCAN, partition 0 is nearest TDI and partition 3
+nearest TDO. A scan of 12 bits therefore shifts partition 3's WIR out
+first. Within each WIR, bit 0 is nearest TDO.
+
+3.2 Wrapper instructions
+------------------------
+
+Each partition's WIR is 3 bits. It is loaded from its shift stage on
+Update-DR of WIR_SCAN, and ``trst_n`` sets every WIR to WS_BYPASS. The
+codes are listed below.
+
+===========  ======  ==========================================================
+Instruction  Code    Effect
+===========  ======  ==========================================================
+WS_BYPASS    0b000   functional, boundary cells transparent
+WS_INTEST    0b001   inward test, core inputs from the input boundary cells
+WS_EXTEST    0b010   outward test, partition outputs from the output boundary
+                     cells, input cells capture the spine interconnect
+===========  ======  ==========================================================
+
+Other codes act as WS_BYPASS. The boundary cells are ``clk`` registers on
+the partition's own chains, so the scan pattern loads them with the core
+flops.
+
+To test one copy alone, WS_INTEST is loaded into that partition's WIR and
+the others are left in WS_BYPASS. To test the spine logic and the
+partition interconnect, every WIR is loaded with WS_EXTEST, so each
+partition's boundary drives and observes the spine while its core is
+isolated.
+
+4 Memory BIST
+=============
+
+4.1 Procedure
+-------------
+
+Each partition has one BIST engine for its five macros, and the spine has
+one for the four banks and the descriptor table. All five engines run
+March C- in parallel at the ``clk`` rate: up (w0), up (r0, w1), up (r1,
+w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one
+words. Functional traffic must be idle during a run, and the contents of
+the banks and panel memories are lost.
+
+A run is made as follows.
+
+1. Hold the core idle, with ``clk`` running at 900 MHz.
+2. Load MBIST_CTRL and shift a 1 into its data register. Update-DR starts
+   every engine through a synchronizer into the ``clk`` domain.
+3. Wait for at least 20,500 ``clk`` cycles, about 23 us, which is the
+   length of a run over the 2048-word banks.
+4. Load MBIST_STATUS and shift out its 26 bits. Bit 0 is done, and a fail
+   bit is valid only when done is set.
+5. Load MBIST_CTRL and shift a 0 to clear the run. Done and the fail bits
+   stay set until then.
+
+A core reset ends a run and its status reads as not done. An engine
+starts on a rising run request, so a request held high through a core
+reset does not restart the run, and MBIST_CTRL must be cleared and set
+again. Clearing the run request, by MBIST_CTRL, by ``trst_n`` or by
+Test-Logic-Reset, stops a run within 4 ``clk`` cycles, also with status
+not done. After a run the host must write every row again before a
+solve.
+
+4.2 Status bits
+---------------
+
+The MBIST_STATUS bits are listed below. Bit 0 is shifted out first.
+
+==========  ====================================================
+Bits        Meaning
+==========  ====================================================
+0           done, every engine has finished
+1 + 5p + m  partition p, macro m = 0 to 3, the panel memories
+5 + 5p      partition p, the row-index map
+21 to 24    banks 0 to 3
+25          descriptor table
+==========  ====================================================
+
+A set fail bit means that the macro returned a word different from the
+March pattern at least once during the run.
