@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# func.sdc
+# Partition constraints, func mode
+# ----------------------------------------------------------------------
+
+set sdc_mode func
+source [file join [file dirname [info script]] solve_partition.sdc]

@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------
+# solve_partition.sdc
+# Partition constraints shared by every mode
+# ----------------------------------------------------------------------
+
+# Units are ps and fF. A mode file sets sdc_mode before sourcing this
+# one. Read alone, as the implementation stages do, it leaves scan_en
+# and test_mode free so that shift paths get hold repair.
+if {![info exists sdc_mode]} {
+    set sdc_mode implementation
+}
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+set clk_period 1111.0
+if {$sdc_mode eq "shift"} {
+    set clk_period 10000.0
+}
+set wrck_period 40000.0
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name wrck -period $wrck_period [get_ports wrck]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# wrck is the TAP clock and is asynchronous to clk. The WIR drives the
+# clk-domain boundary cells as a static setting, so the crossing is
+# bounded to one core period rather than cut, and its hold check is
+# dropped. No path runs from clk to wrck inside the partition.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks wrck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks wrck] -to [get_clocks clk]
+
+# ======================================================================
+# Mode
+# ======================================================================
+
+switch $sdc_mode {
+    func {
+        # Functional use holds both test controls low
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        # Scan shift at 100 MHz with the chains enabled
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # At-speed capture, chains closed
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    mbist {
+        # Memory BIST and wrapper access run with scan off
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+}
+
+# ======================================================================
+# Derates
+# ======================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The panel and index macros have typical views only, so their delays
+# carry 10% at every corner.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_delay $typical_only
+
+# ======================================================================
+# Drivers and loads
+# ======================================================================
+
+set wrapper_inputs [get_ports {wrstn wsi selectwir shiftwr capturewr updatewr}]
+set scan_inputs    [get_ports {scan_in[*] scan_en test_mode}]
+set scan_outputs   [get_ports {scan_out[*]}]
+
+# A views session leaves the clock pins undriven, because the timing
+# model would otherwise count the driver into every arc.
+set driven_inputs [all_inputs]
+if {[info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS)} {
+    set driven_inputs [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs
+
+set_load 5  [all_outputs]
+set_load 10 [get_ports wso]
+set_load 10 $scan_outputs
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+# Every functional port faces the spine, which registers it in the logic
+# column next to the partition. The top's clock reaches the spine and
+# partition registers at one balanced arrival, so each budget is the
+# outside share of one core period (1111 ps, 1076 ps after the setup
+# uncertainty), counted from the mean arrival.
+#
+#   outside share at SS              input   output
+#   spine register clock to output   60      -
+#   spine register setup             -       30
+#   wire, up to 150 um repeated      150     150
+#   skew between levels beyond the
+#   uncertainty (100 - 35)           65      65
+#   top repeaters and derate         175     205
+#   budget                           450     450
+#
+# The partition keeps 626 ps from its pin to its own register, which its
+# wrapper boundary stage needs well within.
+#
+# Scan pins run straight from the engine's west edge, which gives them
+# 4000 ps in shift. Up to 300 um of repeated wire across the top adds
+# 500 ps, so the partition sees 4500 ps of its 10000 ps shift period.
+# Outside shift they are timed like the functional ports.
+#
+# The wrapper serial port comes from the TAP at the engine's 40% of
+# the test clock (16000 ps). wso feeds the next partition's wsi, or the
+# TAP's tdo register on the falling edge, so it must arrive within half
+# a period less the TAP's own 1000 ps, an output budget of 21000 ps.
+
+set functional_inputs  [get_ports {rst_n pnl_valid pnl_data[*] pnl_last pnl_kind[*] dsp_valid dsp_desc[*] req_ready rsp_valid rsp_data[*] rsp_tag[*] rsp_err mbist_start}]
+set functional_outputs [get_ports {pnl_ready dsp_ready dsp_done dsp_done_slot req_valid req_op[*] req_row[*] req_data[*] req_tag[*] req_err mbist_done mbist_fail[*]}]
+
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------- clk
+set core_clock [at_mean_arrival clk]
+
+set_input_delay  {*}$core_clock -max 450 $functional_inputs
+set_input_delay  {*}$core_clock -min 0   $functional_inputs
+set_output_delay {*}$core_clock -max 450 $functional_outputs
+set_output_delay {*}$core_clock -min 0   $functional_outputs
+
+set scan_input_delay  450
+set scan_output_delay 450
+if {$sdc_mode eq "shift"} {
+    set scan_input_delay  4500
+    set scan_output_delay 4500
+}
+set_input_delay  {*}$core_clock -max $scan_input_delay  $scan_inputs
+set_input_delay  {*}$core_clock -min 0                  $scan_inputs
+set_output_delay {*}$core_clock -max $scan_output_delay $scan_outputs
+set_output_delay {*}$core_clock -min 0                  $scan_outputs
+
+# --------------------------------------------------------------- wrck
+set wrapper_clock [at_mean_arrival wrck]
+
+set_input_delay  {*}$wrapper_clock -max 16000 $wrapper_inputs
+set_input_delay  {*}$wrapper_clock -min 0     $wrapper_inputs
+set_output_delay {*}$wrapper_clock -max 21000 [get_ports wso]
+set_output_delay {*}$wrapper_clock -min 0     [get_ports wso]

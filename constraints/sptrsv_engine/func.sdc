@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# func.sdc
+# Engine constraints, func mode
+# ----------------------------------------------------------------------
+
+set sdc_mode func
+source [file join [file dirname [info script]] sptrsv_engine.sdc]

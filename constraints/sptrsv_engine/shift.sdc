@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# shift.sdc
+# Engine constraints, shift mode
+# ----------------------------------------------------------------------
+
+set sdc_mode shift
+source [file join [file dirname [info script]] sptrsv_engine.sdc]

@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# Synthesis, floorplan, power grid and placement targets
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Settings
+# ======================================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       ?= build
+FLOW_CORES  ?= 6
+FLOW_PIN    ?=
+PYTHON      ?= python3
+RTL_DIR     ?= $(CURDIR)/rtl
+
+# The platform sets DONT_USE_CELLS itself, so it goes on the command
+# line. DFFHQx4 has no scan twin, which leaves flops to DFFHQN (SDFH).
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PARTITION_DIR := $(BUILD)/solve_partition
+ENGINE_DIR    := $(BUILD)/sptrsv_engine
+RTL_FILES     := $(RTL_DIR)/sptrsv_pkg.sv $(filter-out %/sptrsv_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+STAGE         := env NUM_CORES=$(FLOW_CORES) $(PYTHON) scripts/flow/stage.py
+OPENROAD      := $(FLOW_PIN) openroad -exit -no_init -threads $(FLOW_CORES)
+STAGE_TCL     := flow/scripts/load.tcl
+
+# ORFS for one level: $(call orfs,LEVEL,TARGETS)
+orfs = $(FLOW_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_ROOT=$(CURDIR) RTL_DIR=$(RTL_DIR) \
+	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(FLOW_CORES) \
+	PARTITION_STUB=$(abspath $(PARTITION_DIR)/solve_partition_stub.v) \
+	"DONT_USE_CELLS=$(FLOW_DONT_USE)" $(2)
+orfs_results = $(abspath $(BUILD)/$(1)/orfs)/results/asap7/$(1)/base
+orfs_objects = $(abspath $(BUILD)/$(1)/orfs)/objects/asap7/$(1)/base
+orfs_reports = $(abspath $(BUILD)/$(1)/orfs)/reports/asap7/$(1)/base
+
+# Environment of the project's own stages: $(call stage_env,LEVEL)
+stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.tcl) \
+	SDC=$(CURDIR)/constraints/$(1)/$(1).sdc \
+	FLOORPLAN_SETTINGS=$(CURDIR)/flow/$(1)/floorplan_settings.tcl \
+	REPORT_DIR=$(abspath $(BUILD)/$(1))
+
+.PHONY: synth-partition place-partition views-partition synth-top place-top
+.PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
+
+# ======================================================================
+# Partition
+# ======================================================================
+
+synth-partition:
+	@mkdir -p $(PARTITION_DIR)
+	$(STAGE) --name synth-partition --log $(PARTITION_DIR)/synth.log \
+	    --output $(PARTITION_DIR)/1_synth.v --output $(PARTITION_DIR)/vars.tcl \
+	    $(foreach file,$(RTL_FILES) flow/solve_partition/config.mk constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    sh -c '$(call orfs,solve_partition,clean_synth) && \
+	           $(call orfs,solve_partition,$(call orfs_results,solve_partition)/1_2_yosys.v vars) && \
+	           cp $(call orfs_results,solve_partition)/1_2_yosys.v $(PARTITION_DIR)/1_synth.v && \
+	           cp $(call orfs_reports,solve_partition)/synth_stat.txt $(PARTITION_DIR)/synth_stat.txt && \
+	           cp $(call orfs_objects,solve_partition)/vars.tcl $(PARTITION_DIR)/vars.tcl'
+	$(STAGE) --name stub-partition --log $(PARTITION_DIR)/stub.log \
+	    --output $(PARTITION_DIR)/solve_partition_stub.v --input $(PARTITION_DIR)/1_synth.v -- \
+	    yosys -q -p "read_verilog -lib $(PARTITION_DIR)/1_synth.v; write_verilog -blackboxes $(PARTITION_DIR)/solve_partition_stub.v"
+
+place-partition: synth-partition
+	$(STAGE) --name floorplan-partition --log $(PARTITION_DIR)/floorplan.log \
+	    --output $(PARTITION_DIR)/floorplan.odb \
+	    $(foreach file,$(PARTITION_DIR)/1_synth.v $(PARTITION_DIR)/vars.tcl $(STAGE_TCL) flow/scripts/floorplan_partition.tcl flow/solve_partition/floorplan_settings.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) NETLIST=$(PARTITION_DIR)/1_synth.v OUTPUT_DB=$(PARTITION_DIR)/floorplan.odb \
+	    $(OPENROAD) flow/scripts/floorplan_partition.tcl
+	$(STAGE) --name power-grid-partition --log $(PARTITION_DIR)/power_grid.log \
+	    --output $(PARTITION_DIR)/power_grid.odb \
+	    $(foreach file,$(PARTITION_DIR)/floorplan.odb flow/scripts/power_grid_partition.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/floorplan.odb OUTPUT_DB=$(PARTITION_DIR)/power_grid.odb \
+	    $(OPENROAD) flow/scripts/power_grid_partition.tcl
+	$(STAGE) --name place-partition --log $(PARTITION_DIR)/place.log \
+	    --output $(PARTITION_DIR)/3_place.odb --output $(PARTITION_DIR)/place.rpt \
+	    $(foreach file,$(PARTITION_DIR)/power_grid.odb flow/scripts/place.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/power_grid.odb OUTPUT_DB=$(PARTITION_DIR)/3_place.odb \
+	    PLACE_DENSITY=0.62 $(OPENROAD) flow/scripts/place.tcl
+
+# Views from the placed partition stand in until it is routed. Each
+# corner is written in a session of its own.
+views-partition: place-partition
+	$(STAGE) --name views-partition-slow --log $(PARTITION_DIR)/views_slow.log \
+	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/views/solve_partition.lef \
+	    $(foreach file,$(PARTITION_DIR)/3_place.odb flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb VIEW_CORNER=slow \
+	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/views/solve_partition.lef \
+	    $(OPENROAD) flow/scripts/views.tcl
+	$(STAGE) --name views-partition-fast --log $(PARTITION_DIR)/views_fast.log \
+	    --output $(PARTITION_DIR)/views/solve_partition_fast.lib \
+	    $(foreach file,$(PARTITION_DIR)/3_place.odb flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb VIEW_CORNER=fast \
+	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_fast.lib \
+	    $(OPENROAD) flow/scripts/views.tcl
+
+# ======================================================================
+# Engine top
+# ======================================================================
+
+synth-top: synth-partition
+	@mkdir -p $(ENGINE_DIR)
+	$(STAGE) --name synth-top --log $(ENGINE_DIR)/synth.log \
+	    --output $(ENGINE_DIR)/1_synth.v --output $(ENGINE_DIR)/vars.tcl \
+	    $(foreach file,$(RTL_FILES) $(PARTITION_DIR)/solve_partition_stub.v flow/sptrsv_engine/config.mk constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    sh -c '$(call orfs,sptrsv_engine,clean_synth) && \
+	           $(call orfs,sptrsv_engine,$(call orfs_results,sptrsv_engine)/1_2_yosys.v vars) && \
+	           cp $(call orfs_results,sptrsv_engine)/1_2_yosys.v $(ENGINE_DIR)/1_synth.v && \
+	           cp $(call orfs_reports,sptrsv_engine)/synth_stat.txt $(ENGINE_DIR)/synth_stat.txt && \
+	           cp $(call orfs_objects,sptrsv_engine)/vars.tcl $(ENGINE_DIR)/vars.tcl'
+
+ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR)/views)
+VIEW_FILES   := $(addprefix $(PARTITION_DIR)/views/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
+
+place-top: synth-top views-partition
+	$(STAGE) --name floorplan-top --log $(ENGINE_DIR)/floorplan.log \
+	    --output $(ENGINE_DIR)/floorplan.odb \
+	    $(foreach file,$(ENGINE_DIR)/1_synth.v $(ENGINE_DIR)/vars.tcl $(VIEW_FILES) $(STAGE_TCL) flow/scripts/floorplan_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) NETLIST=$(ENGINE_DIR)/1_synth.v OUTPUT_DB=$(ENGINE_DIR)/floorplan.odb \
+	    $(OPENROAD) flow/scripts/floorplan_engine.tcl
+	$(STAGE) --name power-grid-top --log $(ENGINE_DIR)/power_grid.log \
+	    --output $(ENGINE_DIR)/power_grid.odb \
+	    $(foreach file,$(ENGINE_DIR)/floorplan.odb flow/scripts/power_grid_engine.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/floorplan.odb OUTPUT_DB=$(ENGINE_DIR)/power_grid.odb \
+	    $(OPENROAD) flow/scripts/power_grid_engine.tcl
+	$(STAGE) --name place-top --log $(ENGINE_DIR)/place.log \
+	    --output $(ENGINE_DIR)/3_place.odb --output $(ENGINE_DIR)/place.rpt \
+	    $(foreach file,$(ENGINE_DIR)/power_grid.odb flow/scripts/place.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/power_grid.odb OUTPUT_DB=$(ENGINE_DIR)/3_place.odb \
+	    PLACE_DENSITY=0.62 $(OPENROAD) flow/scripts/place.tcl
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+check-floorplan-partition: place-partition
+	$(FLOW_PIN) openroad -exit -no_init -python scripts/check_floorplan.py \
+	    --odb $(PARTITION_DIR)/3_place.odb --floorplan $(PARTITION_DIR)/floorplan.odb --settings flow/solve_partition/floorplan_settings.tcl \
+	    --config flow/solve_partition/config.mk
+
+check-floorplan-top: place-top
+	$(FLOW_PIN) openroad -exit -no_init -python scripts/check_floorplan.py \
+	    --odb $(ENGINE_DIR)/3_place.odb --floorplan $(ENGINE_DIR)/floorplan.odb --settings flow/sptrsv_engine/floorplan_settings.tcl \
+	    --config flow/sptrsv_engine/config.mk
+
+# The check must be seen to fail: a DEF with a macro turned the wrong
+# way, a pin on the wrong edge and an uneven chain.
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	    --settings flow/solve_partition/floorplan_settings.tcl \
+	    --chains tests/cases/floorplan_bad/chains.txt > $(BUILD)/floorplan_selftest.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	    grep "FAIL" $(BUILD)/floorplan_selftest.log; echo "check_floorplan rejected the bad floorplan as expected"; \
+	fi
+
+# Every mode's constraints on the placed partition: no unconstrained
+# endpoint, no constraint that matches nothing, legal macros and every
+# supply pin on the grid.
+ci-flow: place-partition check-floorplan-selftest
+	@for mode in func shift capture mbist; do \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb SDC_MODE_FILE=constraints/solve_partition/$$mode.sdc \
+	    $(OPENROAD) scripts/flow/ci_check.tcl > $(PARTITION_DIR)/ci_$$mode.log 2>&1 || { tail -20 $(PARTITION_DIR)/ci_$$mode.log; exit 1; }; \
+	    if grep "not found" $(PARTITION_DIR)/ci_$$mode.log | grep -v "STA-1111"; then \
+	        echo "ci-flow: $$mode constraints name objects that do not exist"; exit 1; fi; \
+	    echo "ci-flow: $$mode constraints clean"; \
+	done
+	$(MAKE) --no-print-directory check-floorplan-partition
+
+# Stream ports against the neighbour's 600 ps clock. It needs a
+# database with a clock tree, and SPEF_SLOW and SPEF_FAST once routed.
+PORTS_DB ?= $(ENGINE_DIR)/cts.odb
+
+ports-600ps:
+	$(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
+	    $(OPENROAD) scripts/flow/ports_600ps.tcl

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# power_grid_engine.tcl
+# Engine power mesh from M1 to the M9 bump layer
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source $::env(FLOORPLAN_SETTINGS)
+
+# ======================================================================
+# Supplies
+# ======================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ======================================================================
+# Spine grid and mesh
+# ======================================================================
+
+# The spine's cells take the partition's rails and M5 and M6 straps.
+# M7 spreads the current over the partitions' M6 pins, and M8 and M9
+# carry it from the bumps. Each rail's M8 and M9 straps lie on the
+# bump pitch, VDD and VSS half a pitch apart, so that every bump lands
+# on a strap of its own rail.
+set strap_spacing [expr {$bump_offset - 1.6}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $strap_spacing -pitch $bump_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $strap_spacing -pitch $bump_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default M6 to M7 and M8 to M9 via arrays break the cut
+# spacing rules, so both take an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ======================================================================
+# Partitions
+# ======================================================================
+
+# The partitions bring their supply pins on M6, which the M7 straps
+# cross. Vias alone join them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells solve_partition -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ======================================================================
+# Memories
+# ======================================================================
+
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "solve_partition" && [lsearch $memories [$master getName]] < 0} {
+        lappend memories [$master getName]
+    }
+}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+write_db $::env(OUTPUT_DB)
