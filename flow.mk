@@ -24,6 +24,7 @@ RTL_FILES     := $(RTL_DIR)/sptrsv_pkg.sv $(filter-out %/sptrsv_pkg.sv,$(sort $(
 STAGE         := env NUM_CORES=$(FLOW_CORES) $(PYTHON) scripts/flow/stage.py
 OPENROAD      := $(FLOW_PIN) openroad -exit -no_init -threads $(FLOW_CORES)
 STAGE_TCL     := flow/scripts/load.tcl
+SCAN_TCL      := flow/scripts/load.tcl flow/scripts/scan_clock.tcl
 
 # ORFS for one level: $(call orfs,LEVEL,TARGETS)
 orfs = $(FLOW_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -73,25 +74,35 @@ place-partition: synth-partition
 	    $(foreach file,$(PARTITION_DIR)/floorplan.odb flow/scripts/power_grid_partition.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/floorplan.odb OUTPUT_DB=$(PARTITION_DIR)/power_grid.odb \
 	    $(OPENROAD) flow/scripts/power_grid_partition.tcl
+	$(STAGE) --name scan-swap-partition --log $(PARTITION_DIR)/scan_swap.log \
+	    --output $(PARTITION_DIR)/scan_swap.odb \
+	    $(foreach file,$(PARTITION_DIR)/power_grid.odb $(SCAN_TCL) flow/scripts/scan_swap.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/power_grid.odb OUTPUT_DB=$(PARTITION_DIR)/scan_swap.odb \
+	    SCAN_LEVEL=partition $(OPENROAD) flow/scripts/scan_swap.tcl
 	$(STAGE) --name place-partition --log $(PARTITION_DIR)/place.log \
 	    --output $(PARTITION_DIR)/3_place.odb --output $(PARTITION_DIR)/place.rpt \
-	    $(foreach file,$(PARTITION_DIR)/power_grid.odb flow/scripts/place.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/power_grid.odb OUTPUT_DB=$(PARTITION_DIR)/3_place.odb \
+	    $(foreach file,$(PARTITION_DIR)/scan_swap.odb flow/scripts/place.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/scan_swap.odb OUTPUT_DB=$(PARTITION_DIR)/3_place.odb \
 	    PLACE_DENSITY=0.62 $(OPENROAD) flow/scripts/place.tcl
+	$(STAGE) --name scan-stitch-partition --log $(PARTITION_DIR)/scan_stitch.log \
+	    --output $(PARTITION_DIR)/3_stitched.odb --output $(PARTITION_DIR)/3_stitched.v --output $(PARTITION_DIR)/scan_chains.rpt \
+	    $(foreach file,$(PARTITION_DIR)/3_place.odb $(SCAN_TCL) flow/scripts/scan_stitch.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb OUTPUT_DB=$(PARTITION_DIR)/3_stitched.odb \
+	    OUTPUT_NETLIST=$(PARTITION_DIR)/3_stitched.v SCAN_LEVEL=partition $(OPENROAD) flow/scripts/scan_stitch.tcl
 
 # Views from the placed partition stand in until it is routed. Each
 # corner is written in a session of its own.
 views-partition: place-partition
 	$(STAGE) --name views-partition-slow --log $(PARTITION_DIR)/views_slow.log \
 	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/views/solve_partition.lef \
-	    $(foreach file,$(PARTITION_DIR)/3_place.odb flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb VIEW_CORNER=slow \
+	    $(foreach file,$(PARTITION_DIR)/3_stitched.odb flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb VIEW_CORNER=slow \
 	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/views/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name views-partition-fast --log $(PARTITION_DIR)/views_fast.log \
 	    --output $(PARTITION_DIR)/views/solve_partition_fast.lib \
-	    $(foreach file,$(PARTITION_DIR)/3_place.odb flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb VIEW_CORNER=fast \
+	    $(foreach file,$(PARTITION_DIR)/3_stitched.odb flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb VIEW_CORNER=fast \
 	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 
@@ -124,11 +135,21 @@ place-top: synth-top views-partition
 	    $(foreach file,$(ENGINE_DIR)/floorplan.odb flow/scripts/power_grid_engine.tcl,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/floorplan.odb OUTPUT_DB=$(ENGINE_DIR)/power_grid.odb \
 	    $(OPENROAD) flow/scripts/power_grid_engine.tcl
+	$(STAGE) --name scan-swap-top --log $(ENGINE_DIR)/scan_swap.log \
+	    --output $(ENGINE_DIR)/scan_swap.odb \
+	    $(foreach file,$(ENGINE_DIR)/power_grid.odb $(SCAN_TCL) flow/scripts/scan_swap.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/power_grid.odb OUTPUT_DB=$(ENGINE_DIR)/scan_swap.odb \
+	    SCAN_LEVEL=top $(OPENROAD) flow/scripts/scan_swap.tcl
 	$(STAGE) --name place-top --log $(ENGINE_DIR)/place.log \
 	    --output $(ENGINE_DIR)/3_place.odb --output $(ENGINE_DIR)/place.rpt \
-	    $(foreach file,$(ENGINE_DIR)/power_grid.odb flow/scripts/place.tcl,--input $(file)) -- \
-	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/power_grid.odb OUTPUT_DB=$(ENGINE_DIR)/3_place.odb \
+	    $(foreach file,$(ENGINE_DIR)/scan_swap.odb flow/scripts/place.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/scan_swap.odb OUTPUT_DB=$(ENGINE_DIR)/3_place.odb \
 	    PLACE_DENSITY=0.62 $(OPENROAD) flow/scripts/place.tcl
+	$(STAGE) --name scan-stitch-top --log $(ENGINE_DIR)/scan_stitch.log \
+	    --output $(ENGINE_DIR)/3_stitched.odb --output $(ENGINE_DIR)/3_stitched.v --output $(ENGINE_DIR)/scan_chains.rpt \
+	    $(foreach file,$(ENGINE_DIR)/3_place.odb $(SCAN_TCL) flow/scripts/scan_stitch.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_place.odb OUTPUT_DB=$(ENGINE_DIR)/3_stitched.odb \
+	    OUTPUT_NETLIST=$(ENGINE_DIR)/3_stitched.v SCAN_LEVEL=top $(OPENROAD) flow/scripts/scan_stitch.tcl
 
 # ======================================================================
 # Checks
@@ -136,12 +157,12 @@ place-top: synth-top views-partition
 
 check-floorplan-partition: place-partition
 	$(FLOW_PIN) openroad -exit -no_init -python scripts/check_floorplan.py \
-	    --odb $(PARTITION_DIR)/3_place.odb --floorplan $(PARTITION_DIR)/floorplan.odb --settings flow/solve_partition/floorplan_settings.tcl \
+	    --odb $(PARTITION_DIR)/3_stitched.odb --floorplan $(PARTITION_DIR)/floorplan.odb --settings flow/solve_partition/floorplan_settings.tcl \
 	    --config flow/solve_partition/config.mk
 
 check-floorplan-top: place-top
 	$(FLOW_PIN) openroad -exit -no_init -python scripts/check_floorplan.py \
-	    --odb $(ENGINE_DIR)/3_place.odb --floorplan $(ENGINE_DIR)/floorplan.odb --settings flow/sptrsv_engine/floorplan_settings.tcl \
+	    --odb $(ENGINE_DIR)/3_stitched.odb --floorplan $(ENGINE_DIR)/floorplan.odb --settings flow/sptrsv_engine/floorplan_settings.tcl \
 	    --config flow/sptrsv_engine/config.mk
 
 # The check must be seen to fail: a DEF with a macro turned the wrong
@@ -161,7 +182,7 @@ check-floorplan-selftest:
 # supply pin on the grid.
 ci-flow: place-partition check-floorplan-selftest
 	@for mode in func shift capture mbist; do \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb SDC_MODE_FILE=constraints/solve_partition/$$mode.sdc \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb SDC_MODE_FILE=constraints/solve_partition/$$mode.sdc \
 	    $(OPENROAD) scripts/flow/ci_check.tcl > $(PARTITION_DIR)/ci_$$mode.log 2>&1 || { tail -20 $(PARTITION_DIR)/ci_$$mode.log; exit 1; }; \
 	    if grep "not found" $(PARTITION_DIR)/ci_$$mode.log | grep -v "STA-1111"; then \
 	        echo "ci-flow: $$mode constraints name objects that do not exist"; exit 1; fi; \
@@ -176,3 +197,36 @@ PORTS_DB ?= $(ENGINE_DIR)/cts.odb
 ports-600ps:
 	$(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
 	    $(OPENROAD) scripts/flow/ports_600ps.tcl
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+.PHONY: check-chains check-chains-selftest shift-sim-partition shift-sim-top
+
+# Balance is judged over all 40 chains, so it needs both levels
+check-chains: place-partition place-top
+	$(PYTHON) scripts/scan/check_chains.py \
+	    --partition $(PARTITION_DIR)/scan_chains.rpt --top $(ENGINE_DIR)/scan_chains.rpt
+
+# The check must be seen to fail: an empty chain, an overlong chain and
+# a partition chain without its lockup latch.
+check-chains-selftest:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/scan/check_chains.py --partition tests/scan/bad_partition_chains.rpt \
+	    --top tests/scan/bad_top_chains.rpt > $(BUILD)/chains_selftest.log 2>&1; then \
+	    echo "check_chains passed bad chain reports"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/chains_selftest.log; echo "check_chains rejected the bad chain reports as expected"; \
+	fi
+
+shift-sim-partition: place-partition
+	$(FLOW_PIN) $(PYTHON) scripts/scan/shift_sim.py --netlist $(PARTITION_DIR)/3_stitched.v \
+	    --chains $(PARTITION_DIR)/scan_chains.rpt --work $(PARTITION_DIR)/shift_sim
+
+# The four partition copies are simulated from the partition's own
+# netlist, so all 40 chains shift from the block pins.
+shift-sim-top: place-partition place-top
+	$(FLOW_PIN) $(PYTHON) scripts/scan/shift_sim.py --netlist $(ENGINE_DIR)/3_stitched.v \
+	    --chains $(ENGINE_DIR)/scan_chains.rpt --partition-netlist $(PARTITION_DIR)/3_stitched.v \
+	    --partition-chains $(PARTITION_DIR)/scan_chains.rpt --work $(ENGINE_DIR)/shift_sim
