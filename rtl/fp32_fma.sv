@@ -185,7 +185,11 @@ module fp32_fma
   // below the guard, so it sets the sticky bit but never moves a rounding,
   // and a folded sum is never an exact zero. The fold is found from the
   // trailing zeros of c, which do not wait for the exponents.
-  assign significand_reversed = {<<{significand_c}};
+  always_comb begin
+    for (int i = 0; i < 24; i++) begin
+      significand_reversed[i] = significand_c[23-i];
+    end
+  end
   assign addend_zeros         = leading_zeros({significand_reversed, 104'd0});
   assign sticky_threshold     = {2'd0, addend_zeros[4:0]} + 7'd51;
   assign sticky               = ~zero_c & ~addend_above & (addend_below | (alignment[6:0] >= sticky_threshold));

@@ -190,10 +190,13 @@ module panel_buffer
     logic [INDEX_ROWS*ROW_W-1:0] entry_rows;
     logic                        entry_slot;
     logic [4:0]                  entry_place;
+    logic                        entry_enable;
+
+    assign entry_enable = (input_index & (index_write == entry)) | ~rst_n | bist_active;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((input_index & (index_write == entry)) | ~rst_n | bist_active),
+      .enable      (entry_enable),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

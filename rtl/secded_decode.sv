@@ -10,7 +10,7 @@ module secded_decode (
   output logic        uncorrectable
 );
 
-  localparam logic [31:0][6:0] COLUMNS = {
+  localparam logic [223:0] COLUMNS = {
     7'h62, 7'h61, 7'h58, 7'h54, 7'h52, 7'h51, 7'h4C, 7'h4A,
     7'h49, 7'h46, 7'h45, 7'h43, 7'h38, 7'h34, 7'h32, 7'h31,
     7'h2C, 7'h2A, 7'h29, 7'h26, 7'h25, 7'h23, 7'h1C, 7'h1A,
@@ -32,7 +32,7 @@ module secded_decode (
   // data bit in error
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      flip[i] = syndrome == COLUMNS[i];
+      flip[i] = syndrome == COLUMNS[7*i +: 7];
     end
   end
 

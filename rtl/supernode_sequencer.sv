@@ -556,8 +556,19 @@ module supernode_sequencer
     end
   end
 
+  // Checks start only after a reset has been seen, because every register
+  // of a random start state is arbitrary until the reset pipeline acts.
+  // The flag feeds nothing but the assertions.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (x_broadcast == pivot_pipe[FRONT_STAGES + FMA_STAGES + 1])
         else $error("x broadcast not exactly FMA_STAGES + 1 cycles after the FMA issue of its pivot");
       assert (!x_broadcast || x_broadcast_slot == pivot_pipe_slot[FRONT_STAGES + FMA_STAGES + 1])

@@ -220,17 +220,22 @@ module update_unit
       logic        odd_clk;
       logic [32:0] even_word;
       logic [32:0] odd_word;
+      logic        even_open;
+      logic        odd_open;
+
+      assign even_open = (even_enable & (even_index == index)) | gate_open;
+      assign odd_open  = (odd_enable & (odd_index == index)) | gate_open;
 
       clock_gate u_even_gate (
         .clk         (clk),
-        .enable      ((even_enable & (even_index == index)) | gate_open),
+        .enable      (even_open),
         .test_enable (scan_en),
         .gated_clk   (even_clk)
       );
 
       clock_gate u_odd_gate (
         .clk         (clk),
-        .enable      ((odd_enable & (odd_index == index)) | gate_open),
+        .enable      (odd_open),
         .test_enable (scan_en),
         .gated_clk   (odd_clk)
       );
@@ -279,6 +284,12 @@ module update_unit
   logic [31:0] accum_value  [LANES][8];
   logic        accum_poison [LANES][8];
 
+  logic [TAG_WIDTH-1:0] result_list [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_result_list
+    assign result_list[l] = result_tag[l];
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_accumulator
     logic partial;
 
@@ -287,10 +298,13 @@ module update_unit
     for (genvar pair = 0; pair < 8; pair++) begin : g_pair
       logic        pair_clk;
       logic [32:0] pair_word;
+      logic        pair_open;
+
+      assign pair_open = (partial & (result_tag[l][TAG_PAIR +: 3] == pair)) | gate_open;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      ((partial & (result_tag[l][TAG_PAIR +: 3] == pair)) | gate_open),
+        .enable      (pair_open),
         .test_enable (scan_en),
         .gated_clk   (pair_clk)
       );
@@ -371,14 +385,15 @@ module update_unit
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [4:0] y_row;
+      logic [4:0]           y_row;
+      logic [TAG_WIDTH-1:0] tag;
       y_row = d_row[4:0] + 5'(l);
       if (d_diagonal) begin
         c_value[l]  = y_entry[l][31:0];
         c_poison[l] = y_entry[l][32];
         for (int j = 0; j < LANES; j++) begin
-          if (result_valid[j] && result_tag[j][TAG_DIAGONAL] && result_tag[j][TAG_SLOT] == d_slot
-              && result_tag[j][TAG_ROW +: 5] == y_row) begin
+          if (result_valid[j] && result_list[j][TAG_DIAGONAL] && result_list[j][TAG_SLOT] == d_slot
+              && result_list[j][TAG_ROW +: 5] == y_row) begin
             c_value[l]  = result_value[j];
             c_poison[l] = result_poison[j];
           end
@@ -386,8 +401,8 @@ module update_unit
       end else if (d_first) begin
         c_value[l]  = 32'd0;
         c_poison[l] = 1'b0;
-      end else if (result_valid[l] && !result_tag[l][TAG_DIAGONAL] && !result_tag[l][TAG_FINAL]
-                   && result_tag[l][TAG_PAIR +: 3] == d_pair) begin
+      end else if (result_valid[l] && !result_list[l][TAG_DIAGONAL] && !result_list[l][TAG_FINAL]
+                   && result_list[l][TAG_PAIR +: 3] == d_pair) begin
         c_value[l]  = result_value[l];
         c_poison[l] = result_poison[l];
       end else begin
@@ -395,15 +410,16 @@ module update_unit
         c_poison[l] = accum_poison[l][d_pair];
       end
 
-      next_tag[l]                        = '0;
-      next_tag[l][TAG_DIAGONAL]          = d_diagonal;
-      next_tag[l][TAG_SLOT]              = d_slot;
-      next_tag[l][TAG_PIVOT]             = d_pivot & (l == 0);
-      next_tag[l][TAG_FINAL]             = d_final;
-      next_tag[l][TAG_PAIR +: 3]         = d_pair;
-      next_tag[l][TAG_ROW +: 5]          = y_row;
-      next_tag[l][TAG_PARITY]            = ~d_column[0];
-      next_tag[l][TAG_BANK_ROW +: ROW_W] = bank_row[l];
+      tag                        = '0;
+      tag[TAG_DIAGONAL]          = d_diagonal;
+      tag[TAG_SLOT]              = d_slot;
+      tag[TAG_PIVOT]             = d_pivot & (l == 0);
+      tag[TAG_FINAL]             = d_final;
+      tag[TAG_PAIR +: 3]         = d_pair;
+      tag[TAG_ROW +: 5]          = y_row;
+      tag[TAG_PARITY]            = ~d_column[0];
+      tag[TAG_BANK_ROW +: ROW_W] = bank_row[l];
+      next_tag[l]                = tag;
     end
   end
 
@@ -472,10 +488,13 @@ module update_unit
     for (genvar place = 0; place < LANE_DEPTH; place++) begin : g_place
       logic               place_clk;
       logic [ACCUM_W-1:0] place_word;
+      logic               place_open;
+
+      assign place_open = (accum_push[l] & (write_pointer == place)) | gate_open;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      ((accum_push[l] & (write_pointer == place)) | gate_open),
+        .enable      (place_open),
         .test_enable (scan_en),
         .gated_clk   (place_clk)
       );

@@ -159,7 +159,7 @@ module xb_bank
       logic near_hit;
       logic any_hit;
 
-      accumulate = cand_kind[i][1];
+      accumulate = cand_kind[i] >= 2'd2;
       write      = cand_kind[i] == REQ_WRITE;
       port_free  = accumulate ? !phase : (!phase || !enc_valid);
 
@@ -452,6 +452,17 @@ module xb_bank
   logic [8:1]       track_valid;
   logic [8:1][10:0] track_word;
 
+  // Checks start only after a reset has been seen, because every register
+  // of a random start state is arbitrary until the reset pipeline acts.
+  // The flag feeds nothing but the assertions.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
       track_valid <= '0;
@@ -466,7 +477,7 @@ module xb_bank
           retired      = 1'b1;
         end
       end
-      assert (!pending[8])
+      assert (!pending[8] || !checks_armed)
         else $error("xb_bank: accumulate to word %0d not written 8 cycles after acceptance", track_word[8]);
       track_valid <= {pending[7:1], in_valid && in_kind[1]};
     end
@@ -488,7 +499,7 @@ module xb_bank
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !bist_active) begin
+    if (rst_n && !bist_active && checks_armed) begin
       assert (!(wr_valid && ar_valid))
         else $error("xb_bank: SRAM port taken by a write and a new request in one cycle");
       assert (!in_valid || offered_ok)
