@@ -459,8 +459,12 @@ The dispatcher sends LOAD only to a partition with a free slot, and
 START only for a slot whose LOAD it has sent. A partition takes both at
 once whenever they are valid. ``dsp_done`` pulses for one cycle, with the
 slot in ``dsp_done_slot``, when every request of that slot's supernode
-has been accepted on the request port. The slot is free from the next
-cycle.
+has been accepted on the request port. The slot counts as free from the
+cycle of that pulse. A LOAD goes to the lower-numbered slot that is free
+in the cycle after the LOAD is transferred, so a LOAD transferred in the
+cycle of a ``dsp_done``, or in the cycle before it, can take the slot
+that the pulse frees. A LOAD while both slots are busy, and a START for
+a free slot, are protocol errors that the partition ignores.
 
 9.2 Panel port
 --------------

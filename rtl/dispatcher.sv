@@ -159,6 +159,21 @@ module dispatcher
     end
   end
 
+  // A host write leaves the write path dirty until the crossbar has been
+  // quiet. No panel header is accepted meanwhile, so that a partition never
+  // reads b ahead of an RHS or raw write that came before its panel.
+  logic dirty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirty <= 1'b0;
+    end else if (host_write_busy) begin
+      dirty <= 1'b1;
+    end else if (quiet) begin
+      dirty <= 1'b0;
+    end
+  end
+
   // ====================================================================
   // Descriptor check pipeline
   // ====================================================================
@@ -225,7 +240,6 @@ module dispatcher
   logic        store_valid;
   logic        store_write;
   logic        store_good;
-  logic        store_overflow;
   logic [16:0] store_id;
   logic [63:0] store_entry;
   logic [5:0]  store_index_beats;
@@ -241,32 +255,34 @@ module dispatcher
       written_count <= 17'd0;
     end else begin
       store_valid <= check_valid;
-      store_write <= check_valid && !check_bad && !check_large && !check_overflow;
+      store_write <= check_valid && !check_overflow;
       if (store_valid) begin
         written_count <= written_count + 17'd1;
       end
     end
   end
 
-  // Table entry: descriptor in [43:0], value half-beats in [52:44], and
-  // the upper byte of the ID in [60:53] as a tag against stale entries.
+  // Table entry: descriptor in [43:0], value half-beats in [52:44], the
+  // upper byte of the ID in [60:53] and a good flag in [61]. Invalid
+  // descriptors are written too, with the flag clear. An overflow is not
+  // written, so its look-up finds the tag of the older, live descriptor
+  // and drops the panel. Every entry is written in a solve before its
+  // first look-up, because IDs 0 to 255 never overflow, so entries of an
+  // earlier solve are never read.
   always_ff @(posedge clk) begin
     if (check_valid) begin
       store_id          <= check_id;
       store_good        <= !check_bad && !check_large && !check_overflow;
-      store_overflow    <= check_overflow;
-      store_entry       <= {3'd0, check_id[15:8], 9'((check_values + 15'd3) >> 2), check_desc};
+      store_entry       <= {2'd0, !check_bad && !check_large, check_id[15:8], 9'((check_values + 15'd3) >> 2), check_desc};
       store_index_beats <= 6'((check_desc[DESC_HEIGHT_LSB +: 9] - 9'(check_desc[DESC_WIDTH_LSB +: 6]) + 9'd7) >> 3);
     end
   end
 
   // ====================================================================
-  // Entry valid bits
+  // Look-ahead IDs
   // ====================================================================
 
-  logic [255:0] entry_valid;
-  logic         go;
-  logic [1:0]   free_entry;
+  logic             go;
   logic [1:0][16:0] look_id;
   logic [16:0]      look_id0;
   logic [16:0]      look_id1;
@@ -277,25 +293,6 @@ module dispatcher
   assign look_id1    = look_id[1];
   assign look_index0 = look_id0[7:0];
   assign look_index1 = look_id1[7:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (solve_idle && config_valid) begin
-      entry_valid <= '0;
-    end else begin
-      // an overflow leaves the entry of the older, live descriptor alone
-      if (store_valid && !store_overflow) begin
-        entry_valid[store_id[7:0]] <= store_good;
-      end
-      if (go && free_entry[0]) begin
-        entry_valid[look_index0] <= 1'b0;
-      end
-      if (go && free_entry[1]) begin
-        entry_valid[look_index1] <= 1'b0;
-      end
-    end
-  end
 
   // ====================================================================
   // Descriptor table
@@ -343,7 +340,6 @@ module dispatcher
 
   logic        read_busy;
   logic        read_look;
-  logic        read_entry_valid;
   logic [16:0] read_id;
   logic [1:0]  read_wanted;
   logic        retarget;
@@ -371,7 +367,6 @@ module dispatcher
     if (table_read) begin
       read_target      <= read_look;
       read_id          <= look_id[read_look];
-      read_entry_valid <= entry_valid[table_read_addr];
     end
   end
 
@@ -379,7 +374,7 @@ module dispatcher
   logic        fill_good;
   logic [5:0]  fill_index_beats;
 
-  assign fill_good        = read_entry_valid && (table_rdata[60:53] == read_id[15:8]);
+  assign fill_good        = table_rdata[61] && (table_rdata[60:53] == read_id[15:8]);
   assign fill_index_beats = 6'((table_rdata[DESC_HEIGHT_LSB +: 9] - 9'(table_rdata[DESC_WIDTH_LSB +: 6]) + 9'd7) >> 3);
 
   logic [1:0] snoop_hit;
@@ -512,6 +507,7 @@ module dispatcher
   logic [PARTITIONS-1:0][1:0] slot_started;
   logic [PARTITIONS-1:0][1:0] slot_fresh;
   logic [PARTITIONS-1:0][1:0][15:0] slot_level;
+  logic [PARTITIONS-1:0][1:0]       load_track;
 
   // Partitions with both slots free come first, so that a new panel
   // goes where no solve is waiting ahead of it.
@@ -525,8 +521,8 @@ module dispatcher
     logic [1:0]              first;
     logic [1:0]              second;
     for (int p = 0; p < PARTITIONS; p++) begin
-      rank[p]              = !dsp_valid[p] && (slot_loaded[p] == 2'b00);
-      rank[PARTITIONS + p] = !dsp_valid[p] && (^slot_loaded[p]);
+      rank[p]              = !dsp_valid[p] && !(|load_track[p]) && (slot_loaded[p] == 2'b00);
+      rank[PARTITIONS + p] = !dsp_valid[p] && !(|load_track[p]) && (^slot_loaded[p]);
     end
     picked = 2'd0;
     first  = 2'd0;
@@ -574,6 +570,8 @@ module dispatcher
   assign retarget = header_valid && !match && !read_busy;
 
   assign go = header_valid
+           && !dirty
+           && !host_write_busy
            && match
            && flags_valid
            && flag_resolved[0]
@@ -583,8 +581,6 @@ module dispatcher
   assign header_go  = go;
   assign dropped[0] = !accept0;
   assign dropped[1] = header_pair && !accept1;
-  assign free_entry = {header_pair && look_good[1] && look_state[1] == LOOK_FILLED,
-                       look_good[0] && look_state[0] == LOOK_FILLED};
 
   assign plan_forward          = {accept1, accept0};
   assign plan_partition[0]     = choice_first;
@@ -647,7 +643,6 @@ module dispatcher
   logic [PARTITIONS-1:0][1:0] level_equal;
   logic                       level_valid;
   logic [15:0]                current_level;
-  logic                       dirty;
 
   // partition results are registered first, the partitions are far away
   always_ff @(posedge clk) begin
@@ -682,11 +677,9 @@ module dispatcher
 
     assign load_taken[p]   = dsp_valid[p] && dsp_ready[p] && (dsp_desc[p][63:62] == DSP_LOAD);
 
-    // START is withheld after an ingress bank write until the write path is
-    // quiet, so that a partition never reads b ahead of its own RHS write.
     assign waiting[0]     = slot_loaded[p][0] && !slot_started[p][0] && !slot_fresh[p][0] && level_equal[p][0];
     assign waiting[1]     = slot_loaded[p][1] && !slot_started[p][1] && !slot_fresh[p][1] && level_equal[p][1];
-    assign start_place[p] = level_valid && !dirty && (|waiting) && !dsp_valid[p] && !load_go[p];
+    assign start_place[p] = level_valid && (|waiting) && !dsp_valid[p] && !(|load_track[p]) && !load_go[p];
     assign start_slot[p]  = !waiting[0];
 
     always_ff @(posedge clk) begin
@@ -725,16 +718,28 @@ module dispatcher
   // Slot mirror
   // ====================================================================
 
-  // A partition takes the lower free slot at the LOAD transfer. Its view at
-  // that cycle includes a done of the cycle before, which is only in done_q
-  // here, so the slot is chosen from both.
+  // The partition registers a dispatch message and picks the slot of a LOAD
+  // from its own state in the cycle after the transfer, where a slot is
+  // already free in the cycle of its dsp_done pulse. A LOAD is therefore
+  // resolved two cycles after its transfer, when done_q holds that cycle's
+  // pulse, and the partition gets no other message until then.
   logic [PARTITIONS-1:0][1:0] done_now;
+  logic [PARTITIONS-1:0]      load_resolve;
   logic [PARTITIONS-1:0]      load_slot;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_mirror
-    assign done_now[p][0] = done_q[p] && !done_slot_q[p];
-    assign done_now[p][1] = done_q[p] && done_slot_q[p];
-    assign load_slot[p]   = slot_loaded[p][0] && !done_now[p][0];
+    assign done_now[p][0]  = done_q[p] && !done_slot_q[p];
+    assign done_now[p][1]  = done_q[p] && done_slot_q[p];
+    assign load_resolve[p] = load_track[p][1];
+    assign load_slot[p]    = slot_loaded[p][0] && !done_now[p][0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_track[p] <= 2'b00;
+      end else begin
+        load_track[p] <= {load_track[p][0], load_taken[p]};
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -751,7 +756,7 @@ module dispatcher
           if (start_place[p] && start_slot[p] == s[0]) begin
             slot_started[p][s] <= 1'b1;
           end
-          if (load_taken[p] && load_slot[p] == s[0]) begin
+          if (load_resolve[p] && load_slot[p] == s[0]) begin
             slot_loaded[p][s]  <= 1'b1;
             slot_started[p][s] <= 1'b0;
             slot_fresh[p][s]   <= 1'b1;
@@ -762,7 +767,7 @@ module dispatcher
 
     always_ff @(posedge clk) begin
       for (int s = 0; s < 2; s++) begin
-        if (load_taken[p] && load_slot[p] == s[0]) begin
+        if (load_resolve[p] && load_slot[p] == s[0]) begin
           slot_level[p][s] <= dsp_desc[p][DESC_LEVEL_LSB +: 16];
         end
         level_equal[p][s] <= (slot_level[p][s] == current_level);
@@ -771,7 +776,7 @@ module dispatcher
   end
 
   assign slot_change = |load_taken;
-  assign any_loaded  = |slot_loaded;
+  assign any_loaded  = (|slot_loaded) || (|load_track);
 
   // ====================================================================
   // Level barrier
@@ -817,6 +822,7 @@ module dispatcher
                      && !any_current
                      && !(|slot_started)
                      && !(|load_pending)
+                     && !(|load_track)
                      && !(|slot_fresh)
                      && quiet;
 
@@ -836,16 +842,6 @@ module dispatcher
       level_valid   <= 1'b1;
       current_level <= lowest_level;
       barrier_count <= 2'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dirty <= 1'b0;
-    end else if (host_write_busy) begin
-      dirty <= 1'b1;
-    end else if (quiet) begin
-      dirty <= 1'b0;
     end
   end
 

@@ -198,7 +198,8 @@ module egress_streamer
 
   spine_skid #(
     .WIDTH   (265),
-    .CONTROL (9)
+    .CONTROL (9),
+    .DEPTH   (1)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),

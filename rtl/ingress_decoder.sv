@@ -113,32 +113,26 @@ module ingress_decoder
   end
 
   // ====================================================================
-  // Bank write buffers
+  // Bank writes
   // ====================================================================
 
+  // Words go from the head register straight to the crossbar's host write
+  // ports, which sit next to the decoder. Valid never waits for ready, and
+  // the words of an RHS half-beat that were taken are marked until the
+  // other banks have taken theirs.
   logic [BANKS-1:0]       write_push;
   logic [BANKS-1:0]       write_room;
   logic [BANKS-1:0][10:0] write_word;
   logic [BANKS-1:0][38:0] write_data;
   logic [BANKS-1:0]       write_raw;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_write
-    spine_skid #(
-      .WIDTH (51)
-    ) u_write (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .stop      (1'b0),
-      .in_valid  (write_push[b]),
-      .in_ready  (write_room[b]),
-      .in_data   ({write_raw[b], write_word[b], write_data[b]}),
-      .out_valid (host_wr_valid[b]),
-      .out_ready (host_wr_ready[b]),
-      .out_data  ({host_wr_raw[b], host_wr_word[b], host_wr_data[b]})
-    );
-  end
+  assign write_room    = host_wr_ready;
+  assign host_wr_valid = write_push;
+  assign host_wr_word  = write_word;
+  assign host_wr_data  = write_data;
+  assign host_wr_raw   = write_raw;
 
-  assign host_write_busy = (|host_wr_valid) || (|write_push);
+  assign host_write_busy = |write_push;
 
   // ====================================================================
   // Panel buffers
@@ -152,6 +146,9 @@ module ingress_decoder
 
   // A half-beat may be buffered as soon as its header is decided, but it
   // leaves for the partition only after the partition has taken the LOAD.
+  // These buffers keep their skid entry so that pnl_ready ends at a
+  // register, because the partition's output budget leaves too little time
+  // to reach the head register's enables.
   logic [PARTITIONS-1:0] panel_valid;
   logic [PARTITIONS-1:0] panel_take;
 
@@ -312,9 +309,12 @@ module ingress_decoder
   // Packet parse
   // ====================================================================
 
-  logic bank_room;
+  logic [BANKS-1:0] write_take;
+  logic [BANKS-1:0] rhs_sent;
+  logic             rhs_step;
 
-  assign bank_room = &write_room;
+  assign write_take = write_push & write_room;
+  assign rhs_step   = (state == ST_RHS) && head_valid && (rhs_row[10] || (&(rhs_sent | write_take)));
 
   always_comb begin
     state_next    = state;
@@ -341,9 +341,9 @@ module ingress_decoder
             end
 
             PKT_RAW: begin
+              write_push[head_data[5:4]] = 1'b1;
               if (write_room[head_data[5:4]]) begin
                 head_pop                   = 1'b1;
-                write_push[head_data[5:4]] = 1'b1;
                 packet_done                = head_last;
                 state_next                 = state_t'(head_last ? ST_HEADER : ST_DISCARD);
               end
@@ -424,12 +424,12 @@ module ingress_decoder
 
       ST_RHS: begin
         // rows past 8191 are dropped whole beats at a time
-        if (head_valid && (rhs_row[10] || bank_room)) begin
-          for (int b = 0; b < BANKS; b++) begin
-            write_push[b] = !rhs_row[10];
-            write_word[b] = {rhs_row[9:0], rhs_phase};
-            write_data[b] = {7'd0, head_data[32*(b + 4*int'(rhs_phase)) +: 32]};
-          end
+        for (int b = 0; b < BANKS; b++) begin
+          write_push[b] = head_valid && !rhs_row[10] && !rhs_sent[b];
+          write_word[b] = {rhs_row[9:0], rhs_phase};
+          write_data[b] = {7'd0, head_data[32*(b + 4*int'(rhs_phase)) +: 32]};
+        end
+        if (rhs_step) begin
           if (rhs_phase || rhs_row[10]) begin
             head_pop    = 1'b1;
             packet_done = head_last;
@@ -483,11 +483,19 @@ module ingress_decoder
     if (header_open && head_type == PKT_RHS) begin
       rhs_row   <= {1'b0, head_data[16:7]};
       rhs_phase <= 1'b0;
-    end else if (state == ST_RHS && head_valid && (rhs_row[10] || bank_room)) begin
+    end else if (rhs_step) begin
       rhs_phase <= !rhs_phase && !rhs_row[10];
       if (rhs_phase) begin
         rhs_row <= rhs_row + 11'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rhs_step) begin
+      rhs_sent <= '0;
+    end else if (state == ST_RHS) begin
+      rhs_sent <= rhs_sent | write_take;
     end
   end
 

@@ -1,11 +1,12 @@
 // ----------------------------------------------------------------------
 // spine_skid.sv
-// Two-entry skid buffer with registered ready
+// Pipeline register with optional skid entry
 // ----------------------------------------------------------------------
 
 module spine_skid #(
   parameter int WIDTH   = 32,
-  parameter int CONTROL = 0
+  parameter int CONTROL = 0,
+  parameter int DEPTH   = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,41 +23,63 @@ module spine_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             ready_q;
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
   logic             take;
   logic             unload;
-  logic             skid_valid_next;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
 
-  assign in_ready = ready_q;
-  assign take     = in_valid && ready_q;
-  assign unload   = out_ready || !out_valid;
-
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (unload) begin
-      skid_valid_next = 1'b0;
-    end else if (take) begin
-      skid_valid_next = 1'b1;
-    end
-  end
+  assign unload = out_ready || !out_valid;
 
   // ====================================================================
   // Control
   // ====================================================================
 
+  // With DEPTH 2, ready comes from a register and the skid entry holds the
+  // word taken while the output stalls. With DEPTH 1, ready passes straight
+  // through from the output side and stop has no effect.
+  if (DEPTH == 2) begin : g_skid
+    logic ready_q;
+    logic skid_valid_next;
+
+    assign in_ready = ready_q;
+    assign take     = in_valid && ready_q;
+
+    always_comb begin
+      skid_valid_next = skid_valid;
+      if (unload) begin
+        skid_valid_next = 1'b0;
+      end else if (take) begin
+        skid_valid_next = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q    <= 1'b0;
+        skid_valid <= 1'b0;
+      end else begin
+        ready_q    <= !skid_valid_next && !stop;
+        skid_valid <= skid_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!unload && take) begin
+        skid_data <= in_data;
+      end
+    end
+  end else begin : g_plain
+    assign in_ready   = rst_n && unload;
+    assign take       = in_valid && in_ready;
+    assign skid_valid = 1'b0;
+    assign skid_data  = in_data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q    <= 1'b0;
-      skid_valid <= 1'b0;
-      out_valid  <= 1'b0;
-    end else begin
-      ready_q    <= !skid_valid_next && !stop;
-      skid_valid <= skid_valid_next;
-      if (unload) begin
-        out_valid <= skid_valid || take;
-      end
+      out_valid <= 1'b0;
+    end else if (unload) begin
+      out_valid <= skid_valid || take;
     end
   end
 
@@ -77,9 +100,6 @@ module spine_skid #(
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_data[PLAIN-1:0] <= out_next[PLAIN-1:0];
-    end
-    if (!unload && take) begin
-      skid_data <= in_data;
     end
   end
 
