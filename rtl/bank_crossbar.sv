@@ -6,9 +6,8 @@
 module bank_crossbar
   import sptrsv_pkg::*;
 #(
-  parameter int QUEUE_DEPTH    = 4,
-  parameter int RESPONSE_DEPTH = 8,
-  parameter int HOST_DEPTH     = 2
+  parameter int INPUT_DEPTH = 3,
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -72,369 +71,343 @@ module bank_crossbar
   input  logic [3:0]            bank_idle
 );
 
-  localparam int INPUT_W  = 2 + 13 + 32 + 6 + 1;
-  localparam int HOP_W    = 2 + 2 + 11 + 39 + 1 + 6;
-  localparam int QUEUE_W  = 2 + 11 + 39 + 1 + 6;
-  localparam int RSP_W    = 32 + 6 + 1;
-  localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
-  localparam int READS_W  = $clog2(RESPONSE_DEPTH + 1);
+  // queue entry: kind, word, payload, flag, host
+  localparam int QUEUE_W = 2 + 11 + 32 + 1 + 1;
 
   localparam logic [6:0] POISON_FLIP = 7'b000_0011;
 
   // ====================================================================
-  // Spine columns
+  // Partition input buffers
   // ====================================================================
 
-  // Partitions 0 and 2 enter the west column, 1 and 3 the east column.
-  // Bank 0 faces the west column, banks 1 and 2 the centre, bank 3 the
-  // east. Each column crossed costs one register stage.
-  function automatic int partition_column(input int partition);
-    return (partition % 2 == 0) ? 0 : 2;
-  endfunction
+  // Each partition has a few slots, and its oldest request for every bank
+  // is offered to that bank's queue. A request may pass an older one for
+  // another bank, so a full bank queue stalls only requests behind it.
+  localparam int SLOTS = 4 * INPUT_DEPTH;
 
-  function automatic int bank_column(input int bank);
-    return (bank == 0) ? 0 : ((bank == 3) ? 2 : 1);
-  endfunction
-
-  function automatic int hops(input int partition, input int bank);
-    int difference;
-    difference = partition_column(partition) - bank_column(bank);
-    return (difference < 0) ? -difference : difference;
-  endfunction
-
-  // ====================================================================
-  // Partition inputs
-  // ====================================================================
-
-  logic [3:0]                input_empty;
-  logic [3:0]                input_full;
-  logic [3:0][INPUT_W-1:0]   input_head;
-  logic [3:0]                dispatch;
-  logic [3:0][3:0][CREDIT_W-1:0] credit;
-  logic [3:0][3:0]           credit_return;
-  logic [3:0][READS_W-1:0]   reads_outstanding;
-  logic [3:0]                response_pop;
-
-  logic [3:0][2:0]           hop_valid;
-  logic [3:0][2:0][HOP_W-1:0] hop;
+  logic [3:0][3:0]               offer;
+  logic [SLOTS-1:0][3:0]         slot_first;
+  logic [SLOTS-1:0][QUEUE_W-1:0] slot_entry;
+  logic [3:0]                    input_busy;
+  logic [3:0][5:0]               grant;
 
   for (genvar p = 0; p < 4; p++) begin : g_input
-    logic [1:0]  head_op;
-    logic [12:0] head_row;
-    logic [31:0] head_data;
-    logic [5:0]  head_tag;
-    logic        head_err;
-    logic [1:0]  target;
-    logic        head_read;
-    logic [6:0]  head_check;
-    logic [38:0] head_word;
+    logic [INPUT_DEPTH-1:0]                  valid;
+    logic [INPUT_DEPTH-1:0][1:0]             target;
+    logic [INPUT_DEPTH-1:0][QUEUE_W-1:0]     entry;
+    logic [INPUT_DEPTH-1:0][INPUT_DEPTH-1:0] older;
+    logic [INPUT_DEPTH-1:0][3:0]             first;
+    logic [INPUT_DEPTH-1:0]                  taken;
+    logic [INPUT_DEPTH-1:0]                  free;
+    logic [3:0]                              granted;
+    logic [31:0]                             payload;
+    logic                                    push;
 
-    assign req_ready[p] = rst_n && !input_full[p];
+    // Ready comes from registers, so the partition never waits on the
+    // arbitration. A read has no data, so its source and tag travel in
+    // the data field.
+    assign req_ready[p]  = rst_n && !(&valid);
+    assign input_busy[p] = |valid;
+    assign push          = req_valid[p] && req_ready[p];
+    assign payload       = (req_op[p] == REQ_READ) ? {24'd0, 2'(p), req_tag[p]} : req_data[p];
+    assign granted       = {grant[3][p], grant[2][p], grant[1][p], grant[0][p]};
 
-    bank_fifo #(
-      .WIDTH (INPUT_W),
-      .DEPTH (2)
-    ) u_input (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (req_valid[p] && req_ready[p]),
-      .push_data ({req_op[p], req_row[p], req_data[p], req_tag[p], req_err[p]}),
-      .pop       (dispatch[p]),
-      .empty     (input_empty[p]),
-      .full      (input_full[p]),
-      .head      (input_head[p])
-    );
-
-    assign {head_op, head_row, head_data, head_tag, head_err} = input_head[p];
-    assign target    = head_row[1:0];
-    assign head_read = head_op == REQ_READ;
-
-    // A request leaves for its bank queue only against a credit, and a
-    // read only when its response has room in the response queue.
-    assign dispatch[p] = !input_empty[p]
-                      && credit[p][target] != '0
-                      && (!head_read || reads_outstanding[p] != READS_W'(RESPONSE_DEPTH));
-
-    secded_encode u_encode (
-      .data  (head_data),
-      .check (head_check)
-    );
-
-    // x write-backs are encoded here, poisoned when req_err is set
+    // oldest request for each bank
     always_comb begin
-      if (head_op == REQ_WRITE) begin
-        head_word = {head_check ^ (head_err ? POISON_FLIP : 7'b0), head_data};
-      end else begin
-        head_word = {7'b0, head_data};
+      for (int i = 0; i < INPUT_DEPTH; i++) begin
+        logic [3:0]             mark;
+        logic [INPUT_DEPTH-1:0] ahead;
+        logic                   passed;
+        mark   = '0;
+        ahead  = older[i];
+        passed = 1'b0;
+        for (int j = 0; j < INPUT_DEPTH; j++) begin
+          if (j != i && valid[j] && target[j] == target[i] && !ahead[j]) begin
+            passed = 1'b1;
+          end
+        end
+        mark[target[i]] = valid[i] && !passed;
+        first[i] = mark;
       end
     end
 
-    // credits per bank queue
-    for (genvar b = 0; b < 4; b++) begin : g_credit
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          credit[p][b] <= CREDIT_W'(QUEUE_DEPTH);
-        end else begin
-          credit[p][b] <= credit[p][b]
-                        - CREDIT_W'(dispatch[p] && target == 2'(b))
-                        + CREDIT_W'(credit_return[p][b]);
+    always_comb begin
+      for (int i = 0; i < INPUT_DEPTH; i++) begin
+        logic [3:0] mark;
+        mark     = first[i];
+        taken[i] = |(mark & granted);
+      end
+    end
+
+    // lowest free slot
+    always_comb begin
+      logic found;
+      found = 1'b0;
+      free  = '0;
+      for (int i = 0; i < INPUT_DEPTH; i++) begin
+        if (!valid[i] && !found) begin
+          free[i] = 1'b1;
+          found   = 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        reads_outstanding[p] <= '0;
+        valid <= '0;
       end else begin
-        reads_outstanding[p] <= reads_outstanding[p]
-                              + READS_W'(dispatch[p] && head_read)
-                              - READS_W'(response_pop[p]);
+        valid <= (valid & ~taken) | (free & {INPUT_DEPTH{push}});
       end
     end
 
-    // hops across the spine columns
+    // A new request is younger than every slot. older[i][j] is set when
+    // slot i holds the older of the two.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hop_valid[p] <= '0;
-      end else begin
-        hop_valid[p][0] <= dispatch[p];
-        for (int k = 1; k < 3; k++) begin
-          hop_valid[p][k] <= hop_valid[p][k-1]
-                          && hops(p, int'(hop[p][k-1][HOP_W-1 -: 2])) >= k;
+      for (int i = 0; i < INPUT_DEPTH; i++) begin
+        if (free[i] && req_ready[p]) begin
+          target[i] <= req_row[p][1:0];
+          entry[i]  <= {req_op[p], req_row[p][12:2], payload, req_err[p], 1'b0};
+          older[i]  <= '0;
+        end else if (req_ready[p]) begin
+          older[i] <= older[i] | free;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      hop[p][0] <= {target, head_op, head_row[12:2], head_word, head_err, head_tag};
-      hop[p][1] <= hop[p][0];
-      hop[p][2] <= hop[p][1];
+    always_comb begin
+      logic [3:0] banks;
+      banks = '0;
+      for (int i = 0; i < INPUT_DEPTH; i++) begin
+        banks = banks | first[i];
+      end
+      offer[p] = banks;
+    end
+
+    for (genvar i = 0; i < INPUT_DEPTH; i++) begin : g_slot
+      assign slot_first[p * INPUT_DEPTH + i] = first[i];
+      assign slot_entry[p * INPUT_DEPTH + i] = entry[i];
     end
   end
 
   // ====================================================================
-  // Bank queues and arbitration
+  // Host input registers
   // ====================================================================
 
-  logic [3:0][3:0]              queue_empty;
-  logic [3:0][3:0]              queue_full;
-  logic [3:0][3:0][QUEUE_W-1:0] queue_head;
-  logic [3:0][3:0]              queue_pop;
-  logic [3:0]                   host_wr_empty;
-  logic [3:0]                   host_wr_full;
-  logic [3:0][50:0]             host_wr_head;
-  logic [3:0]                   host_rd_empty;
-  logic [3:0]                   host_rd_full;
-  logic [3:0][10:0]             host_rd_head;
+  logic [3:0]        write_valid;
+  logic [3:0][10:0]  write_word;
+  logic [3:0][31:0]  write_data;
+  logic [3:0]        write_raw;
+  logic [3:0]        raw_pending;
+  logic [3:0][6:0]   raw_check;
+  logic [3:0]        read_valid;
+  logic [3:0][10:0]  read_word;
+  logic [3:0]        raw_leaves;
 
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [5:0]  grant;
-    logic [6:0]  host_check;
-    logic [38:0] host_word;
+  for (genvar b = 0; b < 4; b++) begin : g_host
+    // Only one raw word per bank may wait at a time, because its check
+    // bits are held beside the queue instead of in every entry.
+    assign host_wr_ready[b] = rst_n && !raw_pending[b] && (!write_valid[b] || grant[b][4]);
+    assign host_rd_ready[b] = rst_n && (!read_valid[b] || grant[b][5]);
 
-    // one queue per partition
-    for (genvar p = 0; p < 4; p++) begin : g_queue
-      localparam int DISTANCE = hops(p, b);
-
-      logic [HOP_W-1:0] arriving;
-
-      assign arriving = hop[p][DISTANCE];
-
-      bank_fifo #(
-        .WIDTH (QUEUE_W),
-        .DEPTH (QUEUE_DEPTH)
-      ) u_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (hop_valid[p][DISTANCE] && arriving[HOP_W-1 -: 2] == 2'(b)),
-        .push_data (arriving[QUEUE_W-1:0]),
-        .pop       (queue_pop[p][b]),
-        .empty     (queue_empty[p][b]),
-        .full      (queue_full[p][b]),
-        .head      (queue_head[p][b])
-      );
-
-      assign queue_pop[p][b] = grant[p];
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          credit_return[p][b] <= 1'b0;
-        end else begin
-          credit_return[p][b] <= queue_pop[p][b];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid[b] <= 1'b0;
+        read_valid[b]  <= 1'b0;
+        raw_pending[b] <= 1'b0;
+      end else begin
+        if (host_wr_ready[b]) begin
+          write_valid[b] <= host_wr_valid[b];
+        end else if (grant[b][4]) begin
+          write_valid[b] <= 1'b0;
+        end
+        if (host_rd_ready[b]) begin
+          read_valid[b] <= host_rd_valid[b];
+        end
+        if (host_wr_valid[b] && host_wr_ready[b] && host_wr_raw[b]) begin
+          raw_pending[b] <= 1'b1;
+        end else if (raw_leaves[b]) begin
+          raw_pending[b] <= 1'b0;
         end
       end
-
-      assign bank_cand_valid[b][p] = !queue_empty[p][b];
-      assign bank_cand_kind[b][p]  = queue_head[p][b][QUEUE_W-1 -: 2];
-      assign bank_cand_word[b][p]  = queue_head[p][b][QUEUE_W-3 -: 11];
     end
 
-    // host writes
-    assign host_wr_ready[b] = rst_n && !host_wr_full[b];
+    always_ff @(posedge clk) begin
+      if (host_wr_ready[b]) begin
+        write_word[b] <= host_wr_word[b];
+        write_data[b] <= host_wr_data[b][31:0];
+        write_raw[b]  <= host_wr_raw[b];
+        raw_check[b]  <= host_wr_data[b][38:32];
+      end
+      if (host_rd_ready[b]) begin
+        read_word[b] <= host_rd_word[b];
+      end
+    end
+  end
 
-    secded_encode u_host_encode (
-      .data  (host_wr_data[b][31:0]),
-      .check (host_check)
-    );
+  // ====================================================================
+  // Bank queues
+  // ====================================================================
 
-    assign host_word = host_wr_raw[b] ? host_wr_data[b] : {host_check, host_wr_data[b][31:0]};
+  logic [3:0]              queue_empty;
+  logic [3:0]              queue_full;
+  logic [3:0][QUEUE_W-1:0] queue_head;
+  logic [3:0]              head_read;
+  logic [3:0][1:0]         head_source;
 
-    bank_fifo #(
-      .WIDTH (51),
-      .DEPTH (HOST_DEPTH)
-    ) u_host_write (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (host_wr_valid[b] && host_wr_ready[b]),
-      .push_data ({host_wr_word[b], host_word, host_wr_raw[b]}),
-      .pop       (grant[4]),
-      .empty     (host_wr_empty[b]),
-      .full      (host_wr_full[b]),
-      .head      (host_wr_head[b])
-    );
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [5:0]         request;
+    logic [5:0]         chosen;
+    logic [QUEUE_W-1:0] push_data;
+    logic [1:0]         head_kind;
+    logic [10:0]        head_word;
+    logic [31:0]        head_payload;
+    logic               head_flag;
+    logic               head_host;
+    logic               head_raw;
+    logic [6:0]         head_check;
+    logic               read_blocked;
 
-    assign bank_cand_valid[b][4] = !host_wr_empty[b];
-    assign bank_cand_kind[b][4]  = REQ_WRITE;
-    assign bank_cand_word[b][4]  = host_wr_head[b][50 -: 11];
+    // entry arbitration
+    for (genvar p = 0; p < 4; p++) begin : g_request
+      assign request[p] = offer[p][b] && !queue_full[b];
+    end
 
-    // host reads
-    assign host_rd_ready[b] = rst_n && !host_rd_full[b];
+    assign request[4] = write_valid[b] && !queue_full[b];
+    assign request[5] = read_valid[b] && !queue_full[b];
 
-    bank_fifo #(
-      .WIDTH (11),
-      .DEPTH (HOST_DEPTH)
-    ) u_host_read (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (host_rd_valid[b] && host_rd_ready[b]),
-      .push_data (host_rd_word[b]),
-      .pop       (grant[5]),
-      .empty     (host_rd_empty[b]),
-      .full      (host_rd_full[b]),
-      .head      (host_rd_head[b])
-    );
-
-    assign bank_cand_valid[b][5] = !host_rd_empty[b];
-    assign bank_cand_kind[b][5]  = REQ_READ;
-    assign bank_cand_word[b][5]  = host_rd_head[b];
-
-    // fair choice among the heads the bank can take now
     bank_arbiter #(
       .REQUESTERS (6)
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (bank_cand_ok[b]),
-      .grant   (grant)
+      .request (request),
+      .grant   (grant[b])
     );
 
+    assign chosen = grant[b];
+
+    // one-hot select of the granted slot or host register
     always_comb begin
-      bank_in_valid[b]  = |grant;
-      bank_in_kind[b]   = REQ_READ;
-      bank_in_word[b]   = host_rd_head[b];
-      bank_in_data[b]   = host_wr_head[b][39:1];
-      bank_in_err[b]    = 1'b0;
-      bank_in_raw[b]    = host_wr_head[b][0];
-      bank_in_host[b]   = 1'b1;
-      bank_in_source[b] = 2'd0;
-      bank_in_tag[b]    = '0;
-      if (grant[4]) begin
-        bank_in_kind[b] = REQ_WRITE;
-        bank_in_word[b] = host_wr_head[b][50 -: 11];
+      push_data = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        logic [3:0] mark;
+        mark = slot_first[k];
+        if (chosen[k / INPUT_DEPTH] && mark[b]) begin
+          push_data = push_data | slot_entry[k];
+        end
       end
-      for (int p = 0; p < 4; p++) begin
-        if (grant[p]) begin
-          {bank_in_kind[b], bank_in_word[b], bank_in_data[b], bank_in_err[b], bank_in_tag[b]} = queue_head[p][b];
-          bank_in_raw[b]    = 1'b0;
-          bank_in_host[b]   = 1'b0;
-          bank_in_source[b] = 2'(p);
+      if (chosen[4]) begin
+        push_data = push_data | {REQ_WRITE, write_word[b], write_data[b], write_raw[b], 1'b1};
+      end
+      if (chosen[5]) begin
+        push_data = push_data | {REQ_READ, read_word[b], 32'd0, 1'b0, 1'b1};
+      end
+    end
+
+    bank_fifo #(
+      .WIDTH (QUEUE_W),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (|grant[b]),
+      .push_data (push_data),
+      .pop       (bank_in_valid[b]),
+      .empty     (queue_empty[b]),
+      .full      (queue_full[b]),
+      .head      (queue_head[b])
+    );
+
+    // queue head
+    assign {head_kind, head_word, head_payload, head_flag, head_host} = queue_head[b];
+
+    assign head_raw       = head_host && head_flag;
+    assign head_read[b]   = !queue_empty[b] && !head_host && head_kind == REQ_READ;
+    assign head_source[b] = head_payload[7:6];
+    assign raw_leaves[b]  = bank_in_valid[b] && head_raw;
+
+    // Bank reads reach the partitions after a fixed latency, so two banks
+    // must not take reads of one partition in the same cycle. The lower
+    // bank goes first, and the response needs no queue.
+    always_comb begin
+      read_blocked = 1'b0;
+      for (int other = 0; other < b; other++) begin
+        if (head_read[other] && head_source[other] == head_source[b]) begin
+          read_blocked = 1'b1;
         end
       end
     end
+
+    assign bank_cand_valid[b] = {5'd0, !queue_empty[b] && !(head_read[b] && read_blocked)};
+    assign bank_cand_kind[b]  = {10'd0, head_kind};
+    assign bank_cand_word[b]  = {55'd0, head_word};
+
+    // Writes are encoded after the queue to keep the entries narrow. A
+    // poisoned write-back gets check bits 0 and 1 inverted.
+    secded_encode u_encode (
+      .data  (head_payload),
+      .check (head_check)
+    );
+
+    assign bank_in_valid[b]  = bank_cand_ok[b][0];
+    assign bank_in_kind[b]   = head_kind;
+    assign bank_in_word[b]   = head_word;
+    assign bank_in_data[b]   = head_raw ? {raw_check[b], head_payload}
+                                        : {head_check ^ (head_flag ? POISON_FLIP : 7'd0), head_payload};
+    assign bank_in_err[b]    = head_flag && !head_host;
+    assign bank_in_raw[b]    = head_raw;
+    assign bank_in_host[b]   = head_host;
+    assign bank_in_source[b] = head_payload[7:6];
+    assign bank_in_tag[b]    = head_payload[5:0];
   end
 
   // ====================================================================
   // Responses
   // ====================================================================
 
-  // Each bank's partition responses travel toward the west or the east
-  // column, one register per column crossed plus one at the bank.
-  logic [3:0][1:0][2:0]            return_valid;
-  logic [3:0][1:0][2:0]            return_upper;
-  logic [3:0][1:0][2:0][RSP_W-1:0] return_payload;
-
-  for (genvar b = 0; b < 4; b++) begin : g_return
-    for (genvar side = 0; side < 2; side++) begin : g_side
-      localparam int LENGTH = hops(side, b);
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          return_valid[b][side] <= '0;
-        end else begin
-          return_valid[b][side][0] <= bank_rsp_valid[b] && !bank_rsp_host[b] && bank_rsp_source[b][0] == 1'(side);
-          for (int k = 1; k < 3; k++) begin
-            return_valid[b][side][k] <= return_valid[b][side][k-1] && k <= LENGTH;
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        return_upper[b][side][0]   <= bank_rsp_source[b][1];
-        return_payload[b][side][0] <= {bank_rsp_data[b], bank_rsp_tag[b], bank_rsp_err[b]};
-        return_upper[b][side][1]   <= return_upper[b][side][0];
-        return_payload[b][side][1] <= return_payload[b][side][0];
-        return_upper[b][side][2]   <= return_upper[b][side][1];
-        return_payload[b][side][2] <= return_payload[b][side][1];
-      end
-    end
-  end
-
-  logic [3:0] response_empty;
-
   for (genvar p = 0; p < 4; p++) begin : g_response
-    logic [3:0]            push;
-    logic [3:0][RSP_W-1:0] push_data;
-    logic [RSP_W-1:0]      head;
+    logic [3:0]  hit;
+    logic [38:0] response;
 
     for (genvar b = 0; b < 4; b++) begin : g_from_bank
-      localparam int LAST = hops(p, b);
-
-      assign push[b]      = return_valid[b][p % 2][LAST] && return_upper[b][p % 2][LAST] == 1'(p / 2);
-      assign push_data[b] = return_payload[b][p % 2][LAST];
+      assign hit[b] = bank_rsp_valid[b] && !bank_rsp_host[b] && bank_rsp_source[b] == 2'(p);
     end
 
-    bank_response_queue #(
-      .WIDTH  (RSP_W),
-      .DEPTH  (RESPONSE_DEPTH),
-      .INPUTS (4)
-    ) u_response (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (push),
-      .push_data (push_data),
-      .pop       (response_pop[p]),
-      .empty     (response_empty[p]),
-      .head      (head)
-    );
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_valid[p] <= 1'b0;
+      end else begin
+        rsp_valid[p] <= |hit;
+      end
+    end
 
-    assign response_pop[p] = !response_empty[p];
-    assign rsp_valid[p]    = !response_empty[p];
-    assign {rsp_data[p], rsp_tag[p], rsp_err[p]} = head;
-  end
+    // at most one hit, so the select is a plain AND-OR
+    always_comb begin
+      response = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (hit[b]) begin
+          response = response | {bank_rsp_data[b], bank_rsp_tag[b], bank_rsp_err[b]};
+        end
+      end
+    end
 
-  // host read responses
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      host_rd_rsp_valid <= '0;
-    end else begin
-      host_rd_rsp_valid <= bank_rsp_valid & bank_rsp_host;
+    always_ff @(posedge clk) begin
+      {rsp_data[p], rsp_tag[p], rsp_err[p]} <= response;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ((hit & (hit - 4'd1)) == 4'd0)
+          else $error("bank_crossbar: two bank responses for partition %0d in one cycle", p);
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    host_rd_rsp_data <= bank_rsp_data;
-    host_rd_rsp_err  <= bank_rsp_err;
-  end
+  // Host read responses leave the bank registers directly, in the order
+  // of their queue.
+  assign host_rd_rsp_valid = bank_rsp_valid & bank_rsp_host;
+  assign host_rd_rsp_data  = bank_rsp_data;
+  assign host_rd_rsp_err   = bank_rsp_err;
 
   // ====================================================================
   // Idle
@@ -442,14 +415,11 @@ module bank_crossbar
 
   // Built from registers only, so it falls in the cycle after the first
   // transfer at any port and rises once the last write is in the SRAM.
-  assign idle = (&input_empty)
-             && !(|hop_valid)
+  assign idle = !(|input_busy)
+             && !(|write_valid)
+             && !(|read_valid)
              && (&queue_empty)
-             && (&host_wr_empty)
-             && (&host_rd_empty)
              && (&bank_idle)
-             && !(|return_valid)
-             && (&response_empty)
-             && !(|host_rd_rsp_valid);
+             && !(|rsp_valid);
 
 endmodule
