@@ -1,0 +1,105 @@
+{
+ "top": "solve_partition",
+ "files": [
+  "rtl/sptrsv_pkg.sv",
+  "rtl/solve_partition.sv",
+  "rtl/supernode_sequencer.sv",
+  "rtl/update_unit.sv",
+  "rtl/panel_buffer.sv",
+  "rtl/fma_lane.sv",
+  "rtl/fp32_fma.sv",
+  "rtl/partition_wrapper.sv",
+  "rtl/mbist_controller.sv",
+  "rtl/sram_256x64.sv",
+  "rtl/sram_256x32.sv",
+  "rtl/clock_gate.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  },
+  {
+   "port": "wrck",
+   "period_ns": 40,
+   "target_ns": 40
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "wrstn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "spec": "doc/spec.rst",
+ "model": "model/engine.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram7_256x32"
+ ],
+ "platform": "asap7",
+ "goal": {
+  "figure": "bench_fma_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ },
+ "bench": {
+  "top": "sptrsv_tb",
+  "files": [
+   "rtl/bank_arbiter.sv",
+   "rtl/bank_crossbar.sv",
+   "rtl/bank_fifo.sv",
+   "rtl/dispatcher.sv",
+   "rtl/egress_streamer.sv",
+   "rtl/fp32_add.sv",
+   "rtl/ingress_decoder.sv",
+   "rtl/reset_pipeline.sv",
+   "rtl/secded_decode.sv",
+   "rtl/secded_encode.sv",
+   "rtl/spine_skid.sv",
+   "rtl/sptrsv_engine.sv",
+   "rtl/sram_2048x39.sv",
+   "rtl/sync_cell.sv",
+   "rtl/tap_controller.sv",
+   "rtl/xb_bank.sv",
+   "tb/sptrsv_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 20,
+  "plusargs": [
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2 +stall_cycles=300",
+   "+test=narrow",
+   "+test=wide",
+   "+test=ecc",
+   "+test=errors",
+   "+test=ahead",
+   "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=tap",
+   "+test=mbist_reset"
+  ],
+  "instance": "dut.u_part0",
+  "timescale": "1ns/1ps"
+ },
+ "flow": {
+  "config": "flow/solve_partition/config.mk",
+  "sdc": [
+   "constraints/solve_partition/func.sdc"
+  ]
+ }
+}
