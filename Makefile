@@ -5,7 +5,8 @@
 
 SHELL    := /bin/bash
 PYTHON   ?= python3
-THREADS  ?= 4
+THREADS  ?= 8
+FLOW_CORES ?= $(THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 
 TOP       := sptrsv_engine
