@@ -52,8 +52,10 @@ runs are named as ``bench test=NAME``.
      - Alternate read and write port phases, acceptance only when every
        stage can run, forwarding from adder, write stage and last-written
        word, crossbar queues sized for w = 4.
-     - ``xb_bank`` latency assertion in every run, ``bench test=narrow``,
-       ``bench test=bank_hazards``, ``make model`` (bank pipeline).
+     - ``xb_bank`` latency assertion in every run, ``bench test=narrow``
+       (same-word updates from four partitions back to back), ``make model``
+       (bank pipeline). The model's hazard sequences at fixed distances are
+       not yet directed bench tests.
    * - DR-04
      - An uncorrectable word read by an accumulate, or returned as b(k),
        was re-encoded clean, so wrong x left egress unflagged.
@@ -116,7 +118,9 @@ runs are named as ``bench test=NAME``.
      - high
      - ``s_axis_tready`` stays low from the last panel of the solve to the
        last egress beat (Interface, section 7.4).
-     - ``bench test=next_solve_hold``, ``make model`` (message model).
+     - ``bench test=ahead`` and ``bench test=random`` with a stalled egress,
+       where the next solve is offered right behind the last panel and
+       every run checks the hold; ``make model`` (message model).
    * - DR-11
      - A dropped panel or descriptor left its supernode unfinished, so the
        solve hung and the host was never told.
@@ -144,12 +148,33 @@ runs are named as ``bench test=NAME``.
      - ``bench test=ahead``, with descriptors exactly 255 ahead.
    * - DR-14
      - The stream ports were timed against the block's mean clock arrival
-       rather than the chip's 600 ps balance point, so the port budgets were
-       600 ps optimistic on inputs and pessimistic on outputs.
+       rather than the chip's 600 ps balance point. A tree arriving at 450
+       to 550 ps left ingress 100 ps less than sign-off allowed, and egress
+       hold was checked against the wrong edge.
      - high
-     - The stream port delays refer to an external clock that arrives
-       600 ps after the ``clk`` pin.
-     - Timing script with that external clock. Open.
+     - A second check times the stream ports, with the same budgets,
+       against a neighbour clock arriving 600 ps after the ``clk`` pin at
+       the slow corner and the scaled figure at the fast one. No locked
+       budget is relaxed.
+     - ``make ports-600ps`` on a database with a clock tree. Open: no
+       level has a clock tree yet.
+   * - DR-15
+     - The first crossbar kept sixteen four-entry queues, one per
+       partition and bank. The top came to 83,568 cells and 14,278 scan
+       flops, 4.6 times its estimate, so its chains were 172% of the
+       40-chain mean, and placement missed setup by 112 ps on the queue
+       heads (runs R02, R03).
+     - high
+     - The crossbar keeps three request slots per partition and one
+       two-entry queue per bank. Order per partition and bank is kept, and
+       a bank's read is held one cycle when a lower bank answers the same
+       partition, so each partition needs one response register. A single
+       queue per bank can block behind its head when two words of one bank
+       are hot (0.33 accumulates a cycle against 0.44 before), which the
+       narrow-panel rate does not feel (1.75 to 1.80 updates a cycle
+       against the stream's 1.76).
+     - ``bench test=narrow`` and every bench run; runs R05 (size, scan
+       balance and placed timing of the top).
 
 The protocol models found three more timing rules after this review. They
 are given in the specification, sections 2.3 and 10, with the runs that

@@ -451,7 +451,9 @@ FMAs a cycle.
 A bank takes one accumulate every two cycles, so a round needs at least
 twice the largest number of updates that any one bank receives. With rows
 spread evenly over the four banks, w = 4 needs 504 bank cycles of its 574
-stream cycles, and the crossbar queues are sized for that case. Rows that
+stream cycles. The crossbar's per-partition slots and per-bank queues
+moved 1.75 to 1.80 such updates a cycle in a test of the crossbar and
+banks alone, about the stream's own limit of 1.76. Rows that
 fall in fewer banks slow the round in proportion, down to 2,016 cycles
 when every row of a round is in one bank. The w = 32 panel is bound by its
 diagonal recurrence only if the other slot holds no work, because its
@@ -488,10 +490,12 @@ No chain may be longer than 105% of the mean of all 40. With P scan cells
 in a partition and T in the spine, the longest chain has P / 8 cells and
 the mean is (4P + T) / 40, so P / 8 <= 1.05 (4P + T) / 40 gives
 T >= 0.762 P. The same rule for the spine chains gives T <= 1.063 P. The
-instance estimates put the spine near 0.69 P, so if the first synthesis
-confirms a shortfall, interface registers or queues move from the
-partitions into the spine, for example the bank request queue from
-``update_unit`` into ``bank_crossbar``. No logic is added for balance.
+instance estimates put the spine near 0.69 P. The first synthesis found
+the opposite, a spine of 2.1 P, almost all of it in the crossbar's
+sixteen request queues, so the crossbar was rebuilt around one queue per
+bank and the spine's buffers were narrowed, which brought the spine to
+1.08 P (7,291 against 6,767 flops, run R05). No logic is added for
+balance.
 
 9.2 Wrapper, TAP and BIST
 -------------------------
@@ -626,8 +630,11 @@ The models rest on the decisions below.
 
 * A request is accepted on the request port at the clock edge that ends
   its transfer cycle, and reaches its crossbar queue there.
-* The crossbar keeps one queue per partition and bank, so the requests of
-  one partition to one bank stay in order.
+* The model keeps one queue per partition and bank, so the requests of
+  one partition to one bank stay in order. The crossbar as built keeps
+  three request slots per partition, which offer the oldest request for
+  each bank, and one two-entry queue per bank. It keeps the same order
+  per partition and bank, which is the property the model relies on.
 * Read responses are taken by the partition in the cycle they arrive and
   carry the slot as tag.
 * The message model applies an accumulate at acceptance and keeps the bank
