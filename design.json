@@ -93,7 +93,8 @@
    "+test=ahead",
    "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
    "+test=tap",
-   "+test=mbist_reset"
+   "+test=mbist_reset",
+   "+test=special +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

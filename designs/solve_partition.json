@@ -91,7 +91,8 @@
    "+test=ahead",
    "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
    "+test=tap",
-   "+test=mbist_reset"
+   "+test=mbist_reset",
+   "+test=special +seed=1"
   ],
   "instance": "dut.u_part0",
   "timescale": "1ns/1ps"

@@ -114,6 +114,7 @@ class Engine:
         self.solve = None
         self.packet = []
         self.notes = []
+        self.trace = None
 
     # ------------------------------------------------------------------
     # Resets
@@ -275,6 +276,7 @@ class Engine:
             for i in range(k + 1, width):
                 result = y[i].merge(x[k])
                 result.bits = fma(panel(i, k), x[k].bits, y[i].bits)
+                self._trace("fma", i, panel(i, k), x[k], y[i], result)
                 y[i] = result
         for k in range(width):
             self._write(first + k, x[k])
@@ -285,8 +287,13 @@ class Engine:
             for k in range(width):
                 merged = update.merge(x[k])
                 merged.bits = fma(panel(i, k), x[k].bits, update.bits)
+                self._trace("fma", i, panel(i, k), x[k], update, merged)
                 update = merged
             self._accumulate(indices[i - width], update, descriptor.ident)
+
+    def _trace(self, operation, place, first, second, third, result):
+        if self.trace is not None:
+            self.trace(operation, place, first, second, third, result)
 
     # ------------------------------------------------------------------
     # Bank
@@ -328,6 +335,7 @@ class Engine:
         current = self._load(row)
         result = current.merge(update)
         result.bits = add(current.bits, update.bits)
+        self._trace("add", row, current, update, None, result)
         contributors = self.solve.level_contributors.setdefault(row, set())
         contributors.add(ident)
         if len(contributors) > 1:

@@ -539,6 +539,208 @@ def case_reset(case, rng):
         case.section(stream)
 
 
+# Special operands and their chances in percent: infinities, NaNs (quiet,
+# signalling, negative), zeros of both signs, a subnormal, the largest
+# finite values and the smallest normal. Panels get many smallest normals,
+# whose products underflow to zeros of either sign.
+PANEL_SPECIALS = {0x7F800000: 2, 0xFF800000: 2, 0x7FC00000: 0.7, 0x7F800001: 0.7,
+                  0xFFC00123: 0.6, 0x00000000: 4, 0x80000000: 4, 0x00000005: 1,
+                  0x7F7FFFFF: 2, 0xFF7FFFFF: 2, 0x00800000: 3, 0x80800000: 3}
+COLUMN_SPECIALS = {0x7F800000: 1.5, 0xFF800000: 1.5, 0x7FC00000: 0.5, 0xFFC00123: 0.5,
+                   0x00000000: 4, 0x80000000: 4, 0x7F7FFFFF: 1, 0xFF7FFFFF: 1}
+TARGET_SPECIALS = {0x7F800000: 5, 0xFF800000: 5, 0x7FC00000: 1, 0x00000000: 15,
+                   0x80000000: 15, 0x00000005: 2, 0x7F7FFFFF: 3, 0xFF7FFFFF: 3}
+
+
+def special_value(rng, scale, chances):
+    draw = rng.uniform(0.0, 100.0)
+    for value, chance in chances.items():
+        if draw < chance:
+            return value
+        draw -= chance
+    return from_float(rng.uniform(-scale, scale))
+
+
+def private_rows(rng, plan, spare_rows):
+    """Lay out plan like build() and give every supernode its own pool of
+    target rows among later columns and spare rows. Rows repeat within a
+    panel, whose updates to one row are applied in panel order, so every
+    result stays exact."""
+    supernodes, unknowns = build(rng, [[(width, width) for width, _ in shapes] for shapes in plan],
+                                 spare_rows=spare_rows)
+    shapes = [shape for level in plan for shape in level]
+    spare = list(range(unknowns - spare_rows, unknowns))
+    rng.shuffle(spare)
+    taken = set()
+    for node, (width, height) in zip(supernodes, shapes):
+        node.height = height
+        count = height - width
+        if count == 0:
+            continue
+        later = [row for other in supernodes if other.level > node.level
+                 for row in range(other.first, other.first + other.width) if row not in taken]
+        distinct = max(1, (2 * count + 2) // 3)
+        pool = rng.sample(later, min(len(later), distinct // 4))
+        pool += [spare.pop() for _ in range(distinct - len(pool))]
+        taken.update(pool)
+        node.rows = pool + [rng.choice(pool) for _ in range(count - len(pool))]
+        rng.shuffle(node.rows)
+    return supernodes, unknowns
+
+
+class Census:
+    """Counts of the model's operations by kind, lane and bank."""
+
+    def __init__(self):
+        self.counts = {}
+
+    def __call__(self, operation, place, first, second, third, result):
+        if operation == "fma":
+            operands = [first, second.bits, third.bits]
+            lane = place % 2
+            if any(is_nan(value) for value in operands):
+                self.count("fma nan", lane)
+            if any(is_infinite(value) for value in operands) and not is_nan(result.bits):
+                self.count("fma infinite", lane)
+            if all(is_finite(value) for value in operands) and is_infinite(result.bits):
+                self.count("fma overflow", lane)
+            if result.bits == 0x80000000:
+                self.count("fma negative zero", lane)
+            if second.poisoned and not third.poisoned:
+                self.count("fma poison", lane)
+        else:
+            bank = place % 4
+            if is_infinite(first.bits) or is_infinite(second.bits):
+                self.count("add infinite", bank)
+            if is_infinite(first.bits) and is_infinite(second.bits) and first.bits != second.bits:
+                self.count("add invalid", bank)
+            if first.bits & 0x7FFFFFFF == 0 and second.bits & 0x7FFFFFFF == 0:
+                self.count("add zeros", bank)
+            if first.poisoned != second.poisoned:
+                self.count("add poison", bank)
+
+    def count(self, name, where):
+        self.counts[(name, where)] = self.counts.get((name, where), 0) + 1
+
+    def require(self, names, places, least):
+        for name in names:
+            for where in places:
+                seen = self.counts.get((name, where), 0)
+                assert seen >= least, "only %d of %s at %d" % (seen, name, where)
+
+
+def is_nan(value):
+    return value & 0x7F800000 == 0x7F800000 and value & 0x7FFFFF != 0
+
+
+def is_infinite(value):
+    return value & 0x7FFFFFFF == 0x7F800000
+
+
+def is_finite(value):
+    return value & 0x7F800000 != 0x7F800000
+
+
+def value_index(node, i, k):
+    return k * node.height - k * (k + 1) // 2 + i - k - 1
+
+
+def three_levels(rng):
+    # enough panels per level that every partition gets several
+    plan = []
+    for count, narrowest, widest, below in ((32, 2, 6, (4, 12)), (24, 2, 5, (4, 12)), (16, 1, 3, (0, 5))):
+        shapes = []
+        for _ in range(count):
+            width = rng.randint(narrowest, widest)
+            shapes.append((width, width + rng.randint(*below)))
+        plan.append(shapes)
+    return plan
+
+
+def case_special(case, rng):
+    census = Census()
+    case.model.trace = census
+
+    # special operands in every panel and right-hand side
+    supernodes, unknowns = private_rows(rng, three_levels(rng), spare_rows=420)
+    for node in supernodes:
+        values = [special_value(rng, 1.0, PANEL_SPECIALS) for _ in range(node.fmas)]
+
+        # rows of zeros, some behind a smallest normal whose product
+        # underflows to a zero of either sign
+        for i in range(node.width, node.height):
+            if rng.random() < 0.25:
+                for k in range(node.width):
+                    values[value_index(node, i, k)] = rng.choice([0, 0x80000000])
+                values[i - 1] = rng.choice([0x00800000, 0x80800000, 0, 0x80000000])
+        node.values = values
+    columns = set(row for node in supernodes for row in range(node.first, node.first + node.width))
+    rhs = [special_value(rng, 4.0, COLUMN_SPECIALS if row in columns else TARGET_SPECIALS)
+           for row in range(unknowns)]
+
+    # one zero update per panel onto a zero b
+    for node in supernodes:
+        single = [i for i in range(node.width, node.height)
+                  if node.rows.count(node.rows[i - node.width]) == 1]
+        if single:
+            i = rng.choice(single)
+            for k in range(node.width):
+                node.values[value_index(node, i, k)] = rng.choice([0, 0x80000000])
+            rhs[node.rows[i - node.width]] = rng.choice([0, 0x80000000])
+    stream = Stream(rng)
+    solve(stream, supernodes, unknowns, rhs)
+    egress = case.section(stream)
+    assert not any(beat[3] for beat in egress)
+    census.require(["fma nan", "fma infinite", "fma overflow"], [0, 1], 10)
+    census.require(["fma negative zero"], [0, 1], 2)
+    census.require(["add infinite"], [0, 1, 2, 3], 10)
+    census.require(["add zeros"], [0, 1, 2, 3], 2)
+
+    # poison in every panel, on both lanes and from every bank
+    census.counts = {}
+    supernodes, unknowns = private_rows(rng, three_levels(rng), spare_rows=480)
+    for node in supernodes:
+        node.values = [random_value(rng, 0.5 / node.width) for _ in range(node.fmas)]
+    rhs = right_hand_side(rng, unknowns)
+
+    def bank_word(row, kind):
+        word = secded_word(rhs[row])
+        if kind == "poison":
+            return poison(rhs[row])
+        if kind == "data":
+            return word ^ (1 << rng.randrange(32))
+        if kind == "double":
+            first, second = rng.sample(range(39), 2)
+            return word ^ (1 << first) ^ (1 << second)
+        if kind >= 0:
+            return word ^ (1 << (32 + kind))
+        return word
+
+    # each check bit, data bits, two bits, the poison pattern and clean
+    # words, in every bank, read by egress alone, by accumulates and by b
+    # reads
+    kinds = list(range(7)) * 2 + ["data", "poison", "poison", "double", -1, -1]
+    targets = set(row for node in supernodes for row in node.rows)
+    columns = [row for node in supernodes for row in range(node.first, node.first + node.width)]
+    untouched = [row for row in range(unknowns) if row not in targets and row not in columns]
+    raw_writes = []
+    for bank in range(4):
+        for rows, extra in ((untouched, 0), (sorted(targets), 2), (columns, 6)):
+            choices = [row for row in rows if row % 4 == bank]
+            wanted = kinds + ["poison"] * extra
+            picked = rng.sample(choices, min(len(choices), len(wanted)))
+            raw_writes += [(row, bank_word(row, kind)) for row, kind in zip(picked, wanted)]
+    rng.shuffle(raw_writes)
+    stream = Stream(rng)
+    solve(stream, supernodes, unknowns, rhs, raw_writes=raw_writes)
+    egress = case.section(stream)
+    flagged = sum(bin(beat[1]).count("1") for beat in egress)
+    assert 0 < flagged < unknowns // 2, flagged
+    census.require(["fma poison"], [0, 1], 20)
+    census.require(["add poison"], [0, 1, 2, 3], 10)
+    case.model.trace = None
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -548,6 +750,7 @@ CASES = {
     "errors": case_errors,
     "ahead": case_ahead,
     "reset": case_reset,
+    "special": case_special,
 }
 
 

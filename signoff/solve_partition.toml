@@ -36,6 +36,10 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# the bench runs the whole engine, whose banks sit in the spine
+[[macro]]
+name = "fakeram7_2048x39"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

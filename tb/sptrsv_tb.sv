@@ -931,6 +931,10 @@ module sptrsv_tb;
       "ecc": ready_percent = 80;
       "errors": ready_percent = 80;
       "ahead": stall_cycles = 400;
+      "special": begin
+        gap_percent = 5;
+        ready_percent = 60;
+      end
       "tap": case_name = "reset";
       "mbist_reset": case_name = "reset";
       default: ;
