@@ -126,6 +126,15 @@ set_input_delay  {*}$core_clock -min 0                  $scan_inputs
 set_output_delay {*}$core_clock -max $scan_output_delay $scan_outputs
 set_output_delay {*}$core_clock -min 0                  $scan_outputs
 
+# scan_en is held by case analysis in every sign-off mode but shift, where
+# it moves at the 10 ns shift clock. The implementation stages leave it
+# free for hold repair, and give its 7,000-load tree nine core periods,
+# one less than the shift period, so that repair does not chase it.
+if {$sdc_mode eq "implementation"} {
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold 8 -from [get_ports scan_en]
+}
+
 set_input_delay {*}$core_clock -max 500 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0   [get_ports rst_n]
 
