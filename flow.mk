@@ -81,7 +81,7 @@ place-partition: synth-partition
 	    SCAN_LEVEL=partition $(OPENROAD) flow/scripts/scan_swap.tcl
 	$(STAGE) --name place-partition --log $(PARTITION_DIR)/place.log \
 	    --output $(PARTITION_DIR)/3_place.odb --output $(PARTITION_DIR)/place.rpt \
-	    $(foreach file,$(PARTITION_DIR)/scan_swap.odb flow/scripts/place.tcl,--input $(file)) -- \
+	    $(foreach file,$(PARTITION_DIR)/scan_swap.odb flow/scripts/place.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/scan_swap.odb OUTPUT_DB=$(PARTITION_DIR)/3_place.odb \
 	    PLACE_DENSITY=0.62 $(OPENROAD) flow/scripts/place.tcl
 	$(STAGE) --name scan-stitch-partition --log $(PARTITION_DIR)/scan_stitch.log \
@@ -142,7 +142,7 @@ place-top: synth-top views-partition
 	    SCAN_LEVEL=top $(OPENROAD) flow/scripts/scan_swap.tcl
 	$(STAGE) --name place-top --log $(ENGINE_DIR)/place.log \
 	    --output $(ENGINE_DIR)/3_place.odb --output $(ENGINE_DIR)/place.rpt \
-	    $(foreach file,$(ENGINE_DIR)/scan_swap.odb flow/scripts/place.tcl,--input $(file)) -- \
+	    $(foreach file,$(ENGINE_DIR)/scan_swap.odb flow/scripts/place.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/scan_swap.odb OUTPUT_DB=$(ENGINE_DIR)/3_place.odb \
 	    PLACE_DENSITY=0.62 $(OPENROAD) flow/scripts/place.tcl
 	$(STAGE) --name scan-stitch-top --log $(ENGINE_DIR)/scan_stitch.log \
