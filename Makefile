@@ -21,7 +21,7 @@ include model.mk
 
 # ---------------------------------------------------------------- tests
 unit:
-	$(PYTHON) tests/unit/arith/run.py --build build/unit/arith
+	$(PYTHON) tests/unit/arith/run.py build/unit/arith
 
 mbist-fault:
 	$(PYTHON) tests/mbist_fault/run.py --build build/mbist_fault
@@ -49,8 +49,10 @@ ci:
 	$(PYTHON) scripts/ci.py --threads $(THREADS)
 
 # ---------------------------------------------------------------- sign-off
+# The top has no clock-tree or routing stage yet, so its run fails at
+# every check after placement.
 signoff:
-	$(MAKE) route-partition route-top
+	$(MAKE) finish-partition place-top
 	signoff run signoff/$(PARTITION).toml
 	signoff run signoff/$(TOP).toml
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # flow.mk
-# Synthesis, floorplan, power grid and placement targets
+# Synthesis, floorplan, power grid, placement and routing targets
 # ----------------------------------------------------------------------
 
 # ======================================================================
@@ -42,7 +42,8 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	FLOORPLAN_SETTINGS=$(CURDIR)/flow/$(1)/floorplan_settings.tcl \
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
-.PHONY: synth-partition place-partition views-partition synth-top place-top
+.PHONY: synth-partition place-partition cts-partition route-partition finish-partition
+.PHONY: views-partition synth-top place-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 
 # ======================================================================
@@ -89,6 +90,29 @@ place-partition: synth-partition
 	    $(foreach file,$(PARTITION_DIR)/3_place.odb $(SCAN_TCL) flow/scripts/scan_stitch.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb OUTPUT_DB=$(PARTITION_DIR)/3_stitched.odb \
 	    OUTPUT_NETLIST=$(PARTITION_DIR)/3_stitched.v SCAN_LEVEL=partition $(OPENROAD) flow/scripts/scan_stitch.tcl
+
+cts-partition: place-partition
+	$(STAGE) --name cts-partition --log $(PARTITION_DIR)/cts.log \
+	    --output $(PARTITION_DIR)/4_cts.odb --output $(PARTITION_DIR)/cts.rpt \
+	    $(foreach file,$(PARTITION_DIR)/3_stitched.odb $(STAGE_TCL) flow/scripts/cts.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb OUTPUT_DB=$(PARTITION_DIR)/4_cts.odb \
+	    $(OPENROAD) flow/scripts/cts.tcl
+
+route-partition: cts-partition
+	$(STAGE) --name route-partition --log $(PARTITION_DIR)/route.log \
+	    --output $(PARTITION_DIR)/5_route.odb --output $(PARTITION_DIR)/5_route.spef --output $(PARTITION_DIR)/route.rpt \
+	    $(foreach file,$(PARTITION_DIR)/4_cts.odb $(STAGE_TCL) flow/scripts/route.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb OUTPUT_DB=$(PARTITION_DIR)/5_route.odb \
+	    $(OPENROAD) flow/scripts/route.tcl
+
+finish-partition: route-partition
+	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
+	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
+	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds \
+	    $(foreach file,$(PARTITION_DIR)/5_route.odb $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_route.odb OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
+	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds \
+	    $(OPENROAD) flow/scripts/finish.tcl
 
 # Views from the placed partition stand in until it is routed. Each
 # corner is written in a session of its own.

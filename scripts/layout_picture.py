@@ -44,9 +44,6 @@ for instance in top.each_inst():
         continue
     origin = instance.trans.disp
     if name.startswith("fakeram") or name.startswith("solve_partition"):
-        width, height = sizes[name]
-        outline = pya.Box(0, 0, int(width / source.dbu), int(height / source.dbu))
-        canvas.shapes(macro_layer).insert(outline.transformed(instance.trans))
         continue
     if name.startswith("VIA") or "TAPCELL" in name or "FILLER" in name or "DECAP" in name:
         continue
@@ -56,6 +53,23 @@ for (column, row), count in counts.items():
     if count >= 3:
         canvas.shapes(cell_layer).insert(pya.Box(column * bin_size, row * bin_size,
                                                  (column + 1) * bin_size, (row + 1) * bin_size))
+
+# macros from the DEF's own placement, whose location is the lower-left
+# corner of the turned outline; dummy masters give no usable transform
+units = 1000.0
+for line in open(def_file):
+    words = line.replace("(", " ").replace(")", " ").split()
+    if words[:1] == ["UNITS"]:
+        units = float(words[3])
+    if len(words) >= 8 and words[0] == "-" and words[2] in sizes and words[2].startswith(("fakeram", "solve_partition")):
+        place = words.index("FIXED") if "FIXED" in words else words.index("PLACED") if "PLACED" in words else None
+        if place is None:
+            continue
+        x, y, orientation = float(words[place + 1]) / units, float(words[place + 2]) / units, words[place + 3]
+        width, height = sizes[words[2]]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        canvas.shapes(macro_layer).insert(pya.DBox(x, y, x + width, y + height).to_itype(source.dbu))
 
 # rendered from a file, which the headless view handles reliably
 sketch = png + ".gds"

@@ -43,5 +43,7 @@ set pin_groups {
 
 set top_routing_layer  M7
 set top_supply_layer   M9
+set chain_count        8
+set chain_balance      1.05
 set bump_pitch         50.0
 set bump_offset        25.0

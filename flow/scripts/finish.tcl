@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------
+# finish.tcl
+# Fill, final database and GDS stream
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+
+# ======================================================================
+# Fill
+# ======================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ======================================================================
+# Final views
+# ======================================================================
+
+write_db      $::env(OUTPUT_DB)
+write_def     $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)
+
+# ======================================================================
+# GDS stream
+# ======================================================================
+
+# KLayout reads LEF paths relative to the DEF's folder, so the layer
+# file is written beside the DEF. Streamed from elsewhere, the GDS loses
+# its vias with only a warning.
+set def_dir [file dirname [file normalize $::env(OUTPUT_DEF)]]
+set layers  $def_dir/klayout.lyt
+
+exec python3 $::env(UTILS_DIR)/generate_klayout_tech.py \
+    --template      $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output        $layers \
+    --lef-files     $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
+    --reference-dir $def_dir \
+    --use-relative-paths
+
+# The panel and index memories have no layout, so they stream as empty
+# cells from their LEF outlines.
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+
+exec klayout -zz \
+    -rd design_name=[$block getName] \
+    -rd in_def=[file normalize $::env(OUTPUT_DEF)] \
+    -rd in_files=$::env(GDS_FILES) \
+    -rd seal_file= \
+    -rd out_file=[file normalize $::env(OUTPUT_GDS)] \
+    -rd tech_file=$layers \
+    -rd layer_map= \
+    -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr

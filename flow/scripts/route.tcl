@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Global and detailed routing of the partition
+# ----------------------------------------------------------------------
+
+# Port budgets follow the built tree from here on
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+set output_dir [file dirname $::env(OUTPUT_DB)]
+set report     $::env(REPORT_DIR)/route.rpt
+close [open $report w]
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# The partition stops at M6, which carries its supply pins
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# M2 and M3 carry most of the pin access, so they keep more room for
+# the detailed router than the upper layers do.
+set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M3    0.35
+set_global_routing_layer_adjustment M4-M6 0.15
+
+pin_access
+
+# Overflow ends the stage here, before hours of detailed routing
+if {[catch {global_route \
+        -congestion_iterations   50 \
+        -congestion_report_file  $::env(REPORT_DIR)/congestion.rpt \
+        -verbose} message]} {
+    write_db $output_dir/5_1_grt_failed.odb
+    error "global route overflows, see $::env(REPORT_DIR)/congestion.rpt: $message"
+}
+
+# ======================================================================
+# Repair at global route
+# ======================================================================
+
+# Mean arrivals move with the routed clock wires, and the port budgets
+# with them, so the constraints are read again on each new estimate.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+
+set_placement_padding -global -left 1 -right 1
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 12
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -corner slow >> $report
+report_checks -path_delay min -corner fast >> $report
+
+write_guides $output_dir/route.guide
+write_db $output_dir/5_1_grt.odb
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+detailed_route \
+    -output_drc           $::env(REPORT_DIR)/route_drc.rpt \
+    -output_maze          $output_dir/maze.log \
+    -drc_report_iter_step 5 \
+    -verbose              1
+
+write_db $::env(OUTPUT_DB)
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+# One extraction serves both corners. Read once for both, the SPEF left
+# fast-corner hold a few ps away from sign-off's, so each corner reads
+# it under its own name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output_dir/5_route.spef
+read_spef -corner slow $output_dir/5_route.spef
+read_spef -corner fast $output_dir/5_route.spef
+read_sdc $::env(SDC)
+
+report_design_area >> $report
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_clock_latency -clocks clk -include_internal_latency -scenes slow >> $report
+report_checks -path_delay max -corner slow >> $report
+report_checks -path_delay min -corner fast >> $report

@@ -1,0 +1,28 @@
+.. ======================================================================
+.. README.rst
+.. Table of the runs of both levels
+.. ======================================================================
+
+Runs
+====
+
+Each run that decided something is listed below with its record. WNS,
+TNS and hold of R01 to R05 are at placement with ideal clocks and
+estimated wires. R06 is after the clock tree and global route, with hold
+at the fast corner. No run has reached detailed routing, so there is no
+DRC count yet.
+
+=====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
+Run    Level and stage reached          RTL         WNS (ps)   TNS (ps)    hold (ps)   overflow  DRC    cells
+=====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
+R01    partition, global placement      pre ceade5b +65.2      0           -19.0       n/a       n/a    50,446
+R02    top, global placement            pre 2a60f3b -112.3     -12,098     -3.5        n/a       n/a    83,568
+R03    both, scan stitched (scratch)    pre 2a60f3b n/a        n/a         n/a         n/a       n/a    n/a
+R04    partition, scan stitched         0dd5cfe     +81.8      0           -19.8       n/a       n/a    40,569
+R05    top, scan stitched               0dd5cfe     +56.6      0           +0.8        n/a       n/a    43,749
+R06    partition, global route          0dd5cfe     -94.4      -358        +12.0       0         n/a    41,510
+=====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
+
+Each run has a record in this folder, named after its number. The
+pictures show the placed partition of R04 and the placed top of R05, drawn
+from their DEF by the project's picture script.
