@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases signoff clean
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases signoff signoff-checks clean
 
 all: place-partition
 
@@ -49,12 +49,21 @@ ci:
 	$(PYTHON) scripts/ci.py --threads $(THREADS)
 
 # ---------------------------------------------------------------- sign-off
-# The top has no clock-tree or routing stage yet, so its run fails at
-# every check after placement.
-signoff:
-	$(MAKE) finish-partition place-top
-	signoff run signoff/$(PARTITION).toml
-	signoff run signoff/$(TOP).toml
+# Both levels from a clean checkout to GDS and hand-off views, then the
+# sign-off command at each level and the project's own checks of the
+# final layouts. The partition is signed off first, because the top's
+# levels check reads its run.
+SIGNOFF_OUT ?= build/signoff
+
+signoff: finish-partition handoff-partition finish-top
+	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks: check-out-gate check-chains
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+
+SIGNOFF_CHECKS ?=
 
 clean:
 	rm -rf build/*

@@ -92,7 +92,7 @@
    "+test=errors",
    "+test=ahead",
    "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=tap",
+   "+test=tap +tap_pause",
    "+test=mbist_reset",
    "+test=special +seed=1"
   ],

@@ -43,18 +43,20 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
 .PHONY: synth-partition place-partition cts-partition route-partition finish-partition
-.PHONY: views-partition synth-top place-top
+.PHONY: views-partition handoff-partition synth-top place-top cts-top route-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 
 # ======================================================================
 # Partition
 # ======================================================================
 
+# Synthesis takes its clock from ABC_CLOCK_PERIOD_IN_PS in the level's
+# settings, so the constraints are no input of it.
 synth-partition:
 	@mkdir -p $(PARTITION_DIR)
 	$(STAGE) --name synth-partition --log $(PARTITION_DIR)/synth.log \
 	    --output $(PARTITION_DIR)/1_synth.v --output $(PARTITION_DIR)/vars.tcl \
-	    $(foreach file,$(RTL_FILES) flow/solve_partition/config.mk constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(foreach file,$(RTL_FILES) flow/solve_partition/config.mk,--input $(file)) -- \
 	    sh -c '$(call orfs,solve_partition,clean_synth) && \
 	           $(call orfs,solve_partition,$(call orfs_results,solve_partition)/1_2_yosys.v vars) && \
 	           cp $(call orfs_results,solve_partition)/1_2_yosys.v $(PARTITION_DIR)/1_synth.v && \
@@ -103,7 +105,7 @@ route-partition: cts-partition
 	    --output $(PARTITION_DIR)/5_route.odb --output $(PARTITION_DIR)/5_route.spef --output $(PARTITION_DIR)/route.rpt \
 	    $(foreach file,$(PARTITION_DIR)/4_cts.odb $(STAGE_TCL) flow/scripts/route.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb OUTPUT_DB=$(PARTITION_DIR)/5_route.odb \
-	    $(OPENROAD) flow/scripts/route.tcl
+	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/route.tcl
 
 finish-partition: route-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
@@ -114,21 +116,41 @@ finish-partition: route-partition
 	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds \
 	    $(OPENROAD) flow/scripts/finish.tcl
 
-# Views from the placed partition stand in until it is routed. Each
-# corner is written in a session of its own.
-views-partition: place-partition
+# The top is built against views of the partition after its clock tree,
+# which carry the tree's latency. Each corner is written in a session of
+# its own.
+views-partition: cts-partition
 	$(STAGE) --name views-partition-slow --log $(PARTITION_DIR)/views_slow.log \
 	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/views/solve_partition.lef \
-	    $(foreach file,$(PARTITION_DIR)/3_stitched.odb flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb VIEW_CORNER=slow \
+	    $(foreach file,$(PARTITION_DIR)/4_cts.odb flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/views/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name views-partition-fast --log $(PARTITION_DIR)/views_fast.log \
 	    --output $(PARTITION_DIR)/views/solve_partition_fast.lib \
-	    $(foreach file,$(PARTITION_DIR)/3_stitched.odb flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb VIEW_CORNER=fast \
+	    $(foreach file,$(PARTITION_DIR)/4_cts.odb flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
+
+# Hand-off views of the routed partition, with its extracted parasitics
+handoff-partition: finish-partition
+	$(STAGE) --name handoff-partition-slow --log $(PARTITION_DIR)/handoff_slow.log \
+	    --output $(PARTITION_DIR)/solve_partition_slow.lib --output $(PARTITION_DIR)/solve_partition.lef \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_route.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
+	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
+	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/solve_partition.lef \
+	    $(OPENROAD) flow/scripts/views.tcl
+	$(STAGE) --name handoff-partition-fast --log $(PARTITION_DIR)/handoff_fast.log \
+	    --output $(PARTITION_DIR)/solve_partition_fast.lib \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_route.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
+	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
+	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_fast.lib \
+	    $(OPENROAD) flow/scripts/views.tcl
+	cp $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/solve_partition.v
+	cp $(CURDIR)/constraints/solve_partition/func.sdc $(PARTITION_DIR)/solve_partition.sdc
 
 # ======================================================================
 # Engine top
@@ -138,7 +160,7 @@ synth-top: synth-partition
 	@mkdir -p $(ENGINE_DIR)
 	$(STAGE) --name synth-top --log $(ENGINE_DIR)/synth.log \
 	    --output $(ENGINE_DIR)/1_synth.v --output $(ENGINE_DIR)/vars.tcl \
-	    $(foreach file,$(RTL_FILES) $(PARTITION_DIR)/solve_partition_stub.v flow/sptrsv_engine/config.mk constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(foreach file,$(RTL_FILES) $(PARTITION_DIR)/solve_partition_stub.v flow/sptrsv_engine/config.mk,--input $(file)) -- \
 	    sh -c '$(call orfs,sptrsv_engine,clean_synth) && \
 	           $(call orfs,sptrsv_engine,$(call orfs_results,sptrsv_engine)/1_2_yosys.v vars) && \
 	           cp $(call orfs_results,sptrsv_engine)/1_2_yosys.v $(ENGINE_DIR)/1_synth.v && \
@@ -174,6 +196,30 @@ place-top: synth-top views-partition
 	    $(foreach file,$(ENGINE_DIR)/3_place.odb $(SCAN_TCL) flow/scripts/scan_stitch.tcl,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_place.odb OUTPUT_DB=$(ENGINE_DIR)/3_stitched.odb \
 	    OUTPUT_NETLIST=$(ENGINE_DIR)/3_stitched.v SCAN_LEVEL=top $(OPENROAD) flow/scripts/scan_stitch.tcl
+
+cts-top: place-top
+	$(STAGE) --name cts-top --log $(ENGINE_DIR)/cts.log \
+	    --output $(ENGINE_DIR)/4_cts.odb --output $(ENGINE_DIR)/cts.rpt \
+	    $(foreach file,$(ENGINE_DIR)/3_stitched.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/cts.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_stitched.odb OUTPUT_DB=$(ENGINE_DIR)/4_cts.odb \
+	    $(OPENROAD) flow/scripts/cts.tcl
+
+route-top: cts-top
+	$(STAGE) --name route-top --log $(ENGINE_DIR)/route.log \
+	    --output $(ENGINE_DIR)/5_route.odb --output $(ENGINE_DIR)/5_route.spef --output $(ENGINE_DIR)/route.rpt \
+	    $(foreach file,$(ENGINE_DIR)/4_cts.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/route.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/4_cts.odb OUTPUT_DB=$(ENGINE_DIR)/5_route.odb \
+	    ROUTE_TOP_LAYER=M7 $(OPENROAD) flow/scripts/route.tcl
+
+finish-top: route-top handoff-partition
+	$(STAGE) --name finish-top --log $(ENGINE_DIR)/finish.log \
+	    --output $(ENGINE_DIR)/6_final.odb --output $(ENGINE_DIR)/6_final.def \
+	    --output $(ENGINE_DIR)/6_final.v --output $(ENGINE_DIR)/6_final.gds \
+	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/views/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
+	    OUTPUT_DEF=$(ENGINE_DIR)/6_final.def OUTPUT_NETLIST=$(ENGINE_DIR)/6_final.v OUTPUT_GDS=$(ENGINE_DIR)/6_final.gds \
+	    PARTITION_LEF=$(PARTITION_DIR)/views/solve_partition.lef PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
+	    $(OPENROAD) flow/scripts/finish.tcl
 
 # ======================================================================
 # Checks
@@ -216,7 +262,7 @@ ci-flow: place-partition check-floorplan-selftest
 
 # Stream ports against the neighbour's 600 ps clock. It needs a
 # database with a clock tree, and SPEF_SLOW and SPEF_FAST once routed.
-PORTS_DB ?= $(ENGINE_DIR)/cts.odb
+PORTS_DB ?= $(ENGINE_DIR)/4_cts.odb
 
 ports-600ps:
 	$(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
@@ -254,3 +300,22 @@ shift-sim-top: place-partition place-top
 	$(FLOW_PIN) $(PYTHON) scripts/scan/shift_sim.py --netlist $(ENGINE_DIR)/3_stitched.v \
 	    --chains $(ENGINE_DIR)/scan_chains.rpt --partition-netlist $(PARTITION_DIR)/3_stitched.v \
 	    --partition-chains $(PARTITION_DIR)/scan_chains.rpt --work $(ENGINE_DIR)/shift_sim
+
+# ======================================================================
+# Scan output gating
+# ======================================================================
+
+.PHONY: check-out-gate check-out-gate-selftest
+
+check-out-gate: finish-partition
+	$(FLOW_PIN) openroad -exit -no_init -python scripts/scan/check_out_gate.py --odb $(PARTITION_DIR)/6_final.odb
+
+# The check must be seen to fail: the placed partition before stitching
+# ties its scan outputs off.
+check-out-gate-selftest: place-partition
+	@if $(FLOW_PIN) openroad -exit -no_init -python scripts/scan/check_out_gate.py \
+	    --odb $(PARTITION_DIR)/3_place.odb > $(BUILD)/out_gate_selftest.log 2>&1; then \
+	    echo "check_out_gate passed ungated scan outputs"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/out_gate_selftest.log | head -3; echo "check_out_gate rejected the ungated partition as expected"; \
+	fi

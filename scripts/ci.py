@@ -20,6 +20,7 @@ FUNCTION_LANE = [
     ("arith-unit", "make unit"),
     ("mbist-fault", "make mbist-fault"),
     ("xprop-reset", "make xprop"),
+    ("signoff-top-coverage", "signoff run signoff/sptrsv_engine.toml --only lock,design,coverage"),
 ]
 FLOW_LANE = [
     ("partition-flow-to-placement", "make ci-flow"),

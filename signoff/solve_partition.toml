@@ -78,3 +78,8 @@ input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that the stitch stage puts where a chain changes clock branch, and at each partition chain's end; transparent while the clock is low, they hold the bit across the change"

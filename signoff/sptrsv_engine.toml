@@ -3,7 +3,7 @@
 # Sign-off configuration of the block top
 # ----------------------------------------------------------------------
 
-include  = "signoff/sptrsv_engine.limits.toml"
+include  = ["signoff/sptrsv_engine.limits.toml", "signoff/sptrsv_engine.bumps.toml"]
 design   = "design.json"
 patience = 6
 
@@ -51,3 +51,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that the stitch stage puts where a chain changes clock branch, and at each partition chain's end; transparent while the clock is low, they hold the bit across the change"

@@ -549,6 +549,43 @@ module sptrsv_tb;
     tap_shift(1'b0, length, data_in, data_out);
   endtask
 
+  // From Run-Test/Idle to Run-Test/Idle through Pause, with the first
+  // split bits shifted before it. A split of 0 goes from Capture straight
+  // to Exit1, and a split of length from Exit2 straight to Update.
+  task automatic tap_shift_paused(input bit instruction, input int length, input int split,
+                                  input logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+    data_out = '0;
+    tap_step(split == 0, 1'b0, unused);
+    for (int index = 0; index < split; index++) begin
+      logic out;
+      tap_step(index == split - 1, data_in[index], out);
+      data_out[index] = out;
+    end
+
+    // Exit1, three cycles in Pause, Exit2
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+
+    if (split < length) begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int index = split; index < length; index++) begin
+        logic out;
+        tap_step(index == length - 1, data_in[index], out);
+        data_out[index] = out;
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic check_idcode(input string when);
     logic [3:0]  captured;
     logic [63:0] out;
@@ -838,6 +875,36 @@ module sptrsv_tb;
 
     // solve after the BIST, whose runs leave the memories undefined
     play(3, 4);
+
+    if ($test$plusargs("tap_pause")) begin
+      test_tap_pause();
+    end
+  endtask
+
+  // Pause-DR and Pause-IR, entered with and without shifts around them
+  task automatic test_tap_pause();
+    logic [3:0]  captured;
+    logic [63:0] out;
+    int          splits [3] = '{13, 0, 32};
+
+    tap_instruction(IR_IDCODE, captured);
+    foreach (splits[entry]) begin
+      tap_shift_paused(1'b0, 32, splits[entry], 64'd0, out);
+      if (out[31:0] !== IDCODE_VALUE) begin
+        mismatch($sformatf("IDCODE paused after %0d bits: %08h, expected %08h",
+                           splits[entry], out[31:0], IDCODE_VALUE));
+      end
+    end
+
+    tap_shift_paused(1'b1, 4, 0, {60'd0, IR_BYPASS}, out);
+    if (out[3:0] !== 4'b0001) mismatch($sformatf("IR capture paused before the shift %04b, expected 0001", out[3:0]));
+    tap_data(16, 64'h0000_0000_0000_b5a3, out);
+    if (out[15:0] !== 16'h6b46) mismatch($sformatf("bypass after a paused IR scan shifted out %04h, expected 6b46", out[15:0]));
+
+    tap_shift_paused(1'b1, 4, 4, {60'd0, IR_IDCODE}, out);
+    if (out[3:0] !== 4'b0001) mismatch($sformatf("IR capture paused after the shift %04b, expected 0001", out[3:0]));
+    tap_data(32, 64'd0, out);
+    if (out[31:0] !== IDCODE_VALUE) mismatch($sformatf("IDCODE after a paused IR scan %08h, expected %08h", out[31:0], IDCODE_VALUE));
   endtask
 
   // Reset in each clk cycle of the TCK-to-clk transfer of the BIST run

@@ -146,6 +146,15 @@ if {$sdc_mode eq "shift"} {
     set scan_input_delay  4500
     set scan_output_delay 4500
 }
+# scan_out is the chain's lockup latch gated by scan_en, so it carries
+# data in shift mode only, where its 4500 ps budget of a 10000 ps period
+# applies; in every other mode scan_en is held low and the port is
+# constant. The implementation stages run at the core period with
+# scan_en free, where the latch's half-cycle launch cannot meet 450 ps
+# and would only draw needless repair, so they give it no outside share.
+if {$sdc_mode eq "implementation"} {
+    set scan_output_delay 0
+}
 set_input_delay  {*}$core_clock -max $scan_input_delay  $scan_inputs
 set_input_delay  {*}$core_clock -min 0                  $scan_inputs
 set_output_delay {*}$core_clock -max $scan_output_delay $scan_outputs

@@ -63,6 +63,15 @@ switch $sdc_mode {
     }
 }
 
+# Each partition drives its scan_out through an AND with its scan_en
+# pin, which the top feeds from the scan_en port, so the pins are low
+# wherever scan_en is held low. The partition's timing view has no
+# condition on that arc, so the constant is stated here. The gate is
+# checked on the routed partition by scripts/scan/check_out_gate.py.
+if {$sdc_mode in {func capture mbist}} {
+    set_case_analysis 0 [get_pins {u_part*/scan_out[*]}]
+}
+
 # ======================================================================
 # Derates
 # ======================================================================
@@ -121,6 +130,13 @@ if {$sdc_mode eq "shift"} {
     set scan_input_delay  4000
     set scan_output_delay 4000
 }
+# A partition's scan_out leaves its lockup latch half a cycle late, so
+# it meets its budget only at the shift period. The implementation
+# stages run at the core period with scan_en free and would only draw
+# needless repair on it, so they give the scan outputs no outside share.
+if {$sdc_mode eq "implementation"} {
+    set scan_output_delay 0
+}
 set_input_delay  {*}$core_clock -max $scan_input_delay  $scan_inputs
 set_input_delay  {*}$core_clock -min 0                  $scan_inputs
 set_output_delay {*}$core_clock -max $scan_output_delay $scan_outputs
@@ -140,8 +156,9 @@ set_input_delay {*}$core_clock -min 0   [get_ports rst_n]
 
 # rst_n is asynchronous at the pin and is synchronized inside. Its path
 # to the first synchronizer stage is bounded to one core period, and
-# holds no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# holds no hold check. The bound keeps the clock latency, because the
+# input delay above already counts the mean arrival.
+set_max_delay 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ---------------------------------------------------------------- tck

@@ -14,11 +14,13 @@ set block [ord::get_db_block]
 # ======================================================================
 
 # The tree builder gives macros a tree of their own, which clocks them
-# well ahead of the registers. Their pins come off the clock here and go
-# back on the register tree once it is built.
+# well ahead of the registers. The SRAMs' pins come off the clock here
+# and go back on the register tree once it is built. Hardened partitions
+# stay on the macro tree, which starts them early by their own insertion
+# delay.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} {
         continue
     }
     set pin [$inst findITerm clk]

@@ -33,10 +33,18 @@ write_verilog $::env(OUTPUT_NETLIST)
 set def_dir [file dirname [file normalize $::env(OUTPUT_DEF)]]
 set layers  $def_dir/klayout.lyt
 
+# The top places the partition from its abstract and merges its GDS
+set lefs      [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+set gds_files $::env(GDS_FILES)
+if {[info exists ::env(PARTITION_LEF)]} {
+    lappend lefs [file normalize $::env(PARTITION_LEF)]
+    lappend gds_files [file normalize $::env(PARTITION_GDS)]
+}
+
 exec python3 $::env(UTILS_DIR)/generate_klayout_tech.py \
     --template      $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
     --output        $layers \
-    --lef-files     $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
+    --lef-files     {*}$lefs \
     --reference-dir $def_dir \
     --use-relative-paths
 
@@ -47,7 +55,7 @@ set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz \
     -rd design_name=[$block getName] \
     -rd in_def=[file normalize $::env(OUTPUT_DEF)] \
-    -rd in_files=$::env(GDS_FILES) \
+    -rd in_files=$gds_files \
     -rd seal_file= \
     -rd out_file=[file normalize $::env(OUTPUT_GDS)] \
     -rd tech_file=$layers \

@@ -89,6 +89,18 @@ puts [format "Floorplan: top cells %.1f um2, spine %.3f um, die %.3f x %.3f um (
 # Partitions
 # ======================================================================
 
+# Macro pins lie on M4 tracks of their own outline (0.048 um pitch,
+# 0.012 um offset), so each macro's origin is moved, inward, to where
+# those pins land on the engine's M4 tracks. Off them, the router finds
+# no access point for some pins (run R08).
+proc on_m4_tracks {y height flipped inward} {
+    set pitch 0.048
+    set shift [expr {$flipped ? 0.024 - $height : 0.0}]
+    set steps [expr {($y - $shift) / $pitch}]
+    set steps [expr {$inward eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {$steps * $pitch + $shift}]
+}
+
 # Each copy sits in its corner, turned so that its pin edge faces the
 # spine and its test and clock corner faces the engine centre.
 foreach inst $partitions {
@@ -98,6 +110,8 @@ foreach inst $partitions {
     lassign [dict get $partition_places $index] vertical horizontal orient
     set x [expr {$horizontal eq "west" ? $core_left : $core_right - $partition_width}]
     set y [expr {$vertical eq "south" ? $core_bottom : $core_top - $partition_height}]
+    set y [on_m4_tracks $y $partition_height [expr {$orient in {MX R180}}] \
+        [expr {$vertical eq "south" ? "up" : "down"}]]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -112,7 +126,7 @@ foreach inst $partitions {
 # pairs, with the west, centre and east logic columns facing their pins.
 set column [expr {($spine_width - 4 * $bank_width) / 3.0}]
 set x [expr {$spine_left + $column}]
-set y [expr {$core_top - $bank_height}]
+set y [on_m4_tracks [expr {$core_top - $bank_height}] $bank_height 0 down]
 foreach inst $banks orient $bank_orients {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -129,7 +143,7 @@ foreach inst $banks orient $bank_orients {
 set inst [lindex $tables 0]
 set x [expr {($spine_left + $spine_right - [microns [$table_master getWidth]]) / 2.0}]
 set x [expr {0.054 * round($x / 0.054)}]
-set y [expr {$core_bottom + $table_lift}]
+set y [on_m4_tracks [expr {$core_bottom + $table_lift}] 0 0 up]
 $inst setOrient $table_orient
 $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 $inst setPlacementStatus FIRM

@@ -93,9 +93,14 @@ if {[llength $panel_memories] != 4 || [llength $index_maps] != 1} {
     error "expected four panel memories and one index map"
 }
 
+# The memory pins lie on M4 tracks of their own outline (0.048 um pitch,
+# 0.012 um offset), so the row starts on a multiple of the M4 pitch.
+# At the core's 1.08 um they fell half a pitch off the tracks and the
+# router found no path to some of them (run R07).
 set core [$block getCoreArea]
 set x [$core xMin]
-set y [$core yMin]
+set pitch [expr {round(0.048 * $dbu)}]
+set y [expr {$pitch * int(ceil(double([$core yMin]) / $pitch))}]
 foreach inst [concat $panel_memories $index_maps] orient $macro_orients {
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -137,11 +142,15 @@ place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 0 -min_distan
 # Taps
 # ======================================================================
 
+# The memory pins sit at the pin edge on M4 and are reached only along
+# M4 from the channel. Rows are cut back further beside the macros, so
+# that no cell, and none of the hold buffers that repair puts beside the
+# pins, blocks those tracks (run R07).
 tapcell \
     -distance       25 \
     -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master  $::env(TAP_CELL_NAME) \
-    -halo_width_x   $macro_halo \
+    -halo_width_x   [expr {max($macro_halo, $pin_keepout)}] \
     -halo_width_y   $macro_halo
 
 write_db $::env(OUTPUT_DB)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # route.tcl
-# Global and detailed routing of the partition
+# Global and detailed routing
 # ----------------------------------------------------------------------
 
 # Port budgets follow the built tree from here on
@@ -18,14 +18,16 @@ close [open $report w]
 # Global route
 # ======================================================================
 
-# The partition stops at M6, which carries its supply pins
-set_routing_layers -signal M2-M6 -clock M4-M6
+# The partition stops at M6, which carries its supply pins. The top
+# routes to M7 and keeps M8 and M9 for power.
+set top_layer $::env(ROUTE_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # M2 and M3 carry most of the pin access, so they keep more room for
 # the detailed router than the upper layers do.
 set_global_routing_layer_adjustment M2    0.45
 set_global_routing_layer_adjustment M3    0.35
-set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 pin_access
 

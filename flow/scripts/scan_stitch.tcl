@@ -16,7 +16,8 @@ set latch_master [$database findMaster DLLx1_ASAP7_75t_L]
 
 # A partition's scan_out changes half a cycle after the launching edge,
 # through a lockup latch, to give hold margin to whatever captures it
-# outside. The top's chains end on its own pins without one.
+# outside, and is gated by scan_en (add_out_gate below). The top's
+# chains end on its own pins without either.
 set end_latch [expr {$level eq "partition"}]
 
 # Registers of a sync_cell keep the instance path in their names. The
@@ -207,6 +208,25 @@ proc add_latch {chain position clock_net data_net near} {
     return $output
 }
 
+# A partition's scan_out is the lockup latch's output ANDed with scan_en.
+# Outside shift the port then stays low: the spine's long scan wires do
+# not toggle in functional use, and the latch's half-cycle path exists
+# only in shift mode, whose 10 ns period times it. With scan_en low the
+# port matches the synthesized netlist, which ties it low.
+set gate_master [$database findMaster AND2x2_ASAP7_75t_L]
+proc add_out_gate {chain data_net near} {
+    global block gate_master
+    set name [format "scan_out_gate_%d" $chain]
+    set inst [odb::dbInst_create $block $gate_master $name]
+    set output [odb::dbNet_create $block ${name}_y]
+    [$inst findITerm A] connect $data_net
+    [$inst findITerm B] connect [port_net scan_en]
+    [$inst findITerm Y] connect $output
+    $inst setLocation {*}[$near getLocation]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
 proc port_net {name} {
     global block
     set port [$block findBTerm $name]
@@ -288,6 +308,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$end_latch} {
         set net [add_latch $chain [llength $members] [[$previous findITerm CLK] getNet] $net $previous]
         incr chain_latches
+        set net [add_out_gate $chain $net $previous]
     }
 
     # The port leaves its tie-off for the chain's last net

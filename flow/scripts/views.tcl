@@ -14,11 +14,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(INPUT_DB)
 
+# A database with a built tree gives the model its real clock latency
+if {[info exists ::env(VIEW_CLOCK_TREE)] && $::env(VIEW_CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
+
 # Clock ports stay undriven, so the model does not count the driver
 set ::env(SDC_VIEWS) 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(INPUT_SPEF)]} {
+    read_spef $::env(INPUT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+read_sdc $::env(SDC)
 
 write_timing_model -library_name solve_partition_$corner $::env(OUTPUT_LIB)
 if {[info exists ::env(OUTPUT_LEF)]} {

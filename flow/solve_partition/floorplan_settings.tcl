@@ -18,8 +18,11 @@ set core_margin        1.08
 # Macros
 # ======================================================================
 
-# Pairs of panel memories face each other across a pin channel
-set pin_channel        12.0
+# Pairs of panel memories face each other across a pin channel. Each
+# channel takes about 400 memory pins and their hold buffers; at 12 um
+# the detailed router found no path to some of them (run R07).
+set pin_channel        18.0
+set pin_keepout        3.0
 set macro_halo         2.0
 set macro_orients      {MY R0 MY R0 MY}
 
