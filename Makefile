@@ -12,12 +12,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases signoff signoff-checks clean
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases xprop xprop-netlist xprop-netlist-selftest \
+        signoff signoff-checks clean
 
 all: place-partition
 
 include flow.mk
 include model.mk
+include timing.mk
+include gate.mk
 
 # ---------------------------------------------------------------- tests
 unit:
@@ -44,6 +47,24 @@ early: place-partition synth-top
 xprop:
 	$(PYTHON) scripts/xprop/run.py --build build/xprop
 
+# CI has the placed partition and the synthesized top. Sign-off sets the
+# final netlists of both levels.
+XPROP_NETLISTS ?= build/$(TOP)/1_synth.v build/$(PARTITION)/3_stitched.v
+
+xprop-netlist: place-partition synth-top xprop-netlist-selftest
+	$(PYTHON) scripts/xprop/run.py --build build/xprop_netlist --netlist $(XPROP_NETLISTS)
+
+# The check must be seen to fail: a stand-in top whose beat count and
+# data clock gate leave reset unknown, mapped to cells.
+xprop-netlist-selftest:
+	@mkdir -p build
+	@if $(PYTHON) scripts/xprop/run.py --build build/xprop_bad_netlist --design tests/cases/xprop_bad \
+	    --synthesize > build/xprop_netlist_selftest.log 2>&1; then \
+	    echo "xprop passed a netlist with an unreset beat count"; exit 1; \
+	else \
+	    grep FAIL build/xprop_netlist_selftest.log; echo "xprop rejected the bad netlist as expected"; \
+	fi
+
 # ---------------------------------------------------------------- CI
 ci:
 	$(PYTHON) scripts/ci.py --threads $(THREADS)
@@ -60,10 +81,13 @@ signoff: finish-partition handoff-partition finish-top
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) --no-print-directory signoff-checks
 
+# The project's own checks of the final layouts and netlists
+FINAL_NETLISTS := build/$(TOP)/6_final.v build/$(PARTITION)/6_final.v
+SIGNOFF_CHECKS ?= shift-sim bist-gate timing-flat timing-clock ir-sum final-checks
+
 signoff-checks: check-out-gate check-chains
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
-
-SIGNOFF_CHECKS ?=
+	$(MAKE) --no-print-directory -o place-partition -o synth-top xprop-netlist XPROP_NETLISTS="$(FINAL_NETLISTS)"
 
 clean:
 	rm -rf build/*

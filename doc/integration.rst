@@ -67,7 +67,15 @@ static drop is 2.0% at the sustained-solve power, and each partition's
 6 Status of the views
 =====================
 
-No routed view of the block exists yet. The abstract LEF and the Liberty
-views of the partition are written from its placed database, one corner
-per session, and stand in until it is routed. The block's own views will
-be written the same way once the top is routed.
+The top is placed and its clock tree built against views of the
+partition written after the partition's clock tree, one corner per
+session, so that the tree builder sees the partition's internal
+latency. The hand-off views of the routed partition (abstract LEF,
+Liberty at the slow and fast corners, netlist, constraints and GDS) are
+written by ``make handoff-partition`` from the routed database and its
+extracted parasitics, again one corner per session, and are the views
+that sign-off reads at the top.
+
+Macro origins are chosen so that the macros' M4 pins fall on the
+engine's M4 tracks (0.048 um pitch, 0.012 um offset). A partition placed
+half a pitch off them leaves pins that the router cannot reach.

@@ -12,6 +12,9 @@ import sys
 # Buffers that placement and repair add, left out of the starting
 # utilization, which counts what synthesis delivered.
 ADDED_CELL = re.compile(r"^(place|rebuffer|split|clone|wire|hold|max_cap|max_length|fanout|buffer|input|output)\d+$")
+# Fill and decap cells fill what is left after routing, so neither the
+# utilization nor the macro keep-out counts them.
+FILL_CELL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_")
 DEF_ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -71,7 +74,8 @@ class Design:
         self.cells = []       # (name, master, x0, y0, x1, y1, is_macro, orient, status)
         self.pins = {}        # name -> (layer, x, y)
         self.supply_layers = set()
-        self.chains = []      # (name, length)
+        self.chains = []      # (name, length), or (name, length, "broken")
+        self.traced = False
 
 
 def read_odb(path):
@@ -105,34 +109,76 @@ def read_odb(path):
                 if box.getTechLayer() is not None:
                     design.supply_layers.add(box.getTechLayer().getName())
     design.chains = trace_chains(block)
+    design.traced = True
     return design
 
 
 def trace_chains(block):
     """Follow every scan_in port through scan flops to a scan_out port."""
+
+    def output_net(inst):
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                return iterm.getNet()
+        return None
+
+    # Chains leave the level through an AND with the scan enable, which
+    # holds the scan outputs low in functional use.
+    def gated_by_scan_enable(iterm):
+        others = [other for other in iterm.getInst().getITerms()
+                  if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
+        return any(other.getNet() is not None and other.getNet().getName() == "scan_en" for other in others)
+
+    # A flop's QN also feeds functional inverters, so the scan input is
+    # taken first, and buffers or lockup latches only lead on when they
+    # reach one within a few stages.
+    def next_hop(net, depth, visited):
+        visited.add(net.getName())
+        if any(re.match(r"scan_out\[\d+\]$", term.getName()) for term in net.getBTerms()):
+            return "out", None
+        for iterm in net.getITerms():
+            if iterm.getInst().getMaster().getName().startswith("SDF") and iterm.getMTerm().getName() == "SI":
+                return "flop", iterm.getInst()
+            if iterm.getInst().getMaster().isBlock() and re.match(r"scan_in\[\d+\]$", iterm.getMTerm().getName()):
+                return "block", iterm.getInst()
+        if depth >= 12:
+            return None
+        for iterm in net.getITerms():
+            master, pin = iterm.getInst().getMaster().getName(), iterm.getMTerm().getName()
+            if (master.startswith(("BUF", "INV", "HB")) and pin == "A") or (master.startswith("DLL") and pin == "D") \
+                    or (master.startswith("AND2") and gated_by_scan_enable(iterm)):
+                following = output_net(iterm.getInst())
+                if following is None or following.getName() in visited:
+                    continue
+                found = next_hop(following, depth + 1, visited)
+                if found:
+                    return found
+        return None
+
     chains = []
     for bterm in block.getBTerms():
         if not re.match(r"scan_in\[\d+\]$", bterm.getName()):
             continue
-        net, length, seen = bterm.getNet(), 0, set()
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            if any(re.match(r"scan_out\[\d+\]$", term.getName()) for term in net.getBTerms()):
-                chains.append((bterm.getName(), length))
+        net, length, seen, complete = bterm.getNet(), 0, set(), False
+        while net is not None:
+            hop = next_hop(net, 0, set())
+            if hop is None:
                 break
-            following = None
-            for iterm in net.getITerms():
-                master = iterm.getInst().getMaster().getName()
-                pin = iterm.getMTerm().getName()
-                if master.startswith("SDF") and pin == "SI":
-                    length += 1
-                elif not ((master.startswith(("BUF", "INV", "HB")) and pin == "A") or (master.startswith("DLL") and pin == "D")):
-                    continue
-                for output in iterm.getInst().getITerms():
-                    if output.isOutputSignal() and output.getNet() is not None:
-                        following = output.getNet()
+            if hop[0] == "out":
+                complete = True
                 break
-            net = following
+            if hop[0] == "block":
+                break
+            if hop[1].getName() in seen:
+                break
+            seen.add(hop[1].getName())
+            length += 1
+            net = output_net(hop[1])
+        # Chains of a hardened block are traced in the block itself
+        if hop is not None and hop[0] == "block" and length == 0:
+            chains.append((bterm.getName(), 0, "block"))
+        else:
+            chains.append((bterm.getName(), length) if complete else (bterm.getName(), length, "broken"))
     return chains
 
 
@@ -213,8 +259,8 @@ def check_utilization(design, settings, report):
     x0, y0, x1, y1 = design.core
     core_area = (x1 - x0) * (y1 - y0)
     starting = sum((c[4] - c[2]) * (c[5] - c[3]) for c in design.cells
-                   if not ADDED_CELL.match(c[0]) and not c[1].startswith("TAPCELL"))
-    placed = sum((c[4] - c[2]) * (c[5] - c[3]) for c in design.cells)
+                   if not ADDED_CELL.match(c[0]) and not c[1].startswith("TAPCELL") and not FILL_CELL.match(c[1]))
+    placed = sum((c[4] - c[2]) * (c[5] - c[3]) for c in design.cells if not FILL_CELL.match(c[1]))
     report.result("utilization", abs(starting / core_area - target) <= margin,
                   f"starting {100 * starting / core_area:.1f}% against {100 * target:.0f}% +/- {100 * margin:.0f} points"
                   f" (placed, with taps and added buffers, {100 * placed / core_area:.1f}%)")
@@ -232,7 +278,8 @@ def check_macros(design, settings, report):
     overlaps = [(a[0], b[0]) for i, a in enumerate(macros) for b in macros[i + 1:]
                 if a[2] < b[4] and b[2] < a[4] and a[3] < b[5] and b[3] < a[5]]
     report.result("macro overlap", not overlaps, f"{len(overlaps)} overlapping pairs {overlaps[:3]}")
-    placed = [cell for cell in design.cells if not cell[6] and str(cell[8]).upper() not in ("NONE", "UNPLACED")]
+    placed = [cell for cell in design.cells if not cell[6] and str(cell[8]).upper() not in ("NONE", "UNPLACED")
+              and not FILL_CELL.match(cell[1])]
     intruders = [cell[0] for cell in placed for macro in macros
                  if cell[2] < macro[4] + halo and macro[2] - halo < cell[4] and cell[3] < macro[5] + halo and macro[3] - halo < cell[5]]
     report.result("macro keep-out", not intruders,
@@ -264,6 +311,37 @@ def check_orientations(design, settings, report):
         banks = [str(cell[7]) for cell in by_master.get("fakeram7_2048x39", [])]
         wanted = tcl_words(settings["bank_orients"])
         report.result("bank orientation", banks == wanted, f"{banks} against {wanted}")
+
+
+def check_channels(design, settings, report):
+    partitions = {}
+    for cell in design.cells:
+        match = re.search(r"u_part(\d+)$", cell[0])
+        if cell[1] == "solve_partition" and match:
+            partitions[match.group(1)] = cell
+    if "partition_channel" not in settings or "partition_places" not in settings or not partitions:
+        return
+    limit = float(settings["partition_channel"])
+    places = dict(zip(*[iter(tcl_words(settings["partition_places"]))] * 2))
+    by_place = {tuple(tcl_words(places[index])[:2]): cell for index, cell in partitions.items() if index in places}
+    for side in ("west", "east"):
+        south, north = by_place.get(("south", side)), by_place.get(("north", side))
+        if south is None or north is None:
+            report.result(f"channel {side}", False, "no partition pair on this side")
+            continue
+        width = (north[3] - south[5]) / design.dbu
+        report.result(f"channel {side}", 0.0 <= width <= limit,
+                      f"{width:.2f} um between {south[0]} and {north[0]}, limit {limit:.1f} um")
+    if "spine_width_min" in settings:
+        minimum = float(settings["spine_width_min"])
+        for row in ("south", "north"):
+            west, east = by_place.get((row, "west")), by_place.get((row, "east"))
+            if west is None or east is None:
+                report.result(f"spine {row}", False, "no partition pair in this row")
+                continue
+            width = (east[2] - west[4]) / design.dbu
+            report.result(f"spine {row}", width >= minimum,
+                          f"{width:.2f} um between {west[0]} and {east[0]}, at least {minimum:.1f} um")
 
 
 def check_pins(design, settings, report):
@@ -304,8 +382,22 @@ def check_layers(design, settings, report, config):
             report.result("flow routing layer", layer == settings["top_routing_layer"], f"MAX_ROUTING_LAYER {layer}")
 
 
-def check_chains(design, settings, report, extra):
-    chains = design.chains + extra
+def check_chains(design, settings, report, extra, output):
+    broken = [chain for chain in design.chains if len(chain) > 2 and chain[2] == "broken"]
+    blocks = [chain for chain in design.chains if len(chain) > 2 and chain[2] == "block"]
+    traced = [chain for chain in design.chains if len(chain) == 2]
+    if output:
+        with open(output, "w") as handle:
+            handle.writelines(f"{name} {length}\n" for name, length in traced)
+    if design.traced:
+        expected = int(settings.get("chain_count", len(design.chains)))
+        detail = f"{len(traced)} of {expected} chains traced from scan_in to scan_out"
+        if blocks:
+            detail += f", {len(blocks)} more enter hardened blocks"
+        if broken:
+            detail += f", broken after {[(chain[0], chain[1]) for chain in broken[:3]]} flops"
+        report.result("chain trace", not broken and len(traced) == expected, detail)
+    chains = traced + extra
     if not chains:
         report.note("chains", "no stitched chain found, chain balance not checked")
         return
@@ -327,7 +419,16 @@ def main():
     parser.add_argument("--floorplan", help="floorplan stage database, for the starting utilization")
     parser.add_argument("--config")
     parser.add_argument("--chains", help="lengths of chains on other levels, one 'name length' a line")
+    parser.add_argument("--chain-copies", default="",
+                        help="instances that each hold the chains of --chains, separated by commas")
+    parser.add_argument("--write-chains", help="write this level's chain lengths here")
     args = parser.parse_args()
+
+    needed = [path for path in (args.odb, args.def_file, args.settings, args.floorplan, args.config, args.chains) if path]
+    missing = [path for path in needed if not os.path.isfile(path)]
+    if missing:
+        print(f"FAIL inputs: missing {', '.join(missing)}")
+        sys.exit(1)
 
     settings = read_settings(args.settings)
     if args.odb:
@@ -341,17 +442,25 @@ def main():
     if args.chains:
         extra = [(words[0], int(words[1])) for words in (line.split() for line in open(args.chains))
                  if len(words) == 2 and not words[0].startswith("#")]
+        copies = [name for name in args.chain_copies.split(",") if name]
+        if copies:
+            extra = [(f"{copy}/{name}", length) for copy in copies for name, length in extra]
 
     report = Report()
     check_utilization(read_odb(args.floorplan) if args.floorplan else design, settings, report)
     check_macros(design, settings, report)
     check_orientations(design, settings, report)
+    check_channels(design, settings, report)
     check_pins(design, settings, report)
     check_layers(design, settings, report, args.config)
-    check_chains(design, settings, report, extra)
+    check_chains(design, settings, report, extra, args.write_chains)
     print(f"check_floorplan: {report.failures} failures")
     sys.exit(1 if report.failures else 0)
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (KeyError, IndexError, ValueError, AttributeError, OSError) as error:
+        print(f"FAIL check_floorplan: input not understood ({type(error).__name__}: {error})")
+        sys.exit(1)

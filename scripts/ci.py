@@ -27,6 +27,7 @@ FLOW_LANE = [
     ("partition-early", "signoff run signoff/solve_partition.toml --early build/solve_partition/3_stitched.odb"),
     ("top-synth", "make synth-top"),
     ("top-early", "signoff run signoff/sptrsv_engine.toml --early build/sptrsv_engine/1_synth.v"),
+    ("xprop-netlist", "make xprop-netlist"),
 ]
 
 VERDICT_FAIL = ("SIGNOFF FAIL", "SIGNOFF ERROR")

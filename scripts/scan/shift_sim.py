@@ -1,25 +1,25 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # shift_sim.py
-# Scan shift simulation of a stitched netlist
+# Scan shift simulation of a level's netlist
 # ----------------------------------------------------------------------
 
 import argparse
-import glob
 import os
 import re
-import subprocess
 import sys
-import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-LIBRARY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
-LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
-FLAVORS = ("LVT", "RVT", "SLVT")
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "gate"))
+import gatesim  # noqa: E402
+
+BENCH = os.path.join(gatesim.ROOT, "tests/scan/shift_tb.sv")
+PARTITION_COPIES = 4
 
 
 def read_chains(path):
-    """Returns the level, the design and the (chain, length, latched) rows."""
+    """Returns the report's header fields and its (chain, length, latched) rows."""
+    gatesim.require(path)
     fields, rows, columns = {}, [], None
     with open(path) as stream:
         for line in stream:
@@ -38,71 +38,49 @@ def read_chains(path):
             elif len(words) >= 2:
                 fields[words[0]] = words[1]
     if not rows:
-        sys.exit(f"shift_sim: no chains in {path}")
-    return fields["level"], fields["design"], rows
+        raise gatesim.Failure(f"no chains in {path}")
+    if int(fields.get("chains", -1)) != len(rows):
+        raise gatesim.Failure(f"{path} lists {len(rows)} chains, its header says {fields.get('chains')}")
+    return fields, rows
 
 
-def cell_models(work):
-    """Writes the standard cells' functional models from the slow Liberty."""
-    models = os.path.join(work, "cells.v")
-    if os.path.isfile(models):
-        return models
-    libraries = []
-    for group in LIBRARY_GROUPS:
-        for flavor in FLAVORS:
-            found = glob.glob(os.path.join(LIBRARY_DIR, f"asap7sc7p5t_{group}_{flavor}_SS_nldm_*.lib*"))
-            if len(found) != 1:
-                sys.exit(f"shift_sim: expected one {group} {flavor} slow library, found {len(found)}")
-            libraries.append(found[0])
-    script = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in libraries)
-    subprocess.run(["yosys", "-q", "-p", f"{script}; write_verilog -noattr {models}.tmp"], check=True)
-    os.replace(models + ".tmp", models)
-    return models
+def netlist_module(path):
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*module\s+(\w+)", line)
+            if match:
+                return match.group(1)
+    raise gatesim.Failure(f"no module in {path}")
 
 
-def physical_stubs(work, sources):
-    """Empty modules for instantiated cells without a model (taps, fill)."""
-    defined, used = set(), set()
-    for path in sources:
-        with open(path) as stream:
-            for line in stream:
-                match = re.match(r"\s*module\s+(\w+)", line)
-                if match:
-                    defined.add(match.group(1))
-                    continue
-                match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*\)\s*;", line)
-                if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                    used.add(match.group(1))
-    stubs = os.path.join(work, "physical_cells.v")
-    with open(stubs, "w") as stream:
-        for name in sorted(used - defined):
-            stream.write(f"module {name} ();\nendmodule\n")
-    return stubs
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="stitched netlist of the level")
-    parser.add_argument("--chains", required=True, help="chain report of the level")
-    parser.add_argument("--partition-netlist", help="with a top netlist: the partition's, to shift chains 8 to 39")
-    parser.add_argument("--partition-chains", help="with a top netlist: the partition's chain report")
-    parser.add_argument("--work", required=True, help="build folder")
-    parser.add_argument("--jobs", type=int, default=2)
-    args = parser.parse_args()
-
+def run(args):
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
-    level, design, rows = read_chains(args.chains)
-    chains = list(rows)
+    fields, rows = read_chains(args.chains)
+    level, design = fields.get("level"), fields.get("design")
     netlists = [args.netlist]
-    ports = 8
+    gatesim.require(args.netlist)
+    if netlist_module(args.netlist) != design:
+        raise gatesim.Failure(f"{args.netlist} holds {netlist_module(args.netlist)}, the chain report {design}")
+
+    # ==================================================================
+    # Chain table
+    # ==================================================================
+
+    chains = list(rows)
+    ports = len(rows)
     if level == "top":
-        ports = 40
-        if args.partition_netlist and args.partition_chains:
-            netlists.append(args.partition_netlist)
-            _, _, partition_rows = read_chains(args.partition_chains)
-            for copy in range(4):
-                for chain, length, latched in partition_rows:
-                    chains.append((8 * copy + 8 + chain, length, latched))
+        if not (args.partition_netlist and args.partition_chains):
+            raise gatesim.Failure("the top needs the partition's netlist and chain report")
+        partition_fields, partition_rows = read_chains(args.partition_chains)
+        gatesim.require(args.partition_netlist)
+        if netlist_module(args.partition_netlist) != partition_fields.get("design"):
+            raise gatesim.Failure(f"{args.partition_netlist} does not hold {partition_fields.get('design')}")
+        netlists.append(args.partition_netlist)
+        for copy in range(PARTITION_COPIES):
+            for chain, length, latched in partition_rows:
+                chains.append((len(rows) + len(partition_rows) * copy + chain, length, latched))
+        ports = len(chains)
 
     table = os.path.join(args.work, "chains.txt")
     with open(table, "w") as stream:
@@ -110,43 +88,39 @@ def main():
             stream.write(f"{chain} {length} {int(latched)}\n")
 
     # ==================================================================
-    # Build
+    # Build and shift
     # ==================================================================
 
-    models = cell_models(args.work)
-    sources = [models] + sorted(glob.glob(os.path.join(ROOT, "tb/models/*.sv"))) + netlists
-    sources.insert(1, physical_stubs(args.work, sources))
-    sources.append(os.path.join(ROOT, "tests/scan/shift_tb.sv"))
-    objects = os.path.join(args.work, "obj")
-    command = [
-        "verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", "shift_tb",
-        f"-DSCAN_DUT={design}", f"-GCHAINS={ports}", "--timescale", "1ns/1ps",
-        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
-        "-CFLAGS", "-O1", "--Mdir", objects, "-o", "shift_sim",
-    ] + sources
-    start = time.time()
-    build = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    with open(os.path.join(args.work, "build.log"), "w") as stream:
-        stream.write(build.stdout)
-    if build.returncode != 0:
-        print(build.stdout[-3000:])
-        sys.exit(f"shift_sim: verilator failed, log {args.work}/build.log")
-    built = time.time()
+    files = gatesim.sources(args.work, netlists, BENCH)
+    options = [f"-DSCAN_DUT={design}", f"-GCHAINS={ports}"]
+    executable, built = gatesim.verilate(args.work, files, "shift_tb", options, args.jobs, args.build_timeout)
+    code, output, ran = gatesim.simulate(args.work, executable, [f"+chains={table}"], args.run_timeout)
+    print(output, end="")
+    print(f"shift_sim: {level}, {len(chains)} chains, build {built:.0f} s, run {ran:.0f} s")
 
-    # ==================================================================
-    # Run
-    # ==================================================================
+    result = re.search(r"^(\d+) passed, (\d+) failed", output, re.MULTILINE)
+    if code != 0 or result is None:
+        raise gatesim.Failure(f"the simulation did not finish, log {args.work}/run.log")
+    passed, failed = int(result.group(1)), int(result.group(2))
+    if failed != 0 or passed != len(chains):
+        raise gatesim.Failure(f"{level}: {failed} of {len(chains)} chains do not shift")
+    print(f"shift_sim: PASS {level}, {passed} chains")
+    return 0
 
-    run = subprocess.run([os.path.join(objects, "shift_sim"), f"+chains={table}"],
-                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    print(run.stdout, end="")
-    print(f"shift_sim: {level}, {len(chains)} chains, build {built - start:.0f} s, run {time.time() - built:.0f} s")
-    result = re.search(r"^(\d+) passed, (\d+) failed", run.stdout, re.MULTILINE)
-    if run.returncode != 0 or result is None:
-        sys.exit("shift_sim: the simulation did not finish")
-    if int(result.group(2)) != 0 or int(result.group(1)) != len(chains):
-        sys.exit(1)
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="netlist of the level")
+    parser.add_argument("--chains", required=True, help="chain report of the level")
+    parser.add_argument("--partition-netlist", help="with a top netlist: the partition's, for chains 8 to 39")
+    parser.add_argument("--partition-chains", help="with a top netlist: the partition's chain report")
+    parser.add_argument("--work", required=True, help="build folder")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--build-timeout", type=float, default=3600)
+    parser.add_argument("--run-timeout", type=float, default=600)
+    args = parser.parse_args()
+    return gatesim.main_wrapper("shift_sim", lambda: run(args))
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

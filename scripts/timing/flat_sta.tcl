@@ -11,7 +11,8 @@
 # ======================================================================
 
 set missing {}
-foreach name {FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_SDC FLAT_REPORTS} {
+foreach name {FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_SDC FLAT_REPORTS
+              FLAT_TOP_SPEF FLAT_PARTITION_SPEF} {
     if {![info exists env($name)] || $env($name) eq ""} {
         lappend missing "variable $name"
     }
@@ -21,19 +22,27 @@ if {[llength $missing] > 0} {
     exit 1
 }
 
-set top        [expr {[info exists env(FLAT_TOP)] ? $env(FLAT_TOP) : "sptrsv_engine"}]
-set instances  [expr {[info exists env(FLAT_INSTANCES)] ? $env(FLAT_INSTANCES) : "u_part0 u_part1 u_part2 u_part3"}]
-set clock_name [expr {[info exists env(FLAT_CLOCK)] ? $env(FLAT_CLOCK) : "clk"}]
-set top_spef   [expr {[info exists env(FLAT_TOP_SPEF)] ? $env(FLAT_TOP_SPEF) : ""}]
-set part_spef  [expr {[info exists env(FLAT_PARTITION_SPEF)] ? $env(FLAT_PARTITION_SPEF) : ""}]
-set parasitics [expr {$top_spef ne "none"}]
-
-set files [concat $env(FLAT_LIBERTY) $env(FLAT_TOP_NETLIST) $env(FLAT_PARTITION_NETLIST) $env(FLAT_SDC)]
-if {$parasitics} {
-    lappend files $top_spef $part_spef
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
 }
-foreach file $files {
-    if {$file eq "" || ![file readable $file]} {
+
+set top        [setting FLAT_TOP sptrsv_engine]
+set instances  [setting FLAT_INSTANCES "u_part0 u_part1 u_part2 u_part3"]
+set clock_name [setting FLAT_CLOCK clk]
+set reports    $env(FLAT_REPORTS)
+
+# Each level's SPEF is either extracted from its routed database or
+# estimated from its placement by level_views.tcl.
+set sources [dict create \
+    top       [list $env(FLAT_TOP_SPEF)       [setting FLAT_TOP_PARASITICS extracted]] \
+    partition [list $env(FLAT_PARTITION_SPEF) [setting FLAT_PARTITION_PARASITICS extracted]]]
+
+foreach file [concat $env(FLAT_LIBERTY) $env(FLAT_TOP_NETLIST) $env(FLAT_PARTITION_NETLIST) $env(FLAT_SDC) \
+                  $env(FLAT_TOP_SPEF) $env(FLAT_PARTITION_SPEF)] {
+    if {![file readable $file]} {
         lappend missing "'$file'"
     }
 }
@@ -42,24 +51,36 @@ if {[llength $missing] > 0} {
     exit 1
 }
 
+set results [open $reports/results.txt w]
+proc result {key value} {
+    puts $::results [format "%-24s %s" $key $value]
+    flush $::results
+}
+
 # ======================================================================
 # Design
 # ======================================================================
 
-foreach library $env(FLAT_LIBERTY) {
-    read_liberty $library
+# Every reader stops the run with a FAIL line rather than a Tcl error
+proc read_or_fail {what command} {
+    if {[catch {uplevel 1 $command} message]} {
+        puts "FAIL $what: $message"
+        exit 1
+    }
 }
 
-read_verilog $env(FLAT_PARTITION_NETLIST)
-read_verilog $env(FLAT_TOP_NETLIST)
-if {[catch {link_design $top} message]} {
-    puts "FAIL link: $message"
-    exit 1
+foreach library $env(FLAT_LIBERTY) {
+    read_or_fail liberty [list read_liberty $library]
 }
+
+read_or_fail netlist [list read_verilog $env(FLAT_PARTITION_NETLIST)]
+read_or_fail netlist [list read_verilog $env(FLAT_TOP_NETLIST)]
+read_or_fail link [list link_design $top]
 
 foreach instance $instances {
-    if {[get_cells -quiet $instance] eq ""} {
-        puts "FAIL link: no instance $instance in $top"
+    set cell [get_cells -quiet $instance]
+    if {$cell eq "" || [get_property $cell ref_name] ne "solve_partition"} {
+        puts "FAIL link: no solve_partition instance $instance in $top"
         exit 1
     }
 }
@@ -70,21 +91,57 @@ foreach instance $instances {
 
 # Every copy of the partition is annotated from the same extraction,
 # because the copies differ only in orientation.
-if {$parasitics} {
-    read_spef $top_spef
-    foreach instance $instances {
-        read_spef -path $instance $part_spef
+read_or_fail parasitics [list read_spef $env(FLAT_TOP_SPEF)]
+foreach instance $instances {
+    read_or_fail parasitics [list read_spef -path $instance $env(FLAT_PARTITION_SPEF)]
+}
+
+foreach level {top partition} {
+    lassign [dict get $sources $level] file kind
+    result parasitics_$level $kind
+    if {$kind ne "extracted"} {
+        puts "note: $level parasitics are estimated from placement ($file), not extracted"
     }
-    report_parasitic_annotation > $env(FLAT_REPORTS)/annotation.rpt
-} else {
-    puts "note: no parasitics read, wire delays are zero"
+}
+
+# Drivers without a load, such as the tree's dummy loads, need none
+report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+set channel [open $reports/annotation.rpt]
+set annotation [read $channel]
+close $channel
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    puts "FAIL annotation: report not understood, see $reports/annotation.rpt"
+    exit 1
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend unannotated $name
+    }
+}
+set unannotated_count [llength $unannotated]
+result unannotated_drivers $unannotated_count
+if {$unannotated_count > 0} {
+    puts "note: loaded drivers without parasitics: [lrange $unannotated 0 4]"
 }
 
 # ======================================================================
 # Constraints
 # ======================================================================
 
-read_sdc $env(FLAT_SDC)
+# Port budgets count from the mean register arrival through the built
+# tree, which the shared SDC reads from this flag.
+set ::clock_tree_built [setting FLAT_TREE_BUILT 0]
+read_or_fail constraints [list read_sdc $env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
 
 if {[get_clocks -quiet $clock_name] eq ""} {
@@ -96,79 +153,144 @@ if {[get_clocks -quiet $clock_name] eq ""} {
 # Slack
 # ======================================================================
 
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $env(FLAT_REPORTS)/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $env(FLAT_REPORTS)/hold.rpt
-report_clock_skew -setup -digits 1 > $env(FLAT_REPORTS)/skew.rpt
-report_clock_skew -hold -digits 1 >> $env(FLAT_REPORTS)/skew.rpt
-report_clock_latency -digits 1 > $env(FLAT_REPORTS)/latency.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end \
+    -digits 1 > $reports/setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end \
+    -digits 1 > $reports/hold_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-set setup_tns   [total_negative_slack -max]
-set hold_tns    [total_negative_slack -min]
+result setup_wns_ps [format %.1f $setup_slack]
+result setup_tns_ps [format %.1f [total_negative_slack -max]]
+result hold_wns_ps  [format %.1f $hold_slack]
+result hold_tns_ps  [format %.1f [total_negative_slack -min]]
+
+foreach {delay key} {max setup min hold} {
+    set path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {$path ne ""} {
+        set path [lindex $path 0]
+        result ${key}_startpoint [get_full_name [get_property $path startpoint]]
+        result ${key}_endpoint   [get_full_name [get_property $path endpoint]]
+    }
+}
 
 # ======================================================================
 # Clock insertion
 # ======================================================================
 
-# Arrival at every register clock pin of the core clock, partitions and
-# macros included. Skew is taken as the spread of those arrivals, which
-# is what the chip's clock spine sees.
-set latest   -1e30
-set earliest 1e30
-set latest_pin   ""
-set earliest_pin ""
-set pin_count 0
-foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    set late  [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-    set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-    if {$late > $latest} {
-        set latest $late
-        set latest_pin [get_full_name $pin]
-    }
-    if {$early < $earliest} {
-        set earliest $early
-        set earliest_pin [get_full_name $pin]
-    }
-    incr pin_count
-}
-if {$pin_count == 0} {
-    puts "FAIL clock: no register clock pins on $clock_name"
+# The timer's latency report picks the active edge of every register,
+# latch and macro clock pin. The rising edge is judged, because every
+# sink of the core clock captures on it.
+report_clock_latency -clocks [get_clocks $clock_name] -digits 1 > $reports/latency.rpt
+set channel [open $reports/latency.rpt]
+set latency [read $channel]
+close $channel
+
+set edge_found [regexp {rise -> rise\s+min\s+max\s+(.*?)\n\s*\n} $latency -> rise_block]
+if {!$edge_found
+    || ![regexp {([-\d.]+)\s+([-\d.]+) source latency\n} $rise_block -> source_min source_max]
+    || ![regexp {([-\d.]+)\s+network latency (\S+)\n} $rise_block -> earliest earliest_pin]
+    || ![regexp {\n\s+([-\d.]+) network latency (\S+)} $rise_block -> latest latest_pin]
+    || ![regexp {([-\d.]+)\s+([-\d.]+) latency\n} $rise_block -> earliest_total latest_total]} {
+    puts "FAIL clock: latency report of $clock_name not understood, see $reports/latency.rpt"
     exit 1
 }
-set skew [expr {$latest - $earliest}]
+
+# Insertion counts from the block pin, so a source latency in the
+# constraints would hide part of it.
+if {$source_min != 0.0 || $source_max != 0.0} {
+    puts "FAIL clock: $clock_name has a source latency of $source_max ps, insertion is measured from the pin"
+    exit 1
+}
+set skew [expr {$latest_total - $earliest_total}]
+
+# Pins at both ends of the spread, from the rising arrival at each pin
+set late_arrivals  {}
+set early_arrivals {}
+foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[string is double -strict $late] && [string is double -strict $early]} {
+        lappend late_arrivals  [list $late $cell [get_full_name $pin]]
+        lappend early_arrivals [list $early $cell [get_full_name $pin]]
+    }
+}
+# Spread within each partition copy and within the top alone
+set spans [dict create]
+foreach late $late_arrivals early $early_arrivals {
+    set pin [lindex $late 2]
+    set level [expr {[regexp {^(u_part\d+)/} $pin -> copy] ? $copy : "top"}]
+    if {![dict exists $spans $level]} {
+        dict set spans $level [list 1e30 -1e30]
+    }
+    lassign [dict get $spans $level] low high
+    dict set spans $level [list [expr {min($low, [lindex $early 0])}] [expr {max($high, [lindex $late 0])}]]
+}
+
+set channel [open $reports/clock_pins.rpt w]
+puts $channel [format "%-8s %10s %10s %10s" "level" "min ps" "max ps" "spread ps"]
+foreach level [lsort [dict keys $spans]] {
+    lassign [dict get $spans $level] low high
+    puts $channel [format "%-8s %10.1f %10.1f %10.1f" $level $low $high [expr {$high - $low}]]
+}
+puts $channel ""
+puts $channel [format "%10s  %-24s %s" "arrival ps" "cell" "clock pin"]
+puts $channel "latest"
+foreach entry [lrange [lsort -real -decreasing -index 0 $late_arrivals] 0 19] {
+    puts $channel [format "%10.1f  %-24s %s" {*}$entry]
+}
+puts $channel "earliest"
+foreach entry [lrange [lsort -real -increasing -index 0 $early_arrivals] 0 19] {
+    puts $channel [format "%10.1f  %-24s %s" {*}$entry]
+}
+close $channel
+
+result clock_pins          [llength $late_arrivals]
+result insertion_max_ps    [format %.1f $latest_total]
+result insertion_min_ps    [format %.1f $earliest_total]
+result clock_skew_ps       [format %.1f $skew]
+result insertion_max_pin   $latest_pin
+result insertion_min_pin   $earliest_pin
 
 # ======================================================================
 # Results
 # ======================================================================
 
-set insertion_limit 600.0
-set skew_limit      100.0
+set insertion_limit [setting FLAT_INSERTION_LIMIT 600.0]
+set skew_limit      [setting FLAT_SKEW_LIMIT 100.0]
 
-puts [format "%-22s %10.1f ps" "setup WNS"         $setup_slack]
-puts [format "%-22s %10.1f ps" "setup TNS"         $setup_tns]
-puts [format "%-22s %10.1f ps" "hold WNS"          $hold_slack]
-puts [format "%-22s %10.1f ps" "hold TNS"          $hold_tns]
-puts [format "%-22s %10.1f ps  %s" "insertion max"  $latest $latest_pin]
-puts [format "%-22s %10.1f ps  %s" "insertion min"  $earliest $earliest_pin]
-puts [format "%-22s %10.1f ps" "skew"              $skew]
-puts [format "%-22s %10d"      "clock pins"        $pin_count]
+puts [format "%-16s %10.1f ps" "setup WNS" $setup_slack]
+puts [format "%-16s %10.1f ps" "hold WNS"  $hold_slack]
+puts [format "%-16s %10.1f ps  %s" "insertion max" $latest_total $latest_pin]
+puts [format "%-16s %10.1f ps  %s" "insertion min" $earliest_total $earliest_pin]
+puts [format "%-16s %10.1f ps" "skew" $skew]
+puts [format "%-16s %10d" "clock pins" [llength $late_arrivals]]
 
-set results [list \
-    setup     [expr {$setup_slack >= 0.0}]          [format "WNS %.1f ps" $setup_slack] \
-    hold      [expr {$hold_slack >= 0.0}]           [format "WNS %.1f ps" $hold_slack] \
-    insertion [expr {$latest <= $insertion_limit}]  [format "%.1f ps, limit %.0f ps" $latest $insertion_limit] \
-    skew      [expr {$skew <= $skew_limit}]         [format "%.1f ps, limit %.0f ps" $skew $skew_limit]]
-
-set failed 0
-foreach {name good detail} $results {
-    if {$good} {
-        puts "PASS $name: $detail"
-    } else {
-        puts "FAIL $name: $detail"
-        incr failed
+set estimated {}
+foreach level {top partition} {
+    if {[lindex [dict get $sources $level] 1] ne "extracted"} {
+        lappend estimated $level
     }
 }
+set verdicts [list \
+    setup       [expr {$setup_slack >= 0.0}]              [format "WNS %.1f ps" $setup_slack] \
+    hold        [expr {$hold_slack >= 0.0}]               [format "WNS %.1f ps" $hold_slack] \
+    insertion   [expr {$latest_total <= $insertion_limit}] [format "%.1f ps at %s, limit %.0f ps" $latest_total $latest_pin $insertion_limit] \
+    skew        [expr {$skew <= $skew_limit}]             [format "%.1f ps, limit %.0f ps" $skew $skew_limit] \
+    annotation  [expr {$unannotated_count == 0}]          "$unannotated_count loaded drivers without parasitics" \
+    parasitics  [expr {[llength $estimated] == 0}]        [expr {[llength $estimated] ? "estimated for [join $estimated { and }], not a sign-off figure" : "extracted at both levels"}]]
+
+set failed 0
+foreach {name good detail} $verdicts {
+    puts "[expr {$good ? {PASS} : {FAIL}}] $name: $detail"
+    incr failed [expr {!$good}]
+}
+result verdict [expr {$failed ? "FAIL" : "PASS"}]
+close $results
 exit [expr {$failed > 0}]

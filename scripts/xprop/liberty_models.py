@@ -12,7 +12,7 @@ import re
 # Liberty reading
 # ======================================================================
 
-GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+GROUP = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
 
 
@@ -28,6 +28,7 @@ def read_cells(path):
             group = GROUP.match(line)
             if group:
                 kind, name = group.groups()
+                name = name.replace('"', "").strip()
                 stack.append(kind)
                 if kind == "cell" and len(stack) == 2:
                     cell = {"name": name, "pins": {}, "ff": None, "latch": None, "statetable": False}
@@ -74,13 +75,6 @@ def expression(text):
     return text
 
 
-def edge(clock):
-    clock = clock.strip()
-    if clock.startswith("!"):
-        return f"negedge {clock[1:].strip()}"
-    return f"posedge {clock}"
-
-
 def model(cell):
     pins = cell["pins"]
     inputs = [name for name, pin in pins.items() if pin["direction"] == "input"]
@@ -89,12 +83,18 @@ def model(cell):
     lines += [f"  input {name};" for name in inputs]
     lines += [f"  output {name};" for name in outputs]
 
+    # An edge from or to an unknown clock, or an unknown latch enable, may
+    # or may not pass the data, so only a state equal to it is kept and any
+    # other becomes unknown, as in the vendor's Verilog models.
     ff = cell["ff"]
     latch = cell["latch"]
     if ff:
         state, inverse = ff["variables"]
+        next_state = expression(ff["next_state"])
+        clock = expression(ff["clocked_on"])
         lines.append(f"  reg {state};")
-        events = [edge(ff["clocked_on"])]
+        lines.append("  reg clock_before;")
+        events = [re.sub(r"[~()\s]", "", clock)]
         body = []
         if "clear" in ff:
             lines.append(f"  wire clear_active = {expression(ff['clear'])};")
@@ -104,15 +104,24 @@ def model(cell):
             lines.append(f"  wire preset_active = {expression(ff['preset'])};")
             events.append("posedge preset_active")
             body.append(f"if (preset_active) {state} <= 1'b1;")
-        body.append(f"{state} <= {expression(ff['next_state'])};")
-        lines.append(f"  always @({' or '.join(events)})")
+        body.append(f"if (clock_before === 1'b0 && ({clock}) === 1'b1) {state} <= {next_state};")
+        body.append(f"if (clock_before !== ({clock}) && clock_before !== 1'b1 && ({clock}) !== 1'b0) "
+                    f"{state} <= ({state} === ({next_state})) ? {state} : 1'bx;")
+        lines.append(f"  always @({' or '.join(events)}) begin")
         lines.append("    " + "\n    else ".join(body))
-        lines.append(f"  wire {inverse} = ~{state};")
+        lines.append(f"    clock_before = {clock};")
+        lines.append("  end")
+        if any(re.search(rf"\b{inverse}\b", pin["function"] or "") for pin in pins.values()):
+            lines.append(f"  wire {inverse} = ~{state};")
     elif latch:
         state, inverse = latch["variables"]
         lines.append(f"  reg {state};")
-        lines.append(f"  always @* if ({expression(latch['enable'])}) {state} = {expression(latch['data_in'])};")
-        lines.append(f"  wire {inverse} = ~{state};")
+        lines.append(f"  wire enable = {expression(latch['enable'])};")
+        lines.append(f"  wire data = {expression(latch['data_in'])};")
+        lines.append(f"  always @* if (enable === 1'b1) {state} = data;")
+        lines.append(f"    else if (enable !== 1'b0 && {state} !== data) {state} = 1'bx;")
+        if any(re.search(rf"\b{inverse}\b", pin["function"] or "") for pin in pins.values()):
+            lines.append(f"  wire {inverse} = ~{state};")
 
     for name in outputs:
         function = pins[name]["function"]

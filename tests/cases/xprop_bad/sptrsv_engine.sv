@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // sptrsv_engine.sv
-// Stand-in top whose egress valid has no reset
+// Stand-in top whose egress beat count has no reset
 // ----------------------------------------------------------------------
 
 module sptrsv_engine (
@@ -38,16 +38,35 @@ module sptrsv_engine (
     s_axis_tready <= rst_n;
   end
 
-  // egress valid kept without a reset
+  // beat count kept without a reset
+  logic [1:0] beats_left;
+
   always_ff @(posedge clk) begin
     if (config_taken) begin
-      m_axis_tvalid <= 1'b1;
+      beats_left <= 2'd1;
     end else if (m_axis_tvalid && m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      beats_left <= beats_left - 2'd1;
     end
   end
 
-  assign m_axis_tdata = '0;
+  assign m_axis_tvalid = beats_left != 2'd0;
+
+  // egress data clocked only while a beat is offered
+  logic         data_clk;
+  logic [255:0] egress_data;
+
+  ICGx1_ASAP7_75t_L u_data_gate (
+    .CLK  (clk),
+    .ENA  (config_taken | m_axis_tvalid),
+    .SE   (scan_en),
+    .GCLK (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    egress_data <= s_axis_tdata;
+  end
+
+  assign m_axis_tdata = egress_data;
   assign m_axis_tlast = 1'b1;
   assign m_axis_tuser = 8'd0;
   assign scan_out     = scan_in;

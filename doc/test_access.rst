@@ -1,0 +1,542 @@
+.. ======================================================================
+.. test_access.rst
+.. Scan chains, wrappers, TAP and memory BIST for test
+.. ======================================================================
+
+===========================================
+Sparse Triangular-Solve Engine: Test Access
+===========================================
+
+1 Test structures
+=================
+
+``sptrsv_engine`` is tested through full scan of its ``clk`` registers in
+40 chains, an IEEE 1500-style wrapper around each of its four
+``solve_partition`` copies (``u_part0`` to ``u_part3``), and a memory
+BIST of all 25 SRAM macros. The BIST and the wrapper instruction
+registers are reached through an IEEE 1149.1 TAP that the chip
+daisy-chains with its other TAPs. The test pins are listed below.
+
+===============  ====  =====  ======  ==============================================
+Pin              Dir   Width  Clock   Function
+===============  ====  =====  ======  ==============================================
+``scan_in``      in    40     clk     chain inputs, bit n feeds block chain n
+``scan_out``     out   40     clk     chain outputs, bit n ends block chain n
+``scan_en``      in    1      clk     shift enable and test enable of every clock gate
+``test_mode``    in    1      clk     test mode (no load in this design)
+``tck``          in    1      tck     TAP clock, at most 25 MHz
+``trst_n``       in    1      async   TAP reset, active low
+``tms``          in    1      tck     TAP mode select
+``tdi``          in    1      tck     TAP data in
+``tdo``          out   1      tck     TAP data out, changes on the falling edge
+===============  ====  =====  ======  ==============================================
+
+The test pins are on the west edge, within the 12 um where the channel
+between the two west partitions meets the edge. Their order along that
+span is chosen by the pin placer and is given by the block's abstract
+view. ``scan_en`` and ``test_mode`` must be low in functional use.
+
+2 Scan chains
+=============
+
+2.1 Assignment
+--------------
+
+Each level has eight chains. The spine owns block chains 0 to 7, and
+chain i of partition p is block chain 8p + 8 + i. The assignment is
+listed below.
+
+============  =======================================  ===========
+Block chains  Pins                                     Owner
+============  =======================================  ===========
+0 to 7        ``scan_in[7:0]``, ``scan_out[7:0]``      spine
+8 to 15       ``scan_in[15:8]``, ``scan_out[15:8]``    ``u_part0``
+16 to 23      ``scan_in[23:16]``, ``scan_out[23:16]``  ``u_part1``
+24 to 31      ``scan_in[31:24]``, ``scan_out[31:24]``  ``u_part2``
+32 to 39      ``scan_in[39:32]``, ``scan_out[39:32]``  ``u_part3``
+============  =======================================  ===========
+
+A partition chain is wired straight from block pin ``scan_in[8p+8+i]`` to
+the partition's ``scan_in[i]``, and from its ``scan_out[i]`` to block pin
+``scan_out[8p+8+i]``, with no spine register on the way. The four copies
+are one hardened netlist, so their chains are identical.
+
+2.2 Order
+---------
+
+The chains of a level are stitched after placement. The level's scan
+cells are split by height into a south and a north band, and each band
+into four columns from west to east, all with equal cell counts. Chains 0
+to 3 take the south band and chains 4 to 7 the north band, each from west
+to east. For a partition chain these are the partition's own
+coordinates, and the block places ``u_part1`` as MY, ``u_part2`` as MX
+and ``u_part3`` as R180.
+
+Inside its region a chain walks the cells of one clock branch as a
+serpentine, then moves to the next branch in the order of their mean
+position, so that it changes branch as few times as possible. The two
+registers of a synchronizer follow each other in the chain, because
+another load on the first stage would break the synchronizer. A chain
+can therefore be one cell longer or shorter than its share.
+
+2.3 Scan cells
+--------------
+
+Every ``clk`` register is an ASAP7 ``SDFH`` scan flop (``SDFHx1`` in the
+present netlists), with its shift enable ``SE`` on ``scan_en``. The cell
+has an inverting output ``QN`` only, and each cell's ``SI`` is connected
+to ``QN`` of the cell ahead, so each cell inverts the bit that it
+shifts. A bit applied to ``scan_in`` of a chain of L cells shows on
+``scan_out`` after L shift cycles, inverted when L is odd. The chain
+table of section 2.6 gives this as the shift-out polarity of each chain.
+
+2.4 Lockup latches
+------------------
+
+A lockup latch is a ``DLLx1_ASAP7_75t_L``, transparent while its clock
+is low, and is clocked by the clock net of the scan cell ahead of it.
+Latches are placed in two places.
+
+* Between two cells of a chain that are on different clock branches,
+  that is behind different clock gates or on different clock roots. The
+  later cell may be clocked after the earlier one changes. The latch
+  holds the old bit through the high phase of the clock, so the later
+  cell still captures the bit of the previous cycle.
+* After the last cell of every partition chain, before ``scan_out``.
+  Hold in shift is tightest where a chain leaves a partition at the fast
+  corner, because the capturing register is outside the partition. The
+  latch moves the change of ``scan_out`` to the falling edge, half a
+  cycle after the launching edge.
+
+A latch adds no scan cell, so a chain shifts as many cycles as it has
+cells. The spine's chains end on their pins without a latch. The
+position and clock of each latch are listed in section 8.
+
+2.5 Partition scan outputs
+--------------------------
+
+A partition's ``scan_out[i]`` is its end latch ANDed with ``scan_en``
+(``AND2x2_ASAP7_75t_L``), so it is low whenever ``scan_en`` is low. The
+long scan wires through the spine then do not toggle in functional use,
+and the latch's half-cycle path exists only in shift, where the 10 ns
+period times it. At the block pins, ``scan_out[39:8]`` therefore read 0
+outside shift, while ``scan_out[7:0]`` follow the last cell of each spine
+chain at all times. After a capture, the first bit of an unload appears
+on ``scan_out[39:8]`` only once ``scan_en`` is high again.
+
+2.6 Chain table
+---------------
+
+The figures below are generated from the chain reports of the flow's
+scan stitch of each level, and are regenerated whenever the chains are
+stitched again. The requirement is that no chain be longer than 105% of
+the mean of all 40.
+
+.. include:: generated/scan_chains.rst
+
+2.7 Registers outside the chains
+--------------------------------
+
+Only ``clk`` registers are scanned. The storage that is not on a chain is
+listed below.
+
+=================================================  ==========  ===========  ==============
+Storage                                            Instance    Clock        Reset
+=================================================  ==========  ===========  ==============
+TAP state, instruction and data registers, run     ``u_tap``   ``tck``      ``trst_n``,
+request, wrapper reset, ``tdo`` register                                    asynchronous
+two-stage synchronizer of BIST done                ``u_tap``   ``tck``      none
+WIR shift and update stages, decoded INTEST and    wrapper of  ``wrck``     ``wrstn``,
+EXTEST flags, WBY (9 flops)                        each copy   (``tck``)    asynchronous
+enable latch inside every ``ICGx1`` clock gate     both        ``clk``      none
+25 SRAM macros                                     both        ``clk``      none
+=================================================  ==========  ===========  ==============
+
+The macros have no scan bypass, so a register that captures read data
+from a macro holds an unknown value for pattern generation unless it has
+a model of the macro. The memory BIST of section 6 covers the macros.
+
+3 Scan operation
+================
+
+3.1 Settings
+------------
+
+Shift and capture use the pin settings below. ``test_mode`` has no load
+in this design. It is held as listed because the timing modes of the
+block assume those values.
+
+=========  ====================  ===========  =============
+Phase      ``clk``               ``scan_en``  ``test_mode``
+=========  ====================  ===========  =============
+shift      100 MHz (10 ns)       high         high
+capture    900 MHz (1.111 ns)    low          high
+=========  ====================  ===========  =============
+
+3.2 Shift
+---------
+
+All 40 chains shift together on ``clk``. A load, overlapped with the
+unload of the previous pattern, takes as many shift cycles as the longest
+chain has cells. While ``scan_en`` is high all clock gates are open,
+because ``scan_en`` drives their test enable. The external
+timing of the scan pins in shift is given below. Times are counted from
+a rising edge of ``clk`` at the block's mean clock arrival, as for the
+stream ports.
+
+=====================  ============================================================
+Pins                   Requirement
+=====================  ============================================================
+``scan_in``,           may change from a rising edge to 4 ns after it, and must
+``scan_en``            then be stable until the next rising edge
+``scan_out``           valid from 6 ns after a rising edge until the next rising edge
+=====================  ============================================================
+
+``scan_out[7:0]`` change shortly after the rising edge. ``scan_out[39:8]``
+change after the falling edge, through the end latch, and stay valid
+until the following falling edge. A strobe in the last 4 ns before the
+rising edge is therefore valid for all 40 chains.
+
+3.3 Capture
+-----------
+
+Capture runs with ``scan_en`` low, ``test_mode`` high and ``clk`` pulses
+at the 1.111 ns period. ``scan_en`` is timed at the shift period only, so
+at-speed patterns are launched off the capture clock, with two pulses
+1.111 ns apart. The last shift edge and the first capture pulse must be
+at least one shift period (10 ns) apart, and so must the last capture
+pulse and the next shift edge, to let the ``scan_en`` tree settle.
+
+In capture the clock gates follow their functional enables. A gate's
+enable is latched inside the gate from scanned logic. The gates are also
+opened by their level's synchronous reset, and all but the boundary-cell
+gate by the memory BIST.
+
+``rst_n`` is synchronized inside, and it reaches only the first stage of
+the reset synchronizer, which is a scan cell like the reset pipeline
+behind it. The pattern therefore loads the core reset state, and
+``rst_n`` must be held at a constant level during a pattern, normally
+high.
+
+3.4 TAP state during scan
+-------------------------
+
+The ``tck`` registers are not scanned, so the TAP is set up before a scan
+session and then left alone.
+
+1. Reset the TAP with ``trst_n`` low for at least 2 TCK periods, or with
+   five TCK cycles with ``tms`` high. All WIRs are then in WS_BYPASS and
+   the BIST run request is clear.
+2. For a wrapper test, load the WIRs with WIR_SCAN (section 5.3) while
+   ``clk`` is stopped or the core is idle. The WIR outputs enter the
+   ``clk`` domain without a synchronizer, as static settings.
+3. Move the TAP to Run-Test/Idle, stop ``tck`` and keep ``trst_n`` high
+   until the session ends. Test-Logic-Reset holds the WIRs in
+   WS_BYPASS, so the TAP must not be left there when a wrapper mode is
+   needed.
+
+4 Partition wrappers
+====================
+
+4.1 Registers
+-------------
+
+Each partition has a wrapper instruction register (WIR) of 3 bits and a
+wrapper bypass register (WBY) of 1 bit. Both are clocked on the rising
+edge of ``wrck``, which is the TAP's ``tck``, and are reset
+asynchronously by ``wrstn``. The TAP drives ``wrstn`` low while
+``trst_n`` is low and in Test-Logic-Reset. ``selectwir``, ``capturewr``,
+``shiftwr`` and ``updatewr`` reach the four wrappers in parallel, and the
+serial path runs from ``tdi`` through ``u_part0``, ``u_part1``,
+``u_part2`` and ``u_part3`` to ``tdo``. The registers act as below,
+with ``selectwir`` high for the WIR and low for the WBY.
+
+========  ======  ==========================  ===========================  ========================  =========
+Register  Length  ``capturewr``               ``shiftwr``                  ``updatewr``              Reset
+========  ======  ==========================  ===========================  ========================  =========
+WIR       3       shift stage loads the       ``wsi`` to bit 2, bit 0 to   instruction loaded from   WS_BYPASS
+                  current instruction         ``wso``                      the shift stage
+WBY       1       loads 0                     ``wsi`` to ``wso``           none                      0
+========  ======  ==========================  ===========================  ========================  =========
+
+4.2 Instructions
+----------------
+
+The WIR codes and their effect on the partition's functional ports are
+listed below. The boundary cells are clocked every cycle in WS_INTEST and
+WS_EXTEST, and otherwise only in shift and during the partition's core
+reset.
+
+===========  ======  ============================  ============================
+Instruction  Code    Core inputs                   Partition outputs
+===========  ======  ============================  ============================
+WS_BYPASS    0b000   from the partition pins       from the core
+WS_INTEST    0b001   from the input cells          from the core
+WS_EXTEST    0b010   from the partition pins       from the output cells
+===========  ======  ============================  ============================
+
+Codes 0b011 to 0b111 act as WS_BYPASS. In all modes the input cells
+capture the partition pins and the output cells capture the core outputs
+when they are clocked.
+
+4.3 Boundary cells
+------------------
+
+The boundary cells are ``clk`` registers without reset on the partition's
+own chains, ``u_wrapper.input_cells`` and ``u_wrapper.output_cells``.
+Their clock gate is enabled by WS_INTEST, WS_EXTEST or the partition's
+core reset, and opened by ``scan_en``. The cells of each port are listed
+below.
+
+===================  ====  ========================  ===================================
+Port                 Dir   Cells                     Note
+===================  ====  ========================  ===================================
+``pnl_valid``        in    ``input_cells[237]``
+``pnl_data[127:0]``  in    ``input_cells[236:109]``
+``pnl_last``         in    ``input_cells[108]``
+``pnl_kind[1:0]``    in    ``input_cells[107:106]``
+``dsp_valid``        in    ``input_cells[105]``
+``dsp_desc[63:0]``   in    ``input_cells[104:41]``   cells of bits [61:28] are removed
+``req_ready``        in    ``input_cells[40]``
+``rsp_valid``        in    ``input_cells[39]``
+``rsp_data[31:0]``   in    ``input_cells[38:7]``
+``rsp_tag[5:0]``     in    ``input_cells[6:1]``
+``rsp_err``          in    ``input_cells[0]``
+``pnl_ready``        out   ``output_cells[58]``
+``dsp_ready``        out   ``output_cells[57]``
+``dsp_done``         out   ``output_cells[56]``
+``dsp_done_slot``    out   ``output_cells[55]``
+``req_valid``        out   ``output_cells[54]``
+``req_op[1:0]``      out   ``output_cells[53:52]``
+``req_row[12:0]``    out   ``output_cells[51:39]``
+``req_data[31:0]``   out   ``output_cells[38:7]``
+``req_tag[5:0]``     out   ``output_cells[6:1]``
+``req_err``          out   ``output_cells[0]``
+===================  ====  ========================  ===================================
+
+The partition uses ``dsp_desc`` bits [27:0] and [63:62] only, so
+synthesis removes the 34 input cells of bits [61:28], which drive
+nothing. The netlist has 204 input cells and 59 output cells per
+partition, and the interconnect of ``dsp_desc[61:28]`` is not observed
+in WS_EXTEST.
+
+4.4 Use
+-------
+
+To test one copy alone, its WIR is loaded with WS_INTEST and the others
+are left in WS_BYPASS. Its core is then driven from the input cells and
+observed in the output cells and its own chains. Because the copies
+have identical chains, all four can also be loaded with WS_INTEST and
+take the same pattern on their chains at once.
+
+To test the spine logic and the partition interconnect, all four WIRs are
+loaded with WS_EXTEST. The output cells then drive the spine and the
+input cells capture what the spine sends. The core still sees its
+input pins in this mode, but cannot drive the spine.
+
+5 TAP
+=====
+
+5.1 Controller
+--------------
+
+The TAP has the IEEE 1149.1 state machine and a 4-bit instruction
+register. ``trst_n`` low, or five TCK cycles with ``tms`` high, puts it
+in Test-Logic-Reset, which loads IDCODE, clears the BIST run request and
+holds the wrappers in reset. Capture-IR loads 0b0001. Each register
+shifts from TDI toward TDO with bit 0 nearest TDO, so bit 0 is shifted
+out first. A new instruction, and the run request of MBIST_CTRL, take
+effect on the rising TCK edge that leaves Update-IR or Update-DR.
+
+``tdo`` is updated on the falling edge of TCK. In Shift-IR and Shift-DR
+it carries the bit nearest TDO of the selected register, and in all
+other states it is driven low. The block has no TDO enable, so the chip's
+TAP chain must select or gate it.
+
+5.2 Instructions
+----------------
+
+The instructions and their data registers are listed below. Codes that
+are not listed select BYPASS.
+
+============  ======  =====================  ======  ============================  ==========================
+Instruction   Code    Data register          Length  Capture-DR loads              Update-DR
+============  ======  =====================  ======  ============================  ==========================
+IDCODE        0b0001  device identification  32      0x05701001                    none
+WIR_SCAN      0b0010  four WIRs in series    12      each WIR's instruction        loads every WIR
+WBY_SCAN      0b0011  four WBYs in series    4       0                             none
+MBIST_CTRL    0b0100  run request            1       the present run request       sets the run request
+MBIST_STATUS  0b0101  BIST status            26      done and fail bits            none
+BYPASS        0b1111  bypass                 1       0                             none
+============  ======  =====================  ======  ============================  ==========================
+
+IDCODE is the reset instruction. Its fields are listed below.
+
+============  =======  ========
+Field         Bits     Value
+============  =======  ========
+version       [31:28]  0x0
+part number   [27:12]  0x5701
+manufacturer  [11:1]   0x000
+fixed one     [0]      1
+============  =======  ========
+
+5.3 Wrapper scans
+-----------------
+
+WIR_SCAN and WBY_SCAN shift through the wrappers, with ``u_part0``
+nearest TDI and ``u_part3`` nearest TDO. Bit k of the data register is
+the k-th bit shifted out, and also the k-th bit shifted in. The layout
+is listed below.
+
+============  ============  =============
+Copy          WIR_SCAN      WBY_SCAN
+============  ============  =============
+``u_part3``   bits [2:0]    bit 0
+``u_part2``   bits [5:3]    bit 1
+``u_part1``   bits [8:6]    bit 2
+``u_part0``   bits [11:9]   bit 3
+============  ============  =============
+
+Each 3-bit field holds its WIR with bit 0 lowest. WS_INTEST in
+``u_part1`` alone is 0x040, WS_INTEST in all four copies is 0x249, and
+WS_EXTEST in all four is 0x492. The value shifted out is the previous
+setting of the four WIRs.
+
+6 Memory BIST
+=============
+
+6.1 Engines
+-----------
+
+Five BIST engines run March C- in parallel at the ``clk`` rate. Each
+partition has one for its own five macros, and the spine has one for the
+four banks and the descriptor table. The engines are listed below.
+
+=====================  ============================================  =============
+Engine                 Macros                                        Address sweep
+=====================  ============================================  =============
+``u_partP.u_mbist``    four ``fakeram_256x64`` panel memories and    2048 words
+                       one ``fakeram7_256x32`` row-index map
+``u_mbist``            four ``fakeram7_2048x39`` banks and one       2048 words
+                       ``fakeram_256x64`` descriptor table
+=====================  ============================================  =============
+
+6.2 Algorithm and run time
+--------------------------
+
+An engine sweeps an address range of 2^A words, with A = 11 in all five
+engines, through the six March C- elements below. A macro of 256 words is
+accessed only at addresses 0 to 255 of the sweep. Writes store an
+all-zero or all-one word, and each read is compared with the expected
+word over all its bits.
+
+=======  =========  ==============
+Element  Order      Operations
+=======  =========  ==============
+0        up         w0
+1        up         r0, w1
+2        up         r1, w0
+3        down       r0, w1
+4        down       r1, w0
+5        up         r0
+=======  =========  ==============
+
+Each operation takes one cycle, so a sweep is 10 x 2^A cycles. The
+engine sets done 10 x 2^A + 4 cycles after the first ``clk`` edge at
+which it sees its start request, one cycle to leave idle and three to
+finish the last compare. That is 20,484 cycles for each engine.
+
+The request reaches the spine engine through a two-stage synchronizer
+and one register, and each partition engine through one more register.
+Done in the ``clk`` domain is the AND of the five engines' done, and is
+set 20,488 to 20,489 ``clk`` cycles after the TCK edge that sets the run
+request. The TAP samples it through a two-stage synchronizer on
+``tck``.
+
+6.3 Procedure
+-------------
+
+A run is made as below.
+
+1. Release ``rst_n`` at least 8 ``clk`` cycles earlier, keep the
+   streams idle, hold ``scan_en`` and ``test_mode`` low and run ``clk``
+   at 900 MHz.
+2. Load MBIST_CTRL, shift a 1 and pass Update-DR. This sets the run
+   request.
+3. Wait in Run-Test/Idle for at least 20,489 ``clk`` cycles and 3 TCK
+   periods, which is 600 TCK periods at 25 MHz with ``clk`` at 900 MHz.
+   Instead, MBIST_STATUS can be read until done is set.
+4. Load MBIST_STATUS and shift out its 26 bits. Bit 0 is done. The fail
+   bits read 0 until done is set.
+5. Load MBIST_CTRL, shift a 0 and pass Update-DR. Done and the fail bits
+   stay set until then, and are cleared by it.
+
+A fail bit is set when its macro returned a word other than the expected
+one at least once in the run. The run overwrites the banks, the panel
+memories and the descriptor table, so the host must write every row
+again before a solve.
+
+6.4 Status bits
+---------------
+
+The MBIST_STATUS bits are listed below, with the macro instance of each
+fail bit. P is the partition (0 to 3).
+
+==========  ==============================================  ================================
+Bit         Macro                                           Instance
+==========  ==============================================  ================================
+0           done, every engine has finished
+1 + 5P      slot 0 panel memory, half-beat bits [63:0]      ``u_partP.u_panel_buffer.``
+                                                            ``g_panel[0].u_memory.u_macro``
+2 + 5P      slot 0 panel memory, half-beat bits [127:64]    ``g_panel[1]``, as above
+3 + 5P      slot 1 panel memory, half-beat bits [63:0]      ``g_panel[2]``, as above
+4 + 5P      slot 1 panel memory, half-beat bits [127:64]    ``g_panel[3]``, as above
+5 + 5P      row-index map                                   ``u_partP.u_panel_buffer.``
+                                                            ``u_index_map.u_macro``
+21 to 24    banks 0 to 3                                    ``u_bank0.u_sram.u_macro`` to
+                                                            ``u_bank3.u_sram.u_macro``
+25          descriptor table                                ``u_dispatcher.u_table.u_macro``
+==========  ==============================================  ================================
+
+6.5 Ending a run early
+----------------------
+
+Clearing the run request stops the engines within 4 ``clk`` cycles and
+clears done and the fail bits. This holds for MBIST_CTRL with a 0, for
+``trst_n`` and for Test-Logic-Reset. While the request is set, the
+ingress decoder begins no new packet. While the engines run, the
+functional clock gates of both levels are open. The engines hold the
+macros until the request is cleared, also after done.
+
+A core reset clears the engines. The partition engines start a new run
+when their reset ends with the request still set, but the spine engine
+does not, because it waits for a rising request. Done then never reads
+1, and MBIST_CTRL must be cleared and set again.
+
+7 Resets and clocks during test
+===============================
+
+``clk`` and ``tck`` are asynchronous to each other. ``rst_n`` is
+synchronized inside and takes effect only while ``clk`` runs. It must be
+held low for at least 16 ``clk`` cycles. ``trst_n`` acts asynchronously
+and must be held low for at least 2 TCK periods. The settings for each
+test activity are listed below.
+
+=============  ==================  ===============  ============  ============  ===========  =============
+Activity       ``clk``             ``tck``          ``rst_n``     ``trst_n``    ``scan_en``  ``test_mode``
+=============  ==================  ===============  ============  ============  ===========  =============
+scan shift     100 MHz             stopped          constant      high          high         high
+scan capture   900 MHz pulses      stopped          constant      high          low          high
+memory BIST    900 MHz             up to 25 MHz     high          high          low          low
+TAP access     running or stopped  up to 25 MHz     any           high          low          low
+=============  ==================  ===============  ============  ============  ===========  =============
+
+In scan, ``trst_n`` may instead be held low when all wrappers are to
+stay in WS_BYPASS. A BIST run needs ``clk`` running from the Update-DR that
+sets the request to the Capture-DR that reads done.
+
+8 Lockup latch list
+===================
+
+.. include:: generated/lockup_latches.rst
