@@ -150,7 +150,8 @@ handoff-partition: finish-partition
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 	cp $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/solve_partition.v
-	cp $(CURDIR)/constraints/solve_partition/func.sdc $(PARTITION_DIR)/solve_partition.sdc
+	mkdir -p $(PARTITION_DIR)/constraints
+	cp $(CURDIR)/constraints/solve_partition/*.sdc $(PARTITION_DIR)/constraints/
 
 # ======================================================================
 # Engine top

@@ -83,3 +83,9 @@ load_ff   = 5
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches that the stitch stage puts where a chain changes clock branch, and at each partition chain's end; transparent while the clock is low, they hold the bit across the change"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "static"
+from   = ["u_wrapper.extest", "u_wrapper.intest"]
+reason = "wrapper instruction bits, loaded through the TAP while the core clock's test is set up and held while clk runs; the boundary cells and their clock gate read them only as a setting"

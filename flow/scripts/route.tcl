@@ -53,12 +53,15 @@ report_worst_slack -min >> $report
 
 set_placement_padding -global -left 1 -right 1
 
-global_route -start_incremental
+# The incremental router stopped on a corrupt edge count after repair
+# (GRT-0228, run R09), so the design is routed again in full instead.
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 12
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+global_route \
+    -congestion_iterations   50 \
+    -congestion_report_file  $::env(REPORT_DIR)/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max >> $report
