@@ -8,9 +8,10 @@ Runs
 
 Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
-estimated wires. R06 is after the clock tree and global route, with hold
-at the fast corner. No run has reached detailed routing, so there is no
-DRC count yet.
+estimated wires. R06 to R08 are after the clock tree or global route, and R09 and R10
+after detailed routing and extraction, with hold at the fast corner, in
+the implementation constraints. DRC is the router's violation count;
+"stop" marks a run that the router ended with an error.
 
 =====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
 Run    Level and stage reached          RTL         WNS (ps)   TNS (ps)    hold (ps)   overflow  DRC    cells
@@ -21,6 +22,10 @@ R03    both, scan stitched (scratch)    pre 2a60f3b n/a        n/a         n/a  
 R04    partition, scan stitched         0dd5cfe     +81.8      0           -19.8       n/a       n/a    40,569
 R05    top, scan stitched               0dd5cfe     +56.6      0           +0.8        n/a       n/a    43,749
 R06    partition, global route          0dd5cfe     -94.4      -358        +12.0       0         n/a    41,510
+R07    partition, detailed route        0dd5cfe     -0.3       -0.3        +12.0       0         stop   n/a
+R08    top, pin access                  0dd5cfe     -57.0      -118        +6.5        n/a       stop   n/a
+R09    partition, routed and finished   0dd5cfe     -22.5      -316        +5.9        0         0      n/a
+R10    top, routed and finished         0dd5cfe     -2.7       -2.7        -0.2        0         0      n/a
 =====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
 
 Each run has a record in this folder, named after its number. The

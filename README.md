@@ -45,21 +45,26 @@ The table gives each target of the specification against what was measured.
 | Partition cells at synthesis | at most 52,000 | 40,569 | `synth_stat.txt` |
 | Top cells at synthesis | at most 36,000 | 43,758 (miss) | `synth_stat.txt` |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, SS | not negative | -22.5 ps, implementation constraints (scan_en at the core period); sign-off modes in the partition's run | R09 |
-| Partition hold after routing, FF | not negative | +5.9 ps | R09 |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | +8.1 ps (worst, SS, func, capture and mbist) | partition `signoff run`, R09 |
+| Partition hold after routing, every mode | not negative | +5.9 ps (worst, FF) | partition `signoff run`, R09 |
+| Partition DRC, LVS, equivalence, gate-level bench | clean | pass (drc, lvs, equiv, rtl, gatesim 24 of 24) | partition `signoff run`, R09 |
+| Partition power and static IR drop | 0.4% | 39.3 mW, 0.32% | partition `signoff run`, R09 |
+| Mutants at the partition level | at least 26 of 30 | 23 of 30 (miss) | partition `signoff run`, R09 |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
-| SLVT share of instances | at most 32% | 13.9% (partition), 12.4% (top), 13.6% (block) | `check_vt.py` on the clock-tree databases |
+| SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
 | Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss) | `scan_chains.rpt`, `check_floorplan.py` |
 | Scan shift through every chain | all 40 shift | 40 of 40 on the clock-tree netlists | `make shift-sim` (not yet on the final netlists) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
 | Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the clock-tree netlists; 3 stuck cells flagged; 25 on the RTL | `make bist-gate`, `make mbist-fault` |
 | No unknown control output after reset | none | none on the RTL and on the synthesized and stitched netlists, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
-| Clock insertion inside the partition | 300 ps of the 600 ps budget | 233 to 353 ps at SS after routing (miss by 53 ps) | R09 `route.rpt` |
+| Clock insertion inside the partition | 300 ps of the 600 ps budget | mean 294 ps, skew 77 ps at SS; latest 353 ps (miss by 53 ps) | partition `signoff run`, R09 |
 | Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 760 ps and 328 ps at SS, 490 ps and 213 ps at FF, estimated on the clock-tree databases (miss) | `make timing-clock`, R10 |
 | Flat hold, whole block | not negative | -92.1 ps at SS (partition wrapper to the top's dispatcher), estimated on the clock-tree databases (miss) | `make timing-flat`, R10 |
-| Static IR drop | 2.0% top, 0.4% partition | see the partition's sign-off run; an own vectorless estimate on the placed grids gave 8.8% and 17.3% (miss) | `make ir-sum` |
-| Routing, DRC, LVS | clean | partition routed without violation; sign-off DRC and LVS in the partition's run; top see R10 | R09, R10 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | top run not finished; an own vectorless estimate on the placed grid gave 17.3% | `make ir-sum` |
+| Routing, DRC, LVS | clean | both levels routed without router violation; partition DRC and LVS pass; top run not finished | R09, R10 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | setup +41.5 ps in, +429.2 ps out; hold -1.9 ps out at FF (miss) | `make ports-600ps` on the routed top, R10 |
+| Channels between the partitions | at most 12 um | 12.94 um (miss) | `make final-checks` |
 
 The partition is about 1.56 times its 26,000-instance estimate and the top
 about 2.4 times its 18,000. `LANES` stays at 2. One lane per partition
@@ -95,7 +100,14 @@ Open, each with its figure in `signoff/pending` or above:
 * The top's GDS, its full `signoff run`, flat timing on extracted
   parasitics and the project checks on the final databases (`make
   signoff-checks`). R10 says how far the top got.
-* The partition's sign-off misses listed in `signoff/pending`.
+* The partition's sign-off misses, each in `signoff/pending`: mutants at
+  its level (23 of 30), clock slew at TT (28 pins at 76 ps against 60),
+  scan enable slew (80 pins at 0.458 ns against 0.32 ns, for an ECO) and
+  unbuffered input ports. The wrapper crossings and the unread descriptor
+  bits are now listed in its configuration; a second run checks them.
+* The top was placed and routed on the partition's abstract from after
+  its clock tree, whose obstructions differ from the hand-off abstract
+  (sign-off macros check); the top must be redone on the hand-off views.
 * Whole-block clock tree: 760 ps of insertion and 328 ps of skew at SS,
   because the top's tree delays its own registers and the bank SRAMs
   behind 17 delay buffers to meet the partitions' internal latency, and
