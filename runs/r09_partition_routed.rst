@@ -61,3 +61,10 @@ recorded figures yet) and the three below.
 
 The partition picture (partition_routed.png) is drawn from the final DEF
 and shows the memory row with its two 18 um pin channels.
+
+A second full run, with the wrapper crossings listed as static settings
+and descriptor bits 28 to 61 listed as unread, and with the misses above
+in the pending list, ended with 23 checks passing, structure failing on
+``test_mode`` (which nothing in the RTL reads) and mutants, clocks and
+electrical open. It wrote the partition's figures to runs/signoff.csv.
+The check lines of that run are in excerpts/r09_partition_signoff.txt.

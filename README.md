@@ -13,9 +13,17 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 ![placed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized, scanned,
-placed, clock-tree built and routed; the partition is finished to GDS
-with its hand-off views, and the first full `signoff run` of the
-partition has been made (SIGNOFF FAIL, misses below). The RTL is that of
+placed, clock-tree built, routed without router violations and finished
+to GDS, and the partition has its hand-off views. The partition's second
+full `signoff run` ended SIGNOFF FAIL with 23 checks passing, one failing
+(structure: `test_mode` unread) and three open (mutants, clocks,
+electrical), each in `signoff/pending`; its figures are recorded in
+`runs/signoff.csv`. The top's full run had not ended when this text was
+written: of the checks it had finished, lock, placement, design, grid,
+bench, coverage, routing and mutants passed, macros failed (the top was
+built on the partition's clock-tree abstract) and lvs failed (one VSS
+short reported between the insides of u_part0 and u_part1, not yet
+root-caused). The RTL is that of
 commit 0dd5cfe, frozen as described below. Figures come from the runs
 listed in `runs/`, made with the flow of commit 27e7aa6 and the routing
 change of the commit that adds this text, unless a row says otherwise.
@@ -59,8 +67,8 @@ The table gives each target of the specification against what was measured.
 | No unknown control output after reset | none | none on the RTL and on the synthesized and stitched netlists, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | mean 294 ps, skew 77 ps at SS; latest 353 ps (miss by 53 ps) | partition `signoff run`, R09 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 760 ps and 328 ps at SS, 490 ps and 213 ps at FF, estimated on the clock-tree databases (miss) | `make timing-clock`, R10 |
-| Flat hold, whole block | not negative | -92.1 ps at SS (partition wrapper to the top's dispatcher), estimated on the clock-tree databases (miss) | `make timing-flat`, R10 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 746 ps and 361 ps at SS, 490 ps and 244 ps at FF, latest at the bank 0 SRAM (miss) | `make timing-clock` on the final databases with extracted parasitics, R10 |
+| Flat timing, whole block, func | not negative | setup -69.9 ps at SS (crossbar to a partition's update unit); hold -95.3 ps at SS, -77.4 ps at FF (miss); other modes not yet run | `make timing-clock` on the final databases, R10 |
 | Static IR drop, top | 2.0% (2.4% with the partition's) | top run not finished; an own vectorless estimate on the placed grid gave 17.3% | `make ir-sum` |
 | Routing, DRC, LVS | clean | both levels routed without router violation; partition DRC and LVS pass; top run not finished | R09, R10 |
 | Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | setup +41.5 ps in, +429.2 ps out; hold -1.9 ps out at FF (miss) | `make ports-600ps` on the routed top, R10 |
@@ -103,18 +111,21 @@ Open, each with its figure in `signoff/pending` or above:
 * The partition's sign-off misses, each in `signoff/pending`: mutants at
   its level (23 of 30), clock slew at TT (28 pins at 76 ps against 60),
   scan enable slew (80 pins at 0.458 ns against 0.32 ns, for an ECO) and
-  unbuffered input ports. The wrapper crossings and the unread descriptor
-  bits are now listed in its configuration; a second run checks them.
+  unbuffered input ports, and `test_mode`, which nothing reads. The
+  wrapper crossings and the unread descriptor bits are listed in its
+  configuration, and the second run passed them.
 * The top was placed and routed on the partition's abstract from after
   its clock tree, whose obstructions differ from the hand-off abstract
   (sign-off macros check); the top must be redone on the hand-off views.
-* Whole-block clock tree: 760 ps of insertion and 328 ps of skew at SS,
+* The top's LVS short between the partitions' insides, and the rest of
+  the top's full sign-off run.
+* Whole-block clock tree: 746 ps of insertion and 361 ps of skew at SS,
   because the top's tree delays its own registers and the bank SRAMs
   behind 17 delay buffers to meet the partitions' internal latency, and
   the bank clock-gate branches arrive 150 ps before the free ones. Flat
-  hold misses by 92 ps where a partition's wrapper meets the top's
-  dispatcher; the top's own timing, which reads the partition's Liberty,
-  cannot see it.
+  timing on the final databases misses setup by 70 ps and hold by 95 ps;
+  the top's own timing, which reads the partition's Liberty, cannot see
+  it.
 * Partition clock tree: 353 ps against its 300 ps share.
 * IR drop: an own vectorless estimate on the placed grids is far over
   both shares; the sign-off figure with the workload's activity decides.
