@@ -45,5 +45,15 @@ The worst hold path runs from u_part0's wrapper output cell (clock at
 458 ps) to u_dispatcher.done_slot_q[0] (646 ps). The fix belongs in the
 top's tree: the bank SRAM clock pins and the gated bank branches must
 join the register tree at the partitions' arrival, not after it. The
-full sign-off run of the top was started on the finished database; the
-README gives its state.
+full sign-off run of the top was started on the finished database and
+stopped unfinished after 62 minutes. Of the checks it had finished,
+lock, placement, design, grid, bench, coverage, routing and mutants
+passed, and two failed::
+
+    FAIL  macros  lef/solve_partition: 12 differences from the LEF that
+          the layout was made with: the obstructions on LVTN, ...
+    FAIL  lvs     shorts: 1 shorts: VSS to the inside of u_part0 to the
+          inside of u_part1
+
+The first comes from building the top on the partition's abstract from
+after its clock tree. The second is not yet root-caused.

@@ -18,8 +18,9 @@ to GDS, and the partition has its hand-off views. The partition's second
 full `signoff run` ended SIGNOFF FAIL with 23 checks passing, one failing
 (structure: `test_mode` unread) and three open (mutants, clocks,
 electrical), each in `signoff/pending`; its figures are recorded in
-`runs/signoff.csv`. The top's full run had not ended when this text was
-written: of the checks it had finished, lock, placement, design, grid,
+`runs/signoff.csv`. The top's full run was stopped unfinished after 62
+minutes, to free the machine for the integration run: of the checks it
+had finished, lock, placement, design, grid,
 bench, coverage, routing and mutants passed, macros failed (the top was
 built on the partition's clock-tree abstract) and lvs failed (one VSS
 short reported between the insides of u_part0 and u_part1, not yet
