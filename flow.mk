@@ -43,7 +43,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
 .PHONY: synth-partition place-partition cts-partition route-partition finish-partition
-.PHONY: views-partition handoff-partition synth-top place-top cts-top route-top finish-top
+.PHONY: views-partition handoff-partition synth-top place-top cts-top route-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 
 # ======================================================================
@@ -149,6 +149,13 @@ handoff-partition: finish-partition
 	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
+	$(STAGE) --name handoff-partition-typical --log $(PARTITION_DIR)/handoff_typical.log \
+	    --output $(PARTITION_DIR)/solve_partition_typical.lib \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_route.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
+	    VIEW_CORNER=typical VIEW_CLOCK_TREE=1 \
+	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_typical.lib \
+	    $(OPENROAD) flow/scripts/views.tcl
 	cp $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/solve_partition.v
 	mkdir -p $(PARTITION_DIR)/constraints
 	cp $(CURDIR)/constraints/solve_partition/*.sdc $(PARTITION_DIR)/constraints/
@@ -212,12 +219,21 @@ route-top: cts-top
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/4_cts.odb OUTPUT_DB=$(ENGINE_DIR)/5_route.odb \
 	    ROUTE_TOP_LAYER=M7 $(OPENROAD) flow/scripts/route.tcl
 
-finish-top: route-top handoff-partition
+# The supply mesh is laid again on the routed database: M8 and M9 carry
+# no signals, and the M1 to M7 shapes repeat the floorplan's.
+grid-top: route-top
+	$(STAGE) --name grid-top --log $(ENGINE_DIR)/grid.log \
+	    --output $(ENGINE_DIR)/5_grid.odb \
+	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/power_grid_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb OUTPUT_DB=$(ENGINE_DIR)/5_grid.odb \
+	    $(OPENROAD) flow/scripts/power_grid_engine.tcl
+
+finish-top: grid-top handoff-partition
 	$(STAGE) --name finish-top --log $(ENGINE_DIR)/finish.log \
 	    --output $(ENGINE_DIR)/6_final.odb --output $(ENGINE_DIR)/6_final.def \
 	    --output $(ENGINE_DIR)/6_final.v --output $(ENGINE_DIR)/6_final.gds \
-	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/views/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
-	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
+	    $(foreach file,$(ENGINE_DIR)/5_grid.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/views/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_grid.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(ENGINE_DIR)/6_final.def OUTPUT_NETLIST=$(ENGINE_DIR)/6_final.v OUTPUT_GDS=$(ENGINE_DIR)/6_final.gds \
 	    PARTITION_LEF=$(PARTITION_DIR)/views/solve_partition.lef PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
 	    $(OPENROAD) flow/scripts/finish.tcl

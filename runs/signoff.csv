@@ -14,3 +14,18 @@ solve_partition,setup_slack_ns,0.008057
 solve_partition,synth_cells,40564
 solve_partition,timed_endpoints,57260
 solve_partition,wire_length_um,272199
+sptrsv_engine,bench_cycles,11348
+sptrsv_engine,bench_fma_per_kcycle,7726
+sptrsv_engine,cell_area_um2,6964.6
+sptrsv_engine,core_area_um2,104696
+sptrsv_engine,die_area_um2,106133
+sptrsv_engine,excepted_endpoints,13576
+sptrsv_engine,exceptions,15
+sptrsv_engine,hold_slack_ns,-0.030576
+sptrsv_engine,max_delays_ns,1.111
+sptrsv_engine,period_ns,1.111
+sptrsv_engine,power_mw,212.167
+sptrsv_engine,setup_slack_ns,-0.034279
+sptrsv_engine,synth_cells,43749
+sptrsv_engine,timed_endpoints,64640
+sptrsv_engine,wire_length_um,536550

@@ -43,7 +43,9 @@ name = "fakeram7_256x32"
 name = "solve_partition"
 lef  = "build/solve_partition/solve_partition.lef"
 gds  = "build/solve_partition/6_final.gds"
-lib  = { slow = "build/solve_partition/solve_partition_slow.lib", fast = "build/solve_partition/solve_partition_fast.lib" }
+lib.slow    = "build/solve_partition/solve_partition_slow.lib"
+lib.fast    = "build/solve_partition/solve_partition_fast.lib"
+lib.typical = "build/solve_partition/solve_partition_typical.lib"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
@@ -56,3 +58,32 @@ reason = "scan chains and lockup latches are stitched by the flow after synthesi
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches that the stitch stage puts where a chain changes clock branch, and at each partition chain's end; transparent while the clock is low, they hold the bit across the change"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_run"]
+reason = "BIST start, set through the TAP and taken into clk by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.meta"]
+reason = "asynchronous reset input, asserted at once and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_mbist.done", "u_part*.mbist_done"]
+to     = ["u_tap.u_done_sync.meta"]
+reason = "the five BIST done flags are ANDed in the clk domain ahead of the tck synchronizer; each rises once at the end of its run and all fall in the same cycle at the next start, so the AND changes monotonically and cannot glitch (registering the AND in clk is an open RTL finding)"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_mbist.fail", "u_part*.mbist_fail"]
+to     = ["u_tap.dr_shift"]
+reason = "BIST fail bits, stable from before done rises until the next start; the status register takes them only ANDed with the synchronized done, whose source is the AND above rather than one synchronized flag"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_part*.pnl_ready", "u_part*.dsp_ready", "u_part*.dsp_done_slot", "u_part*.dsp_done", "u_part*.req_valid", "u_part*.req_row", "u_part*.req_data", "u_part*.req_err", "u_part*.req_op", "u_part*.req_tag"]
+reason = "partition outputs, launched by clk in these modes; their tck arcs in the partition's timing view come from the wrapper boundary cells, which drive the pins only under EXTEST, set through the TAP while clk is held"

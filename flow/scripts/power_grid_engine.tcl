@@ -20,20 +20,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ======================================================================
 
 # The spine's cells take the partition's rails and M5 and M6 straps.
-# M7 spreads the current over the partitions' M6 pins, and M8 and M9
-# carry it from the bumps. Each rail's M8 and M9 straps lie on the
-# bump pitch, VDD and VSS half a pitch apart, so that every bump lands
-# on a strap of its own rail.
-set strap_spacing [expr {$bump_offset - 1.6}]
-
+# M7 spreads the current over the partitions' M6 pins. M8 is a mesh
+# with both rails on mesh_pitch, and each bump feeds a bundle of M9
+# straps under its pad, VDD half a bump pitch from VSS in both axes.
+# The M8 offset keeps every M8 strap inside the M7 straps' reach.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $strap_spacing -pitch $bump_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $strap_spacing -pitch $bump_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset $mesh_offset
+foreach shift $pad_straps {
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets VSS \
+        -offset [expr {fmod($bump_start + $shift + $bump_pitch, $bump_pitch)}]
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets VDD \
+        -offset [expr {fmod($bump_start + $bump_offset + $shift + $bump_pitch, $bump_pitch)}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -69,6 +72,32 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# On a routed database the mesh is laid again, so that a change above
+# the signal layers needs no new route. Its M1 to M7 shapes come out as
+# before, because the definitions are the floorplan's.
+if {[llength [[[ord::get_db_block] findNet VDD] getSWires]] > 0} {
+    pdngen -ripup
+}
+
+# The partitions' abstracts leave their margins open, where the core
+# grid's edge straps would touch the partitions' own wires. Blockages
+# over the whole partitions keep the core grid out while it is built.
+set partition_blockages {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "solve_partition"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        lappend partition_blockages [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 pdngen
+
+foreach blockage $partition_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 write_db $::env(OUTPUT_DB)

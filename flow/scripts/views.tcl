@@ -9,7 +9,13 @@ source $::env(FLOW_VARS)
 set_thread_count $::env(NUM_CORES)
 
 set corner $::env(VIEW_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+    # The platform lists the TT cells apart; the memories have one view
+    set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(INPUT_DB)

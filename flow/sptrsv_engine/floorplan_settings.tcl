@@ -47,3 +47,8 @@ set chain_count        8
 set chain_balance      1.05
 set bump_pitch         50.0
 set bump_offset        25.0
+set bump_start         2.0
+set bump_pad           16.0
+set mesh_pitch         12.5
+set mesh_offset        4.0
+set pad_straps         {-6.0 -2.0 2.0 6.0}

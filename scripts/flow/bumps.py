@@ -3,9 +3,10 @@
 # bumps.py
 # Bump feed points of the top's supply mesh
 # ----------------------------------------------------------------------
-"""Writes the sign-off feed points of VDD and VSS: one at each crossing
-of a rail's M8 and M9 straps, which the power grid lays on the bump
-pitch with the two rails half a pitch apart. Run with openroad -python.
+"""Writes the sign-off feed points of VDD and VSS. Each rail's bumps lie
+on the bump pitch, VDD half a pitch from VSS in both axes. A bump feeds
+the M9 straps of its rail under its pad, so every such strap gets a
+point at each strap width along the pad. Run with openroad -python.
 """
 import argparse
 import sys
@@ -16,25 +17,35 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--pitch", type=float, default=50.0)
+parser.add_argument("--offset", type=float, default=25.0)
+parser.add_argument("--start", type=float, default=2.0, help="first VSS bump from the core origin, um")
+parser.add_argument("--pad", type=float, default=16.0, help="pad footprint, um square")
 args = parser.parse_args()
 
 database = odb.dbDatabase.create()
 odb.read_db(database, args.odb)
 block = database.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+die = block.getDieArea()
 
 
-def centres(net, layer, vertical):
-    found = set()
+def straps(net):
+    found = []
     for swire in net.getSWires():
         for wire in swire.getWires():
-            if wire.isVia() or wire.getTechLayer().getName() != layer:
+            if wire.isVia() or wire.getTechLayer().getName() != "M9":
                 continue
-            if vertical:
-                found.add(round((wire.xMin() + wire.xMax()) / 2 / units, 3))
-            else:
-                found.add(round((wire.yMin() + wire.yMax()) / 2 / units, 3))
-    return sorted(found)
+            found.append([value / units for value in (wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax())])
+    return found
+
+
+def centres(first, low, high):
+    value = first
+    while value <= high:
+        if value >= low:
+            yield value
+        value += args.pitch
 
 
 lines = [
@@ -45,23 +56,39 @@ lines = [
     "",
     "[power]",
 ]
-for name in ("VDD", "VSS"):
+half = args.pad / 2
+for name, shift in (("VSS", 0.0), ("VDD", args.offset)):
     net = block.findNet(name)
     if net is None:
         sys.exit(f"FAIL: no net {name}")
-    columns = centres(net, "M9", True)
-    rows = centres(net, "M8", False)
-    if len(columns) < 2 or len(rows) < 2:
-        sys.exit(f"FAIL: {name} has {len(columns)} M9 and {len(rows)} M8 straps")
-    for straps in (columns, rows):
-        steps = {round(b - a, 3) for a, b in zip(straps, straps[1:])}
-        if steps != {args.pitch}:
-            sys.exit(f"FAIL: {name} straps are not on the {args.pitch} um bump pitch: {sorted(steps)}")
-    points = [f'["M9", {x:.3f}, {y:.3f}]' for x in columns for y in rows]
+    wires = straps(net)
+    x_first = core.xMin() / units + args.start + shift
+    y_first = core.yMin() / units + args.start + shift
+    points = []
+    pads = 0
+
+    # Pads whose centre lies on the die
+    for pad_x in centres(x_first, die.xMin() / units, die.xMax() / units):
+        for pad_y in centres(y_first, die.yMin() / units, die.yMax() / units):
+            under = [wire for wire in wires
+                     if wire[0] >= pad_x - half and wire[2] <= pad_x + half
+                     and wire[1] <= pad_y + half and wire[3] >= pad_y - half]
+            if not under:
+                sys.exit(f"FAIL: no {name} M9 strap under the pad at ({pad_x:.3f}, {pad_y:.3f})")
+            pads += 1
+
+            # One point per strap width along the pad, on the strap
+            for x_min, y_min, x_max, y_max in under:
+                width = x_max - x_min
+                x = (x_min + x_max) / 2
+                y = max(pad_y - half, y_min) + width / 2
+                while y <= min(pad_y + half, y_max) - width / 2 + 1e-6:
+                    points.append(f'["M9", {x:.3f}, {y:.3f}]')
+                    y += width
     lines.append(f"sources.{name} = [")
     lines.extend(f"    {point}," for point in points)
     lines.append("]")
-    print(f"bumps: {name} {len(points)} points, {len(columns)} columns by {len(rows)} rows")
+    print(f"bumps: {name} {pads} pads, {len(points)} points")
 
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
