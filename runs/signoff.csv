@@ -21,11 +21,11 @@ sptrsv_engine,core_area_um2,104696
 sptrsv_engine,die_area_um2,106133
 sptrsv_engine,excepted_endpoints,13576
 sptrsv_engine,exceptions,15
-sptrsv_engine,hold_slack_ns,-0.030576
+sptrsv_engine,hold_slack_ns,-0.030476
 sptrsv_engine,max_delays_ns,1.111
 sptrsv_engine,period_ns,1.111
-sptrsv_engine,power_mw,212.167
-sptrsv_engine,setup_slack_ns,-0.034279
+sptrsv_engine,power_mw,55.1091
+sptrsv_engine,setup_slack_ns,-0.034862
 sptrsv_engine,synth_cells,43749
 sptrsv_engine,timed_endpoints,64640
 sptrsv_engine,wire_length_um,536550

@@ -31,14 +31,17 @@ sdc  = ["constraints/solve_partition/mbist.sdc"]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.sv"
 
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+model = "tb/models/fakeram7_256x32.sv"
 
 # the bench runs the whole engine, whose banks sit in the spine
 [[macro]]
-name = "fakeram7_2048x39"
+name  = "fakeram7_2048x39"
+model = "tb/models/fakeram7_2048x39.sv"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

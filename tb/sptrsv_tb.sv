@@ -615,6 +615,46 @@ module sptrsv_tb;
   endtask
 
   // ====================================================================
+  // Stuck memory cell
+  // ====================================================================
+
+  // Macro instance of each MBIST_STATUS fail bit, bit 1 first
+  function automatic string macro_instance(input int index);
+    if (index < 20 && index % 5 == 4) begin
+      return $sformatf("u_part%0d.u_panel_buffer.u_index_map.u_macro", index / 5);
+    end else if (index < 20) begin
+      return $sformatf("u_part%0d.u_panel_buffer.g_panel[%0d].u_memory.u_macro", index / 5, index % 5);
+    end else if (index < 24) begin
+      return $sformatf("u_bank%0d.u_sram.u_macro", index - 20);
+    end
+    return "u_dispatcher.u_table.u_macro";
+  endfunction
+
+  // The memory models take a stuck-at cell from +fault_macro, the end of
+  // the macro's instance path. The same suffix gives the fail bits that
+  // the BIST must report.
+  logic [25:1] expected_fail = '0;
+
+  task automatic find_fault();
+    string suffix;
+    string path;
+    if (!$value$plusargs("fault_macro=%s", suffix)) begin
+      return;
+    end
+    for (int index = 0; index < 25; index++) begin
+      path = {"sptrsv_tb.dut.", macro_instance(index)};
+      if (suffix.len() > 0 && suffix.len() <= path.len() &&
+          path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
+        expected_fail[index + 1] = 1'b1;
+        $display("stuck cell in %s, MBIST_STATUS bit %0d", path, index + 1);
+      end
+    end
+    if (expected_fail == '0) begin
+      fail({"fault_macro names no macro: ", suffix});
+    end
+  endtask
+
+  // ====================================================================
   // Procedures
   // ====================================================================
 
@@ -685,6 +725,104 @@ module sptrsv_tb;
     if (complete) begin
       fail($sformatf("section %0d ended before its reset", section));
     end
+  endtask
+
+  // ====================================================================
+  // Directed solves
+  // ====================================================================
+
+  // Small solves built here instead of read from a case file, for
+  // operands and port timing that the random cases seldom reach
+  logic [255:0]    directed_data [$];
+  logic            directed_last [$];
+  logic [31:0]     directed_x    [$];
+  longint unsigned directed_in_cycle;
+  longint unsigned directed_out_cycle;
+
+  function automatic void add_beat(input logic [255:0] data, input logic last);
+    directed_data.push_back(data);
+    directed_last.push_back(last);
+  endfunction
+
+  function automatic logic [255:0] config_header(input int unknowns, input int supernodes);
+    return 256'({16'(supernodes), 14'(unknowns), 4'd1});
+  endfunction
+
+  function automatic logic [255:0] rhs_header(input int first);
+    return 256'({13'(first), 4'd4});
+  endfunction
+
+  function automatic logic [255:0] descriptors_header(input int count);
+    return 256'({9'(count), 4'd3});
+  endfunction
+
+  function automatic logic [255:0] panels_header(input int low, input int high, input bit pair);
+    return 256'({pair, 16'(high), 16'(low), 4'd5});
+  endfunction
+
+  function automatic logic [63:0] descriptor(input int first, input int width, input int height,
+                                             input int level);
+    return 64'({16'(level), 9'(height), 6'(width), 13'(first)});
+  endfunction
+
+  task automatic check_directed_beat(input int beat, input int beats);
+    if (m_axis_tlast !== (beat == beats - 1)) begin
+      mismatch($sformatf("directed egress beat %0d: tlast %0d", beat, m_axis_tlast));
+    end
+    if (m_axis_tuser !== 8'd0) begin
+      mismatch($sformatf("directed egress beat %0d: tuser %02h, expected 00", beat, m_axis_tuser));
+    end
+    for (int m = 0; m < 8; m++) begin
+      int          row;
+      logic [31:0] want;
+      row = 8 * beat + m;
+      want = (row < directed_x.size()) ? directed_x[row] : 32'd0;
+      if (m_axis_tdata[32 * m +: 32] !== want) begin
+        mismatch($sformatf("directed egress row %0d: x expected %08h, seen %08h",
+                           row, want, m_axis_tdata[32 * m +: 32]));
+      end
+    end
+  endtask
+
+  // Offer the built packets back to back and take egress at full rate.
+  // The cycles of the last ingress beat and of the first egress beat are
+  // kept for the tests that compare them.
+  task automatic play_directed();
+    int beats;
+    beats = (directed_x.size() + 7) / 8;
+    watch_progress = 1'b1;
+    last_progress_cycle = cycle;
+    fork
+      begin
+        bit taken;
+        foreach (directed_data[index]) begin
+          send_beat(directed_data[index], directed_last[index], taken);
+        end
+        directed_in_cycle = cycle;
+        settle();
+        s_axis_tvalid = 1'b0;
+      end
+      begin
+        settle();
+        m_axis_tready = 1'b1;
+        for (int beat = 0; beat < beats; beat++) begin
+          do @(posedge clk); while (!m_axis_tvalid);
+          if (beat == 0) begin
+            directed_out_cycle = cycle;
+          end
+          check_directed_beat(beat, beats);
+          beats_out++;
+          last_progress_cycle = cycle;
+        end
+        settle();
+        m_axis_tready = 1'b0;
+      end
+    join
+    watch_progress = 1'b0;
+    quiet_egress(40);
+    directed_data.delete();
+    directed_last.delete();
+    directed_x.delete();
   endtask
 
   // ====================================================================
@@ -850,28 +988,41 @@ module sptrsv_tb;
     if (out[11:0] !== 12'd0) mismatch($sformatf("WIR after a TAP reset %03h, expected 000", out[11:0]));
     tap_data(12, 64'd0, out);
 
+    // outward test of all four copies
+    test_extest();
+
     // functional solve through the bypassed wrappers
     play(1, 2);
 
-    // memory BIST of all 25 macros
+    // memory BIST of all 25 macros, with a stuck cell if one is given
+    // The tap run sticks bit 31 of a row-index word at 0. Bits 31:29 are
+    // written as 0 and never read, so the solves around the BIST still pass.
+    find_fault();
     read_status(status);
-    if (status[0] !== 1'b0) mismatch($sformatf("MBIST done before a run: status %07h", status));
+    if (status !== 26'd0) mismatch($sformatf("MBIST status %07h before a run, expected 0", status));
     bist_request(1'b1);
     polls = 0;
     do begin
       repeat (100) @(negedge tck);
       read_status(status);
+      if (status[0] !== 1'b1 && status[25:1] !== 25'd0) begin
+        mismatch($sformatf("MBIST fail bits before done: status %07h", status));
+      end
       polls++;
     end while (status[0] !== 1'b1 && polls < 12);
     $display("MBIST status %07h after %0d polls, cycle %0d", status, polls, cycle);
     if (status[0] !== 1'b1) mismatch("MBIST not done within 28,000 clk cycles");
-    if (status[25:1] !== 25'd0) mismatch($sformatf("MBIST failing macros %07h", status[25:1]));
+    if (status[25:1] !== expected_fail) begin
+      mismatch($sformatf("MBIST fail bits %07h, expected %07h", status[25:1], expected_fail));
+    end
     read_status(status);
-    if (status !== 26'd1) mismatch($sformatf("MBIST status did not stay set: %07h", status));
+    if (status !== {expected_fail, 1'b1}) begin
+      mismatch($sformatf("MBIST status did not stay set: %07h", status));
+    end
     bist_request(1'b0);
     tap_idle(2);
     read_status(status);
-    if (status[0] !== 1'b0) mismatch($sformatf("MBIST done after the request was cleared: %07h", status));
+    if (status !== 26'd0) mismatch($sformatf("MBIST status %07h after the request was cleared, expected 0", status));
 
     // solve after the BIST, whose runs leave the memories undefined
     play(3, 4);
@@ -905,6 +1056,91 @@ module sptrsv_tb;
     if (out[3:0] !== 4'b0001) mismatch($sformatf("IR capture paused after the shift %04b, expected 0001", out[3:0]));
     tap_data(32, 64'd0, out);
     if (out[31:0] !== IDCODE_VALUE) mismatch($sformatf("IDCODE after a paused IR scan %08h, expected %08h", out[31:0], IDCODE_VALUE));
+  endtask
+
+  // A rounding that rests on the lowest bit of the addend. For
+  // a = 0x3FC00400, b = 0x3F800001 and c = 0x2D801000, the exact c - a b
+  // lies 2^-47 short of the midpoint between 0xBFC00401 and 0xBFC00402,
+  // and 2^-47 is the weight of the lowest set bit of c, so one rounding
+  // gives 0xBFC00401. The value is formed ten times, in the diagonal block
+  // of supernode 0 (rows 1 and 2) and as the second column's update of
+  // supernode 1 (rows 8 to 15), so that every FMA lane meets it.
+  task automatic test_rounding();
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] minus_c;
+    logic [31:0] one;
+    logic [31:0] result;
+    a       = 32'h3FC0_0400;
+    b       = 32'h3F80_0001;
+    c       = 32'h2D80_1000;
+    minus_c = 32'hAD80_1000;
+    one     = 32'h3F80_0000;
+    result  = 32'hBFC0_0401;
+
+    // supernode 0: columns 0 to 2, y(1) = y(2) = fma(a, b, c)
+    // supernode 1: columns 3 and 4, d(i) = fma(-c, 1, 0) = c, then fma(a, b, c)
+    add_beat(config_header(16, 2), 1'b1);
+    add_beat(rhs_header(0), 1'b0);
+    add_beat({96'd0, b, one, c, c, b}, 1'b0);
+    add_beat(256'd0, 1'b1);
+    add_beat(descriptors_header(2), 1'b0);
+    add_beat({128'd0, descriptor(3, 2, 10, 0), descriptor(0, 3, 3, 0)}, 1'b1);
+    add_beat(panels_header(0, 1, 1'b1), 1'b0);
+    add_beat({16'd15, 16'd14, 16'd13, 16'd12, 16'd11, 16'd10, 16'd9, 16'd8, 64'd0, a, a}, 1'b0);
+    add_beat({minus_c, minus_c, minus_c, 32'd0, 128'd0}, 1'b0);
+    add_beat({minus_c, minus_c, minus_c, minus_c, 128'd0}, 1'b0);
+    add_beat({a, a, a, minus_c, 128'd0}, 1'b0);
+    add_beat({a, a, a, a, 128'd0}, 1'b0);
+    add_beat({96'd0, a, 128'd0}, 1'b1);
+
+    directed_x.push_back(b);
+    directed_x.push_back(result);
+    directed_x.push_back(result);
+    directed_x.push_back(one);
+    directed_x.push_back(b);
+    repeat (3) directed_x.push_back(32'd0);
+    repeat (8) directed_x.push_back(result);
+    play_directed();
+  endtask
+
+  // In WS_EXTEST every partition output comes from its output cell, a clk
+  // register that follows the core in every cycle, so the spine sees
+  // dsp_done and the bank requests one cycle late. The same one-column
+  // solve, from the same core reset, must then end later than in
+  // WS_BYPASS, with the same x. The column has no panel half-beats and
+  // makes one read and one write, because a handshake that has to wait is
+  // seen in different cycles on the two sides of the cells.
+  task automatic test_extest();
+    logic [3:0]      captured;
+    logic [63:0]     out;
+    longint unsigned latency [2];
+    for (int mode = 0; mode < 2; mode++) begin
+      tap_instruction(IR_WIR_SCAN, captured);
+      tap_data(12, (mode == 1) ? 64'h492 : 64'h000, out);
+      core_reset(16);
+      repeat (20) @(posedge clk);
+
+      add_beat(config_header(8, 1), 1'b1);
+      add_beat(rhs_header(0), 1'b0);
+      add_beat({224'd0, 32'h4049_0FDB}, 1'b1);
+      add_beat(descriptors_header(1), 1'b0);
+      add_beat({192'd0, descriptor(0, 1, 1, 0)}, 1'b1);
+      add_beat(panels_header(0, 0, 1'b0), 1'b1);
+      directed_x.push_back(32'h4049_0FDB);
+      play_directed();
+      latency[mode] = directed_out_cycle - directed_in_cycle;
+    end
+
+    // back to WS_BYPASS, reading out the WS_EXTEST setting
+    tap_data(12, 64'd0, out);
+    if (out[11:0] !== 12'h492) mismatch($sformatf("WIR read back %03h, expected 492", out[11:0]));
+    $display("one-column solve: first egress beat %0d cycles after the last ingress beat in WS_BYPASS, %0d in WS_EXTEST",
+             latency[0], latency[1]);
+    if (latency[1] <= latency[0]) begin
+      mismatch("WS_EXTEST solve not delayed by the output cells");
+    end
   endtask
 
   // Reset in each clk cycle of the TCK-to-clk transfer of the BIST run
@@ -1017,6 +1253,10 @@ module sptrsv_tb;
       "reset": test_reset();
       "tap": test_tap();
       "mbist_reset": test_mbist_reset();
+      "special": begin
+        test_stream();
+        test_rounding();
+      end
       default: test_stream();
     endcase
 
