@@ -90,7 +90,7 @@
    "+test=errors",
    "+test=ahead",
    "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=tap +tap_pause +fault_macro=dut.u_part0.u_panel_buffer.u_index_map.u_macro +fault_word=90 +fault_bit=31 +fault_value=0",
+   "+test=tap +tap_pause +fault_macro=panel_buffer.u_index_map.u_macro +fault_word=90 +fault_bit=31 +fault_value=0",
    "+test=mbist_reset",
    "+test=special +seed=1"
   ],
