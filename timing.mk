@@ -101,8 +101,8 @@ final-checks:
 # Self-test
 # ======================================================================
 
-# Every script must be seen to fail: $(call expect_fail,COMMAND,LOG,NAME)
-expect_fail = if $(1) > $(2) 2>&1; then \
+# Every script must be seen to fail: $(call timing_expect_fail,COMMAND,LOG,NAME)
+timing_expect_fail = if $(1) > $(2) 2>&1; then \
 	    echo "selftest: $(3) passed a bad input"; exit 1; \
 	elif ! grep -q "^FAIL" $(2); then \
 	    echo "selftest: $(3) failed without a FAIL line, see $(2)"; exit 1; \
@@ -140,17 +140,17 @@ timing-selftest: timing-selftest-design
 	    > $(SELFTEST_DIR)/over/solve_partition/report.json
 	@printf '{"checks": {"ir": \n' > $(SELFTEST_DIR)/broken/sptrsv_engine/report.json
 	@cp $(SELFTEST_DIR)/over/solve_partition/report.json $(SELFTEST_DIR)/broken/solve_partition/report.json
-	@$(call expect_fail,$(PYTHON) scripts/timing/run.py --build $(SELFTEST_DIR)/flat --levels $(SELFTEST_DIR)/empty,$(SELFTEST_DIR)/flat.log,flat timing)
-	@$(call expect_fail,env FLAT_LIBERTY="$(SELFTEST_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SELFTEST_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz" \
+	@$(call timing_expect_fail,$(PYTHON) scripts/timing/run.py --build $(SELFTEST_DIR)/flat --levels $(SELFTEST_DIR)/empty,$(SELFTEST_DIR)/flat.log,flat timing)
+	@$(call timing_expect_fail,env FLAT_LIBERTY="$(SELFTEST_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SELFTEST_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz" \
 	    FLAT_TOP_NETLIST=$(SELFTEST_DIR)/design/top.v FLAT_PARTITION_NETLIST=$(SELFTEST_DIR)/design/partition.v \
 	    FLAT_SDC=$(SELFTEST_DIR)/design/bad.sdc FLAT_REPORTS=$(SELFTEST_DIR)/design/reports FLAT_INSTANCES=u_part0 \
 	    FLAT_TOP_SPEF=$(SELFTEST_DIR)/design/top.spef FLAT_PARTITION_SPEF=$(SELFTEST_DIR)/design/partition.spef \
 	    sta -no_splash -threads 1 -exit scripts/timing/flat_sta.tcl,$(SELFTEST_DIR)/flat_sta.log,flat_sta.tcl over its limits)
-	@$(call expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_over --signoff $(SELFTEST_DIR)/over,$(SELFTEST_DIR)/ir_over.log,ir_sum over its limit)
-	@$(call expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_broken --signoff $(SELFTEST_DIR)/broken,$(SELFTEST_DIR)/ir_broken.log,ir_sum on an unreadable report)
-	@$(call expect_fail,$(PYTHON) scripts/check_vt.py tests/cases/vt_bad/placed.def,$(SELFTEST_DIR)/vt.log,check_vt)
-	@$(call expect_fail,$(PYTHON) scripts/check_vt.py $(SELFTEST_DIR)/empty/6_final.odb,$(SELFTEST_DIR)/vt_missing.log,check_vt on a missing database)
-	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	@$(call timing_expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_over --signoff $(SELFTEST_DIR)/over,$(SELFTEST_DIR)/ir_over.log,ir_sum over its limit)
+	@$(call timing_expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_broken --signoff $(SELFTEST_DIR)/broken,$(SELFTEST_DIR)/ir_broken.log,ir_sum on an unreadable report)
+	@$(call timing_expect_fail,$(PYTHON) scripts/check_vt.py tests/cases/vt_bad/placed.def,$(SELFTEST_DIR)/vt.log,check_vt)
+	@$(call timing_expect_fail,$(PYTHON) scripts/check_vt.py $(SELFTEST_DIR)/empty/6_final.odb,$(SELFTEST_DIR)/vt_missing.log,check_vt on a missing database)
+	@$(call timing_expect_fail,$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	    --settings flow/solve_partition/floorplan_settings.tcl --chains tests/cases/floorplan_bad/chains.txt,$(SELFTEST_DIR)/floorplan.log,check_floorplan)
-	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --odb $(SELFTEST_DIR)/empty/6_final.odb \
+	@$(call timing_expect_fail,$(PYTHON) scripts/check_floorplan.py --odb $(SELFTEST_DIR)/empty/6_final.odb \
 	    --settings flow/solve_partition/floorplan_settings.tcl,$(SELFTEST_DIR)/floorplan_missing.log,check_floorplan on a missing database)

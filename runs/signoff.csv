@@ -9,7 +9,7 @@ solve_partition,exceptions,10
 solve_partition,hold_slack_ns,0.005893
 solve_partition,max_delays_ns,1.111
 solve_partition,period_ns,1.111
-solve_partition,power_mw,39.2646
+solve_partition,power_mw,39.2137
 solve_partition,setup_slack_ns,0.008057
 solve_partition,synth_cells,40564
 solve_partition,timed_endpoints,57260
@@ -24,7 +24,7 @@ sptrsv_engine,exceptions,15
 sptrsv_engine,hold_slack_ns,-0.030476
 sptrsv_engine,max_delays_ns,1.111
 sptrsv_engine,period_ns,1.111
-sptrsv_engine,power_mw,55.1091
+sptrsv_engine,power_mw,212.028
 sptrsv_engine,setup_slack_ns,-0.034862
 sptrsv_engine,synth_cells,43749
 sptrsv_engine,timed_endpoints,64640

@@ -60,8 +60,12 @@ def from_report(path, level):
         if check.get("status") in ("fail", "error"):
             raise Failure(f"{path}: the ir check {check['status']}ed without a figure")
         return None
+    # A figure is a bare number, or a table whose value is the number
+    def number(entry):
+        return entry["value"] if isinstance(entry, dict) and "value" in entry else entry
+
     try:
-        drop = float(figures["ir_drop_pct"])
+        drop = float(number(figures["ir_drop_pct"]))
     except (TypeError, ValueError):
         raise Failure(f"{path}: ir_drop_pct '{figures['ir_drop_pct']}' is not a number")
 
@@ -74,7 +78,7 @@ def from_report(path, level):
     figure = {"level": level, "source": f"sign-off report {path}", "database": database,
               "nets": {"worst rail": drop}, "estimate": False}
     if "power_mw" in figures:
-        figure["power_mw"] = float(figures["power_mw"])
+        figure["power_mw"] = float(number(figures["power_mw"]))
     return figure
 
 

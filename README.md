@@ -14,20 +14,20 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 The design is **not signed off**. Both levels are synthesized, scanned,
 placed, clock-tree built, routed without router violations and finished
-to GDS, and the partition has its hand-off views. The partition's second
-full `signoff run` ended SIGNOFF FAIL with 23 checks passing, one failing
-(structure: `test_mode` unread) and three open (mutants, clocks,
-electrical), each in `signoff/pending`; its figures are recorded in
-`runs/signoff.csv`. The top's full run was stopped unfinished after 62
-minutes, to free the machine for the integration run: of the checks it
-had finished, lock, placement, design, grid,
-bench, coverage, routing and mutants passed, macros failed (the top was
-built on the partition's clock-tree abstract) and lvs failed (one VSS
-short reported between the insides of u_part0 and u_part1, not yet
-root-caused). The RTL is that of
-commit 0dd5cfe, frozen as described below. Figures come from the runs
-listed in `runs/`, made with the flow of commit 27e7aa6 and the routing
-change of the commit that adds this text, unless a row says otherwise.
+to GDS, the partition with its hand-off views, and each level has had a
+full `signoff run`. The partition's (R09) ended SIGNOFF FAIL with 23
+checks passing. The top's first (R11) ended SIGNOFF FAIL with 21 checks
+passing; its crossings, LVS and IR failures were mended (partition TT
+view, crossing entries, a new M8/M9 mesh that also keeps the core grid
+out of the partitions), and its second run (R12) ended SIGNOFF OPEN with 24 checks passing and
+every miss on the pending list. The partition's third run, with the
+present bench, ended SIGNOFF OPEN with 24 checks passing. Each miss
+stands in `signoff/pending` with its figure and run. Flat timing of the
+whole block misses setup and hold in every mode at SS (R11), because of
+the top's clock tree. The RTL is that of commit 0dd5cfe, frozen as described
+below. Figures come from the runs listed in `runs/`, made with the flow
+of commit 0dc45ef and the bench of commit eb8e127, unless a row says
+otherwise.
 
 ## RTL freeze
 
@@ -57,21 +57,23 @@ The table gives each target of the specification against what was measured.
 | Partition setup after routing, every mode, SS/TT/FF | not negative | +8.1 ps (worst, SS, func, capture and mbist) | partition `signoff run`, R09 |
 | Partition hold after routing, every mode | not negative | +5.9 ps (worst, FF) | partition `signoff run`, R09 |
 | Partition DRC, LVS, equivalence, gate-level bench | clean | pass (drc, lvs, equiv, rtl, gatesim 24 of 24) | partition `signoff run`, R09 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -34.3 ps at SS, hold -30.6 ps at FF (miss) | top `signoff run`, R11 and R12 |
+| Top power at the workload | (none) | 212.2 mW, partitions included | top `signoff run`, R11 |
 | Partition power and static IR drop | 0.4% | 39.3 mW, 0.32% | partition `signoff run`, R09 |
-| Mutants at the partition level | at least 26 of 30 | 23 of 30 (miss) | partition `signoff run`, R09 |
+| Mutants at the partition level | at least 26 of 30 | 26 of 30, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09) | partition `signoff run`, third run |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
 | SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
 | Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss) | `scan_chains.rpt`, `check_floorplan.py` |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the clock-tree netlists | `make shift-sim` (not yet on the final netlists) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists | `make shift-sim`, R11 |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the clock-tree netlists; 3 stuck cells flagged; 25 on the RTL | `make bist-gate`, `make mbist-fault` |
-| No unknown control output after reset | none | none on the RTL and on the synthesized and stitched netlists, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists, 3 stuck cells flagged; 25 on the RTL | `make bist-gate` (R11), `make mbist-fault` |
+| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R11 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | mean 294 ps, skew 77 ps at SS; latest 353 ps (miss by 53 ps) | partition `signoff run`, R09 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 746 ps and 361 ps at SS, 490 ps and 244 ps at FF, latest at the bank 0 SRAM (miss) | `make timing-clock` on the final databases with extracted parasitics, R10 |
-| Flat timing, whole block, func | not negative | setup -69.9 ps at SS (crossbar to a partition's update unit); hold -95.3 ps at SS, -77.4 ps at FF (miss); other modes not yet run | `make timing-clock` on the final databases, R10 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | top run not finished; an own vectorless estimate on the placed grid gave 17.3% | `make ir-sum` |
-| Routing, DRC, LVS | clean | both levels routed without router violation; partition DRC and LVS pass; top run not finished | R09, R10 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 746 ps and 361 ps at SS, 490 ps and 244 ps at FF, latest at the bank 0 SRAM (miss) | `make timing-flat` on the final databases with extracted parasitics, R11 |
+| Flat timing, whole block, every mode | not negative | setup -69.9 ps at SS in func, capture and mbist (crossbar to a partition's update unit); hold -95.3 ps at SS and -77.4 ps at FF in those modes, -17.8 and -14.2 ps in shift (miss) | `make timing-flat` on the final databases, R11 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | 4.75% on the first mesh (R11); 1.85% on the present one (R12, power and IR run again with the partition's report in place), 2.17% with the partition's 0.32% | top `signoff run`, `make ir-sum` |
+| Routing, DRC, LVS | clean | both levels routed without router violation; DRC and LVS pass at both levels (the top's LVS since its new mesh) | R09, R11, R12 |
 | Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | setup +41.5 ps in, +429.2 ps out; hold -1.9 ps out at FF (miss) | `make ports-600ps` on the routed top, R10 |
 | Channels between the partitions | at most 12 um | 12.94 um (miss) | `make final-checks` |
 
@@ -104,44 +106,57 @@ Closed:
   pointer whose reset synthesis folded into its own feedback, in a
   netlist older than the crossbar rework; the current netlists pass.
 
+Also closed, since R11:
+
+* A full `signoff run` at each level (partition R09, top R11 and R12),
+  and flat timing of the final databases in all four modes at SS and FF
+  (`make timing-flat`).
+* The project checks on the final netlists and databases: scan shift
+  through all 40 chains, BIST through the TAP with faults, the
+  four-state run, Vt mix and floorplan checks (`make shift-sim
+  bist-gate xprop-netlist final-checks`).
+* The top's LVS short: the core grid's edge straps ran through the two
+  south partitions' margins, which their abstracts leave open. The power
+  grid stage now blocks the partitions while pdngen runs.
+* The top's IR drop: 4.75% on one M8/M9 strap per bump pitch, 1.85% on
+  an M8 mesh at 12.5 um with four M9 straps under each 16 um pad (a
+  project assumption: the specification gives the pitch alone). The
+  mesh is laid on the routed top by `make grid-top`.
+* The top's crossings, listed in its configuration (synchronizers, the
+  reset, the partitions' wrapper outputs, and the BIST status, which is
+  listed as other with its reason).
+
 Open, each with its figure in `signoff/pending` or above:
 
-* The top's GDS, its full `signoff run`, flat timing on extracted
-  parasitics and the project checks on the final databases (`make
-  signoff-checks`). R10 says how far the top got.
-* The partition's sign-off misses, each in `signoff/pending`: mutants at
-  its level (23 of 30), clock slew at TT (28 pins at 76 ps against 60),
-  scan enable slew (80 pins at 0.458 ns against 0.32 ns, for an ECO) and
-  unbuffered input ports, and `test_mode`, which nothing reads. The
-  wrapper crossings and the unread descriptor bits are listed in its
-  configuration, and the second run passed them.
-* The top was placed and routed on the partition's abstract from after
-  its clock tree, whose obstructions differ from the hand-off abstract
-  (sign-off macros check); the top must be redone on the hand-off views.
-* The top's LVS short between the partitions' insides, and the rest of
-  the top's full sign-off run.
-* Whole-block clock tree: 746 ps of insertion and 361 ps of skew at SS,
-  because the top's tree delays its own registers and the bank SRAMs
-  behind 17 delay buffers to meet the partitions' internal latency, and
-  the bank clock-gate branches arrive 150 ps before the free ones. Flat
-  timing on the final databases misses setup by 70 ps and hold by 95 ps;
-  the top's own timing, which reads the partition's Liberty, cannot see
-  it.
+* Whole-block clock tree: 746 ps of insertion and 361 ps of skew at SS
+  on the final databases, because the top's tree delays its own
+  registers and the bank SRAMs behind delay buffers to meet the
+  partitions' internal latency. Flat timing misses setup by 70 ps and
+  hold by 95 ps; the top's own timing, which reads the partition's
+  Liberty, sees -34.3 ps and -30.6 ps, and port skew 70.5 ps against
+  55.6. The top must be placed and routed again with a reworked tree,
+  on the partition's hand-off abstract (the macros check still fails on
+  the clock-tree abstract that R10 used).
+* The partition's sign-off misses: clock slew at TT (28 pins at 76 ps against 60),
+  scan enable slew (80 pins at 0.458 ns against 0.32 ns) and 105
+  unbuffered input ports, for an ECO on the routed partition.
+* The top's electrical misses: 5 nets over the slew limit and 36
+  unbuffered ports.
 * Partition clock tree: 353 ps against its 300 ps share.
-* IR drop: an own vectorless estimate on the placed grids is far over
-  both shares; the sign-off figure with the workload's activity decides.
 * Top size: 43,758 cells against 36,000.
 * Scan balance: top chains at 106.2% of the 40-chain mean, against 105%.
-* Stream ports against the chip's 600 ps clock (DR-14): the script
-  exists, needs the routed top.
+* Channels between the partitions: 12.94 um against 12.
+* Stream ports against the chip's 600 ps clock (DR-14): hold -1.9 ps.
+* `make signoff` has targets for every step but has not yet been run in
+  one go from a clean checkout; the runs above were made stage by stage.
 * RTL findings that need a change after the freeze: a core reset with the
   BIST request still set restarts the partitions' engines but not the
   spine's, so done never rises (the interface says the reset ends the
   run); descriptor bits 28 to 61 are never read, so synthesis removes
   their 34 boundary cells and the wrapper cannot observe them; `test_mode`
-  has no load. The TAP departs from IEEE 1149.1 where the test access
-  description says so.
-* Mutant survivors: four over all modules and four in control logic.
+  has no load; the five BIST done flags are ANDed ahead of the TCK
+  synchronizer instead of being registered first. The TAP departs from
+  IEEE 1149.1 where the test access description says so.
 
 ## Layout of the repository
 
