@@ -78,3 +78,7 @@ load_ff   = 5
 [[goal]]
 figure = "bench_fma_per_kcycle"     # FIGURE fma_per_kcycle of the sustained workload
 min    = 7400
+
+[[goal]]
+figure = "die_area_um2"             # outline at 54% partition utilization: 106,130 um2 at RTL freeze, with under 2% for closure
+max    = 108000
