@@ -42,7 +42,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	FLOORPLAN_SETTINGS=$(CURDIR)/flow/$(1)/floorplan_settings.tcl \
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
-.PHONY: synth-partition place-partition cts-partition route-partition finish-partition
+.PHONY: synth-partition place-partition cts-partition route-partition eco-partition finish-partition
 .PHONY: views-partition handoff-partition synth-top place-top cts-top route-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 
@@ -107,12 +107,22 @@ route-partition: cts-partition
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb OUTPUT_DB=$(PARTITION_DIR)/5_route.odb \
 	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/route.tcl
 
-finish-partition: route-partition
+# Scan-enable leaves, input port buffers and clock leaves on the routed
+# database, rerouted in place
+eco-partition: route-partition
+	$(STAGE) --name eco-partition --log $(PARTITION_DIR)/eco.log \
+	    --output $(PARTITION_DIR)/5_eco.odb --output $(PARTITION_DIR)/5_eco.spef --output $(PARTITION_DIR)/eco.rpt \
+	    $(foreach file,$(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/5_route.spef flow/scripts/eco.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_route.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
+	    OUTPUT_DB=$(PARTITION_DIR)/5_eco.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
+	    ECO_LOG=$(PARTITION_DIR)/eco.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco.tcl
+
+finish-partition: eco-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
 	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
 	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds \
-	    $(foreach file,$(PARTITION_DIR)/5_route.odb $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_route.odb OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
+	    $(foreach file,$(PARTITION_DIR)/5_eco.odb $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco.odb OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds \
 	    $(OPENROAD) flow/scripts/finish.tcl
 
@@ -121,10 +131,10 @@ finish-partition: route-partition
 # its own.
 views-partition: cts-partition
 	$(STAGE) --name views-partition-slow --log $(PARTITION_DIR)/views_slow.log \
-	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/views/solve_partition.lef \
+	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/solve_partition.lef \
 	    $(foreach file,$(PARTITION_DIR)/4_cts.odb flow/scripts/views.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
-	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/views/solve_partition.lef \
+	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name views-partition-fast --log $(PARTITION_DIR)/views_fast.log \
 	    --output $(PARTITION_DIR)/views/solve_partition_fast.lib \
@@ -133,26 +143,26 @@ views-partition: cts-partition
 	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 
-# Hand-off views of the routed partition, with its extracted parasitics
+# Hand-off views of the finished partition, with its extracted parasitics
 handoff-partition: finish-partition
 	$(STAGE) --name handoff-partition-slow --log $(PARTITION_DIR)/handoff_slow.log \
 	    --output $(PARTITION_DIR)/solve_partition_slow.lib --output $(PARTITION_DIR)/solve_partition.lef \
-	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_route.spef flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_eco.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
 	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-partition-fast --log $(PARTITION_DIR)/handoff_fast.log \
 	    --output $(PARTITION_DIR)/solve_partition_fast.lib \
-	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_route.spef flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_eco.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
 	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-partition-typical --log $(PARTITION_DIR)/handoff_typical.log \
 	    --output $(PARTITION_DIR)/solve_partition_typical.lib \
-	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_route.spef flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_eco.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
 	    VIEW_CORNER=typical VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_typical.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
@@ -175,10 +185,13 @@ synth-top: synth-partition
 	           cp $(call orfs_reports,sptrsv_engine)/synth_stat.txt $(ENGINE_DIR)/synth_stat.txt && \
 	           cp $(call orfs_objects,sptrsv_engine)/vars.tcl $(ENGINE_DIR)/vars.tcl'
 
-ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR)/views)
-VIEW_FILES   := $(addprefix $(PARTITION_DIR)/views/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
+# The top is built against the finished partition's hand-off abstract and
+# views, which sign-off compares with the layout. The abstract of the
+# clock-tree stage differs from it in its obstructions.
+ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR))
+VIEW_FILES   := $(addprefix $(PARTITION_DIR)/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
 
-place-top: synth-top views-partition
+place-top: synth-top handoff-partition
 	$(STAGE) --name floorplan-top --log $(ENGINE_DIR)/floorplan.log \
 	    --output $(ENGINE_DIR)/floorplan.odb \
 	    $(foreach file,$(ENGINE_DIR)/1_synth.v $(ENGINE_DIR)/vars.tcl $(VIEW_FILES) $(STAGE_TCL) flow/scripts/floorplan_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
@@ -205,12 +218,14 @@ place-top: synth-top views-partition
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_place.odb OUTPUT_DB=$(ENGINE_DIR)/3_stitched.odb \
 	    OUTPUT_NETLIST=$(ENGINE_DIR)/3_stitched.v SCAN_LEVEL=top $(OPENROAD) flow/scripts/scan_stitch.tcl
 
+# The top's tree has a trunk of its own to the partitions, with its
+# registers delayed to the partitions' internal latency.
 cts-top: place-top
 	$(STAGE) --name cts-top --log $(ENGINE_DIR)/cts.log \
 	    --output $(ENGINE_DIR)/4_cts.odb --output $(ENGINE_DIR)/cts.rpt \
-	    $(foreach file,$(ENGINE_DIR)/3_stitched.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/cts.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(foreach file,$(ENGINE_DIR)/3_stitched.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/cts_engine.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_stitched.odb OUTPUT_DB=$(ENGINE_DIR)/4_cts.odb \
-	    $(OPENROAD) flow/scripts/cts.tcl
+	    $(OPENROAD) flow/scripts/cts_engine.tcl
 
 route-top: cts-top
 	$(STAGE) --name route-top --log $(ENGINE_DIR)/route.log \
@@ -232,10 +247,10 @@ finish-top: grid-top handoff-partition
 	$(STAGE) --name finish-top --log $(ENGINE_DIR)/finish.log \
 	    --output $(ENGINE_DIR)/6_final.odb --output $(ENGINE_DIR)/6_final.def \
 	    --output $(ENGINE_DIR)/6_final.v --output $(ENGINE_DIR)/6_final.gds \
-	    $(foreach file,$(ENGINE_DIR)/5_grid.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/views/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
+	    $(foreach file,$(ENGINE_DIR)/5_grid.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_grid.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(ENGINE_DIR)/6_final.def OUTPUT_NETLIST=$(ENGINE_DIR)/6_final.v OUTPUT_GDS=$(ENGINE_DIR)/6_final.gds \
-	    PARTITION_LEF=$(PARTITION_DIR)/views/solve_partition.lef PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
+	    PARTITION_LEF=$(PARTITION_DIR)/solve_partition.lef PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
 	    $(OPENROAD) flow/scripts/finish.tcl
 
 # ======================================================================

@@ -65,12 +65,14 @@ set spine_width [expr {max($spine_width, $spine_width_min)}]
 set spine_width [expr {0.432 * ceil($spine_width / 0.432)}]
 set core_width  [expr {2 * $partition_width + $spine_width}]
 
+# The die height is rounded up to whole 2.16 um steps. The rounding goes
+# into the north margin, so that the channel keeps its planned width.
 set die_width  [expr {$core_width  + 2 * $core_margin}]
 set die_height [expr {2.16 * ceil(($core_height + 2 * $core_margin) / 2.16)}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$core_margin + $core_height}]] \
     -site      asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
