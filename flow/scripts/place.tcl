@@ -18,6 +18,14 @@ global_placement \
     -routability_driven \
     -timing_driven
 
+# ======================================================================
+# Port buffers
+# ======================================================================
+
+# Every signal port gets a buffer of its own beside its pin, so that the
+# boundary is one known cell. The clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+
 # Timing-driven placement adds buffers, which join the supplies here.
 # Legalizing lets the supply check judge every cell on a row.
 global_connect

@@ -55,7 +55,9 @@ set_placement_padding -global -left 1 -right 1
 
 # The incremental router stopped on a corrupt edge count after repair
 # (GRT-0228, run R09), so the design is routed again in full instead.
-repair_design
+# Extraction read up to 10% more slew than the global-route estimate on
+# repair buffers (run R11), so slew is repaired with that margin.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 12
 detailed_placement
