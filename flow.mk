@@ -120,10 +120,10 @@ eco-partition: route-partition
 finish-partition: eco-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
 	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
-	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds \
+	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds --output $(PARTITION_DIR)/6_final.spef \
 	    $(foreach file,$(PARTITION_DIR)/5_eco.odb $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco.odb OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
-	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds \
+	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds OUTPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
 	    $(OPENROAD) flow/scripts/finish.tcl
 
 # The top is built against views of the partition after its clock tree,
@@ -147,22 +147,22 @@ views-partition: cts-partition
 handoff-partition: finish-partition
 	$(STAGE) --name handoff-partition-slow --log $(PARTITION_DIR)/handoff_slow.log \
 	    --output $(PARTITION_DIR)/solve_partition_slow.lib --output $(PARTITION_DIR)/solve_partition.lef \
-	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_eco.spef flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
 	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-partition-fast --log $(PARTITION_DIR)/handoff_fast.log \
 	    --output $(PARTITION_DIR)/solve_partition_fast.lib \
-	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_eco.spef flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
 	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-partition-typical --log $(PARTITION_DIR)/handoff_typical.log \
 	    --output $(PARTITION_DIR)/solve_partition_typical.lib \
-	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/5_eco.spef flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
+	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef flow/scripts/views.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
 	    VIEW_CORNER=typical VIEW_CLOCK_TREE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_typical.lib \
 	    $(OPENROAD) flow/scripts/views.tcl

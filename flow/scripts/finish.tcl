@@ -16,12 +16,39 @@ global_connect
 check_placement -verbose
 
 # ======================================================================
+# Net names
+# ======================================================================
+
+# insert_buffer numbers buffers and their nets from separate counters, so
+# an ECO can give a net the name of an instance, which a Verilog netlist
+# cannot hold. Such nets are renamed.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed"
+
+# ======================================================================
 # Final views
 # ======================================================================
 
 write_db      $::env(OUTPUT_DB)
 write_def     $::env(OUTPUT_DEF)
 write_verilog $::env(OUTPUT_NETLIST)
+
+# The hand-off views read parasitics of the final database itself
+if {[info exists ::env(OUTPUT_SPEF)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OUTPUT_SPEF)
+}
 
 # ======================================================================
 # GDS stream
