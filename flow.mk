@@ -42,7 +42,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	FLOORPLAN_SETTINGS=$(CURDIR)/flow/$(1)/floorplan_settings.tcl \
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
-.PHONY: synth-partition place-partition cts-partition route-partition eco-partition finish-partition
+.PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition finish-partition
 .PHONY: views-partition handoff-partition synth-top place-top cts-top route-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 
@@ -117,12 +117,21 @@ eco-partition: route-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
 	    ECO_LOG=$(PARTITION_DIR)/eco.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco.tcl
 
-finish-partition: eco-partition
+# Setup repair of the last misses on the routed database, rerouted in place
+eco-setup-partition: eco-partition
+	$(STAGE) --name eco-setup-partition --log $(PARTITION_DIR)/eco_setup.log \
+	    --output $(PARTITION_DIR)/5_eco_setup.odb --output $(PARTITION_DIR)/5_eco_setup.spef --output $(PARTITION_DIR)/eco_setup.rpt \
+	    $(foreach file,$(PARTITION_DIR)/5_eco.odb $(PARTITION_DIR)/5_eco.spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_setup.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
+	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_setup.spef \
+	    ECO_LOG=$(PARTITION_DIR)/eco_setup.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco_setup.tcl
+
+finish-partition: eco-setup-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
 	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
 	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds --output $(PARTITION_DIR)/6_final.spef \
-	    $(foreach file,$(PARTITION_DIR)/5_eco.odb $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco.odb OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
+	    $(foreach file,$(PARTITION_DIR)/5_eco_setup.odb $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds OUTPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
 	    $(OPENROAD) flow/scripts/finish.tcl
 

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------
+# eco_setup.tcl
+# Setup repair round on the routed database
+# ----------------------------------------------------------------------
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(INPUT_SPEF)
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block  [ord::get_db_block]
+set report $::env(REPORT_DIR)/eco_setup.rpt
+
+proc report_slack {title} {
+    set stream [open $::report a]
+    puts $stream "---------------------------------------------------------------- $title"
+    puts $stream "setup slack   [format %.1f [sta::worst_slack -max]] ps"
+    puts $stream "hold slack    [format %.1f [sta::worst_slack -min]] ps"
+    close $stream
+    report_tns >> $::report
+    report_checks -path_delay max -corner slow >> $::report
+    report_checks -path_delay min -corner fast >> $::report
+}
+
+close [open $report w]
+report_slack "routed database, extracted"
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+record_layout
+
+set top_layer $::env(ROUTE_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M3    0.35
+set_global_routing_layer_adjustment M4-$top_layer 0.15
+global_route -start_incremental
+
+# The margin covers the difference between the repair's estimate of the
+# new wires and their extraction.
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
+repair_timing -hold -hold_margin 12
+
+set changed [place_changes]
+puts "changed instances: [llength $changed]"
+release_wires $changed
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORT_DIR)/congestion_eco_setup.rpt
+route_changes $::env(REPORT_DIR)/eco_setup_drc.rpt $::env(ECO_LOG)
+
+write_db $::env(OUTPUT_DB)
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUTPUT_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUTPUT_SPEF)
+}
+read_sdc $::env(SDC)
+report_slack "after the setup round, extracted"
