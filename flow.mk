@@ -360,3 +360,30 @@ check-out-gate-selftest: place-partition
 	else \
 	    grep FAIL $(BUILD)/out_gate_selftest.log | head -3; echo "check_out_gate rejected the ungated partition as expected"; \
 	fi
+
+# ======================================================================
+# Cells by unit
+# ======================================================================
+
+.PHONY: unit-cells
+
+# The flow's synthesis is flat. A run of each level that keeps every
+# module counts the units, and the table of the specification is
+# generated from those counts and the flow's own totals.
+UNIT_DIR       := $(BUILD)/unit_cells
+TOP_UNIT_FILES := $(filter-out %/solve_partition.sv,$(RTL_FILES)) $(PARTITION_DIR)/solve_partition_stub.v
+
+unit-cells: synth-partition synth-top
+	$(STAGE) --name unit-cells-partition --log $(UNIT_DIR)/solve_partition.log \
+	    --output $(UNIT_DIR)/solve_partition.json \
+	    $(foreach file,$(RTL_FILES) $(PARTITION_DIR)/vars.tcl scripts/synth/unit_cells.tcl,--input $(file)) -- \
+	    env FLOW_VARS=$(abspath $(PARTITION_DIR)/vars.tcl) UNIT_TOP=solve_partition UNIT_OUTPUT=$(UNIT_DIR)/solve_partition.json \
+	    "UNIT_DONT_USE=$(FLOW_DONT_USE)" UNIT_BLACKBOXES= "UNIT_FILES=$(RTL_FILES)" \
+	    $(FLOW_PIN) yosys -q -c scripts/synth/unit_cells.tcl
+	$(STAGE) --name unit-cells-top --log $(UNIT_DIR)/sptrsv_engine.log \
+	    --output $(UNIT_DIR)/sptrsv_engine.json \
+	    $(foreach file,$(TOP_UNIT_FILES) $(ENGINE_DIR)/vars.tcl scripts/synth/unit_cells.tcl,--input $(file)) -- \
+	    env FLOW_VARS=$(abspath $(ENGINE_DIR)/vars.tcl) UNIT_TOP=sptrsv_engine UNIT_OUTPUT=$(UNIT_DIR)/sptrsv_engine.json \
+	    "UNIT_DONT_USE=$(FLOW_DONT_USE)" UNIT_BLACKBOXES=solve_partition "UNIT_FILES=$(TOP_UNIT_FILES)" \
+	    $(FLOW_PIN) yosys -q -c scripts/synth/unit_cells.tcl
+	$(PYTHON) scripts/synth/unit_table.py --stats $(UNIT_DIR) --levels $(BUILD)

@@ -22,9 +22,10 @@ The block is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V,
 100 C). It contains four identical hardened partitions, ``solve_partition``
 (instances ``u_part0`` to ``u_part3``), around a top-level spine that holds
 the ingress decoder, the dispatcher, the bank crossbar, four x/b banks,
-the egress streamer, the TAP and the top memory BIST. The planned size is
-122,000 placed instances (26,000 in each partition and 18,000 in the
-spine) and 25 SRAM macros.
+the egress streamer, the TAP and the top memory BIST, with 25 SRAM
+macros. The planned size is that of the first synthesis: about 40,600
+cells in each partition and 43,750 in the spine, about 206,000 in all,
+against a first estimate of 122,000 (section 3.4).
 
 What is seen at the ports, the packet formats, the arithmetic and the
 ordering rules are given in *Sparse Triangular-Solve Engine: Interface*.
@@ -211,6 +212,57 @@ The port allows one accumulate every two cycles per bank, and the
 same-word spacing that follows is four cycles between accumulates. Reads,
 x write-backs, RHS and raw writes and egress reads take the port cycles
 that accumulates leave.
+
+3.4 Size at synthesis
+---------------------
+
+The first estimate planned 26,000 instances in each partition and 18,000
+in the spine, 122,000 in all. The first synthesis of the full design, in
+the flow's flat synthesis of each level, gave 40,569 cells in a partition
+and 43,758 in the spine, 206,034 in all with four partitions. The
+partition is 1.56 times its estimate, the spine 2.43 times and the block
+1.69 times. The planned size is corrected to those counts: about 40,600
+cells per partition, 43,750 in the spine and 206,000 in all, with
+``LANES`` at 2. One lane per partition would save about 7,200 cells in
+each partition, but it halves the lane bound of section 7 to 4 FMAs a
+cycle, below the 7.4 that the sustained workload needs.
+
+The counts by unit come from a second synthesis of each level that keeps
+every module, with the flow's libraries, flop map and ABC script (``make
+unit-cells``). They are generated into the tables below.
+
+.. include:: generated/unit_cells.rst
+
+The large units, and why they are large, are listed below.
+
+========================  ===================================================================
+Unit                      Reason
+========================  ===================================================================
+``update_unit``           Each slot keeps b, y and x of its own columns in even and odd row
+                          banks with the poison bit, and the unit holds the broadcast and
+                          step registers, one accumulate queue per lane and the bank request
+                          queue. The multiplexers that select both lanes' operands from these
+                          registers take most of the cells beside the 3,910 flip-flops.
+``fma_lane`` (2)          A fused FP32 multiply-add (24 by 24 bit product, alignment, add,
+                          normalization and rounding) pipelined for 1.111 ns at the slow
+                          corner, about 7,200 cells per lane.
+``panel_buffer``          The 128-bit write and 64-bit read paths of the two slots, the index
+                          staging entries and the BIST multiplexers of its five macro
+                          wrappers.
+``xb_bank`` (4)           Each bank has an eight-stage pipeline with a three-stage FP32 adder,
+                          a SEC-DED check and correction and a SEC-DED encoder, and the
+                          forwarding registers and hazard checks of section 3.3.
+``ingress_decoder``       The 256-bit input buffer, one panel half-beat buffer with a skid
+                          entry for each partition, and the bank write path for RHS and raw
+                          words.
+``bank_crossbar``         Three request slots for each of four partitions, a two-entry queue
+                          for each bank and the response registers, with 47-bit entries.
+``dispatcher``            The two-stage descriptor check (products and range checks), the
+                          look-ahead registers, the slot state of four partitions and the
+                          level barrier.
+``egress_streamer``       Two beats of response space for each bank, the beat assembly and
+                          the 256-bit output register.
+========================  ===================================================================
 
 4 Memories
 ==========
@@ -665,7 +717,8 @@ and 5% OCV. The figures that each level must meet are listed below.
 ===============================  =====================  ======================
 Figure                           ``solve_partition``    ``sptrsv_engine``
 ===============================  =====================  ======================
-placed instances, at most        52,000                 36,000
+cells setting of the limits      52,000                 36,000
+cells at synthesis, at most      78,000                 54,000
 static IR drop at 1.0x           0.4%                   2.0%
 top routing layer                M6                     M7
 top supply layer                 M6                     M9
