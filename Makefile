@@ -21,6 +21,7 @@ include flow.mk
 include model.mk
 include timing.mk
 include gate.mk
+include handoff.mk
 
 # ---------------------------------------------------------------- tests
 unit:

@@ -255,10 +255,11 @@ grid-top: route-top
 finish-top: grid-top handoff-partition
 	$(STAGE) --name finish-top --log $(ENGINE_DIR)/finish.log \
 	    --output $(ENGINE_DIR)/6_final.odb --output $(ENGINE_DIR)/6_final.def \
-	    --output $(ENGINE_DIR)/6_final.v --output $(ENGINE_DIR)/6_final.gds \
+	    --output $(ENGINE_DIR)/6_final.v --output $(ENGINE_DIR)/6_final.gds --output $(ENGINE_DIR)/6_final.spef \
 	    $(foreach file,$(ENGINE_DIR)/5_grid.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_grid.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(ENGINE_DIR)/6_final.def OUTPUT_NETLIST=$(ENGINE_DIR)/6_final.v OUTPUT_GDS=$(ENGINE_DIR)/6_final.gds \
+	    OUTPUT_SPEF=$(ENGINE_DIR)/6_final.spef \
 	    PARTITION_LEF=$(PARTITION_DIR)/solve_partition.lef PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
 	    $(OPENROAD) flow/scripts/finish.tcl
 

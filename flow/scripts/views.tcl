@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # views.tcl
-# Partition abstract and timing views, one corner
+# Abstract and timing views of one level, one corner
 # ----------------------------------------------------------------------
 
 # One corner per session, because with several loaded every view gets
@@ -15,10 +15,14 @@ if {$corner eq "typical"} {
 } else {
     set libs $::env([string toupper $corner]_LIB_FILES)
 }
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    lappend libs $::env(PARTITION_VIEWS)/solve_partition_$corner.lib
+}
 foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
 
 # A database with a built tree gives the model its real clock latency
 if {[info exists ::env(VIEW_CLOCK_TREE)] && $::env(VIEW_CLOCK_TREE)} {
@@ -35,7 +39,13 @@ if {[info exists ::env(INPUT_SPEF)]} {
 }
 read_sdc $::env(SDC)
 
-write_timing_model -library_name solve_partition_$corner $::env(OUTPUT_LIB)
+write_timing_model -library_name [$block getName]_$corner $::env(OUTPUT_LIB)
+
 if {[info exists ::env(OUTPUT_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+}
+
+# The top's abstract gives its M8 and M9 mesh as supply pins
+if {[info exists ::env(VIEW_SUPPLY_LAYERS)]} {
+    source [file join [file dirname [info script]] supply_pins.tcl]
 }
