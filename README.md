@@ -111,6 +111,10 @@ Closed:
 
 Also closed, since R11:
 
+* Hand-off views of both levels (`make handoff`): GDS, abstract LEF with
+  the top's M8 and M9 mesh as supply pins, Liberty at SS, TT and FF with
+  the clock latency at `clk`, netlist, SPEF and SDC for each mode, written
+  from the present final databases (`runs/excerpts/handoff_views.txt`).
 * A full `signoff run` at each level (partition R09, top R11 and R12),
   and flat timing of the final databases in all four modes at SS and FF
   (`make timing-flat`).
@@ -195,6 +199,7 @@ four-state reset run, the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` at both
 levels. It ends with a line `N passed, N failed`.
 
-Other targets: `make model`, `make place-partition`, `make place-top`,
-`make check-chains`, `make shift-sim-partition`, `make cases`
-(regenerates `tests/cases/` from `model/workloads.py`).
+Other targets: `make handoff`, `make unit-cells`, `make model`, `make
+place-partition`, `make place-top`, `make check-chains`, `make
+shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
+`model/workloads.py`).
