@@ -56,13 +56,13 @@ View                 Corner  Earliest register  Latest register
 
 Flat timing of both final databases (run R11) measured 746.0 ps of
 insertion and 360.7 ps of skew at SS, and 489.7 ps and 243.8 ps at FF,
-with the latest sinks at the bank SRAMs. Inside the partition the tree
-has a mean of 294 ps and a skew of 77 ps at SS, and its latest flop is
-at 353 ps against its 300 ps share (R09). The partition's present view,
-after its ECO, puts its latest register at 308.3 ps at SS. The engine therefore misses the
-600 ps that the spine assumes, and a chip spine built to 600 ps would
-see the engine's registers up to 146 ps late. This is open until
-the top is rebuilt.
+with the latest sinks at the bank SRAMs. Inside the partition the tree has
+a mean of 294 ps and a skew of 77 ps at SS, and its latest flop is at 353
+ps against its 300 ps share (R09). The partition's present view, after its
+ECO, puts its latest register at 308.3 ps at SS. The engine therefore
+misses the 600 ps that the spine assumes, and a chip spine built to 600 ps
+would see the engine's registers up to 146 ps late. This is open until the
+top is rebuilt.
 
 3 Port timing
 =============
