@@ -92,8 +92,8 @@ first cycle in which ``s_axis_tready`` is high.
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, loads IDCODE,
 resets every partition's WIR to functional bypass and clears the BIST run
 request. It must be held low for at least 2 ``tck`` periods. The core
-keeps running. A BIST run in progress stops within 4 ``clk`` cycles after
-the run request is cleared, and its status reads as not done.
+keeps running. A BIST run in progress ends as the request is cleared,
+with the times of section 10.3, and its status reads as not done.
 
 4 Ingress packets
 =================
@@ -542,3 +542,29 @@ Each engine runs March C- over its macros at the ``clk`` rate: up
 with all-zero and all-one words. A run takes about 20,500 ``clk``
 cycles, set by the 2048-word banks. While it runs, functional traffic
 must be idle. The banks' and the panel memories' contents are lost.
+
+The run request enters the ``clk`` domain through a two-stage
+synchronizer. The done flags of the five engines are combined in one
+``clk`` register, which reaches MBIST_STATUS through a two-stage
+synchronizer on ``tck``. The fail bits are taken into MBIST_STATUS only
+together with that synchronized done, so they read 0 whenever done reads
+0. While the run request is set, ``s_axis_tready`` is low.
+
+The times that a testbench needs are listed below, with ``clk`` at
+900 MHz. They count from the rising ``tck`` edge that ends Update-DR of
+MBIST_CTRL, or for ``trst_n`` from its falling edge.
+
+================================  ===============  ===============================
+Event                             From             Time
+================================  ===============  ===============================
+``s_axis_tready`` low             request set      at most 5 ``clk`` cycles
+done register set                 request set      20,489 to 20,490 ``clk`` cycles
+engines idle, macros released     request cleared  at most 5 ``clk`` cycles
+``s_axis_tready`` no longer held  request cleared  at most 5 ``clk`` cycles
+done register clear               request cleared  at most 7 ``clk`` cycles
+================================  ===============  ===============================
+
+A Capture-DR of MBIST_STATUS shows a change of the done register when
+its rising ``tck`` edge comes at least 3 ``tck`` periods after the
+change. An earlier Capture-DR may still show the previous done, and
+after a clear its fail bits may already read 0.

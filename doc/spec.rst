@@ -515,6 +515,11 @@ rate on all 25 macros, with one engine in each partition and one in the
 spine, all in parallel. A run is 10 operations per word over the
 2048-word banks, about 20,500 cycles. MBIST_CTRL starts it through a
 synchronizer, and MBIST_STATUS returns done and one fail bit per macro.
+The five engines' done flags are ANDed into one ``clk`` register in the
+spine, and that register alone feeds the TAP's done synchronizer, so no
+gate stands in front of a synchronizer. The fail bits are held from
+before done rises and are captured only together with the synchronized
+done.
 A RAW_WRITE packet stores any 39-bit bank word, so SEC-DED correction and
 detection can be tested in functional mode. The chains and instructions
 are described for test engineers in the test description of the design.

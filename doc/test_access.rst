@@ -449,10 +449,10 @@ finish the last compare. That is 20,484 cycles for each engine.
 
 The request reaches the spine engine through a two-stage synchronizer
 and one register, and each partition engine through one more register.
-Done in the ``clk`` domain is the AND of the five engines' done, and is
-set 20,488 to 20,489 ``clk`` cycles after the TCK edge that sets the run
-request. The TAP samples it through a two-stage synchronizer on
-``tck``.
+The five engines' done flags are ANDed into one ``clk`` register, which
+is set 20,489 to 20,490 ``clk`` cycles after the TCK edge that sets the
+run request. The TAP samples that register through a two-stage
+synchronizer on ``tck``, with no gate between them.
 
 6.3 Procedure
 -------------
@@ -464,7 +464,7 @@ A run is made as below.
    at 900 MHz.
 2. Load MBIST_CTRL, shift a 1 and pass Update-DR. This sets the run
    request.
-3. Wait in Run-Test/Idle for at least 20,489 ``clk`` cycles and 3 TCK
+3. Wait in Run-Test/Idle for at least 20,490 ``clk`` cycles and 3 TCK
    periods, which is 600 TCK periods at 25 MHz with ``clk`` at 900 MHz.
    Instead, MBIST_STATUS can be read until done is set.
 4. Load MBIST_STATUS and shift out its 26 bits. Bit 0 is done. The fail
@@ -502,10 +502,11 @@ Bit         Macro                                           Instance
 6.5 Ending a run early
 ----------------------
 
-Clearing the run request stops the engines within 4 ``clk`` cycles and
-clears done and the fail bits. This holds for MBIST_CTRL with a 0, for
-``trst_n`` and for Test-Logic-Reset. While the request is set, the
-ingress decoder begins no new packet. While the engines run, the
+Clearing the run request stops the engines and releases the macros
+within 5 ``clk`` cycles, and clears the done register within 7. This
+holds for MBIST_CTRL with a 0, for ``trst_n`` and for Test-Logic-Reset.
+While the request is set, the ingress decoder begins no new packet.
+While the engines run, the
 functional clock gates of both levels are open. The engines hold the
 macros until the request is cleared, also after done.
 

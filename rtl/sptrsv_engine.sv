@@ -151,7 +151,12 @@ module sptrsv_engine
     .bist_mismatch (top_bist_mismatch)
   );
 
-  assign bist_done = top_bist_done && (&part_bist_done);
+  // The five done flags are combined in a register, so that the TAP's
+  // synchronizer takes one clk flop with no gate in front of it.
+  always_ff @(posedge clk) begin
+    bist_done <= top_bist_done && (&part_bist_done);
+  end
+
   assign bist_fail = {top_bist_fail, part_bist_fail[3], part_bist_fail[2], part_bist_fail[1], part_bist_fail[0]};
 
   // ====================================================================

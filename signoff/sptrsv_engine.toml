@@ -75,16 +75,16 @@ to     = ["u_reset_sync.meta"]
 reason = "asynchronous reset input, asserted at once and released through the reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_mbist.done", "u_part*.mbist_done"]
+scheme = "synchroniser"
+from   = ["bist_done"]
 to     = ["u_tap.u_done_sync.meta"]
-reason = "the five BIST done flags are ANDed in the clk domain ahead of the tck synchronizer; each rises once at the end of its run and all fall in the same cycle at the next start, so the AND changes monotonically and cannot glitch (registering the AND in clk is an open RTL finding)"
+reason = "BIST done, the AND of the five engines' done flags held in one clk register and taken into tck by a two-stage synchronizer; it rises once at the end of a run and falls at a core reset or when the request is cleared"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from   = ["u_mbist.fail", "u_part*.mbist_fail"]
 to     = ["u_tap.dr_shift"]
-reason = "BIST fail bits, stable from before done rises until the next start; the status register takes them only ANDed with the synchronized done, whose source is the AND above rather than one synchronized flag"
+reason = "BIST fail bits, held from before the engines' done rises until the request is cleared or a core reset; the status register takes them only ANDed with the synchronized done of the entry above, and they read 0 while it is low"
 
 [[crossing]]
 scheme = "static"

@@ -154,9 +154,12 @@ Open, each with its figure in `signoff/pending` or above:
   spine's, so done never rises (the interface says the reset ends the
   run); descriptor bits 28 to 61 are never read, so synthesis removes
   their 34 boundary cells and the wrapper cannot observe them; `test_mode`
-  has no load; the five BIST done flags are ANDed ahead of the TCK
-  synchronizer instead of being registered first. The TAP departs from
-  IEEE 1149.1 where the test access description says so.
+  has no load. The TAP departs from IEEE 1149.1 where the test access
+  description says so.
+* The BIST done flags are now ANDed into a `clk` register ahead of the TCK
+  synchronizer. The synthesized and routed databases of the runs above
+  predate that change, so the crossings check of the top has not been run
+  on it; both levels must be built again first.
 
 ## Layout of the repository
 
