@@ -80,8 +80,8 @@ low. After reset the engine is idle and waits for a configuration packet.
 A core reset clears the solve in progress, the descriptor table pointers,
 every panel slot, the crossbar queues and the bank pipelines. It leaves
 the bank contents as they were, and leaves the TAP and the wrapper
-instruction registers running. A memory BIST run is ended by a core
-reset, and its status reads as not done.
+instruction registers running. A core reset also ends a memory BIST run
+and leaves the run request as it was (section 10.4).
 
 The first beat after reset may be offered in any cycle, including the
 first cycle in which ``s_axis_tready`` is high.
@@ -494,26 +494,27 @@ accumulate (2) applies the update of section 5.2 step 5.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0b0001. Its instructions are listed below.
 
-===========  ======  ========  ================================================
-Instruction  Code    DR bits   Data register
-===========  ======  ========  ================================================
-IDCODE       0b0001  32        device identification, 0x05701001; the reset
-                               instruction
-WIR_SCAN     0b0010  3 per     the four partitions' WIRs in series, partition 0
-                     partition nearest TDI and partition 3 nearest TDO
-WBY_SCAN     0b0011  1 per     the four partitions' WBYs in series, in the same
-                     partition order
-MBIST_CTRL   0b0100  1         run request; Update-DR with 1 starts every BIST
-                               engine, with 0 clears them
-MBIST_STATUS 0b0101  26        bit 0 done, bits [25:1] the failing macros
-BYPASS       0b1111  1         bypass; every unlisted code too
-===========  ======  ========  ================================================
+============  ======  =========  ================================================
+Instruction   Code    DR bits    Data register
+============  ======  =========  ================================================
+IDCODE        0b0001  32         device identification, 0x05701001; the reset
+                                 instruction
+WIR_SCAN      0b0010  3 per      the four partitions' WIRs in series, partition 0
+                      partition  nearest TDI and partition 3 nearest TDO
+WBY_SCAN      0b0011  1 per      the four partitions' WBYs in series, in the same
+                      partition  order
+MBIST_CTRL    0b0100  1          run request; Capture-DR loads it, Update-DR sets
+                                 it with 1 and clears it with 0
+MBIST_STATUS  0b0101  26         bit 0 done, bits [25:1] the failing macros
+BYPASS        0b1111  1          bypass; every unlisted code too
+============  ======  =========  ================================================
 
 The MBIST_STATUS fail bits are in the order below: bit 1 + 5p + m is
 macro m of partition p, with m = 0 to 3 the panel memories and m = 4 the
 index map. Bits 21 to 24 are banks 0 to 3 and bit 25 is the descriptor
 table. Done is set when every engine has finished, and stays set, with
-the fail bits, until the run request is cleared.
+the fail bits, until the run request is cleared or a core reset ends
+the run.
 
 10.2 Partition wrapper
 ----------------------
@@ -521,14 +522,14 @@ the fail bits, until the run request is cleared.
 Each partition's WIR is 3 bits, loaded on ``updatewr`` from its shift
 stage. ``wrstn`` sets WS_BYPASS.
 
-==========  ======  ============================================================
-Instruction Code    Effect
-==========  ======  ============================================================
-WS_BYPASS   0b000   functional: boundary cells are transparent
-WS_INTEST   0b001   inward test: core inputs come from the input boundary cells
-WS_EXTEST   0b010   outward test: partition outputs come from the output
-                    boundary cells, and input cells capture the interconnect
-==========  ======  ============================================================
+===========  ======  ============================================================
+Instruction  Code    Effect
+===========  ======  ============================================================
+WS_BYPASS    0b000   functional: boundary cells are transparent
+WS_INTEST    0b001   inward test: core inputs come from the input boundary cells
+WS_EXTEST    0b010   outward test: partition outputs come from the output
+                     boundary cells, and input cells capture the interconnect
+===========  ======  ============================================================
 
 Other codes act as WS_BYPASS. The boundary cells are ``clk`` registers on
 the partition's scan chains. The scan chains are described in the test
@@ -543,8 +544,11 @@ with all-zero and all-one words. A run takes about 20,500 ``clk``
 cycles, set by the 2048-word banks. While it runs, functional traffic
 must be idle. The banks' and the panel memories' contents are lost.
 
-The run request enters the ``clk`` domain through a two-stage
-synchronizer. The done flags of the five engines are combined in one
+Every engine starts a run when the run request rises, that is at an
+Update-DR of MBIST_CTRL with 1 while the request is 0. An Update-DR with
+1 while the request is already set starts nothing. Clearing the request
+ends a run, or clears done and the fail bits once it has finished. The run request enters the ``clk`` domain
+through a two-stage synchronizer. The done flags of the five engines are combined in one
 ``clk`` register, which reaches MBIST_STATUS through a two-stage
 synchronizer on ``tck``. The fail bits are taken into MBIST_STATUS only
 together with that synchronized done, so they read 0 whenever done reads
@@ -568,3 +572,48 @@ A Capture-DR of MBIST_STATUS shows a change of the done register when
 its rising ``tck`` edge comes at least 3 ``tck`` periods after the
 change. An earlier Capture-DR may still show the previous done, and
 after a clear its fail bits may already read 0.
+
+10.4 Core reset during a BIST run
+---------------------------------
+
+A core reset ends a run in all five engines, the spine's and the four
+partitions', within the 8 ``clk`` cycles in which the reset takes effect
+(section 3.2). The engines go idle, release the macros and clear their
+done and fail bits. The run request is held in the TAP, which the core
+reset does not touch. An engine leaves reset waiting for a rising
+request, so with the request still set every engine stays idle after the
+reset, and none restarts on its own. The minimum length of section 3.2
+is enough for this. The TAP may be accessed during the reset and in any
+``tck`` cycle after it.
+
+The state after a core reset of at least the minimum length, with the
+request set before ``rst_n`` fell, is listed below.
+
+=====================  ================================================================
+Register or port       Value
+=====================  ================================================================
+MBIST_CTRL, captured   1, until the TAP clears the request
+MBIST_STATUS, done     0 in every Capture-DR whose rising ``tck`` edge comes at least
+                       8 ``clk`` cycles and then 3 ``tck`` periods after ``rst_n``
+                       falls; 0 in every Capture-DR if ``rst_n`` fell more than 8
+                       ``clk`` cycles before the done register would have been set
+MBIST_STATUS, fail     0 whenever done reads 0
+``s_axis_tready``      low until the request is cleared, with the times of section 10.3
+=====================  ================================================================
+
+A new run after the reset is made as below.
+
+1. Clear the request with an Update-DR of MBIST_CTRL with 0. It may come
+   at any time, also while ``rst_n`` is low. ``trst_n`` and
+   Test-Logic-Reset clear the request too.
+2. Set the request with an Update-DR of MBIST_CTRL with 1. The ``tck``
+   edge that ends this Update-DR must come at least 8 ``clk`` cycles
+   after the rising edge of ``rst_n``.
+3. Read MBIST_STATUS until done is set. The times of section 10.3 count
+   from step 2, and the fail bits are those of the new run.
+
+A request set while ``rst_n`` is low, or less than 8 ``clk`` cycles
+after it rises, may be taken as already set when the engines leave
+reset. All five engines then stay idle, and steps 1 and 2 must be
+repeated. Every engine sees the request and the reset through the same
+synchronizers, so the five engines never differ in whether they run.

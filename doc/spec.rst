@@ -515,6 +515,13 @@ rate on all 25 macros, with one engine in each partition and one in the
 spine, all in parallel. A run is 10 operations per word over the
 2048-word banks, about 20,500 cycles. MBIST_CTRL starts it through a
 synchronizer, and MBIST_STATUS returns done and one fail bit per macro.
+The request passes a two-stage synchronizer and one register in the
+spine, and one more register in each partition. None of these has a
+reset, so every engine sees the same request and the same core reset, a
+partition engine one cycle after the spine's. An engine starts only on a
+rising request that it sees outside reset, so a request held through a
+core reset starts no run in any engine until the TAP clears and sets it
+again (*Interface*, section 10.4).
 The five engines' done flags are ANDed into one ``clk`` register in the
 spine, and that register alone feeds the TAP's done synchronizer, so no
 gate stands in front of a synchronizer. The fail bits are held from

@@ -506,14 +506,16 @@ Clearing the run request stops the engines and releases the macros
 within 5 ``clk`` cycles, and clears the done register within 7. This
 holds for MBIST_CTRL with a 0, for ``trst_n`` and for Test-Logic-Reset.
 While the request is set, the ingress decoder begins no new packet.
-While the engines run, the
-functional clock gates of both levels are open. The engines hold the
-macros until the request is cleared, also after done.
+While the engines run, the functional clock gates of both levels are
+open. The engines hold the macros until the request is cleared, also
+after done.
 
-A core reset clears the engines. The partition engines start a new run
-when their reset ends with the request still set, but the spine engine
-does not, because it waits for a rising request. Done then never reads
-1, and MBIST_CTRL must be cleared and set again.
+A core reset ends a run in all five engines and clears their done and
+fail bits. The request register of each partition has no reset, so every
+engine leaves the reset with the request as the TAP holds it, and starts
+only on a rising request. With the request still set, all five stay
+idle. MBIST_CTRL must then be cleared and set again, the set at least 8
+``clk`` cycles after ``rst_n`` rises.
 
 7 Resets and clocks during test
 ===============================

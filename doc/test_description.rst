@@ -152,9 +152,10 @@ A run is made as follows.
 
 A core reset ends a run and its status reads as not done. An engine
 starts on a rising run request, so a request held high through a core
-reset does not restart the run, and MBIST_CTRL must be cleared and set
-again. Clearing the run request, by MBIST_CTRL, by ``trst_n`` or by
-Test-Logic-Reset, stops a run within 4 ``clk`` cycles, also with status
+reset does not restart the run in any engine, and MBIST_CTRL must be
+cleared and then set at least 8 ``clk`` cycles after ``rst_n`` rises.
+Clearing the run request, by MBIST_CTRL, by ``trst_n`` or by
+Test-Logic-Reset, stops a run within 5 ``clk`` cycles, also with status
 not done. After a run the host must write every row again before a
 solve.
 

@@ -135,12 +135,12 @@ module solve_partition
   logic        bist_expect;
   logic [4:0]  bist_mismatch;
 
+  // The request stage has no reset, so that a request held through a core
+  // reset reaches the engine as already set and does not restart it. The
+  // engine then sees the same request and reset as the spine engine, one
+  // cycle later.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      bist_start <= 1'b0;
-    end else begin
-      bist_start <= mbist_start;
-    end
+    bist_start <= mbist_start;
   end
 
   mbist_controller #(

@@ -149,17 +149,16 @@ Open, each with its figure in `signoff/pending` or above:
 * Stream ports against the chip's 600 ps clock (DR-14): hold -1.9 ps.
 * `make signoff` has targets for every step but has not yet been run in
   one go from a clean checkout; the runs above were made stage by stage.
-* RTL findings that need a change after the freeze: a core reset with the
-  BIST request still set restarts the partitions' engines but not the
-  spine's, so done never rises (the interface says the reset ends the
-  run); descriptor bits 28 to 61 are never read, so synthesis removes
-  their 34 boundary cells and the wrapper cannot observe them; `test_mode`
-  has no load. The TAP departs from IEEE 1149.1 where the test access
-  description says so.
-* The BIST done flags are now ANDed into a `clk` register ahead of the TCK
-  synchronizer. The synthesized and routed databases of the runs above
-  predate that change, so the crossings check of the top has not been run
-  on it; both levels must be built again first.
+* RTL findings that need a change after the freeze: descriptor bits 28
+  to 61 are never read, so synthesis removes their 34 boundary cells and
+  the wrapper cannot observe them; `test_mode` has no load. The TAP
+  departs from IEEE 1149.1 where the test access description says so.
+* Two BIST changes were made to the RTL after the runs above: the done
+  flags are ANDed into a `clk` register ahead of the TCK synchronizer,
+  and the partition's copy of the run request has no reset, so that a
+  request held through a core reset restarts no engine. The routed
+  databases of the runs above predate both, so the crossings check of the
+  top has not been run on them; both levels must be built again first.
 
 ## Layout of the repository
 
