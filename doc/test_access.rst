@@ -449,10 +449,10 @@ finish the last compare. That is 20,484 cycles for each engine.
 
 The request reaches the spine engine through a two-stage synchronizer
 and one register, and each partition engine through one more register.
-Done in the ``clk`` domain is the AND of the five engines' done, and is
-set 20,488 to 20,489 ``clk`` cycles after the TCK edge that sets the run
-request. The TAP samples it through a two-stage synchronizer on
-``tck``.
+The five engines' done flags are ANDed into one ``clk`` register, which
+is set 20,489 to 20,490 ``clk`` cycles after the TCK edge that sets the
+run request. The TAP samples that register through a two-stage
+synchronizer on ``tck``, with no gate between them.
 
 6.3 Procedure
 -------------
@@ -464,7 +464,7 @@ A run is made as below.
    at 900 MHz.
 2. Load MBIST_CTRL, shift a 1 and pass Update-DR. This sets the run
    request.
-3. Wait in Run-Test/Idle for at least 20,489 ``clk`` cycles and 3 TCK
+3. Wait in Run-Test/Idle for at least 20,490 ``clk`` cycles and 3 TCK
    periods, which is 600 TCK periods at 25 MHz with ``clk`` at 900 MHz.
    Instead, MBIST_STATUS can be read until done is set.
 4. Load MBIST_STATUS and shift out its 26 bits. Bit 0 is done. The fail
@@ -502,17 +502,20 @@ Bit         Macro                                           Instance
 6.5 Ending a run early
 ----------------------
 
-Clearing the run request stops the engines within 4 ``clk`` cycles and
-clears done and the fail bits. This holds for MBIST_CTRL with a 0, for
-``trst_n`` and for Test-Logic-Reset. While the request is set, the
-ingress decoder begins no new packet. While the engines run, the
-functional clock gates of both levels are open. The engines hold the
-macros until the request is cleared, also after done.
+Clearing the run request stops the engines and releases the macros
+within 5 ``clk`` cycles, and clears the done register within 7. This
+holds for MBIST_CTRL with a 0, for ``trst_n`` and for Test-Logic-Reset.
+While the request is set, the ingress decoder begins no new packet.
+While the engines run, the functional clock gates of both levels are
+open. The engines hold the macros until the request is cleared, also
+after done.
 
-A core reset clears the engines. The partition engines start a new run
-when their reset ends with the request still set, but the spine engine
-does not, because it waits for a rising request. Done then never reads
-1, and MBIST_CTRL must be cleared and set again.
+A core reset ends a run in all five engines and clears their done and
+fail bits. The request register of each partition has no reset, so every
+engine leaves the reset with the request as the TAP holds it, and starts
+only on a rising request. With the request still set, all five stay
+idle. MBIST_CTRL must then be cleared and set again, the set at least 8
+``clk`` cycles after ``rst_n`` rises.
 
 7 Resets and clocks during test
 ===============================
