@@ -91,7 +91,7 @@
    "+test=ahead",
    "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
    "+test=tap +tap_pause +fault_macro=panel_buffer.u_index_map.u_macro +fault_word=90 +fault_bit=31 +fault_value=0",
-   "+test=mbist_reset",
+   "+test=mbist_reset +mid_run_resets=2 +seed=3",
    "+test=special +seed=1"
   ],
   "instance": "dut.u_part0",

@@ -1151,6 +1151,7 @@ module sptrsv_tb;
     logic [25:0] status;
     logic        unused;
     int          half_tck;
+    int          points = 0;
     half_tck = int'(TCK_PERIOD_NS / 2.0 / period_ns);
 
     power_up();
@@ -1196,6 +1197,143 @@ module sptrsv_tb;
     check_idcode("IDCODE after the reset sweep");
     core_reset(16);
     play(1, 2);
+
+    void'($value$plusargs("mid_run_resets=%d", points));
+    if (points > 0) begin
+      test_bist_mid_run_resets(points);
+    end
+  endtask
+
+  // ====================================================================
+  // Resets in mid-run of the memory BIST
+  // ====================================================================
+
+  localparam int BIST_DONE_CYCLES = 20489;
+
+  // Core reset at its minimum length, or a TAP reset alone, at a random
+  // cycle of a BIST run on all 25 macros, then a whole run requested
+  // again. Two figures are not given by the interface and are taken as
+  // follows. The core reset ends on the 8th clk edge after rst_n rises,
+  // so the status read after it is captured on the first tck edge past
+  // that one. The new request is one Update-DR of MBIST_CTRL with 1,
+  // with no clearing 0 before it, since an Update-DR with 1 starts every
+  // engine.
+  task automatic bist_reset_point(input bit core, input bit late);
+    logic [3:0]      captured;
+    logic [63:0]     out;
+    logic [25:0]     status;
+    longint unsigned request_cycle;
+    longint unsigned reset_cycle;
+    longint unsigned read_cycle;
+    realtime         clock_period;
+    realtime         select_edge;
+    realtime         capture_edge;
+    realtime         reset_end;
+    string           which;
+    which = core ? "core" : "TAP";
+
+    bist_request(1'b1);
+    request_cycle = cycle;
+    tap_instruction(IR_MBIST_STATUS, captured);
+    tap_data(26, 64'd0, out);
+    if (out[25:0] !== 26'd0) begin
+      mismatch($sformatf("MBIST status %07h in mid-run, expected 0", out[25:0]));
+    end
+
+    // reset point, anywhere in the run or near its end
+    reset_cycle = request_cycle + (late ? 20360 + next_random(0) % 60
+                                        : 2000 + next_random(0) % 18000);
+    while (cycle + 40 < reset_cycle) @(posedge clk);
+
+    if (core) begin
+      // Select-DR on the next tck edge and Capture-DR on the one after,
+      // with the reset's end placed at random in the tck period before
+      // the capture edge
+      @(posedge tck);
+      select_edge = $realtime + TCK_PERIOD_NS;
+      capture_edge = select_edge + TCK_PERIOD_NS;
+      fork
+        tap_data(26, 64'd0, out);
+        begin
+          realtime start;
+          @(posedge clk);
+          start = $realtime;
+          @(posedge clk);
+          clock_period = $realtime - start;
+          start = select_edge - 24.0 * clock_period +
+                  real'(next_random(0) % 1000) / 1000.0 * (TCK_PERIOD_NS - 2.0 * clock_period);
+          while ($realtime < start) @(posedge clk);
+          reset_cycle = cycle;
+          core_reset(16);
+        end
+        begin
+          @(posedge rst_n);
+          repeat (8) @(posedge clk);
+          reset_end = $realtime;
+        end
+      join
+      if (reset_end < select_edge || reset_end >= capture_edge) begin
+        fail($sformatf("status capture at %0.3f ns is not in the first tck period after the core reset ended at %0.3f ns",
+                       capture_edge, reset_end));
+      end
+      $display("core reset at cycle %0d of the BIST run, status captured %0.3f ns after the reset ended",
+               reset_cycle - request_cycle, capture_edge - reset_end);
+    end else begin
+      while (cycle < reset_cycle) @(posedge clk);
+      tap_reset_pin(2);
+      $display("TAP reset at cycle %0d of the BIST run", reset_cycle - request_cycle);
+      tap_instruction(IR_MBIST_STATUS, captured);
+      tap_data(26, 64'd0, out);
+    end
+    if (out[25:0] !== 26'd0) begin
+      mismatch($sformatf("MBIST status %07h after a %s reset in mid-run, expected not done and no fail",
+                         out[25:0], which));
+    end
+
+    // new request, over the one that a core reset leaves set
+    tap_instruction(IR_MBIST_CTRL, captured);
+    tap_data(1, 64'd1, out);
+    request_cycle = cycle;
+    if (out[0] !== core) begin
+      mismatch($sformatf("MBIST_CTRL captured %0d after a %s reset, expected %0d", out[0], which, core));
+    end
+
+    // whole run, not done shortly before its end and done after it
+    tap_instruction(IR_MBIST_STATUS, captured);
+    while (cycle < request_cycle + BIST_DONE_CYCLES - 180) @(posedge clk);
+    read_cycle = cycle;
+    read_status_selected(status);
+    if (status[0] !== 1'b0) begin
+      mismatch($sformatf("MBIST status %07h read from cycle %0d of the run after a %s reset, expected not done",
+                         status, read_cycle - request_cycle, which));
+    end
+    while (cycle < request_cycle + BIST_DONE_CYCLES) @(posedge clk);
+    repeat (3) @(posedge tck);
+    read_cycle = cycle;
+    read_status_selected(status);
+    if (status !== {expected_fail, 1'b1}) begin
+      mismatch($sformatf("MBIST status %07h read from cycle %0d of the run after a %s reset, expected %07h",
+                         status, read_cycle - request_cycle, which, {expected_fail, 1'b1}));
+    end
+    bist_request(1'b0);
+    tap_idle(2);
+    read_status(status);
+    if (status !== 26'd0) begin
+      mismatch($sformatf("MBIST status %07h after the request was cleared, expected 0", status));
+    end
+  endtask
+
+  task automatic read_status_selected(output logic [25:0] status);
+    logic [63:0] out;
+    tap_data(26, 64'd0, out);
+    status = out[25:0];
+  endtask
+
+  task automatic test_bist_mid_run_resets(input int points);
+    for (int point = 0; point < points; point++) begin
+      bist_reset_point(point % 2 == 0, point >= 2);
+    end
+    play(3, 4);
   endtask
 
   function automatic int section_beats(input int section);
