@@ -33,6 +33,7 @@ module sptrsv_tb;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [11:0] WIR_PATTERN     = 12'b000_001_010_000;
+  localparam logic [11:0] WIR_INTEST_ALL  = 12'h249;
   localparam logic [3:0]  IR_LIST [3]     = '{IR_BYPASS, 4'b0110, 4'b1001};
 
   // record kinds and flags of the case files
@@ -458,7 +459,9 @@ module sptrsv_tb;
   // Resets
   // ====================================================================
 
-  logic core_reset_checked = 1'b0;
+  logic            core_reset_checked = 1'b0;
+  longint unsigned release_cycle;
+  bit              first_beat_timed = 1'b0;
 
   // Hold rst_n low for the given clk cycles, starting off the clock edge
   // because the pin is asynchronous.
@@ -471,7 +474,23 @@ module sptrsv_tb;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     core_reset_checked = 1'b0;
+    release_cycle = cycle;
   endtask
+
+  // A beat held through a core reset must be taken by the 9th clk edge
+  // after rst_n rises, the first edge after the reset has ended. Ready at
+  // once is assumed of an idle engine that waits for a configuration
+  // packet.
+  always @(posedge clk) begin
+    if (first_beat_timed && rst_n && s_axis_tvalid && s_axis_tready) begin
+      $display("first beat after a core reset taken on clk edge %0d after rst_n rose", cycle - release_cycle + 1);
+      if (cycle - release_cycle + 1 > 9) begin
+        mismatch($sformatf("first beat after a core reset taken on clk edge %0d after rst_n rose, expected 9 at most",
+                           cycle - release_cycle + 1));
+      end
+      first_beat_timed <= 1'b0;
+    end
+  end
 
   always @(posedge clk) begin
     if (core_reset_checked && (s_axis_tready || m_axis_tvalid)) begin
@@ -862,6 +881,9 @@ module sptrsv_tb;
   endtask
 
   task automatic test_reset();
+    logic [3:0] captured;
+    logic       unused;
+    int         egress_before;
     // sections of reset.hex: each solve cut by a reset, then whole
     power_up();
 
@@ -912,14 +934,44 @@ module sptrsv_tb;
       end
     join
     quiet_egress(20);
+
+    // TAP reset alone in mid-scan, during a solve. The WIR_SCAN waits in
+    // Pause-DR with WS_INTEST for every copy shifted in, and the reset
+    // must drop it.
+    tap_instruction(IR_WIR_SCAN, captured);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int index = 0; index < 12; index++) begin
+      tap_step(index == 11, WIR_INTEST_ALL[index], unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
     core_reset_first_beat(5);
-    play(5, 6);
+    egress_before = beats_out;
+    fork
+      play(5, 6);
+      begin
+        logic [63:0] out;
+        repeat (200) @(posedge clk);
+        if (beats_out > egress_before) begin
+          mismatch("TAP reset in mid-scan came after the solve's egress had begun");
+        end
+        tap_reset_pin(2);
+        check_idcode_after_tap_reset("IDCODE in the first cycle after a TAP reset in mid-scan");
+        tap_instruction(IR_WIR_SCAN, captured);
+        tap_data(12, 64'd0, out);
+        if (out[11:0] !== 12'd0) begin
+          mismatch($sformatf("WIR after a TAP reset in mid-scan %03h, expected 000", out[11:0]));
+        end
+      end
+    join
     check_idcode("IDCODE after the resets");
   endtask
 
   // The next section's first beat is already offered while the core
   // reset ends, so it is taken in the first cycle with s_axis_tready high.
   task automatic core_reset_first_beat(input int section);
+    first_beat_timed = 1'b1;
     fork
       core_reset(16);
       begin
