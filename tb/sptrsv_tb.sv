@@ -33,6 +33,7 @@ module sptrsv_tb;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [11:0] WIR_PATTERN     = 12'b000_001_010_000;
+  localparam logic [11:0] WIR_INTEST_ALL  = 12'h249;
   localparam logic [3:0]  IR_LIST [3]     = '{IR_BYPASS, 4'b0110, 4'b1001};
 
   // record kinds and flags of the case files
@@ -458,7 +459,9 @@ module sptrsv_tb;
   // Resets
   // ====================================================================
 
-  logic core_reset_checked = 1'b0;
+  logic            core_reset_checked = 1'b0;
+  longint unsigned release_cycle;
+  bit              first_beat_timed = 1'b0;
 
   // Hold rst_n low for the given clk cycles, starting off the clock edge
   // because the pin is asynchronous.
@@ -471,7 +474,23 @@ module sptrsv_tb;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     core_reset_checked = 1'b0;
+    release_cycle = cycle;
   endtask
+
+  // A beat held through a core reset must be taken by the 9th clk edge
+  // after rst_n rises, the first edge after the reset has ended. Ready at
+  // once is assumed of an idle engine that waits for a configuration
+  // packet.
+  always @(posedge clk) begin
+    if (first_beat_timed && rst_n && s_axis_tvalid && s_axis_tready) begin
+      $display("first beat after a core reset taken on clk edge %0d after rst_n rose", cycle - release_cycle + 1);
+      if (cycle - release_cycle + 1 > 9) begin
+        mismatch($sformatf("first beat after a core reset taken on clk edge %0d after rst_n rose, expected 9 at most",
+                           cycle - release_cycle + 1));
+      end
+      first_beat_timed <= 1'b0;
+    end
+  end
 
   always @(posedge clk) begin
     if (core_reset_checked && (s_axis_tready || m_axis_tvalid)) begin
@@ -862,6 +881,9 @@ module sptrsv_tb;
   endtask
 
   task automatic test_reset();
+    logic [3:0] captured;
+    logic       unused;
+    int         egress_before;
     // sections of reset.hex: each solve cut by a reset, then whole
     power_up();
 
@@ -912,14 +934,44 @@ module sptrsv_tb;
       end
     join
     quiet_egress(20);
+
+    // TAP reset alone in mid-scan, during a solve. The WIR_SCAN waits in
+    // Pause-DR with WS_INTEST for every copy shifted in, and the reset
+    // must drop it.
+    tap_instruction(IR_WIR_SCAN, captured);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int index = 0; index < 12; index++) begin
+      tap_step(index == 11, WIR_INTEST_ALL[index], unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
     core_reset_first_beat(5);
-    play(5, 6);
+    egress_before = beats_out;
+    fork
+      play(5, 6);
+      begin
+        logic [63:0] out;
+        repeat (200) @(posedge clk);
+        if (beats_out > egress_before) begin
+          mismatch("TAP reset in mid-scan came after the solve's egress had begun");
+        end
+        tap_reset_pin(2);
+        check_idcode_after_tap_reset("IDCODE in the first cycle after a TAP reset in mid-scan");
+        tap_instruction(IR_WIR_SCAN, captured);
+        tap_data(12, 64'd0, out);
+        if (out[11:0] !== 12'd0) begin
+          mismatch($sformatf("WIR after a TAP reset in mid-scan %03h, expected 000", out[11:0]));
+        end
+      end
+    join
     check_idcode("IDCODE after the resets");
   endtask
 
   // The next section's first beat is already offered while the core
   // reset ends, so it is taken in the first cycle with s_axis_tready high.
   task automatic core_reset_first_beat(input int section);
+    first_beat_timed = 1'b1;
     fork
       core_reset(16);
       begin
@@ -1151,6 +1203,7 @@ module sptrsv_tb;
     logic [25:0] status;
     logic        unused;
     int          half_tck;
+    int          points = 0;
     half_tck = int'(TCK_PERIOD_NS / 2.0 / period_ns);
 
     power_up();
@@ -1196,6 +1249,143 @@ module sptrsv_tb;
     check_idcode("IDCODE after the reset sweep");
     core_reset(16);
     play(1, 2);
+
+    void'($value$plusargs("mid_run_resets=%d", points));
+    if (points > 0) begin
+      test_bist_mid_run_resets(points);
+    end
+  endtask
+
+  // ====================================================================
+  // Resets in mid-run of the memory BIST
+  // ====================================================================
+
+  localparam int BIST_DONE_CYCLES = 20489;
+
+  // Core reset at its minimum length, or a TAP reset alone, at a random
+  // cycle of a BIST run on all 25 macros, then a whole run requested
+  // again. Two figures are not given by the interface and are taken as
+  // follows. The core reset ends on the 8th clk edge after rst_n rises,
+  // so the status read after it is captured on the first tck edge past
+  // that one. The new request is one Update-DR of MBIST_CTRL with 1,
+  // with no clearing 0 before it, since an Update-DR with 1 starts every
+  // engine.
+  task automatic bist_reset_point(input bit core, input bit late);
+    logic [3:0]      captured;
+    logic [63:0]     out;
+    logic [25:0]     status;
+    longint unsigned request_cycle;
+    longint unsigned reset_cycle;
+    longint unsigned read_cycle;
+    realtime         clock_period;
+    realtime         select_edge;
+    realtime         capture_edge;
+    realtime         reset_end;
+    string           which;
+    which = core ? "core" : "TAP";
+
+    bist_request(1'b1);
+    request_cycle = cycle;
+    tap_instruction(IR_MBIST_STATUS, captured);
+    tap_data(26, 64'd0, out);
+    if (out[25:0] !== 26'd0) begin
+      mismatch($sformatf("MBIST status %07h in mid-run, expected 0", out[25:0]));
+    end
+
+    // reset point, anywhere in the run or near its end
+    reset_cycle = request_cycle + (late ? 20360 + next_random(0) % 60
+                                        : 2000 + next_random(0) % 18000);
+    while (cycle + 40 < reset_cycle) @(posedge clk);
+
+    if (core) begin
+      // Select-DR on the next tck edge and Capture-DR on the one after,
+      // with the reset's end placed at random in the tck period before
+      // the capture edge
+      @(posedge tck);
+      select_edge = $realtime + TCK_PERIOD_NS;
+      capture_edge = select_edge + TCK_PERIOD_NS;
+      fork
+        tap_data(26, 64'd0, out);
+        begin
+          realtime start;
+          @(posedge clk);
+          start = $realtime;
+          @(posedge clk);
+          clock_period = $realtime - start;
+          start = select_edge - 24.0 * clock_period +
+                  real'(next_random(0) % 1000) / 1000.0 * (TCK_PERIOD_NS - 2.0 * clock_period);
+          while ($realtime < start) @(posedge clk);
+          reset_cycle = cycle;
+          core_reset(16);
+        end
+        begin
+          @(posedge rst_n);
+          repeat (8) @(posedge clk);
+          reset_end = $realtime;
+        end
+      join
+      if (reset_end < select_edge || reset_end >= capture_edge) begin
+        fail($sformatf("status capture at %0.3f ns is not in the first tck period after the core reset ended at %0.3f ns",
+                       capture_edge, reset_end));
+      end
+      $display("core reset at cycle %0d of the BIST run, status captured %0.3f ns after the reset ended",
+               reset_cycle - request_cycle, capture_edge - reset_end);
+    end else begin
+      while (cycle < reset_cycle) @(posedge clk);
+      tap_reset_pin(2);
+      $display("TAP reset at cycle %0d of the BIST run", reset_cycle - request_cycle);
+      tap_instruction(IR_MBIST_STATUS, captured);
+      tap_data(26, 64'd0, out);
+    end
+    if (out[25:0] !== 26'd0) begin
+      mismatch($sformatf("MBIST status %07h after a %s reset in mid-run, expected not done and no fail",
+                         out[25:0], which));
+    end
+
+    // new request, over the one that a core reset leaves set
+    tap_instruction(IR_MBIST_CTRL, captured);
+    tap_data(1, 64'd1, out);
+    request_cycle = cycle;
+    if (out[0] !== core) begin
+      mismatch($sformatf("MBIST_CTRL captured %0d after a %s reset, expected %0d", out[0], which, core));
+    end
+
+    // whole run, not done shortly before its end and done after it
+    tap_instruction(IR_MBIST_STATUS, captured);
+    while (cycle < request_cycle + BIST_DONE_CYCLES - 180) @(posedge clk);
+    read_cycle = cycle;
+    read_status_selected(status);
+    if (status[0] !== 1'b0) begin
+      mismatch($sformatf("MBIST status %07h read from cycle %0d of the run after a %s reset, expected not done",
+                         status, read_cycle - request_cycle, which));
+    end
+    while (cycle < request_cycle + BIST_DONE_CYCLES) @(posedge clk);
+    repeat (3) @(posedge tck);
+    read_cycle = cycle;
+    read_status_selected(status);
+    if (status !== {expected_fail, 1'b1}) begin
+      mismatch($sformatf("MBIST status %07h read from cycle %0d of the run after a %s reset, expected %07h",
+                         status, read_cycle - request_cycle, which, {expected_fail, 1'b1}));
+    end
+    bist_request(1'b0);
+    tap_idle(2);
+    read_status(status);
+    if (status !== 26'd0) begin
+      mismatch($sformatf("MBIST status %07h after the request was cleared, expected 0", status));
+    end
+  endtask
+
+  task automatic read_status_selected(output logic [25:0] status);
+    logic [63:0] out;
+    tap_data(26, 64'd0, out);
+    status = out[25:0];
+  endtask
+
+  task automatic test_bist_mid_run_resets(input int points);
+    for (int point = 0; point < points; point++) begin
+      bist_reset_point(point % 2 == 0, point >= 2);
+    end
+    play(3, 4);
   endtask
 
   function automatic int section_beats(input int section);
