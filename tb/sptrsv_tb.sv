@@ -1267,9 +1267,8 @@ module sptrsv_tb;
   // again. Two figures are not given by the interface and are taken as
   // follows. The core reset ends on the 8th clk edge after rst_n rises,
   // so the status read after it is captured on the first tck edge past
-  // that one. The new request is one Update-DR of MBIST_CTRL with 1,
-  // with no clearing 0 before it, since an Update-DR with 1 starts every
-  // engine.
+  // that one. The new run is requested as the interface gives it, by an
+  // Update-DR of MBIST_CTRL with 0 and then one with 1.
   task automatic bist_reset_point(input bit core, input bit late);
     logic [3:0]      captured;
     logic [63:0]     out;
@@ -1342,13 +1341,14 @@ module sptrsv_tb;
                          out[25:0], which));
     end
 
-    // new request, over the one that a core reset leaves set
+    // new request: the one that a core reset leaves set is cleared first
     tap_instruction(IR_MBIST_CTRL, captured);
-    tap_data(1, 64'd1, out);
-    request_cycle = cycle;
+    tap_data(1, 64'd0, out);
     if (out[0] !== core) begin
       mismatch($sformatf("MBIST_CTRL captured %0d after a %s reset, expected %0d", out[0], which, core));
     end
+    tap_data(1, 64'd1, out);
+    request_cycle = cycle;
 
     // whole run, not done shortly before its end and done after it
     tap_instruction(IR_MBIST_STATUS, captured);
