@@ -47,7 +47,7 @@ Port                   Dir   Width  Function
 ``scan_in``            in    40     scan chain inputs
 ``scan_out``           out   40     scan chain outputs
 ``scan_en``            in    1      scan shift enable, low in functional use
-``test_mode``          in    1      test mode, low in functional use
+``test_mode``          in    1      test mode, low in functional use, not read
 =====================  ====  =====  ==========================================
 
 Both streams follow AXI4-Stream: a beat is transferred in a cycle in which
@@ -425,7 +425,6 @@ Port                   Dir   Width  Function
 ``scan_in``            in    8      scan chain inputs
 ``scan_out``           out   8      scan chain outputs
 ``scan_en``            in    1      scan shift enable
-``test_mode``          in    1      test mode
 ``wrck``               in    1      wrapper clock (the TAP's ``tck``)
 ``wrstn``              in    1      wrapper reset, active low
 ``wsi``                in    1      wrapper serial input

@@ -509,6 +509,12 @@ the spine logic and the partition interconnect (*Interface*, section
 10.2). The four wrappers are daisy-chained by the TAP's WIR_SCAN and
 WBY_SCAN instructions.
 
+A partition has no ``test_mode`` input. Its test setting comes from its
+WIR, as in any IEEE 1500-style wrapper, and ``scan_en`` drives the test
+enable of every clock gate, so no partition cell would read it. The
+block pin ``test_mode`` is kept for the chip's test controller, which
+sets it as in section 5.3, and nothing inside the block reads it.
+
 The TAP follows IEEE 1149.1 with a 4-bit instruction register
 (*Interface*, section 10.1). The memory BIST runs March C- at the ``clk``
 rate on all 25 macros, with one engine in each partition and one in the

@@ -23,7 +23,7 @@ Pin              Dir   Width  Clock   Function
 ``scan_in``      in    40     clk     chain inputs, bit n feeds block chain n
 ``scan_out``     out   40     clk     chain outputs, bit n ends block chain n
 ``scan_en``      in    1      clk     shift enable and test enable of every clock gate
-``test_mode``    in    1      clk     test mode (no load in this design)
+``test_mode``    in    1      clk     test mode, not read inside the block
 ``tck``          in    1      tck     TAP clock, at most 25 MHz
 ``trst_n``       in    1      async   TAP reset, active low
 ``tms``          in    1      tck     TAP mode select
@@ -162,9 +162,9 @@ a model of the macro. The memory BIST of section 6 covers the macros.
 3.1 Settings
 ------------
 
-Shift and capture use the pin settings below. ``test_mode`` has no load
-in this design. It is held as listed because the timing modes of the
-block assume those values.
+Shift and capture use the pin settings below. ``test_mode`` reaches no
+cell of the block, and the partitions have no such input. It is held as
+listed because the timing modes of the block assume those values.
 
 =========  ====================  ===========  =============
 Phase      ``clk``               ``scan_en``  ``test_mode``

@@ -32,7 +32,6 @@ module solve_partition
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out,
   input  logic         scan_en,
-  input  logic         test_mode,
   input  logic         wrck,
   input  logic         wrstn,
   input  logic         wsi,

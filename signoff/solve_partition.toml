@@ -45,7 +45,7 @@ model = "tb/models/fakeram7_2048x39.sv"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after synthesis"
@@ -55,7 +55,7 @@ reason = "scan chains and lockup latches are stitched by the flow after synthesi
 # uncertainty, the outside takes 450 ps each way: clock to output or setup,
 # up to 150 um of repeated wire, and skew beyond the uncertainty.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+name      = ["scan_in*", "scan_out*", "scan_en"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]

@@ -58,6 +58,11 @@ stage  = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after synthesis"
 
 [[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "block pin of the chip's test controller, held low in functional use and high in shift and capture; the partitions take their test setting from the wrapper instruction and scan_en drives every clock gate's test enable, so no cell reads it"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches that the stitch stage puts where a chain changes clock branch, and at each partition chain's end; transparent while the clock is low, they hold the bit across the change"

@@ -5,7 +5,7 @@
 
 # Units are ps and fF. A mode file sets sdc_mode before sourcing this
 # one. Read alone, as the implementation stages do, it leaves scan_en
-# and test_mode free so that shift paths get hold repair.
+# free so that shift paths get hold repair.
 if {![info exists sdc_mode]} {
     set sdc_mode implementation
 }
@@ -39,24 +39,20 @@ set_false_path -hold -from [get_clocks wrck] -to [get_clocks clk]
 
 switch $sdc_mode {
     func {
-        # Functional use holds both test controls low
+        # Functional use holds scan off
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 [get_ports test_mode]
     }
     shift {
         # Scan shift at 100 MHz with the chains enabled
         set_case_analysis 1 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
     }
     capture {
         # At-speed capture, chains closed
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
     }
     mbist {
         # Memory BIST and wrapper access run with scan off
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 [get_ports test_mode]
     }
 }
 
@@ -80,7 +76,7 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # ======================================================================
 
 set wrapper_inputs [get_ports {wrstn wsi selectwir shiftwr capturewr updatewr}]
-set scan_inputs    [get_ports {scan_in[*] scan_en test_mode}]
+set scan_inputs    [get_ports {scan_in[*] scan_en}]
 set scan_outputs   [get_ports {scan_out[*]}]
 
 # A views session leaves the clock pins undriven, because the timing

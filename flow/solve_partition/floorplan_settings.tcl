@@ -34,7 +34,7 @@ set macro_orients      {MY R0 MY R0 MY}
 set pin_side           right
 set pin_layer          M4
 set pin_groups {
-    clock_test {clk rst_n scan_en test_mode scan_in[*] scan_out[*] wrck wrstn wsi wso selectwir shiftwr capturewr updatewr mbist_start mbist_done mbist_fail[*]}
+    clock_test {clk rst_n scan_en scan_in[*] scan_out[*] wrck wrstn wsi wso selectwir shiftwr capturewr updatewr mbist_start mbist_done mbist_fail[*]}
     requests   {req_valid req_ready req_op[*] req_row[*] req_data[*] req_tag[*] req_err}
     responses  {rsp_valid rsp_data[*] rsp_tag[*] rsp_err}
     dispatch   {dsp_valid dsp_ready dsp_desc[*] dsp_done dsp_done_slot}

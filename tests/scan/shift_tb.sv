@@ -20,8 +20,7 @@ module shift_tb #(
     .clk       (clk),
     .scan_in   (scan_in),
     .scan_out  (scan_out),
-    .scan_en   (1'b1),
-    .test_mode (1'b1)
+    .scan_en   (1'b1)
   );
 
   // ====================================================================

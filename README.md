@@ -33,9 +33,9 @@ otherwise.
 
 The RTL is frozen at commit 0dd5cfe: `rtl/` has not changed since. Later
 RTL changes need a reason from a report, a review finding or a failing
-test. Three such reasons are open (see Closed and open): the BIST
-request across a core reset, the unread descriptor bits and the unused
-`test_mode` input.
+test. The partition's unused `test_mode` input has been removed on such
+a reason (see Closed and open). Two are open: the BIST request across a
+core reset and the unread descriptor bits.
 
 ## Targets and results
 
@@ -122,6 +122,10 @@ Also closed, since R11:
   an M8 mesh at 12.5 um with four M9 straps under each 16 um pad (a
   project assumption: the specification gives the pitch alone). The
   mesh is laid on the routed top by `make grid-top`.
+* The partition's `test_mode` input, which nothing read: the port is
+  removed, because the WIR sets each copy's test mode and `scan_en`
+  drives the clock gates' test enable. The block pin stays for the
+  chip's test controller and is listed as read by nothing.
 * The top's crossings, listed in its configuration (synchronizers, the
   reset, the partitions' wrapper outputs, and the BIST status, which is
   listed as other with its reason).
@@ -153,9 +157,9 @@ Open, each with its figure in `signoff/pending` or above:
   BIST request still set restarts the partitions' engines but not the
   spine's, so done never rises (the interface says the reset ends the
   run); descriptor bits 28 to 61 are never read, so synthesis removes
-  their 34 boundary cells and the wrapper cannot observe them; `test_mode`
-  has no load; the five BIST done flags are ANDed ahead of the TCK
-  synchronizer instead of being registered first. The TAP departs from
+  their 34 boundary cells and the wrapper cannot observe them; the five
+  BIST done flags are ANDed ahead of the TCK synchronizer instead of
+  being registered first. The TAP departs from
   IEEE 1149.1 where the test access description says so.
 
 ## Layout of the repository
