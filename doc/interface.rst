@@ -408,7 +408,7 @@ Port                   Dir   Width  Function
 ``pnl_kind``           in    2      1 index half-beat, 2 value half-beat
 ``dsp_valid``          in    1      dispatch message valid
 ``dsp_ready``          out   1      dispatch message ready
-``dsp_desc``           in    64     dispatch message
+``dsp_desc``           in    30     dispatch message
 ``dsp_done``           out   1      one-cycle pulse: a slot is finished
 ``dsp_done_slot``      out   1      the slot that finished
 ``req_valid``          out   1      bank request valid
@@ -442,17 +442,22 @@ Port                   Dir   Width  Function
 ---------------------
 
 A partition has two panel slots. The dispatcher sends two kinds of
-message on ``dsp_desc``, selected by bits [63:62].
+message on ``dsp_desc``, selected by bits [29:28].
 
 =======  ==========  =======================================================
-[63:62]  Message     Meaning
+[29:28]  Message     Meaning
 =======  ==========  =======================================================
-01       LOAD        bits [43:0] are a descriptor; it goes to the
-                     lower-numbered free slot, whose panel follows on the
-                     panel port
+01       LOAD        bits [27:0] are the first, width and height fields of
+                     a descriptor, in their places of section 4.4; it goes
+                     to the lower-numbered free slot, whose panel follows
+                     on the panel port
 10       START       bit [0] names a loaded or loading slot that may be
-                     solved; the partition starts when its panel is in
+                     solved, and bits [27:1] are zero; the partition starts
+                     when its panel is in
 =======  ==========  =======================================================
+
+The partition reads every bit of ``dsp_desc``. The level of a descriptor
+stays in the dispatcher, which alone needs it for the level barrier.
 
 The dispatcher sends LOAD only to a partition with a free slot, and
 START only for a slot whose LOAD it has sent. A partition takes both at

@@ -41,8 +41,9 @@ the number of supernodes (*Interface*, section 4.2). The host then sends
 the right-hand side as RHS packets, the supernode descriptors and the
 panels. Every descriptor takes an entry of the dispatcher's 256-entry
 table, and the entry is freed when the header of its panel is accepted.
-The descriptor itself travels to the partition with the LOAD message
-(*Interface*, section 9.1), so a partition never reads the table.
+The descriptor's first column, width and height travel to the partition
+with the LOAD message (*Interface*, section 9.1), so a partition never
+reads the table. Its level stays in the dispatcher, which alone uses it.
 
 Each PANELS packet carries the panels of two supernodes, one in each
 128-bit half of every beat, for two partitions with a free slot. A

@@ -291,12 +291,12 @@ below.
 ===================  ====  ========================  ===================================
 Port                 Dir   Cells                     Note
 ===================  ====  ========================  ===================================
-``pnl_valid``        in    ``input_cells[237]``
-``pnl_data[127:0]``  in    ``input_cells[236:109]``
-``pnl_last``         in    ``input_cells[108]``
-``pnl_kind[1:0]``    in    ``input_cells[107:106]``
-``dsp_valid``        in    ``input_cells[105]``
-``dsp_desc[63:0]``   in    ``input_cells[104:41]``   cells of bits [61:28] are removed
+``pnl_valid``        in    ``input_cells[203]``
+``pnl_data[127:0]``  in    ``input_cells[202:75]``
+``pnl_last``         in    ``input_cells[74]``
+``pnl_kind[1:0]``    in    ``input_cells[73:72]``
+``dsp_valid``        in    ``input_cells[71]``
+``dsp_desc[29:0]``   in    ``input_cells[70:41]``
 ``req_ready``        in    ``input_cells[40]``
 ``rsp_valid``        in    ``input_cells[39]``
 ``rsp_data[31:0]``   in    ``input_cells[38:7]``
@@ -314,11 +314,10 @@ Port                 Dir   Cells                     Note
 ``req_err``          out   ``output_cells[0]``
 ===================  ====  ========================  ===================================
 
-The partition uses ``dsp_desc`` bits [27:0] and [63:62] only, so
-synthesis removes the 34 input cells of bits [61:28], which drive
-nothing. The netlist has 204 input cells and 59 output cells per
-partition, and the interconnect of ``dsp_desc[61:28]`` is not observed
-in WS_EXTEST.
+The partition reads every bit of every functional input, so each input
+cell survives synthesis. The netlist has 204 input cells and 59 output
+cells per partition, and every functional port is observed in
+WS_EXTEST.
 
 4.4 Use
 -------

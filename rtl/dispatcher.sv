@@ -41,7 +41,7 @@ module dispatcher
   // dispatch ports
   output logic [PARTITIONS-1:0]        dsp_valid,
   input  logic [PARTITIONS-1:0]        dsp_ready,
-  output logic [PARTITIONS-1:0][63:0]  dsp_desc,
+  output logic [PARTITIONS-1:0][29:0]  dsp_desc,
   input  logic [PARTITIONS-1:0]        dsp_done,
   input  logic [PARTITIONS-1:0]        dsp_done_slot,
 
@@ -637,6 +637,7 @@ module dispatcher
   logic [PARTITIONS-1:0]      done_slot_q;
   logic [PARTITIONS-1:0]      load_go;
   logic [PARTITIONS-1:0][43:0] load_desc;
+  logic [PARTITIONS-1:0][15:0] load_level;
   logic [PARTITIONS-1:0]      load_taken;
   logic [PARTITIONS-1:0]      start_place;
   logic [PARTITIONS-1:0]      start_slot;
@@ -675,7 +676,7 @@ module dispatcher
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_message
     logic [1:0] waiting;
 
-    assign load_taken[p]   = dsp_valid[p] && dsp_ready[p] && (dsp_desc[p][63:62] == DSP_LOAD);
+    assign load_taken[p]   = dsp_valid[p] && dsp_ready[p] && (dsp_desc[p][29:28] == DSP_LOAD);
 
     assign waiting[0]     = slot_loaded[p][0] && !slot_started[p][0] && !slot_fresh[p][0] && level_equal[p][0];
     assign waiting[1]     = slot_loaded[p][1] && !slot_started[p][1] && !slot_fresh[p][1] && level_equal[p][1];
@@ -697,19 +698,22 @@ module dispatcher
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        dsp_desc[p][63:62] <= 2'b00;
+        dsp_desc[p][29:28] <= 2'b00;
       end else if (load_go[p]) begin
-        dsp_desc[p][63:62] <= DSP_LOAD;
+        dsp_desc[p][29:28] <= DSP_LOAD;
       end else if (start_place[p]) begin
-        dsp_desc[p][63:62] <= DSP_START;
+        dsp_desc[p][29:28] <= DSP_START;
       end
     end
 
+    // The partition reads no level, so the level of a LOAD stays here
+    // for the slot mirror.
     always_ff @(posedge clk) begin
       if (load_go[p]) begin
-        dsp_desc[p][61:0] <= {18'd0, load_desc[p]};
+        dsp_desc[p][27:0] <= load_desc[p][27:0];
+        load_level[p]     <= load_desc[p][DESC_LEVEL_LSB +: 16];
       end else if (start_place[p]) begin
-        dsp_desc[p][61:0] <= {61'd0, start_slot[p]};
+        dsp_desc[p][27:0] <= {27'd0, start_slot[p]};
       end
     end
   end
@@ -768,7 +772,7 @@ module dispatcher
     always_ff @(posedge clk) begin
       for (int s = 0; s < 2; s++) begin
         if (load_resolve[p] && load_slot[p] == s[0]) begin
-          slot_level[p][s] <= dsp_desc[p][DESC_LEVEL_LSB +: 16];
+          slot_level[p][s] <= load_level[p];
         end
         level_equal[p][s] <= (slot_level[p][s] == current_level);
       end

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module partition_wrapper #(
-  parameter int IN_WIDTH  = 238,
+  parameter int IN_WIDTH  = 204,
   parameter int OUT_WIDTH = 59
 ) (
   input  logic                 clk,

@@ -15,7 +15,7 @@ module solve_partition
   input  logic [1:0]   pnl_kind,
   input  logic         dsp_valid,
   output logic         dsp_ready,
-  input  logic [63:0]  dsp_desc,
+  input  logic [29:0]  dsp_desc,
   output logic         dsp_done,
   output logic         dsp_done_slot,
   output logic         req_valid,
@@ -47,7 +47,7 @@ module solve_partition
 
   localparam int ACCUM_DEPTH = 16;
   localparam int TAG_WIDTH   = 26;
-  localparam int IN_WIDTH    = 238;
+  localparam int IN_WIDTH    = 204;
   localparam int OUT_WIDTH   = 59;
 
   // ====================================================================
@@ -71,7 +71,7 @@ module solve_partition
   logic [1:0]   core_pnl_kind;
   logic         core_dsp_valid;
   logic         core_dsp_ready;
-  logic [63:0]  core_dsp_desc;
+  logic [29:0]  core_dsp_desc;
   logic         core_dsp_done;
   logic         core_dsp_done_slot;
   logic         core_req_valid;

@@ -165,7 +165,7 @@ module sptrsv_engine
   logic [PARTITIONS-1:0][1:0]    pnl_kind;
   logic [PARTITIONS-1:0]         dsp_valid;
   logic [PARTITIONS-1:0]         dsp_ready;
-  logic [PARTITIONS-1:0][63:0]   dsp_desc;
+  logic [PARTITIONS-1:0][29:0]   dsp_desc;
   logic [PARTITIONS-1:0]         dsp_done;
   logic [PARTITIONS-1:0]         dsp_done_slot;
   logic [PARTITIONS-1:0]         part_req_valid;

@@ -25,7 +25,7 @@ package sptrsv_pkg;
   localparam logic [1:0] PNL_INDEX = 2'd1;
   localparam logic [1:0] PNL_VALUE = 2'd2;
 
-  // dispatch messages, bits [63:62]
+  // dispatch messages, bits [29:28] above the descriptor's first 28 bits
   localparam logic [1:0] DSP_LOAD  = 2'b01;
   localparam logic [1:0] DSP_START = 2'b10;
 

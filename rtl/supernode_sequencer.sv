@@ -14,7 +14,7 @@ module supernode_sequencer
   // dispatch
   input  logic        dsp_valid,
   output logic        dsp_ready,
-  input  logic [63:0] dsp_desc,
+  input  logic [29:0] dsp_desc,
   output logic        dsp_done,
   output logic        dsp_done_slot,
 
@@ -75,7 +75,7 @@ module supernode_sequencer
   // ====================================================================
 
   logic        message_valid;
-  logic [63:0] message;
+  logic [29:0] message;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,8 +100,8 @@ module supernode_sequencer
   logic [5:0]  message_width;
   logic [8:0]  message_height;
 
-  assign load_message   = message_valid & (message[63:62] == DSP_LOAD);
-  assign start_message  = message_valid & (message[63:62] == DSP_START);
+  assign load_message   = message_valid & (message[29:28] == DSP_LOAD);
+  assign start_message  = message_valid & (message[29:28] == DSP_START);
   assign start_target   = message[0];
   assign message_first  = message[DESC_FIRST_LSB +: 13];
   assign message_width  = message[DESC_WIDTH_LSB +: 6];

@@ -92,8 +92,3 @@ reason = "lockup latches that the stitch stage puts where a chain changes clock 
 scheme = "static"
 from   = ["u_wrapper.extest", "u_wrapper.intest"]
 reason = "wrapper instruction bits, loaded through the TAP while the core clock's test is set up and held while clk runs; the boundary cells and their clock gate read them only as a setting"
-
-[[allow]]
-what   = "unread_input"
-names  = ["dsp_desc[28]", "dsp_desc[29]", "dsp_desc[30]", "dsp_desc[31]", "dsp_desc[32]", "dsp_desc[33]", "dsp_desc[34]", "dsp_desc[35]", "dsp_desc[36]", "dsp_desc[37]", "dsp_desc[38]", "dsp_desc[39]", "dsp_desc[40]", "dsp_desc[41]", "dsp_desc[42]", "dsp_desc[43]", "dsp_desc[44]", "dsp_desc[45]", "dsp_desc[46]", "dsp_desc[47]", "dsp_desc[48]", "dsp_desc[49]", "dsp_desc[50]", "dsp_desc[51]", "dsp_desc[52]", "dsp_desc[53]", "dsp_desc[54]", "dsp_desc[55]", "dsp_desc[56]", "dsp_desc[57]", "dsp_desc[58]", "dsp_desc[59]", "dsp_desc[60]", "dsp_desc[61]"]
-reason = "descriptor bits 28 to 61 hold the elimination level and reserved bits, which the partition never reads; its wrapper therefore has no boundary cells for them (an open RTL finding)"

@@ -33,9 +33,9 @@ otherwise.
 
 The RTL is frozen at commit 0dd5cfe: `rtl/` has not changed since. Later
 RTL changes need a reason from a report, a review finding or a failing
-test. The partition's unused `test_mode` input has been removed on such
-a reason (see Closed and open). Two are open: the BIST request across a
-core reset and the unread descriptor bits.
+test. The partition's unused `test_mode` input and its unread
+descriptor bits have been removed on such reasons (see Closed and open).
+One is open: the BIST request across a core reset.
 
 ## Targets and results
 
@@ -126,6 +126,11 @@ Also closed, since R11:
   removed, because the WIR sets each copy's test mode and `scan_en`
   drives the clock gates' test enable. The block pin stays for the
   chip's test controller and is listed as read by nothing.
+* Descriptor bits 28 to 61, which the partition never read, so that
+  synthesis removed their 34 boundary cells: `dsp_desc` now carries the
+  message kind and the descriptor's first, width and height (30 bits),
+  and all 30 of its boundary cells survive synthesis. The level stays
+  in the dispatcher.
 * The top's crossings, listed in its configuration (synchronizers, the
   reset, the partitions' wrapper outputs, and the BIST status, which is
   listed as other with its reason).
@@ -156,11 +161,9 @@ Open, each with its figure in `signoff/pending` or above:
 * RTL findings that need a change after the freeze: a core reset with the
   BIST request still set restarts the partitions' engines but not the
   spine's, so done never rises (the interface says the reset ends the
-  run); descriptor bits 28 to 61 are never read, so synthesis removes
-  their 34 boundary cells and the wrapper cannot observe them; the five
-  BIST done flags are ANDed ahead of the TCK synchronizer instead of
-  being registered first. The TAP departs from
-  IEEE 1149.1 where the test access description says so.
+  run); the five BIST done flags are ANDed ahead of the TCK synchronizer
+  instead of being registered first. The TAP departs from IEEE 1149.1
+  where the test access description says so.
 
 ## Layout of the repository
 
