@@ -485,7 +485,28 @@ A request is transferred when ``req_valid`` and ``req_ready`` are both
 high. A read (``req_op`` = 0) returns ``rsp_valid`` with the same tag
 some cycles later. The partition tags a read with its slot in bit 5 and
 the column in bits [4:0], and never has two reads with one tag
-outstanding. Responses are never refused. A write (1) stores x with
+outstanding. Responses are never refused.
+
+The response ports have no register in the spine. The spine drives
+``rsp_valid``, ``rsp_data``, ``rsp_tag`` and ``rsp_err`` from the bank's
+response register through the crossbar's select, and the partition
+registers all four at its pins, behind its boundary cells. The cycles
+of a read are listed below, counted from the cycle in which its bank
+accepts it (cycle 0 of the bank pipeline in the specification).
+
+=====  ==============================================================
+Cycle  Read response
+=====  ==============================================================
+4      in the bank's response register, and on the partition's pins
+5      in the partition's response input register
+6      in the update unit's response register, where it is used
+=====  ==============================================================
+
+The partition's input register stands in place of a spine register,
+so the response reaches the pins one cycle earlier than a registered
+spine output would, and the update unit takes it in cycle 6 with the
+same read latency. A response is on the pins for exactly one cycle
+and the partition must take it in that cycle. A write (1) stores x with
 correct check bits, or a poisoned word if ``req_err`` is set. An
 accumulate (2) applies the update of section 5.2 step 5.
 

@@ -495,8 +495,12 @@ instance estimates put the spine near 0.69 P. The first synthesis found
 the opposite, a spine of 2.1 P, almost all of it in the crossbar's
 sixteen request queues, so the crossbar was rebuilt around one queue per
 bank and the spine's buffers were narrowed, which brought the spine to
-1.08 P (7,291 against 6,767 flops, run R05). No logic is added for
-balance.
+1.08 P (7,291 against 6,767 flops, run R05). The crossbar's response
+register of each partition (40 flops) was then moved into the partition
+as its response input stage (*Interface*, section 9.3). At synthesis
+the spine has 7,131 flops and each partition 6,807, so T = 1.048 P, the
+spine's chains hold 892 cells against a mean of 859 (103.8%) and the
+partitions' 851 (99.1%). No logic is added for balance.
 
 9.2 Wrapper, TAP and BIST
 -------------------------

@@ -373,13 +373,9 @@ module bank_crossbar
       assign hit[b] = bank_rsp_valid[b] && !bank_rsp_host[b] && bank_rsp_source[b] == 2'(p);
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        rsp_valid[p] <= 1'b0;
-      end else begin
-        rsp_valid[p] <= |hit;
-      end
-    end
+    // The partition registers the response at its pins, so it leaves
+    // here straight from the bank's register through the select.
+    assign rsp_valid[p] = |hit;
 
     // at most one hit, so the select is a plain AND-OR
     always_comb begin
@@ -391,9 +387,7 @@ module bank_crossbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      {rsp_data[p], rsp_tag[p], rsp_err[p]} <= response;
-    end
+    assign {rsp_data[p], rsp_tag[p], rsp_err[p]} = response;
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
@@ -419,7 +413,6 @@ module bank_crossbar
              && !(|write_valid)
              && !(|read_valid)
              && (&queue_empty)
-             && (&bank_idle)
-             && !(|rsp_valid);
+             && (&bank_idle);
 
 endmodule

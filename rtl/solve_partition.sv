@@ -282,6 +282,32 @@ module solve_partition
   );
 
   // ====================================================================
+  // Response stage
+  // ====================================================================
+
+  // The spine sends responses straight from its bank registers, so they
+  // are registered here, behind the boundary cells, and again in the
+  // update unit.
+  logic        stage_rsp_valid;
+  logic [31:0] stage_rsp_data;
+  logic [5:0]  stage_rsp_tag;
+  logic        stage_rsp_err;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_rsp_valid <= 1'b0;
+    end else begin
+      stage_rsp_valid <= core_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_rsp_data <= core_rsp_data;
+    stage_rsp_tag  <= core_rsp_tag;
+    stage_rsp_err  <= core_rsp_err;
+  end
+
+  // ====================================================================
   // Update unit
   // ====================================================================
 
@@ -354,10 +380,10 @@ module solve_partition
     .req_data         (core_req_data),
     .req_tag          (core_req_tag),
     .req_err          (core_req_err),
-    .rsp_valid        (core_rsp_valid),
-    .rsp_data         (core_rsp_data),
-    .rsp_tag          (core_rsp_tag),
-    .rsp_err          (core_rsp_err)
+    .rsp_valid        (stage_rsp_valid),
+    .rsp_data         (stage_rsp_data),
+    .rsp_tag          (stage_rsp_tag),
+    .rsp_err          (stage_rsp_err)
   );
 
   // ====================================================================

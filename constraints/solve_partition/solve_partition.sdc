@@ -96,7 +96,10 @@ set_load 10 $scan_outputs
 # ======================================================================
 
 # Every functional port faces the spine, which registers it in the logic
-# column next to the partition. The top's clock reaches the spine and
+# column next to the partition. The responses are the exception: they
+# leave the bank registers through the crossbar's select, and the
+# partition registers them at its pins, so they use a small part of the
+# inside share. The top's clock reaches the spine and
 # partition registers at one balanced arrival, so each budget is the
 # outside share of one core period (1111 ps, 1076 ps after the setup
 # uncertainty), counted from the mean arrival.

@@ -63,7 +63,7 @@ The table gives each target of the specification against what was measured.
 | Mutants at the partition level | at least 26 of 30 | 26 of 30, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09) | partition `signoff run`, third run |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
 | SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
-| Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss) | `scan_chains.rpt`, `check_floorplan.py` |
+| Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss, R05); 103.8% from the synthesis flop counts since the response registers moved into the partitions, not yet stitched | `scan_chains.rpt`, `check_floorplan.py`, `synth_stat.txt` |
 | Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists | `make shift-sim`, R11 |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
 | Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists, 3 stuck cells flagged; 25 on the RTL | `make bist-gate` (R11), `make mbist-fault` |
@@ -153,7 +153,11 @@ Open, each with its figure in `signoff/pending` or above:
   unbuffered ports.
 * Partition clock tree: 353 ps against its 300 ps share.
 * Top size: 43,758 cells against 36,000.
-* Scan balance: top chains at 106.2% of the 40-chain mean, against 105%.
+* Scan balance: top chains at 106.2% of the 40-chain mean, against 105%
+  (R05). The crossbar's response registers now sit in the partitions,
+  which brings the top to 7,131 flops and each partition to 6,807 at
+  synthesis (103.8%), to be confirmed by the next scan stitch of both
+  levels.
 * Channels between the partitions: 12.94 um against 12.
 * Stream ports against the chip's 600 ps clock (DR-14): hold -1.9 ps.
 * `make signoff` has targets for every step but has not yet been run in
