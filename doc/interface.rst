@@ -47,7 +47,7 @@ Port                   Dir   Width  Function
 ``scan_in``            in    40     scan chain inputs
 ``scan_out``           out   40     scan chain outputs
 ``scan_en``            in    1      scan shift enable, low in functional use
-``test_mode``          in    1      test mode, low in functional use
+``test_mode``          in    1      test mode, low in functional use, not read
 =====================  ====  =====  ==========================================
 
 Both streams follow AXI4-Stream: a beat is transferred in a cycle in which
@@ -408,7 +408,7 @@ Port                   Dir   Width  Function
 ``pnl_kind``           in    2      1 index half-beat, 2 value half-beat
 ``dsp_valid``          in    1      dispatch message valid
 ``dsp_ready``          out   1      dispatch message ready
-``dsp_desc``           in    64     dispatch message
+``dsp_desc``           in    30     dispatch message
 ``dsp_done``           out   1      one-cycle pulse: a slot is finished
 ``dsp_done_slot``      out   1      the slot that finished
 ``req_valid``          out   1      bank request valid
@@ -425,7 +425,6 @@ Port                   Dir   Width  Function
 ``scan_in``            in    8      scan chain inputs
 ``scan_out``           out   8      scan chain outputs
 ``scan_en``            in    1      scan shift enable
-``test_mode``          in    1      test mode
 ``wrck``               in    1      wrapper clock (the TAP's ``tck``)
 ``wrstn``              in    1      wrapper reset, active low
 ``wsi``                in    1      wrapper serial input
@@ -443,17 +442,22 @@ Port                   Dir   Width  Function
 ---------------------
 
 A partition has two panel slots. The dispatcher sends two kinds of
-message on ``dsp_desc``, selected by bits [63:62].
+message on ``dsp_desc``, selected by bits [29:28].
 
 =======  ==========  =======================================================
-[63:62]  Message     Meaning
+[29:28]  Message     Meaning
 =======  ==========  =======================================================
-01       LOAD        bits [43:0] are a descriptor; it goes to the
-                     lower-numbered free slot, whose panel follows on the
-                     panel port
+01       LOAD        bits [27:0] are the first, width and height fields of
+                     a descriptor, in their places of section 4.4; it goes
+                     to the lower-numbered free slot, whose panel follows
+                     on the panel port
 10       START       bit [0] names a loaded or loading slot that may be
-                     solved; the partition starts when its panel is in
+                     solved, and bits [27:1] are zero; the partition starts
+                     when its panel is in
 =======  ==========  =======================================================
+
+The partition reads every bit of ``dsp_desc``. The level of a descriptor
+stays in the dispatcher, which alone needs it for the level barrier.
 
 The dispatcher sends LOAD only to a partition with a free slot, and
 START only for a slot whose LOAD it has sent. A partition takes both at
@@ -481,7 +485,28 @@ A request is transferred when ``req_valid`` and ``req_ready`` are both
 high. A read (``req_op`` = 0) returns ``rsp_valid`` with the same tag
 some cycles later. The partition tags a read with its slot in bit 5 and
 the column in bits [4:0], and never has two reads with one tag
-outstanding. Responses are never refused. A write (1) stores x with
+outstanding. Responses are never refused.
+
+The response ports have no register in the spine. The spine drives
+``rsp_valid``, ``rsp_data``, ``rsp_tag`` and ``rsp_err`` from the bank's
+response register through the crossbar's select, and the partition
+registers all four at its pins, behind its boundary cells. The cycles
+of a read are listed below, counted from the cycle in which its bank
+accepts it (cycle 0 of the bank pipeline in the specification).
+
+=====  ==============================================================
+Cycle  Read response
+=====  ==============================================================
+4      in the bank's response register, and on the partition's pins
+5      in the partition's response input register
+6      in the update unit's response register, where it is used
+=====  ==============================================================
+
+The partition's input register stands in place of a spine register,
+so the response reaches the pins one cycle earlier than a registered
+spine output would, and the update unit takes it in cycle 6 with the
+same read latency. A response is on the pins for exactly one cycle
+and the partition must take it in that cycle. A write (1) stores x with
 correct check bits, or a poisoned word if ``req_err`` is set. An
 accumulate (2) applies the update of section 5.2 step 5.
 

@@ -42,8 +42,9 @@ the number of supernodes (*Interface*, section 4.2). The host then sends
 the right-hand side as RHS packets, the supernode descriptors and the
 panels. Every descriptor takes an entry of the dispatcher's 256-entry
 table, and the entry is freed when the header of its panel is accepted.
-The descriptor itself travels to the partition with the LOAD message
-(*Interface*, section 9.1), so a partition never reads the table.
+The descriptor's first column, width and height travel to the partition
+with the LOAD message (*Interface*, section 9.1), so a partition never
+reads the table. Its level stays in the dispatcher, which alone uses it.
 
 Each PANELS packet carries the panels of two supernodes, one in each
 128-bit half of every beat, for two partitions with a free slot. A
@@ -546,8 +547,12 @@ instance estimates put the spine near 0.69 P. The first synthesis found
 the opposite, a spine of 2.1 P, almost all of it in the crossbar's
 sixteen request queues, so the crossbar was rebuilt around one queue per
 bank and the spine's buffers were narrowed, which brought the spine to
-1.08 P (7,291 against 6,767 flops, run R05). No logic is added for
-balance.
+1.08 P (7,291 against 6,767 flops, run R05). The crossbar's response
+register of each partition (40 flops) was then moved into the partition
+as its response input stage (*Interface*, section 9.3). At synthesis
+the spine has 7,131 flops and each partition 6,807, so T = 1.048 P, the
+spine's chains hold 892 cells against a mean of 859 (103.8%) and the
+partitions' 851 (99.1%). No logic is added for balance.
 
 9.2 Wrapper, TAP and BIST
 -------------------------
@@ -560,6 +565,12 @@ WIR selects functional bypass, inward test of one copy, or outward test of
 the spine logic and the partition interconnect (*Interface*, section
 10.2). The four wrappers are daisy-chained by the TAP's WIR_SCAN and
 WBY_SCAN instructions.
+
+A partition has no ``test_mode`` input. Its test setting comes from its
+WIR, as in any IEEE 1500-style wrapper, and ``scan_en`` drives the test
+enable of every clock gate, so no partition cell would read it. The
+block pin ``test_mode`` is kept for the chip's test controller, which
+sets it as in section 5.3, and nothing inside the block reads it.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register
 (*Interface*, section 10.1). The memory BIST runs March C- at the ``clk``

@@ -23,7 +23,7 @@ Pin              Dir   Width  Clock   Function
 ``scan_in``      in    40     clk     chain inputs, bit n feeds block chain n
 ``scan_out``     out   40     clk     chain outputs, bit n ends block chain n
 ``scan_en``      in    1      clk     shift enable and test enable of every clock gate
-``test_mode``    in    1      clk     test mode (no load in this design)
+``test_mode``    in    1      clk     test mode, not read inside the block
 ``tck``          in    1      tck     TAP clock, at most 25 MHz
 ``trst_n``       in    1      async   TAP reset, active low
 ``tms``          in    1      tck     TAP mode select
@@ -162,9 +162,9 @@ a model of the macro. The memory BIST of section 6 covers the macros.
 3.1 Settings
 ------------
 
-Shift and capture use the pin settings below. ``test_mode`` has no load
-in this design. It is held as listed because the timing modes of the
-block assume those values.
+Shift and capture use the pin settings below. ``test_mode`` reaches no
+cell of the block, and the partitions have no such input. It is held as
+listed because the timing modes of the block assume those values.
 
 =========  ====================  ===========  =============
 Phase      ``clk``               ``scan_en``  ``test_mode``
@@ -291,12 +291,12 @@ below.
 ===================  ====  ========================  ===================================
 Port                 Dir   Cells                     Note
 ===================  ====  ========================  ===================================
-``pnl_valid``        in    ``input_cells[237]``
-``pnl_data[127:0]``  in    ``input_cells[236:109]``
-``pnl_last``         in    ``input_cells[108]``
-``pnl_kind[1:0]``    in    ``input_cells[107:106]``
-``dsp_valid``        in    ``input_cells[105]``
-``dsp_desc[63:0]``   in    ``input_cells[104:41]``   cells of bits [61:28] are removed
+``pnl_valid``        in    ``input_cells[203]``
+``pnl_data[127:0]``  in    ``input_cells[202:75]``
+``pnl_last``         in    ``input_cells[74]``
+``pnl_kind[1:0]``    in    ``input_cells[73:72]``
+``dsp_valid``        in    ``input_cells[71]``
+``dsp_desc[29:0]``   in    ``input_cells[70:41]``
 ``req_ready``        in    ``input_cells[40]``
 ``rsp_valid``        in    ``input_cells[39]``
 ``rsp_data[31:0]``   in    ``input_cells[38:7]``
@@ -314,11 +314,10 @@ Port                 Dir   Cells                     Note
 ``req_err``          out   ``output_cells[0]``
 ===================  ====  ========================  ===================================
 
-The partition uses ``dsp_desc`` bits [27:0] and [63:62] only, so
-synthesis removes the 34 input cells of bits [61:28], which drive
-nothing. The netlist has 204 input cells and 59 output cells per
-partition, and the interconnect of ``dsp_desc[61:28]`` is not observed
-in WS_EXTEST.
+The partition reads every bit of every functional input, so each input
+cell survives synthesis. The netlist has 204 input cells and 59 output
+cells per partition, and every functional port is observed in
+WS_EXTEST.
 
 4.4 Use
 -------

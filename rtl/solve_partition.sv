@@ -15,7 +15,7 @@ module solve_partition
   input  logic [1:0]   pnl_kind,
   input  logic         dsp_valid,
   output logic         dsp_ready,
-  input  logic [63:0]  dsp_desc,
+  input  logic [29:0]  dsp_desc,
   output logic         dsp_done,
   output logic         dsp_done_slot,
   output logic         req_valid,
@@ -32,7 +32,6 @@ module solve_partition
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out,
   input  logic         scan_en,
-  input  logic         test_mode,
   input  logic         wrck,
   input  logic         wrstn,
   input  logic         wsi,
@@ -48,7 +47,7 @@ module solve_partition
 
   localparam int ACCUM_DEPTH = 16;
   localparam int TAG_WIDTH   = 26;
-  localparam int IN_WIDTH    = 238;
+  localparam int IN_WIDTH    = 204;
   localparam int OUT_WIDTH   = 59;
 
   // ====================================================================
@@ -72,7 +71,7 @@ module solve_partition
   logic [1:0]   core_pnl_kind;
   logic         core_dsp_valid;
   logic         core_dsp_ready;
-  logic [63:0]  core_dsp_desc;
+  logic [29:0]  core_dsp_desc;
   logic         core_dsp_done;
   logic         core_dsp_done_slot;
   logic         core_req_valid;
@@ -283,6 +282,32 @@ module solve_partition
   );
 
   // ====================================================================
+  // Response stage
+  // ====================================================================
+
+  // The spine sends responses straight from its bank registers, so they
+  // are registered here, behind the boundary cells, and again in the
+  // update unit.
+  logic        stage_rsp_valid;
+  logic [31:0] stage_rsp_data;
+  logic [5:0]  stage_rsp_tag;
+  logic        stage_rsp_err;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_rsp_valid <= 1'b0;
+    end else begin
+      stage_rsp_valid <= core_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_rsp_data <= core_rsp_data;
+    stage_rsp_tag  <= core_rsp_tag;
+    stage_rsp_err  <= core_rsp_err;
+  end
+
+  // ====================================================================
   // Update unit
   // ====================================================================
 
@@ -355,10 +380,10 @@ module solve_partition
     .req_data         (core_req_data),
     .req_tag          (core_req_tag),
     .req_err          (core_req_err),
-    .rsp_valid        (core_rsp_valid),
-    .rsp_data         (core_rsp_data),
-    .rsp_tag          (core_rsp_tag),
-    .rsp_err          (core_rsp_err)
+    .rsp_valid        (stage_rsp_valid),
+    .rsp_data         (stage_rsp_data),
+    .rsp_tag          (stage_rsp_tag),
+    .rsp_err          (stage_rsp_err)
   );
 
   // ====================================================================

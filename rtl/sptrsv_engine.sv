@@ -170,7 +170,7 @@ module sptrsv_engine
   logic [PARTITIONS-1:0][1:0]    pnl_kind;
   logic [PARTITIONS-1:0]         dsp_valid;
   logic [PARTITIONS-1:0]         dsp_ready;
-  logic [PARTITIONS-1:0][63:0]   dsp_desc;
+  logic [PARTITIONS-1:0][29:0]   dsp_desc;
   logic [PARTITIONS-1:0]         dsp_done;
   logic [PARTITIONS-1:0]         dsp_done_slot;
   logic [PARTITIONS-1:0]         part_req_valid;
@@ -215,7 +215,6 @@ module sptrsv_engine
     .scan_in       (scan_in[15:8]),
     .scan_out      (scan_out[15:8]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .wrck          (tck),
     .wrstn         (tap_wrstn),
     .wsi           (tap_wsi),
@@ -256,7 +255,6 @@ module sptrsv_engine
     .scan_in       (scan_in[23:16]),
     .scan_out      (scan_out[23:16]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .wrck          (tck),
     .wrstn         (tap_wrstn),
     .wsi           (part_wso[0]),
@@ -297,7 +295,6 @@ module sptrsv_engine
     .scan_in       (scan_in[31:24]),
     .scan_out      (scan_out[31:24]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .wrck          (tck),
     .wrstn         (tap_wrstn),
     .wsi           (part_wso[1]),
@@ -338,7 +335,6 @@ module sptrsv_engine
     .scan_in       (scan_in[39:32]),
     .scan_out      (scan_out[39:32]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .wrck          (tck),
     .wrstn         (tap_wrstn),
     .wsi           (part_wso[2]),

@@ -5,7 +5,7 @@
 
 # Units are ps and fF. A mode file sets sdc_mode before sourcing this
 # one. Read alone, as the implementation stages do, it leaves scan_en
-# and test_mode free so that shift paths get hold repair.
+# free so that shift paths get hold repair.
 if {![info exists sdc_mode]} {
     set sdc_mode implementation
 }
@@ -39,24 +39,20 @@ set_false_path -hold -from [get_clocks wrck] -to [get_clocks clk]
 
 switch $sdc_mode {
     func {
-        # Functional use holds both test controls low
+        # Functional use holds scan off
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 [get_ports test_mode]
     }
     shift {
         # Scan shift at 100 MHz with the chains enabled
         set_case_analysis 1 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
     }
     capture {
         # At-speed capture, chains closed
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
     }
     mbist {
         # Memory BIST and wrapper access run with scan off
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 [get_ports test_mode]
     }
 }
 
@@ -80,7 +76,7 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # ======================================================================
 
 set wrapper_inputs [get_ports {wrstn wsi selectwir shiftwr capturewr updatewr}]
-set scan_inputs    [get_ports {scan_in[*] scan_en test_mode}]
+set scan_inputs    [get_ports {scan_in[*] scan_en}]
 set scan_outputs   [get_ports {scan_out[*]}]
 
 # A views session leaves the clock pins undriven, because the timing
@@ -100,7 +96,10 @@ set_load 10 $scan_outputs
 # ======================================================================
 
 # Every functional port faces the spine, which registers it in the logic
-# column next to the partition. The top's clock reaches the spine and
+# column next to the partition. The responses are the exception: they
+# leave the bank registers through the crossbar's select, and the
+# partition registers them at its pins, so they use a small part of the
+# inside share. The top's clock reaches the spine and
 # partition registers at one balanced arrival, so each budget is the
 # outside share of one core period (1111 ps, 1076 ps after the setup
 # uncertainty), counted from the mean arrival.

@@ -33,9 +33,9 @@ otherwise.
 
 The RTL is frozen at commit 0dd5cfe: `rtl/` has not changed since. Later
 RTL changes need a reason from a report, a review finding or a failing
-test. Three such reasons are open (see Closed and open): the BIST
-request across a core reset, the unread descriptor bits and the unused
-`test_mode` input.
+test. The partition's unused `test_mode` input and its unread
+descriptor bits have been removed on such reasons (see Closed and open).
+One is open: the BIST request across a core reset.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ The table gives each target of the specification against what was measured.
 | Mutants at the partition level | at least 26 of 30 | 26 of 30, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09) | partition `signoff run`, third run |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
 | SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
-| Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss) | `scan_chains.rpt`, `check_floorplan.py` |
+| Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss, R05); 103.8% from the synthesis flop counts since the response registers moved into the partitions, not yet stitched | `scan_chains.rpt`, `check_floorplan.py`, `synth_stat.txt` |
 | Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists | `make shift-sim`, R11 |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
 | Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists, 3 stuck cells flagged; 25 on the RTL | `make bist-gate` (R11), `make mbist-fault` |
@@ -129,6 +129,15 @@ Also closed, since R11:
   an M8 mesh at 12.5 um with four M9 straps under each 16 um pad (a
   project assumption: the specification gives the pitch alone). The
   mesh is laid on the routed top by `make grid-top`.
+* The partition's `test_mode` input, which nothing read: the port is
+  removed, because the WIR sets each copy's test mode and `scan_en`
+  drives the clock gates' test enable. The block pin stays for the
+  chip's test controller and is listed as read by nothing.
+* Descriptor bits 28 to 61, which the partition never read, so that
+  synthesis removed their 34 boundary cells: `dsp_desc` now carries the
+  message kind and the descriptor's first, width and height (30 bits),
+  and all 30 of its boundary cells survive synthesis. The level stays
+  in the dispatcher.
 * The top's crossings, listed in its configuration (synchronizers, the
   reset, the partitions' wrapper outputs, and the BIST status, which is
   listed as other with its reason).
@@ -150,21 +159,25 @@ Open, each with its figure in `signoff/pending` or above:
 * The top's electrical misses: 5 nets over the slew limit and 36
   unbuffered ports.
 * Partition clock tree: 353 ps against its 300 ps share.
-* Scan balance: top chains at 106.2% of the 40-chain mean, against 105%.
+* Scan balance: top chains at 106.2% of the 40-chain mean, against 105%
+  (R05). The crossbar's response registers now sit in the partitions,
+  which brings the top to 7,131 flops and each partition to 6,807 at
+  synthesis (103.8%), to be confirmed by the next scan stitch of both
+  levels.
 * Channels between the partitions: 12.94 um against 12.
 * Stream ports against the chip's 600 ps clock (DR-14): hold -1.9 ps.
 * `make signoff` has targets for every step but has not yet been run in
   one go from a clean checkout; the runs above were made stage by stage.
-* RTL findings that need a change after the freeze: descriptor bits 28
-  to 61 are never read, so synthesis removes their 34 boundary cells and
-  the wrapper cannot observe them; `test_mode` has no load. The TAP
-  departs from IEEE 1149.1 where the test access description says so.
-* Two BIST changes were made to the RTL after the runs above: the done
-  flags are ANDed into a `clk` register ahead of the TCK synchronizer,
-  and the partition's copy of the run request has no reset, so that a
-  request held through a core reset restarts no engine. The routed
-  databases of the runs above predate both, so the crossings check of the
-  top has not been run on them; both levels must be built again first.
+* Four RTL changes were made after the runs above, each for a finding
+  of those runs: the BIST done flags are ANDed into a `clk` register
+  ahead of the TCK synchronizer; the partition's copy of the BIST run
+  request has no reset, so that a request held through a core reset
+  restarts no engine; the partition's unused `test_mode` port is
+  removed; `dsp_desc` carries only the 30 bits that the partition reads;
+  and each partition's crossbar response register moved into the
+  partition. The routed databases of the runs above predate them, so
+  both levels must be built again. The TAP departs from IEEE 1149.1
+  where the test access description says so.
 
 ## Layout of the repository
 
