@@ -168,7 +168,7 @@ Open, each with its figure in `signoff/pending` or above:
 * Stream ports against the chip's 600 ps clock (DR-14): hold -1.9 ps.
 * `make signoff` has targets for every step but has not yet been run in
   one go from a clean checkout; the runs above were made stage by stage.
-* Four RTL changes were made after the runs above, each for a finding
+* Five RTL changes were made after the runs above, each for a finding
   of those runs: the BIST done flags are ANDed into a `clk` register
   ahead of the TCK synchronizer; the partition's copy of the BIST run
   request has no reset, so that a request held through a core reset
