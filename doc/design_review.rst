@@ -179,3 +179,57 @@ runs are named as ``bench test=NAME``.
 The protocol models found three more timing rules after this review. They
 are given in the specification, sections 2.3 and 10, with the runs that
 cover them.
+
+The changed partition interface (``test_mode`` removed from the
+partition, ``dsp_desc`` narrowed to 30 bits, the crossbar's response
+registers moved into the partitions, and the registered BIST done flag
+with the partition's request register left without reset) was reviewed
+in the same way against the requirements, the specification and the
+interface at commit 288ddc4, and the faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-16
+     - A read from bank 3 to ``u_part0`` now leaves the bank's response register
+       in the spine's east logic column, passes the crossbar's select and
+       crosses at least 120 um of the spine to the partition pin. With the
+       budget's own lines at SS the spine needs 60 ps clock to output,
+       about 180 ps for the select (valid, host and source decode, a buffer
+       for the fanout of 39 bits and the four-way AND-OR, at 30 to 55 ps a
+       level in the SS LVT library), 120 to 150 ps of wire, 65 ps of skew
+       and 175 ps of repeaters and derate. That is 600 to 630 ps against
+       the unchanged 450 ps input budget of ``rsp_*``, and with the 626 ps
+       left inside the partition the two shares add to 1,226 to 1,256 ps
+       against the 1,076 ps of the period after uncertainty. The budget
+       table still counts a spine register next to the partition and has
+       no line for logic.
+     - high
+     - ``rsp_*`` get a budget of their own in the partition constraints
+       and its sign-off configuration, an input delay of 650 ps with a
+       line for the select, which leaves 426 ps for the boundary
+       multiplexer and the response input register placed at the pins. FF
+       needs no change, since the select only lengthens the minimum path
+       against the 0 ps minimum input delay.
+     - Partition sign-off port budgets and SS slack with the new ``rsp_*``
+       entry, and flat timing across the hierarchy (``make timing-flat``)
+       at SS on databases built from this RTL. Neither has run on it.
+   * - DR-17
+     - Section 3.4 of the specification lists the response registers
+       among the ``bank_crossbar`` storage, and its generated table of
+       cells by unit still counts them in the crossbar, while section 9.3
+       of the interface states that the spine has no register on the
+       response ports. A crossbar sized from the specification carries
+       160 flops that are now in the partitions.
+     - low
+     - The crossbar row drops the response registers, the partition's
+       response input stage is named instead, and the unit table is
+       generated again from this RTL.
+     - ``make unit-cells`` on this RTL. No test is needed, as the fault is
+       in the documents.
