@@ -197,9 +197,10 @@ interface at commit 288ddc4, and the faults found are listed below.
      - Fix, or reason for none
      - Covered by
    * - DR-16
-     - A read from bank 3 to ``u_part0`` now leaves the bank's response register
-       in the spine's east logic column, passes the crossbar's select and
-       crosses at least 120 um of the spine to the partition pin. With the
+     - A read from bank 3 to ``u_part0`` now leaves the bank's response
+       register in the spine's east logic column, passes the crossbar's
+       select and crosses at least 120 um of the spine to the partition
+       pin. With the
        budget's own lines at SS the spine needs 60 ps clock to output,
        about 180 ps for the select (valid, host and source decode, a buffer
        for the fanout of 39 bits and the four-way AND-OR, at 30 to 55 ps a
