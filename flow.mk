@@ -92,12 +92,17 @@ place-partition: synth-partition
 	    $(foreach file,$(PARTITION_DIR)/3_place.odb $(SCAN_TCL) flow/scripts/scan_stitch.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_place.odb OUTPUT_DB=$(PARTITION_DIR)/3_stitched.odb \
 	    OUTPUT_NETLIST=$(PARTITION_DIR)/3_stitched.v SCAN_LEVEL=partition $(OPENROAD) flow/scripts/scan_stitch.tcl
+	$(STAGE) --name port-buffers-partition --log $(PARTITION_DIR)/port_buffers.log \
+	    --output $(PARTITION_DIR)/3_buffered.odb --output $(PARTITION_DIR)/port_buffers.rpt \
+	    $(foreach file,$(PARTITION_DIR)/3_stitched.odb $(STAGE_TCL) flow/scripts/port_check.tcl flow/scripts/port_buffers.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb OUTPUT_DB=$(PARTITION_DIR)/3_buffered.odb \
+	    $(OPENROAD) flow/scripts/port_buffers.tcl
 
 cts-partition: place-partition
 	$(STAGE) --name cts-partition --log $(PARTITION_DIR)/cts.log \
 	    --output $(PARTITION_DIR)/4_cts.odb --output $(PARTITION_DIR)/cts.rpt \
-	    $(foreach file,$(PARTITION_DIR)/3_stitched.odb $(STAGE_TCL) flow/scripts/cts.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb OUTPUT_DB=$(PARTITION_DIR)/4_cts.odb \
+	    $(foreach file,$(PARTITION_DIR)/3_buffered.odb $(STAGE_TCL) flow/scripts/port_check.tcl flow/scripts/cts.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_buffered.odb OUTPUT_DB=$(PARTITION_DIR)/4_cts.odb \
 	    $(OPENROAD) flow/scripts/cts.tcl
 
 route-partition: cts-partition

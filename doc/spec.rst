@@ -343,7 +343,9 @@ on each side, and the west channel brings the test pins to the spine. A
 partition's five macros stand in a row along its outer horizontal edge
 (75.2 um of macro width), mirrored in pairs so that their pins face a
 shared channel. Its functional and test pins are on the spine edge, with
-the test and clock pins at the corner nearest the block centre.
+the test pins at the corner nearest the block centre. Its ``clk`` pin
+stands between the request and response pins, level with the middle of
+the logic above the macro row.
 
 The spine holds the four banks upright in its northern part, bank 0 (R0)
 and bank 1 (MY) back to back, then bank 2 (R0) and bank 3 (MY), with the
@@ -376,7 +378,9 @@ total                                           600 ps
 The trunk runs up the centre of the spine and is balanced to the four
 partitions. The top's own registers and SRAM clock pins are balanced to
 the arrival of the partition registers. Clock wires are estimated on M5,
-and the tree uses LVT buffers.
+and the tree uses LVT buffers. Inside a partition no clock gate drives
+more than 40 registers, since wider gates are copied for each local group
+of their registers, and each SRAM has a leaf buffer of its own.
 
 The stream ports are timed against an external clock that arrives 600 ps
 after the ``clk`` pin, the point at which the chip balances this block

@@ -58,6 +58,12 @@ switch $sdc_mode {
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
     }
+    implementation {
+        # The implementation stages time scan_en as a free input at the
+        # core period, so that placement, tree and repair treat its buffer
+        # tree as data and shift paths get hold repair, while the sign-off
+        # modes above hold it by case analysis.
+    }
 }
 
 # ======================================================================
@@ -94,6 +100,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs
 set_load 5  [all_outputs]
 set_load 10 [get_ports wso]
 set_load 10 $scan_outputs
+
+# Liberty limits slew to 320 ps. Placement estimates read long nets up to
+# 40% under their extracted slew (a scan_en leaf of run R09: 333 ps
+# placed, 458 ps routed), so the implementation stages repair to 240 ps.
+if {$sdc_mode eq "implementation"} {
+    set_max_transition 240 [current_design]
+}
 
 # ======================================================================
 # Port budgets

@@ -30,12 +30,16 @@ set macro_orients      {MY R0 MY R0 MY}
 # Pins
 # ======================================================================
 
-# Spine-facing edge, listed from the corner nearest the engine centre
+# Spine-facing edge, listed from the corner nearest the engine centre.
+# clk stands between the request and response bands, level with the
+# middle of the logic above the memory row, where the register load is
+# centred.
 set pin_side           right
 set pin_layer          M4
 set pin_groups {
-    clock_test {clk rst_n scan_en test_mode scan_in[*] scan_out[*] wrck wrstn wsi wso selectwir shiftwr capturewr updatewr mbist_start mbist_done mbist_fail[*]}
+    test       {rst_n scan_en test_mode scan_in[*] scan_out[*] wrck wrstn wsi wso selectwir shiftwr capturewr updatewr mbist_start mbist_done mbist_fail[*]}
     requests   {req_valid req_ready req_op[*] req_row[*] req_data[*] req_tag[*] req_err}
+    clock      {clk}
     responses  {rsp_valid rsp_data[*] rsp_tag[*] rsp_err}
     dispatch   {dsp_valid dsp_ready dsp_desc[*] dsp_done dsp_done_slot}
     panel      {pnl_valid pnl_ready pnl_data[*] pnl_last pnl_kind[*]}
