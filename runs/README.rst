@@ -8,7 +8,7 @@ Runs
 
 Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
-estimated wires. R06 to R08 are after the clock tree or global route, and R09 and R10
+estimated wires. R06 to R08 and R13 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
 the implementation constraints. R11 and R12 are the top's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners. DRC is the router's violation count;
@@ -29,6 +29,7 @@ R09    partition, routed and finished   0dd5cfe     -22.5      -316        +5.9 
 R10    top, routed and finished         0dd5cfe     -2.7       -2.7        -0.2        0         0      n/a
 R11    top, first full sign-off         0dd5cfe     -34.3      -37.0       -30.6       n/a       0      n/a
 R12    top, new mesh, full sign-off    0dd5cfe     -34.9      -37.8       -30.5       n/a       0      n/a
+R13    partition, clock tree            0dd5cfe     +5.1       0           +11.8       n/a       n/a    45,923
 =====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
 
 Each run has a record in this folder, named after its number. The
