@@ -106,6 +106,27 @@ excerpts/r13_partition_cts.txt. Most sinks arrive between 270 and
 370 registers of the update unit's accumulator pairs, whose gates the
 tree builder padded with two delay buffers.
 
+4_cts.odb was also routed globally in a separate session, with the
+route stage's layers and adjustments but without its repair, and timed
+on the global-route estimate. Overflow was 0 on every layer and the
+global-route wire 355,967 um. The figures are listed below.
+
+=========================================  ==================
+Figure, global-route estimate              R13
+=========================================  ==================
+clock insertion, SS                        268.4 to 335.1 ps
+skew, SS                                   66.7 ps
+scan enable pin slew, SS                   167.7 ps
+scan enable branch inputs, SS              232.9 ps
+setup at SS, func, capture, mbist          -30.4 ps
+hold at FF, func, capture, mbist           -0.4 ps
+setup at SS, shift / hold at FF, shift     +257.3 / +9.3 ps
+=========================================  ==================
+
+The setup and hold misses are of the size that the route stage's own
+repair at global route is there to clear. R06 read -94.4 ps there after
+that repair.
+
 Each ``scan_out`` port is driven by its chain's end latch, which opens
 on the falling edge, so its shift hold at FF has half a period of
 margin. The scan enable inputs of every clock gate copy sit on the leaf
@@ -120,14 +141,17 @@ of the gate they copy.
   that does not carry over by itself. The SRAM leaves and the padded
   accumulator gates are the next to shorten.
 * The root of the scan enable tree drives its eight branch buffers
-  across the whole partition. Their inputs read 243 to 296 ps at SS,
-  over the 240 ps implementation limit, which the tree stage's repair
-  did not clear. Extracted, they may pass 320 ps. The root needs a level
-  of its own per half of the partition.
+  across the whole partition. Their inputs read 243 to 296 ps at SS on
+  the placement estimate, over the 240 ps implementation limit, and
+  232.9 ps on the global-route estimate. Extracted, they may come near
+  320 ps. A level of its own for each half of the partition would
+  shorten the root net.
 * Hold repair added 1,762 buffers, against 791 in R09, and cell area
   grew by 2.4%. The clock gate copies and the port buffers are the
   likely cause, and were not separated.
-* Not run: global route, detailed route, extraction and sign-off. The
-  equivalence check with the copied clock gates, the scan shift
-  simulation on the new netlist and the floorplan check of the moved
-  ``clk`` pin are still to be run.
+* Not run: the route stage with its repair, detailed route, extraction
+  and sign-off. The
+  equivalence check with the copied clock gates and the scan shift
+  simulation on the new netlist are still to be run. ``make
+  check-floorplan-partition`` passes, with ``clk`` at 88.9 um between
+  the request and response bands.

@@ -9,7 +9,6 @@ source [file join [file dirname [info script]] port_check.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ======================================================================
 # Clock gate split
