@@ -38,30 +38,28 @@ top of the spine edge, about 35 um above the middle of the register load.
 
 The changes are listed below with the file that carries each.
 
-===============================================  ====================================
-Change                                           File
-===============================================  ====================================
-``clk`` pin between the request and response     flow/solve_partition/
-bands, level with the middle of the logic        floorplan_settings.tcl
-new stage after scan stitching: every port
-with a buffer by insert_buffer, the scan_en      flow/scripts/port_buffers.tcl,
-tree, port nets set dont_touch                   port_check.tcl, flow.mk
-scan_en tree: placement's 332 buffers removed,
-512 BUFx4f leaves of at most 24 loads, two
-branch levels of BUFx12f (64 and 8), BUFx12f
-root at the pin
-240 ps slew limit in the implementation          constraints/solve_partition/
-constraints, with the sentence on scan_en        solve_partition.sdc
-clock gates with more than 40 registers copied   flow/scripts/cts.tcl
-by location (85 copies, 107 gates to 192)
-tree: BUFx16f root, leaves of at most 20
-registers within 30 um, gates clustered by 8
-within 30 um
-each SRAM on a copy of the nearest register
-leaf buffer, fed from the same net
-histogram, port and scan enable lines and
-per-mode slack in cts.rpt
-===============================================  ====================================
+================================  ==============================================
+File                              Change
+================================  ==============================================
+floorplan_settings.tcl            ``clk`` pin between the request and response
+                                  bands, level with the middle of the logic
+port_buffers.tcl, port_check.tcl  new stage after scan stitching: a buffer at
+                                  every port by insert_buffer, port nets set
+                                  dont_touch, and the scan_en tree (placement's
+                                  332 buffers removed, 512 BUFx4f leaves of at
+                                  most 24 loads, branch levels of 64 and 8
+                                  BUFx12f, a BUFx12f root at the pin)
+solve_partition.sdc               240 ps slew limit in the implementation
+                                  constraints, and the sentence on scan_en
+cts.tcl                           clock gates with more than 40 registers copied
+                                  by location (85 copies, 107 gates to 192),
+                                  BUFx16f root, leaves of at most 20 registers
+                                  within 30 um, gates clustered by 8 within
+                                  30 um, each SRAM on a copy of the nearest
+                                  register leaf buffer, and the histogram, port,
+                                  scan enable and per-mode lines in cts.rpt
+flow.mk                           the new stage, which the tree stage now reads
+================================  ==============================================
 
 3. Results
 ----------
@@ -74,26 +72,26 @@ enable figures come from a separate session on 4_cts.odb with the slow,
 fast and typical Liberty loaded and each mode's constraints read in
 turn. Per-mode slack is the stage's own (cts.rpt). All are estimates.
 
-=========================================  ==================  ==================
-Figure                                     R09 at CTS          R13 at CTS
-=========================================  ==================  ==================
-ports without a buffer                     105 (sign-off)      0
-scan enable pin slew, SS                   333 ps (458 routed) 156.4 ps
-scan enable pin slew, FF / TT              504 ps routed, FF   104.8 / 120.6 ps
-clock insertion, SS                        298.5 to 369.7 ps   257.6 to 323.8 ps
-latest register, SS                        n/a                 320.5 ps
-skew, SS                                   71.3 ps             66.2 ps
-clock pins over 60 ps at TT                28 (sign-off)       0, worst 28.2 ps
-setup at SS, func, capture, mbist          -25.9 ps (impl.)    +5.1 ps
-setup at SS, shift                         n/a                 +253.8 ps
-hold at FF, func, capture, mbist           +11.7 ps (impl.)    +11.8 ps
-hold at FF, shift                          n/a                 +12.0 ps
-shift hold at FF, ``scan_out`` ports       +5,029 ps           +5,046 ps
-hold buffers                               791                 1,762
-delay buffers in the tree                  34                  14
-standard cells after the tree              44,728              45,923
-cell area after the tree                   6,233.9 um2         6,386.1 um2
-=========================================  ==================  ==================
+=========================================  =====================  ==================
+Figure                                     R09 at CTS             R13 at CTS
+=========================================  =====================  ==================
+ports without a buffer                     105 (sign-off)         0
+scan enable pin slew, SS                   333 ps (458 routed)    156.4 ps
+scan enable pin slew, FF / TT              504 ps routed, FF      104.8 / 120.6 ps
+clock insertion, SS                        298.5 to 369.7 ps      257.6 to 323.8 ps
+latest register, SS                        n/a                    320.5 ps
+skew, SS                                   71.3 ps                66.2 ps
+clock pins over 60 ps at TT                28 (sign-off)          0, worst 28.2 ps
+setup at SS, func, capture, mbist          -25.9 ps (impl.)       +5.1 ps
+setup at SS, shift                         n/a                    +253.8 ps
+hold at FF, func, capture, mbist           +11.7 ps (impl.)       +11.8 ps
+hold at FF, shift                          n/a                    +12.0 ps
+shift hold at FF, ``scan_out`` ports       +5,029 ps              +5,046 ps
+hold buffers                               791                    1,762
+delay buffers in the tree                  34                     14
+standard cells after the tree              44,728                 45,923
+cell area after the tree                   6,233.9 um2            6,386.1 um2
+=========================================  =====================  ==================
 
 R09's slack is in the implementation constraints, with ``scan_en`` free.
 After scan stitching the two builds hold 41,693 and 42,071 cells
