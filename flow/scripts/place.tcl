@@ -23,8 +23,11 @@ global_placement \
 # ======================================================================
 
 # Every signal port gets a buffer of its own beside its pin, so that the
-# boundary is one known cell. The clock ports are left to the tree.
-buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+# boundary is one known cell. The clock ports are left to the tree. The
+# partition has a stage of its own for this after scan stitching.
+if {[info exists ::env(PLACE_PORT_BUFFERS)] && $::env(PLACE_PORT_BUFFERS)} {
+    buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+}
 
 # Timing-driven placement adds buffers, which join the supplies here.
 # Legalizing lets the supply check judge every cell on a row.
