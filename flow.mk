@@ -225,7 +225,7 @@ place-top: synth-top handoff-partition
 	    --output $(ENGINE_DIR)/3_place.odb --output $(ENGINE_DIR)/place.rpt \
 	    $(foreach file,$(ENGINE_DIR)/scan_swap.odb flow/scripts/place.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/scan_swap.odb OUTPUT_DB=$(ENGINE_DIR)/3_place.odb \
-	    PLACE_DENSITY=0.62 $(OPENROAD) flow/scripts/place.tcl
+	    PLACE_DENSITY=0.62 PLACE_PORT_BUFFERS=1 $(OPENROAD) flow/scripts/place.tcl
 	$(STAGE) --name scan-stitch-top --log $(ENGINE_DIR)/scan_stitch.log \
 	    --output $(ENGINE_DIR)/3_stitched.odb --output $(ENGINE_DIR)/3_stitched.v --output $(ENGINE_DIR)/scan_chains.rpt \
 	    $(foreach file,$(ENGINE_DIR)/3_place.odb $(SCAN_TCL) flow/scripts/scan_stitch.tcl,--input $(file)) -- \
