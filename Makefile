@@ -83,7 +83,7 @@ signoff: finish-partition handoff-partition finish-top
 
 # The project's own checks of the final layouts and netlists
 FINAL_NETLISTS := build/$(TOP)/6_final.v build/$(PARTITION)/6_final.v
-SIGNOFF_CHECKS ?= shift-sim bist-gate timing-flat timing-clock ir-sum final-checks
+SIGNOFF_CHECKS ?= chain-list shift-sim bist-gate timing-flat timing-clock ir-sum final-checks
 
 signoff-checks: check-out-gate check-chains
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)

@@ -14,6 +14,8 @@ GATE_BUILD         ?= $(BUILD)/gate
 GATE_JOBS          ?= 2
 GATE_BUILD_TIMEOUT ?= 3600
 GATE_RUN_TIMEOUT   ?= 900
+SDF_RUN_TIMEOUT    ?= 7200
+SDF_CORNER         ?= slow
 
 PARTITION_NETLIST  ?= $(BUILD)/solve_partition/6_final.v
 TOP_NETLIST        ?= $(BUILD)/sptrsv_engine/6_final.v
@@ -28,9 +30,14 @@ GATE_LIMITS := --jobs $(GATE_JOBS) --build-timeout $(GATE_BUILD_TIMEOUT) --run-t
 SHIFT_SIM   := $(GATE_PIN) $(PYTHON) scripts/scan/shift_sim.py $(GATE_LIMITS)
 BIST_GATE   := $(GATE_PIN) $(PYTHON) scripts/gate/bist_gate.py $(GATE_LIMITS)
 BAD_INPUTS  := $(PYTHON) scripts/gate/bad_inputs.py
+SDF_SIM     := $(GATE_PIN) $(PYTHON) scripts/gate/sdf_sim.py --corner $(SDF_CORNER) \
+               --build-timeout $(GATE_BUILD_TIMEOUT) --run-timeout $(SDF_RUN_TIMEOUT)
+CHAIN_TABLE := $(PYTHON) scripts/scan/chain_table.py
+CHAIN_LIST  ?= $(BUILD)/scan/chain_list.txt
 SELFTEST    := $(GATE_BUILD)/selftest
 
-.PHONY: shift-sim bist-gate shift-sim-selftest bist-gate-selftest
+.PHONY: shift-sim bist-gate shift-sim-selftest bist-gate-selftest chain-list chain-list-selftest
+.PHONY: sdf-shift sdf-bist
 
 # ======================================================================
 # Netlist simulations
@@ -48,6 +55,30 @@ shift-sim:
 bist-gate:
 	$(BIST_GATE) --top-netlist $(TOP_NETLIST) --partition-netlist $(PARTITION_NETLIST) \
 	    --fault $(BIST_FAULTS) --work $(GATE_BUILD)/bist
+
+# The cells of all 40 chains in shift order, traced from the final
+# netlists, with the document's chain and latch tables. The trace must
+# agree with the chain reports of the scan stitch.
+chain-list:
+	$(CHAIN_TABLE) --partition-netlist $(PARTITION_NETLIST) --top-netlist $(TOP_NETLIST) \
+	    --partition-chains $(PARTITION_CHAINS) --top-chains $(TOP_CHAINS) \
+	    --listing $(CHAIN_LIST) --output doc/generated
+
+# ======================================================================
+# SDF-annotated runs
+# ======================================================================
+
+# Icarus with the platform's cell models and SDF written from the routed
+# databases next to each netlist (6_final.odb, 5_route.spef)
+sdf-shift:
+	$(SDF_SIM) --level partition --bench shift --partition-netlist $(PARTITION_NETLIST) \
+	    --partition-chains $(PARTITION_CHAINS) --work $(GATE_BUILD)/sdf_shift_partition
+	$(SDF_SIM) --level top --bench shift --partition-netlist $(PARTITION_NETLIST) --top-netlist $(TOP_NETLIST) \
+	    --partition-chains $(PARTITION_CHAINS) --top-chains $(TOP_CHAINS) --work $(GATE_BUILD)/sdf_shift_top
+
+sdf-bist:
+	$(SDF_SIM) --level top --bench bist --partition-netlist $(PARTITION_NETLIST) --top-netlist $(TOP_NETLIST) \
+	    --work $(GATE_BUILD)/sdf_bist
 
 # ======================================================================
 # Self-tests
@@ -80,6 +111,17 @@ shift-sim-selftest:
 	rm -rf $(SELFTEST)/shift_timeout
 	@$(call expect_fail,shift_timeout,timeout,$(SHIFT_SIM) --netlist $(PARTITION_NETLIST) \
 	    --chains $(PARTITION_CHAINS) --work $(SELFTEST)/shift_timeout --build-timeout 5)
+
+# A partition netlist with the end of chain 3 tied low, and a chain
+# report one flop longer than the netlist
+chain-list-selftest:
+	@mkdir -p $(SELFTEST)
+	$(BAD_INPUTS) cut --netlist $(PARTITION_NETLIST) --chains $(PARTITION_CHAINS) --chain 3 --out $(SELFTEST)/cut_chain.v
+	@$(call expect_fail,chain_cut,constant,$(CHAIN_TABLE) --partition-netlist $(SELFTEST)/cut_chain.v \
+	    --top-netlist $(TOP_NETLIST) --listing $(SELFTEST)/chain_cut.txt)
+	$(BAD_INPUTS) lengthen --chains $(PARTITION_CHAINS) --chain 3 --out $(SELFTEST)/long_chains.rpt
+	@$(call expect_fail,chain_length,cells in the netlist,$(CHAIN_TABLE) --partition-netlist $(PARTITION_NETLIST) \
+	    --top-netlist $(TOP_NETLIST) --partition-chains $(SELFTEST)/long_chains.rpt --listing $(SELFTEST)/chain_length.txt)
 
 # A stuck cell that the run is told not to expect, a missing partition
 # netlist, a top netlist cut short, and a run given five seconds. The

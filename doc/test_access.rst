@@ -23,7 +23,7 @@ Pin              Dir   Width  Clock   Function
 ``scan_in``      in    40     clk     chain inputs, bit n feeds block chain n
 ``scan_out``     out   40     clk     chain outputs, bit n ends block chain n
 ``scan_en``      in    1      clk     shift enable and test enable of every clock gate
-``test_mode``    in    1      clk     test mode (no load in this design)
+``test_mode``    in    1      clk     test mode, without load in the present netlists
 ``tck``          in    1      tck     TAP clock, at most 25 MHz
 ``trst_n``       in    1      async   TAP reset, active low
 ``tms``          in    1      tck     TAP mode select
@@ -34,7 +34,36 @@ Pin              Dir   Width  Clock   Function
 The test pins are on the west edge, within the 12 um where the channel
 between the two west partitions meets the edge. Their order along that
 span is chosen by the pin placer and is given by the block's abstract
-view. ``scan_en`` and ``test_mode`` must be low in functional use.
+view.
+
+In the final netlists ``test_mode`` is buffered at the top
+(``wire1386``) to the ``test_mode`` pin of each partition copy, and the
+partition netlist leaves that pin unconnected. It therefore changes
+nothing in the present silicon, and it is held as listed below only
+because the timing modes assume those values. A later RTL revision may
+give it a load.
+
+1.1 Pin settings by mode
+------------------------
+
+The pin settings of each mode are listed below. ``rst_n`` is synchronized
+inside and takes effect only while ``clk`` runs.
+
+=============  ==================  ===============  ==========  ==========  ===========  =============
+Mode           ``clk``             ``tck``          ``rst_n``   ``trst_n``  ``scan_en``  ``test_mode``
+=============  ==================  ===============  ==========  ==========  ===========  =============
+functional     900 MHz             any              high        low         low          low
+scan shift     100 MHz             stopped          constant    high        high         high
+scan capture   900 MHz pulses      stopped          constant    high        low          high
+memory BIST    900 MHz             up to 25 MHz     high        high        low          low
+TAP access     running or stopped  up to 25 MHz     any         high        low          low
+=============  ==================  ===============  ==========  ==========  ===========  =============
+
+In functional use ``trst_n`` may be held low or the TAP left in
+Test-Logic-Reset, which both keep the wrappers in WS_BYPASS and the BIST
+request clear. In scan, ``trst_n`` may be held low when all wrappers are
+to stay in WS_BYPASS. Otherwise it must stay high, because it resets the
+WIRs that select a wrapper mode (section 3.3).
 
 2 Scan chains
 =============
@@ -82,35 +111,46 @@ can therefore be one cell longer or shorter than its share.
 2.3 Scan cells
 --------------
 
-Every ``clk`` register is an ASAP7 ``SDFH`` scan flop (``SDFHx1`` in the
-present netlists), with its shift enable ``SE`` on ``scan_en``. The cell
+Every ``clk`` register is an ASAP7 ``SDFHx1`` scan flop, 6,767 in each
+partition and 7,289 in the spine, with its shift enable ``SE`` driven from
+``scan_en`` through buffers only. The cell
 has an inverting output ``QN`` only, and each cell's ``SI`` is connected
 to ``QN`` of the cell ahead, so each cell inverts the bit that it
 shifts. A bit applied to ``scan_in`` of a chain of L cells shows on
 ``scan_out`` after L shift cycles, inverted when L is odd. The chain
 table of section 2.6 gives this as the shift-out polarity of each chain.
 
-2.4 Lockup latches
-------------------
+2.4 Clock edges and lockup latches
+----------------------------------
+
+Every scan cell shifts on the rising edge of ``clk``. No scan cell in the
+final netlists is clocked through an odd number of inverters. Along a
+chain the cells are grouped by clock branch, a branch being the cells
+behind one clock gate or those on the ungated tree (``clk``). The branch
+of every cell, in shift order, is given by the listing of section 2.7.
 
 A lockup latch is a ``DLLx1_ASAP7_75t_L``, transparent while its clock
-is low, and is clocked by the clock net of the scan cell ahead of it.
-Latches are placed in two places.
+is low, and is clocked by the branch of the scan cell ahead of it. It
+stands in two places.
 
-* Between two cells of a chain that are on different clock branches,
-  that is behind different clock gates or on different clock roots. The
-  later cell may be clocked after the earlier one changes. The latch
-  holds the old bit through the high phase of the clock, so the later
-  cell still captures the bit of the previous cycle.
+* At every change of branch between two neighboring cells. The cell
+  behind may be clocked after the cell ahead has changed. The latch
+  passes the new bit only on the falling edge, so the cell behind still
+  captures the bit of the previous cycle.
 * After the last cell of every partition chain, before ``scan_out``.
   Hold in shift is tightest where a chain leaves a partition at the fast
   corner, because the capturing register is outside the partition. The
   latch moves the change of ``scan_out`` to the falling edge, half a
   cycle after the launching edge.
 
-A latch adds no scan cell, so a chain shifts as many cycles as it has
-cells. The spine's chains end on their pins without a latch. The
-position and clock of each latch are listed in section 8.
+In one shift cycle the order is therefore: every scan cell captures on
+the rising edge, every lockup latch passes its bit on the following
+falling edge, and the cell behind a latch takes that bit on the next
+rising edge. A latch adds no scan cell, so a chain shifts as many cycles
+as it has cells. The spine's chains end on their pins without a latch.
+In the final netlists every change of branch has its latch, and every
+latch has the branch of the cell ahead (``make chain-list`` checks both).
+The position and branch of each latch are listed in section 8.
 
 2.5 Partition scan outputs
 --------------------------
@@ -127,14 +167,33 @@ on ``scan_out[39:8]`` only once ``scan_en`` is high again.
 2.6 Chain table
 ---------------
 
-The figures below are generated from the chain reports of the flow's
-scan stitch of each level, and are regenerated whenever the chains are
-stitched again. The requirement is that no chain be longer than 105% of
-the mean of all 40.
+The tables below and the latch list of section 8 are generated by
+``make chain-list`` from the final netlists, the partition of run R09 and
+the top of run R12. The chains were traced in run R14. The target is that
+no chain be longer than 105% of the mean of all 40. The present spine
+chains miss it at 106.2%, and the miss is listed as pending
+(``chain_balance``) until interface registers move from the spine into
+the partitions.
 
 .. include:: generated/scan_chains.rst
 
-2.7 Registers outside the chains
+2.7 Cell listing
+----------------
+
+``make chain-list`` traces each of the 40 chains from ``scan_out`` back
+to ``scan_in`` through the top netlist and, for chains 8 to 39, through
+the partition netlist of its copy, and writes the cells in shift order to
+``build/scan/chain_list.txt``. Each line holds the position counted from
+``scan_in``, the kind (``flop``, ``latch`` or the end ``gate``), the
+polarity of the bit at that point against ``scan_in``, the clock branch
+and the instance name. Buffers on the scan path are counted but not
+listed. The listing is not kept in the repository and is rebuilt from the
+netlists. The run fails if a chain does not reach its ``scan_in``, if a
+scan flop is on no chain or on two, if a branch changes without a lockup
+latch, or if the lengths and latch positions differ from the chain
+reports of the scan stitch.
+
+2.8 Registers outside the chains
 --------------------------------
 
 Only ``clk`` registers are scanned. The storage that is not on a chain is
@@ -143,14 +202,20 @@ listed below.
 =================================================  ==========  ===========  ==============
 Storage                                            Instance    Clock        Reset
 =================================================  ==========  ===========  ==============
-TAP state, instruction and data registers, run     ``u_tap``   ``tck``      ``trst_n``,
-request, wrapper reset, ``tdo`` register                                    asynchronous
+TAP state (one-hot), instruction and data          ``u_tap``   ``tck``      ``trst_n``,
+registers, run request, wrapper reset, ``tdo``                              asynchronous
+register
 two-stage synchronizer of BIST done                ``u_tap``   ``tck``      none
 WIR shift and update stages, decoded INTEST and    wrapper of  ``wrck``     ``wrstn``,
-EXTEST flags, WBY (9 flops)                        each copy   (``tck``)    asynchronous
+EXTEST flags, WBY                                  each copy   (``tck``)    asynchronous
 enable latch inside every ``ICGx1`` clock gate     both        ``clk``      none
 25 SRAM macros                                     both        ``clk``      none
 =================================================  ==========  ===========  ==============
+
+In the final netlists the TAP holds 59 ``DFFASRHQNx1`` cells and the
+synchronizer 2 ``DFFHQNx1`` cells, each wrapper 9 ``DFFASRHQNx1`` cells,
+and there are 107 clock gates in each partition and 4 at the top (one in
+each bank).
 
 The macros have no scan bypass, so a register that captures read data
 from a macro holds an unknown value for pattern generation unless it has
@@ -159,24 +224,11 @@ a model of the macro. The memory BIST of section 6 covers the macros.
 3 Scan operation
 ================
 
-3.1 Settings
-------------
-
-Shift and capture use the pin settings below. ``test_mode`` has no load
-in this design. It is held as listed because the timing modes of the
-block assume those values.
-
-=========  ====================  ===========  =============
-Phase      ``clk``               ``scan_en``  ``test_mode``
-=========  ====================  ===========  =============
-shift      100 MHz (10 ns)       high         high
-capture    900 MHz (1.111 ns)    low          high
-=========  ====================  ===========  =============
-
-3.2 Shift
+3.1 Shift
 ---------
 
-All 40 chains shift together on ``clk``. A load, overlapped with the
+All 40 chains shift together on ``clk`` at 100 MHz, with the pins set as
+in section 1.1. A load, overlapped with the
 unload of the previous pattern, takes as many shift cycles as the longest
 chain has cells. While ``scan_en`` is high all clock gates are open,
 because ``scan_en`` drives their test enable. The external
@@ -197,7 +249,7 @@ change after the falling edge, through the end latch, and stay valid
 until the following falling edge. A strobe in the last 4 ns before the
 rising edge is therefore valid for all 40 chains.
 
-3.3 Capture
+3.2 Capture
 -----------
 
 Capture runs with ``scan_en`` low, ``test_mode`` high and ``clk`` pulses
@@ -218,7 +270,7 @@ behind it. The pattern therefore loads the core reset state, and
 ``rst_n`` must be held at a constant level during a pattern, normally
 high.
 
-3.4 TAP state during scan
+3.3 TAP state during scan
 -------------------------
 
 The ``tck`` registers are not scanned, so the TAP is set up before a scan
@@ -457,20 +509,53 @@ request. The TAP samples it through a two-stage synchronizer on
 6.3 Procedure
 -------------
 
-A run is made as below.
+Before a run, ``rst_n`` must have been released at least 8 ``clk``
+cycles earlier, the streams must be idle, and the pins must be set as
+for memory BIST in section 1.1. The run is then the TCK sequence below,
+from any TAP state. Cycle k of a step is its k-th rising TCK edge. TMS
+and TDI are applied before that edge, and TDO is sampled at it.
 
-1. Release ``rst_n`` at least 8 ``clk`` cycles earlier, keep the
-   streams idle, hold ``scan_en`` and ``test_mode`` low and run ``clk``
-   at 900 MHz.
-2. Load MBIST_CTRL, shift a 1 and pass Update-DR. This sets the run
-   request.
-3. Wait in Run-Test/Idle for at least 20,489 ``clk`` cycles and 3 TCK
-   periods, which is 600 TCK periods at 25 MHz with ``clk`` at 900 MHz.
-   Instead, MBIST_STATUS can be read until done is set.
-4. Load MBIST_STATUS and shift out its 26 bits. Bit 0 is done. The fail
-   bits read 0 until done is set.
-5. Load MBIST_CTRL, shift a 0 and pass Update-DR. Done and the fail bits
-   stay set until then, and are cleared by it.
+====  ==================  ======  ====================================  =====================  =========================
+Step  Action              Cycles  TMS                                   TDI                    TDO
+====  ==================  ======  ====================================  =====================  =========================
+1     reset to            6       1, 1, 1, 1, 1, 0                      0                      0
+      Run-Test/Idle
+2     instruction         10      1, 1, 0, 0, 0, 0, 0, 1, 1, 0          0, 0, 1, 0 in          1, 0, 0, 0 in cycles 5
+      MBIST_CTRL                                                        cycles 5 to 8          to 8 (Capture-IR)
+3     run request 1       6       1, 0, 0, 1, 1, 0                      1 in cycle 4           present request (0) in
+                                                                                               cycle 4
+4     wait in             600     0                                     0                      0
+      Run-Test/Idle
+5     instruction         10      as step 2                             1, 0, 1, 0 in          as step 2
+      MBIST_STATUS                                                      cycles 5 to 8
+6     read status         31      1, 0, 0, then 25 times 0, then        0                      status bits 0 to 25 in
+                                  1, 1, 0                                                      cycles 4 to 29
+7     instruction         10      as step 2                             as step 2              as step 2
+      MBIST_CTRL
+8     run request 0       6       as step 3                             0 in cycle 4           present request (1) in
+                                                                                               cycle 4
+====  ==================  ======  ====================================  =====================  =========================
+
+The run request is set by the rising edge of step 3's cycle 6, which
+leaves Update-DR. Done is set 20,488 to 20,489 ``clk`` cycles later,
+22.76 us with ``clk`` at 900 MHz or 569.1 TCK periods at 25 MHz, and
+needs three more TCK edges to pass the TAP's synchronizer into
+Capture-DR. Step 4 must therefore last at least 560 TCK cycles, since
+steps 5 and 6 add 13 edges before Capture-DR, and 600 are used to leave
+margin for a slower ``clk``. The whole sequence is 679 TCK cycles,
+27.2 us at 25 MHz, and step 1 can be replaced by ``trst_n`` held low for
+2 TCK periods followed by one cycle with TMS low. Instead of a fixed
+wait, steps 5 and 6 can be repeated until done reads 1. The fail bits read
+0 while done is 0. Step 8 clears done and the fail bits. They stay set
+until then.
+
+The status value of step 6 is 0x0000001 for a pass, done with no fail
+bit. A failing macro sets its own fail bit from section 6.4 as well, so
+the value is 0x0000001 plus 2 to the power of that bit. For example a
+fault in the row-index map of ``u_part2`` (bit 15) reads 0x0008001, in
+bank 2 (bit 23) 0x0800001 and in the descriptor table (bit 25)
+0x2000001. These three are the faults simulated on the final netlists in
+run R14.
 
 A fail bit is set when its macro returned a word other than the expected
 one at least once in the run. The run overwrites the banks, the panel
@@ -517,24 +602,11 @@ does not, because it waits for a rising request. Done then never reads
 7 Resets and clocks during test
 ===============================
 
-``clk`` and ``tck`` are asynchronous to each other. ``rst_n`` is
-synchronized inside and takes effect only while ``clk`` runs. It must be
-held low for at least 16 ``clk`` cycles. ``trst_n`` acts asynchronously
-and must be held low for at least 2 TCK periods. The settings for each
-test activity are listed below.
-
-=============  ==================  ===============  ============  ============  ===========  =============
-Activity       ``clk``             ``tck``          ``rst_n``     ``trst_n``    ``scan_en``  ``test_mode``
-=============  ==================  ===============  ============  ============  ===========  =============
-scan shift     100 MHz             stopped          constant      high          high         high
-scan capture   900 MHz pulses      stopped          constant      high          low          high
-memory BIST    900 MHz             up to 25 MHz     high          high          low          low
-TAP access     running or stopped  up to 25 MHz     any           high          low          low
-=============  ==================  ===============  ============  ============  ===========  =============
-
-In scan, ``trst_n`` may instead be held low when all wrappers are to
-stay in WS_BYPASS. A BIST run needs ``clk`` running from the Update-DR that
-sets the request to the Capture-DR that reads done.
+``clk`` and ``tck`` are asynchronous to each other. ``rst_n`` must be
+held low for at least 16 ``clk`` cycles, and ``trst_n``, which acts
+asynchronously, for at least 2 TCK periods. The pin settings of each
+mode are given in section 1.1. A BIST run needs ``clk`` running from the
+Update-DR that sets the request to the Capture-DR that reads done.
 
 8 Lockup latch list
 ===================

@@ -66,9 +66,9 @@ corner. A lockup latch also
 stands wherever a chain passes from one clock-gate branch or clock root
 to another. The latches add no scan cell to a chain's length.
 
-No chain is longer than 105% of the mean of all 40. The length of each
-chain, its first and last cell and its lockup latches are given below,
-from the chain reports of the scan stitch. The position and clock of each
+The target is that no chain be longer than 105% of the mean of all 40.
+The length of each chain, its first and last cell and its lockup latches
+are given below, traced from the final netlists by ``make chain-list``. The position and clock of each
 lockup latch are listed in *Sparse Triangular-Solve Engine: Test Access*,
 section 8.
 
