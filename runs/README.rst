@@ -11,7 +11,8 @@ TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
 the implementation constraints. R11 and R12 are the top's own sign-off
-timing (partitions by their Liberty views), worst over modes and corners. DRC is the router's violation count;
+timing (partitions by their Liberty views), worst over modes and corners.
+R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count;
 "stop" marks a run that the router ended with an error.
 
 =====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
@@ -29,6 +30,7 @@ R09    partition, routed and finished   0dd5cfe     -22.5      -316        +5.9 
 R10    top, routed and finished         0dd5cfe     -2.7       -2.7        -0.2        0         0      n/a
 R11    top, first full sign-off         0dd5cfe     -34.3      -37.0       -30.6       n/a       0      n/a
 R12    top, new mesh, full sign-off    0dd5cfe     -34.9      -37.8       -30.5       n/a       0      n/a
+R14    both, final netlist tests       0dd5cfe     n/a        n/a         n/a         n/a       n/a    n/a
 =====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
 
 Each run has a record in this folder, named after its number. The

@@ -63,11 +63,11 @@ The table gives each target of the specification against what was measured.
 | Mutants at the partition level | at least 26 of 30 | 26 of 30, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09) | partition `signoff run`, third run |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
 | SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
-| Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss) | `scan_chains.rpt`, `check_floorplan.py` |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists | `make shift-sim`, R11 |
+| Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss) | `make chain-list` on the final netlists (R14), `check_floorplan.py` |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists (zero delay); SS cell delays: see R14 | `make shift-sim`, `make sdf-shift`, R14 |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists, 3 stuck cells flagged; 25 on the RTL | `make bist-gate` (R11), `make mbist-fault` |
-| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R11 |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists, a stuck cell in each of the 25 macros flagged alone; 25 on the RTL; not run with SDF | `make bist-gate`, `make mbist-fault`, R14 |
+| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R14 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | mean 294 ps, skew 77 ps at SS; latest 353 ps (miss by 53 ps) | partition `signoff run`, R09 |
 | Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 746 ps and 361 ps at SS, 490 ps and 244 ps at FF, latest at the bank 0 SRAM (miss) | `make timing-flat` on the final databases with extracted parasitics, R11 |
