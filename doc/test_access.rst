@@ -38,8 +38,8 @@ view.
 
 In the final netlists ``test_mode`` is buffered at the top
 (``wire1386``) to the ``test_mode`` pin of each partition copy, and the
-partition netlist leaves that pin unconnected. It therefore changes
-nothing in the present silicon, and it is held as listed below only
+partition netlist leaves that pin unconnected. It therefore has no
+effect in the present netlists, and it is held as listed below only
 because the timing modes assume those values. A later RTL revision may
 give it a load.
 
@@ -554,8 +554,9 @@ bit. A failing macro sets its own fail bit from section 6.4 as well, so
 the value is 0x0000001 plus 2 to the power of that bit. For example a
 fault in the row-index map of ``u_part2`` (bit 15) reads 0x0008001, in
 bank 2 (bit 23) 0x0800001 and in the descriptor table (bit 25)
-0x2000001. These three are the faults simulated on the final netlists in
-run R14.
+0x2000001. In run R14 a stuck cell in each of the 25 macros, one at a
+time, was read back through this sequence on the final netlists, each
+with its own fail bit alone.
 
 A fail bit is set when its macro returned a word other than the expected
 one at least once in the run. The run overwrites the banks, the panel

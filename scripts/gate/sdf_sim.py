@@ -52,6 +52,11 @@ def timing_models(work):
             # give the unconditional set and reset delay, so they are left out.
             text = re.sub(r"^\s*ifnone\s*\(\s*(posedge|negedge)[^\n]*\n", "", text, flags=re.M)
             text = text.replace("`timescale 1ns/10ps", "`timescale 1ns/1ps")
+
+            # An annotated edge path with a data source, such as
+            # (posedge CLK => (QN+:D)), leaves the output unknown in Icarus
+            # for good, so the paths are given as plain input to output.
+            text = re.sub(r"\((?:posedge|negedge)\s+(\w+)\s*=>\s*\((\w+)\s*[+-]?:.*\)\)(\s*=)", r"(\1 => \2)\3", text)
             if flavor != "R":
                 text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text)
             parts.append(text)
@@ -168,8 +173,11 @@ def cell_block(lines, wires):
             known = conditional.get(key)
             conditional[key] = values if known is None else [later(a, b) for a, b in zip(known, values)]
         elif stripped.startswith("(IOPATH"):
+            # Icarus does not take a bus bit as a path port ("Invalid/malformed
+            # IOPATH"), which only the SRAM macros have. Their models hold no path.
             match = IOPATH.search(line)
-            paths[(match.group(1), match.group(2))] = line
+            if "[" not in match.group(1) + match.group(2):
+                paths[(match.group(1), match.group(2))] = line
         elif stripped.startswith("(INTERCONNECT"):
             if wires:
                 wires_kept.append(line)
@@ -237,6 +245,11 @@ def plain_sdf(source, target, wires, keep=None):
         block = None
         for line in stream:
             line = TRIPLE.sub(r"\1:\2:\2", line)
+
+            # A few arcs have a negative fall delay of a few ps, which
+            # Icarus cannot schedule, so it is taken as zero.
+            if "(IOPATH" in line:
+                line = re.sub(r"(?<=[(:])-[\d.]+(?=[:)])", "0.0", line)
             if "\\" in line:
                 line = token.sub(lambda match: plain_sdf_name(match.group()), line)
             if line.rstrip() == " (CELL":
