@@ -70,10 +70,10 @@ chain-list:
 
 # Icarus with the platform's cell models and SDF written from the routed
 # databases next to each netlist (6_final.odb, 5_route.spef). Wire delays
-# are left out, and the block's shift annotates only the cells that time
-# it, because Icarus annotates about 30 cells a second.
+# are left out, and a shift annotates only the cells that time it,
+# because Icarus annotates about 30 cells a second.
 sdf-shift:
-	$(SDF_SIM) --level partition --bench shift --no-wires --partition-netlist $(PARTITION_NETLIST) \
+	$(SDF_SIM) --level partition --bench shift --no-wires --scan-path --partition-netlist $(PARTITION_NETLIST) \
 	    --partition-chains $(PARTITION_CHAINS) --work $(GATE_BUILD)/sdf_shift_partition
 	$(SDF_SIM) --level top --bench shift --no-wires --scan-path --partition-netlist $(PARTITION_NETLIST) \
 	    --top-netlist $(TOP_NETLIST) --partition-chains $(PARTITION_CHAINS) --top-chains $(TOP_CHAINS) \

@@ -30,8 +30,9 @@ four-state run after reset                 ``make xprop-netlist``  11 passed, 0 
                                                                    known; bad netlist rejected
 bench, synthesized and final netlists      sign-off ``gatesim``    24 of 24 (top, R12), 24 of 24              Verilator 5.046
                                                                    (partition, R09)
-scan shift, partition, SS cell delays      ``make sdf-shift``      FAIL, 0 of 8: ``scan_out`` unknown         Icarus 13.0
-scan shift, block, scan path SS delays     ``make sdf-shift``      FAIL, 0 of 40: ``scan_out`` unknown        Icarus 13.0
+scan shift, partition, SS delays           ``make sdf-shift``      8 of 8 chains, scan path cell delays,      Icarus 13.0
+                                                                   no wire delays
+scan shift, block, SS delays               ``make sdf-shift``      not finished in the session                Icarus 13.0
 BIST with SDF                              (none)                  not run, see below                         (none)
 =========================================  ======================  =========================================  ===============
 
@@ -122,30 +123,34 @@ stopped there. The runs that followed annotate only the cells that time
 a shift: scan cells, lockup latches, output gates, and the buffers,
 inverters and clock gates that feed their scan and clock pins, 8,351 in
 the partition and 9,023 at the top, with the partition's set in each
-copy. Both read their SDF without a warning and then failed in every
-chain::
+copy. Other cells run at zero delay, which does not change a shift,
+since every scan cell takes its scan input.
+
+These runs first failed in every chain, with the SDF read without a
+warning::
 
     chain 0 cycle 846 before the edge: scan_out x, expected 0
     sdf_sim: partition shift, slow SDF, 0 SDF warnings, run 378 s
     sdf_sim: FAIL 8 chains do not shift
-    sdf_sim: top shift, slow SDF, 0 SDF warnings, run 2011 s
-    sdf_sim: FAIL 40 chains do not shift
 
-The same models and netlist shift all 8 partition chains in Icarus when
-no SDF is read, so the unknowns come from the annotation. With the SDF
-of two scan cells alone, both cells stay unknown while their scan input
-and clock are known::
+The same models shift every chain when no SDF is read. A buffer
+annotated with 40 ps alone still had not followed its input 1 ns later:
+Icarus ignores the ``(TIMESCALE 1ps)`` line and reads the values in the
+module's unit, nanoseconds, so every cell took tens of nanoseconds
+against the 10 ns shift period. The script now writes the values in ns
+with ``(TIMESCALE 1ns)``, and the partition's shift then passed with the
+SS delays of the scan path::
 
-    19 ns clk=1 leaf=1 gclk=1 se=1 si=0 q0=x q1=x
+    8 passed, 0 failed
+    sdf_sim: partition shift, slow SDF, 0 SDF warnings, run 340 s
+    sdf_sim: PASS partition shift
 
-The scan cell's model gives its clock path a data source,
-``(posedge CLK => (QN+:((SE && !SI) || (!SE && !D))))``, and Icarus
-never resolves the output once that path carries a delay. Written as a
-plain path (``CLK => QN``), the first cell became known only after ten
-cycles, and chain 0 still failed (58 mismatches) while the other seven
-passed. The cause was not found within this run, so no SDF-annotated
-shift passes yet. The rewrite of the paths is kept in ``sdf_sim.py``
-for the next attempt.
+The block's run (four partition copies and the top, 42,427 cells) was
+started again with the corrected units. Its annotation and run take
+about 35 minutes, and it had not finished when this record was
+written, so the block's SDF-annotated shift is open. Its first run, with
+the wrong units, read its SDF without a warning and failed in all 40
+chains in the same way.
 
 The BIST with SDF was not run. Its 29,409 ``clk`` cycles through most of
 the block's logic need the SDF of every cell, about 221,000 entries at
@@ -159,9 +164,8 @@ and on the flat timing of the mbist mode (R11), whose SS setup miss of
 What was not checked
 --------------------
 
-* No SDF-annotated simulation passed. The shift with SS cell delays
-  fails on unknowns in Icarus, wire delays were never annotated, and the
-  block run carried delays on the scan path alone.
+* The SDF-annotated shift carried cell delays on the scan path alone,
+  without wire delays, so the margin it shows is that of the cells.
 * The top's SPEF is that of R10's routing. The mesh laid again for R12
   added M8 and M9 straps only.
 * The SDF is the SS corner alone. No FF run was made, where hold in

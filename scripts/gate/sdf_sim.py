@@ -52,11 +52,6 @@ def timing_models(work):
             # give the unconditional set and reset delay, so they are left out.
             text = re.sub(r"^\s*ifnone\s*\(\s*(posedge|negedge)[^\n]*\n", "", text, flags=re.M)
             text = text.replace("`timescale 1ns/10ps", "`timescale 1ns/1ps")
-
-            # An annotated edge path with a data source, such as
-            # (posedge CLK => (QN+:D)), leaves the output unknown in Icarus
-            # for good, so the paths are given as plain input to output.
-            text = re.sub(r"\((?:posedge|negedge)\s+(\w+)\s*=>\s*\((\w+)\s*[+-]?:.*\)\)(\s*=)", r"(\1 => \2)\3", text)
             if flavor != "R":
                 text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text)
             parts.append(text)
@@ -247,9 +242,14 @@ def plain_sdf(source, target, wires, keep=None):
             line = TRIPLE.sub(r"\1:\2:\2", line)
 
             # A few arcs have a negative fall delay of a few ps, which
-            # Icarus cannot schedule, so it is taken as zero.
-            if "(IOPATH" in line:
+            # Icarus cannot schedule, so it is taken as zero. Icarus also
+            # ignores the TIMESCALE line and reads values in the module's
+            # unit, so the ps of write_sdf are written as ns.
+            if "(IOPATH" in line or "(INTERCONNECT" in line:
                 line = re.sub(r"(?<=[(:])-[\d.]+(?=[:)])", "0.0", line)
+                line = re.sub(r"(?<=[(:])[\d.]+(?=[:)])", lambda match: f"{float(match.group()) / 1000:.7f}", line)
+            if line.strip() == "(TIMESCALE 1ps)":
+                line = line.replace("1ps", "1ns")
             if "\\" in line:
                 line = token.sub(lambda match: plain_sdf_name(match.group()), line)
             if line.rstrip() == " (CELL":
