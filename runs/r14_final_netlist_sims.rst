@@ -32,6 +32,8 @@ bench, synthesized and final netlists      sign-off ``gatesim``    24 of 24 (top
                                                                    (partition, R09)
 scan shift, partition, SS delays           ``make sdf-shift``      8 of 8 chains, scan path cell delays,      Icarus 13.0
                                                                    no wire delays
+scan shift, partition, FF delays           ``sdf_sim.py``          8 of 8 chains, as above                    Icarus 13.0
+                                           ``--corner fast``
 scan shift, block, SS delays               ``make sdf-shift``      not finished in the session                Icarus 13.0
 BIST with SDF                              (none)                  not run, see below                         (none)
 =========================================  ======================  =========================================  ===============
@@ -145,6 +147,12 @@ SS delays of the scan path::
     sdf_sim: partition shift, slow SDF, 0 SDF warnings, run 340 s
     sdf_sim: PASS partition shift
 
+The same run with SDF written at the fast corner, where hold in shift is
+tightest, also passed::
+
+    sdf_sim: partition shift, fast SDF, 0 SDF warnings, run 357 s
+    sdf_sim: PASS partition shift
+
 The block's run (four partition copies and the top, 42,427 cells) was
 started again with the corrected units. Its annotation and run take
 about 35 minutes, and it had not finished when this record was
@@ -168,6 +176,6 @@ What was not checked
   without wire delays, so the margin it shows is that of the cells.
 * The top's SPEF is that of R10's routing. The mesh laid again for R12
   added M8 and M9 straps only.
-* The SDF is the SS corner alone. No FF run was made, where hold in
-  shift is tightest.
+* Without wire delays the FF run does not show the hold margin where a
+  chain leaves a partition through the spine's long scan wires.
 * The BIST on an SDF-annotated netlist, for the reason above.
