@@ -34,7 +34,7 @@ scan shift, partition, SS delays           ``make sdf-shift``      8 of 8 chains
                                                                    no wire delays
 scan shift, partition, FF delays           ``sdf_sim.py``          8 of 8 chains, as above                    Icarus 13.0
                                            ``--corner fast``
-scan shift, block, SS delays               ``make sdf-shift``      not finished in the session                Icarus 13.0
+scan shift, block, SS delays               ``make sdf-shift``      40 of 40 chains, as for the partition      Icarus 13.0
 BIST with SDF                              (none)                  not run, see below                         (none)
 =========================================  ======================  =========================================  ===============
 
@@ -153,12 +153,13 @@ tightest, also passed::
     sdf_sim: partition shift, fast SDF, 0 SDF warnings, run 357 s
     sdf_sim: PASS partition shift
 
-The block's run (four partition copies and the top, 42,427 cells) was
-started again with the corrected units. Its annotation and run take
-about 35 minutes, and it had not finished when this record was
-written, so the block's SDF-annotated shift is open. Its first run, with
-the wrong units, read its SDF without a warning and failed in all 40
-chains in the same way.
+The block's run annotates 42,427 cells in the top and the four
+partition copies. Its first run had failed in all 40 chains in the same
+way, and after the correction it passed::
+
+    40 passed, 0 failed
+    sdf_sim: top shift, slow SDF, 0 SDF warnings, run 1869 s
+    sdf_sim: PASS top shift
 
 The BIST with SDF was not run. Its 29,409 ``clk`` cycles through most of
 the block's logic need the SDF of every cell, about 221,000 entries at

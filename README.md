@@ -64,7 +64,7 @@ The table gives each target of the specification against what was measured.
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
 | SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
 | Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss) | `make chain-list` on the final netlists (R14), `check_floorplan.py` |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists (zero delay); with SS cell delays on the scan path, 8 of 8 in the partition, the block's run open | `make shift-sim`, `make sdf-shift`, R14 |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists (zero delay); 40 of 40 with SS cell delays on the scan path (Icarus, no wire delays) | `make shift-sim`, `make sdf-shift`, R14 |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
 | Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists, a stuck cell in each of the 25 macros flagged alone; 25 on the RTL; not run with SDF | `make bist-gate`, `make mbist-fault`, R14 |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R14 |
