@@ -212,8 +212,8 @@ interface at commit 288ddc4, and the faults found are listed below.
        table still counts a spine register next to the partition and has
        no line for logic.
      - high
-     - ``rsp_*`` get a budget of their own in the partition constraints
-       and its sign-off configuration, an input delay of 650 ps with a
+     - ``rsp_*`` get a budget of their own in the partition constraints,
+       which every mode's constraints read, an input delay of 650 ps with a
        line for the select, which leaves 426 ps for the boundary
        multiplexer and the response input register placed at the pins. FF
        needs no change, since the select only lengthens the minimum path

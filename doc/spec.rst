@@ -256,8 +256,9 @@ Unit                      Reason
 ``ingress_decoder``       The 256-bit input buffer, one panel half-beat buffer with a skid
                           entry for each partition, and the bank write path for RHS and raw
                           words.
-``bank_crossbar``         Three request slots for each of four partitions, a two-entry queue
-                          for each bank and the response registers, with 47-bit entries.
+``bank_crossbar``         Three request slots for each of four partitions and a two-entry
+                          queue for each bank, with 47-bit entries. The response registers
+                          sit in the partitions, as their response input stage.
 ``dispatcher``            The two-stage descriptor check (products and range checks), the
                           look-ahead registers, the slot state of four partitions and the
                           level barrier.

@@ -117,17 +117,21 @@ if {$sdc_mode eq "implementation"} {
 # outside share of one core period (1111 ps, 1076 ps after the setup
 # uncertainty), counted from the mean arrival.
 #
-#   outside share at SS              input   output
-#   spine register clock to output   60      -
-#   spine register setup             -       30
-#   wire, up to 150 um repeated      150     150
+#   outside share at SS              input   output  response
+#   spine register clock to output   60      -       60
+#   spine register setup             -       30      -
+#   crossbar select                  -       -       180
+#   wire, up to 150 um repeated      150     150     150
 #   skew between levels beyond the
-#   uncertainty (100 - 35)           65      65
-#   top repeaters and derate         175     205
-#   budget                           450     450
+#   uncertainty (100 - 35)           65      65      65
+#   top repeaters and derate         175     205     175
+#   budget                           450     450     650
 #
 # The partition keeps 626 ps from its pin to its own register, which its
-# wrapper boundary stage needs well within.
+# wrapper boundary stage needs well within. The responses leave the bank
+# registers through the crossbar's select with no spine register after
+# it (design review DR-16), so they take 650 ps outside and leave 426 ps
+# for the boundary cell and the response register at the pins.
 #
 # Scan pins run straight from the engine's west edge, which gives them
 # 4000 ps in shift. Up to 300 um of repeated wire across the top adds
@@ -139,7 +143,8 @@ if {$sdc_mode eq "implementation"} {
 # TAP's tdo register on the falling edge, so it must arrive within half
 # a period less the TAP's own 1000 ps, an output budget of 21000 ps.
 
-set functional_inputs  [get_ports {rst_n pnl_valid pnl_data[*] pnl_last pnl_kind[*] dsp_valid dsp_desc[*] req_ready rsp_valid rsp_data[*] rsp_tag[*] rsp_err mbist_start}]
+set functional_inputs  [get_ports {rst_n pnl_valid pnl_data[*] pnl_last pnl_kind[*] dsp_valid dsp_desc[*] req_ready mbist_start}]
+set response_inputs    [get_ports {rsp_valid rsp_data[*] rsp_tag[*] rsp_err}]
 set functional_outputs [get_ports {pnl_ready dsp_ready dsp_done dsp_done_slot req_valid req_op[*] req_row[*] req_data[*] req_tag[*] req_err mbist_done mbist_fail[*]}]
 
 source /opt/signoff/sdc.tcl
@@ -149,6 +154,8 @@ set core_clock [at_mean_arrival clk]
 
 set_input_delay  {*}$core_clock -max 450 $functional_inputs
 set_input_delay  {*}$core_clock -min 0   $functional_inputs
+set_input_delay  {*}$core_clock -max 650 $response_inputs
+set_input_delay  {*}$core_clock -min 0   $response_inputs
 set_output_delay {*}$core_clock -max 450 $functional_outputs
 set_output_delay {*}$core_clock -min 0   $functional_outputs
 
