@@ -124,10 +124,23 @@ def trace_chains(block):
 
     # Chains leave the level through an AND with the scan enable, which
     # holds the scan outputs low in functional use.
+    # The scan enable may reach the gate through port and tree buffers.
+    def from_scan_enable(net, depth=0):
+        if net is None or depth > 12:
+            return False
+        if any(term.getName() == "scan_en" for term in net.getBTerms()):
+            return True
+        for driver in net.getITerms():
+            if driver.isOutputSignal() and driver.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                for pin in driver.getInst().getITerms():
+                    if pin.isInputSignal() and pin.getMTerm().getName() == "A":
+                        return from_scan_enable(pin.getNet(), depth + 1)
+        return False
+
     def gated_by_scan_enable(iterm):
         others = [other for other in iterm.getInst().getITerms()
                   if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
-        return any(other.getNet() is not None and other.getNet().getName() == "scan_en" for other in others)
+        return any(from_scan_enable(other.getNet()) for other in others)
 
     # A flop's QN also feeds functional inverters, so the scan input is
     # taken first, and buffers or lockup latches only lead on when they
