@@ -23,7 +23,7 @@ MACROS = ("fakeram_256x64", "fakeram7_256x32", "fakeram7_2048x39")
 # clock tree is built. A netlist or SPEF of None is written from the
 # database by level_views.tcl, the SPEF as a placement estimate.
 STAGES = {
-    "final": ("6_final.odb",    "6_final.v",    "5_route.spef", True),
+    "final": ("6_final.odb",    "6_final.v",    "6_final.spef", True),
     "route": ("5_route.odb",    None,           "5_route.spef", True),
     "cts":   ("4_cts.odb",      None,           None,           True),
     "place": ("3_stitched.odb", "3_stitched.v", None,           False),
