@@ -10,32 +10,42 @@ one supernode on two FMA lanes while it loads the next, and x leaves on a
 second 256-bit stream. The design has full scan in 40 chains, 1500-style
 partition wrappers and March C- BIST on all 25 SRAM macros.
 
-![placed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_placed.png)
+![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized, scanned,
-placed, clock-tree built, routed without router violations and finished
-to GDS, the partition with its hand-off views, and each level has had a
-full `signoff run`. The partition's (R09) ended SIGNOFF FAIL with 23
-checks passing. The top's first (R11) ended SIGNOFF FAIL with 21 checks
-passing; its crossings, LVS and IR failures were mended (partition TT
-view, crossing entries, a new M8/M9 mesh that also keeps the core grid
-out of the partitions), and its second run (R12) ended SIGNOFF OPEN with 24 checks passing and
-every miss on the pending list. The partition's third run, with the
-present bench, ended SIGNOFF OPEN with 24 checks passing. Each miss
-stands in `signoff/pending` with its figure and run. Flat timing of the
-whole block misses setup and hold in every mode at SS (R11), because of
-the top's clock tree. The RTL is that of commit 0dd5cfe, frozen as described
-below. Figures come from the runs listed in `runs/`, made with the flow
-of commit 0dc45ef and the bench of commit eb8e127, unless a row says
-otherwise.
+The design is **not signed off**. Both levels are routed without router
+violations and finished to GDS, and each has had full `signoff run`s.
+The partition was mended on its routed database by two scripted ECO
+stages (R15): after the first, its sign-off run passed electrical and
+clocks and missed only setup, by 15.2 ps at SS on seven endpoints, and
+the structure row of `test_mode`; the second, a setup repair round, had
+not finished its detailed route when these figures were taken. The top
+was placed and routed again on the finished partition's hand-off
+abstract and views, with a clock trunk of its own up the spine and its
+branches balanced to the partitions' registers (R16). Flat timing of the
+whole block in func at SS went from -69.9 ps setup, -95.3 ps hold, 746 ps
+insertion and 361 ps skew (R11) to -23.2 ps, +0.4 ps, 520.9 ps and
+149.2 ps (R16). Each miss stands in `signoff/pending` with its figure and
+run.
+
+The runs R15 and R16 were made on the RTL of commit 0dd5cfe with the
+flow and checks of commit 65a57b1; their sign-off runs read the
+configuration of commit 345422d, the last before the RTL changes below.
+Figures of earlier runs come from the commits named in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0dd5cfe: `rtl/` has not changed since. Later
-RTL changes need a reason from a report, a review finding or a failing
-test. The partition's unused `test_mode` input and its unread
-descriptor bits have been removed on such reasons (see Closed and open).
-One is open: the BIST request across a core reset.
+The RTL was frozen at commit 0dd5cfe, and the layouts of every run so
+far are built from it. Five changes followed, each for a finding of
+those runs, and the freeze point moves to commit 2941335, which holds
+them all: the BIST done flags are registered in `clk` ahead of the TCK
+synchronizer; the partition's copy of the BIST request has no reset, so
+that a request held through a core reset restarts no engine; the
+partition's unused `test_mode` port is removed; `dsp_desc` carries only
+the 30 bits that the partition reads; and each partition's crossbar
+response register moved into the partition, which brings the chains to
+103.8% of the mean at synthesis. The bench passes at both levels on that
+RTL. Both levels must now be built again from it, which has not been
+done.
 
 ## Targets and results
 
