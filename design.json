@@ -87,7 +87,7 @@
    "+test=random +seed=1",
    "+test=random +seed=2 +stall_cycles=300",
    "+test=narrow",
-   "+test=wide",
+   "+test=wide +verilator+rand+reset+0",
    "+test=ecc",
    "+test=errors",
    "+test=ahead",

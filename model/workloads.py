@@ -352,6 +352,29 @@ def case_wide(case, rng):
     solve(stream, supernodes, unknowns, right_hand_side(rng, unknowns))
     case.section(stream)
 
+    # Blocks of 21 to 32 columns mixed with tall narrow panels, so that
+    # every partition solves a block past row 20 in both slots
+    shapes = []
+    for _ in range(32):
+        draw = rng.random()
+        if draw < 0.35:
+            width = rng.randint(21, 32)
+            height = rng.randint(width, width + 6)
+        elif draw < 0.7:
+            width = rng.randint(1, 3)
+            height = rng.randint(120, 256)
+        else:
+            width = rng.randint(4, 12)
+            height = rng.randint(width + 8, width + 60)
+        while panel_values(width, height) > 1024:
+            height -= 1
+        shapes.append((width, height))
+    plan = [shapes, [(width, width) for width in (32, 27, 24, 21)]]
+    supernodes, unknowns = build(rng, plan, spare_rows=3)
+    stream = Stream(rng)
+    solve(stream, supernodes, unknowns, right_hand_side(rng, unknowns))
+    case.section(stream)
+
 
 def case_ecc(case, rng):
     # rows: 0-1 poisoned diagonal block, 2-9 and 10-17 level-0 blocks,
