@@ -82,7 +82,8 @@ runs are named as ``bench test=NAME``.
        Scan cells are counted at the first synthesis, and queues or
        interface stages move into the spine if it falls short.
      - Chain balance check on the stitched netlist, in the CI placement
-       check and at sign-off.
+       check and at sign-off. Top chains are 106.2% of the mean in run
+       R05, a listed miss until the top is stitched again.
    * - DR-07
      - The IR split gave a partition 0.8% where its own drop is about 0.2%,
        and the top 1.6% where a 50 um bump mesh at about 2 W/mm2 drops
@@ -91,16 +92,18 @@ runs are named as ``bench test=NAME``.
      - 2.0% for the top and 0.4% for a partition at workload power, which
        is 3% at 1.25 times. Bumps feed the straps over their pads, and the
        M8 and M9 straps are sized for partition density.
-     - ``signoff`` IR check at both levels, and the project script that
-       adds the two drops.
+     - ``signoff`` IR check at both levels, and ``make ir-sum``, which
+       adds the two drops: 2.17% against 2.4% on the database of run R12,
+       still listed as pending while the top is rebuilt.
    * - DR-08
      - The two 8-cycle loops sit inside a partition and a bank, out of the
        bench's sight, so a 9-cycle bank passed every run.
      - medium
      - Both limits are RTL assertions, in ``supernode_sequencer`` and
        ``xb_bank``, active in RTL and netlist runs.
-     - Mutant runs: a loop made one stage longer must fail through its
-       assertion.
+     - The assertions, in every bench run. No run yet shows them failing
+       on a loop made one stage longer: mutants are drawn and simulated
+       without assertions, and change one bit rather than a stage.
    * - DR-09
      - Clock gates had no override. In MBIST mode without traffic the
        macros got no clock, and from a random start a closed gate kept a
@@ -156,8 +159,9 @@ runs are named as ``bench test=NAME``.
        against a neighbour clock arriving 600 ps after the ``clk`` pin at
        the slow corner and the scaled figure at the fast one. No locked
        budget is relaxed.
-     - ``make ports-600ps`` on a database with a clock tree. Open: no
-       level has a clock tree yet.
+     - ``make ports-600ps``, on the routed top of run R10: setup passes,
+       and the stream outputs miss hold by 1.9 ps at the fast corner,
+       a listed miss.
    * - DR-15
      - The first crossbar kept sixteen four-entry queues, one per
        partition and bank. The top came to 83,568 cells and 14,278 scan

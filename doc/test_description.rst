@@ -176,3 +176,78 @@ Bits        Meaning
 
 A set fail bit means that the macro returned a word different from the
 March pattern at least once during the run.
+
+5 Mutation testing
+==================
+
+5.1 Runs
+--------
+
+The mutant check of the sign-off runs the twelve bench runs of the
+engine on each drawn mutant, once with the top as the design and once
+with ``solve_partition``, whose mutants are placed in all four copies. A
+mutant is caught when a run fails or hangs. The wide run starts from an
+all-zero state, where the other runs start from all ones or, for the
+reset run, from a random state. The mutants that no run catches are
+listed below with the reason. None of them is removed by a change of the
+design.
+
+5.2 Mutants that change no port
+-------------------------------
+
+The mutants below change no value at the block ports, in scan or through
+the TAP and BIST in any legal use, so no test can catch them. Each is
+given with the reason.
+
+==========================================  ==============================================================
+Mutant                                      Reason
+==========================================  ==============================================================
+``clock_gate.sv`` line 13, test enable      The lane clock gate then stays open. Every lane result is used
+of the FMA lane gate inverted               only with its valid bit, which is reset and is zero whenever the
+                                            gate would be closed, so only power changes. In scan shift the
+                                            RTL has no chains, and the netlist is not mutated.
+``sram_256x64.sv`` line 36, ``ce & rst_n``  A panel macro then also reads while idle and may write one
+stuck at 1                                  half-beat in the first cycle of a core reset. A read is used
+                                            only in the cycle after it is made, and a reset empties every
+                                            slot, so each panel word is written again before it is read.
+``supernode_sequencer.sv`` line 472,        The slot's off-diagonal flag is then set when its off-diagonal
+off-diagonal done set for every panel       work begins. A slot finishes only when all its accumulates are
+                                            accepted, which is after that work has ended, so ``dsp_done``
+                                            comes in the same cycle.
+``supernode_sequencer.sv`` line 149,        A slot that is not busy has its write count and x count both at
+``busy[1]`` stuck at 1 in the write         zero, cleared by reset and at the end of each supernode, so no
+pending term                                write is requested.
+``bank_arbiter.sv`` line 41, bit 2 of the   The bank takes its requesters in another order. Every request is
+next pointer inverted                       still served, and the outcome of the requests of one bank does
+                                            not depend on their order (*Interface*, section 7.2), except in
+                                            the last bits of a row that several supernodes update, which
+                                            the order of section 7.1 leaves free.
+==========================================  ==============================================================
+
+5.3 Mutants that no run reaches
+-------------------------------
+
+The mutants below would change a port in some input sequence, but no
+run reaches it. They stay listed as survivors.
+
+==========================================  ==============================================================
+Mutant                                      Reason
+==========================================  ==============================================================
+``panel_buffer.sv`` lines 125, 131, 181     Each acts only when a LOAD reaches the panel buffer while the
+and 182 (loading order and ready):          previous panel's half-beats are still arriving. The spine holds
+slot written at a queued LOAD, LOAD in the  a partition's half-beats while its LOAD is pending and sends the
+cycle of a panel's end, held index          rest at one a cycle, and the index queue stops a partition only
+half-beat in ready, panel end in ready      during index half-beats, which every panel follows with at least
+                                            twice as many value half-beats. Random panel mixes built to fill
+                                            the index queue did not reach the case. It is believed
+                                            unreachable from the block ports but has not been proved.
+``mbist_controller.sv`` line 108, address   A partition engine then skips elements 1 and 2 of March C- and
+step after an element kept                  finishes early, and the spine's engine still sets the time of
+                                            done. Elements 3 to 5 find every stuck-at cell, and the memory
+                                            models of the bench inject stuck-at cells only, so a coupling
+                                            fault would be needed to catch it.
+``sptrsv_engine.sv`` line 517, bank clock   The bank clock gates are then open in use and follow their own
+gate force inverted                         enables in reset and BIST. This is expected to show as a stale
+                                            bank pipeline register after a reset from some start state, which
+                                            the reset run's random start does not produce.
+==========================================  ==============================================================
