@@ -649,27 +649,36 @@ module sptrsv_tb;
     return "u_dispatcher.u_table.u_macro";
   endfunction
 
-  // The memory models take a stuck-at cell from +fault_macro, the end of
-  // the macro's instance path. The same suffix gives the fail bits that
-  // the BIST must report.
+  // The memory models take a stuck-at cell from +fault_macro, and the
+  // panel memory models a coupling cell from +coupling_macro, each named
+  // by the end of the macro's instance path. The same suffixes give the
+  // fail bits that the BIST must report.
   logic [25:1] expected_fail = '0;
 
   task automatic find_fault();
     string suffix;
-    string path;
-    if (!$value$plusargs("fault_macro=%s", suffix)) begin
-      return;
+    if ($value$plusargs("fault_macro=%s", suffix)) begin
+      mark_faulty(suffix, "stuck");
     end
+    if ($value$plusargs("coupling_macro=%s", suffix)) begin
+      mark_faulty(suffix, "coupling");
+    end
+  endtask
+
+  task automatic mark_faulty(input string suffix, input string kind);
+    string path;
+    bit    found = 1'b0;
     for (int index = 0; index < 25; index++) begin
       path = {"sptrsv_tb.dut.", macro_instance(index)};
       if (suffix.len() > 0 && suffix.len() <= path.len() &&
           path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
         expected_fail[index + 1] = 1'b1;
-        $display("stuck cell in %s, MBIST_STATUS bit %0d", path, index + 1);
+        found = 1'b1;
+        $display("%s cell in %s, MBIST_STATUS bit %0d", kind, path, index + 1);
       end
     end
-    if (expected_fail == '0) begin
-      fail({"fault_macro names no macro: ", suffix});
+    if (!found) begin
+      fail({"the ", kind, " cell's macro names no macro: ", suffix});
     end
   endtask
 
@@ -1049,6 +1058,8 @@ module sptrsv_tb;
     // memory BIST of all 25 macros, with a stuck cell if one is given
     // The tap run sticks bit 31 of a row-index word at 0. Bits 31:29 are
     // written as 0 and never read, so the solves around the BIST still pass.
+    // Its coupling cell is word 200 of a panel memory, past every panel of
+    // those solves.
     find_fault();
     read_status(status);
     if (status !== 26'd0) mismatch($sformatf("MBIST status %07h before a run, expected 0", status));

@@ -44,6 +44,34 @@ module fakeram_256x64 (
     end
   end
 
+  // coupling cell
+  // A write that takes the aggressor cell from 0 to 1 also sets the victim cell of the same bit.
+  // With the aggressor below the victim, only the ascending r0 of March C- finds it.
+  bit          coupling_enable;
+  int unsigned coupling_aggressor;
+  int unsigned coupling_word;
+  int unsigned coupling_bit;
+  string       coupling_suffix;
+
+  initial begin
+    coupling_enable    = 1'b0;
+    coupling_aggressor = 0;
+    coupling_word      = 0;
+    coupling_bit       = 0;
+    if ($value$plusargs("coupling_macro=%s", coupling_suffix)) begin
+      if (coupling_suffix.len() > 0 && coupling_suffix.len() <= path.len()) begin
+        coupling_enable = (path.substr(path.len() - coupling_suffix.len(), path.len() - 1) == coupling_suffix);
+      end
+    end
+    if (coupling_enable) begin
+      void'($value$plusargs("coupling_aggressor=%d", coupling_aggressor));
+      void'($value$plusargs("coupling_word=%d", coupling_word));
+      void'($value$plusargs("coupling_bit=%d", coupling_bit));
+      $display("%m: cell %0d bit %0d set by a rising write of cell %0d", coupling_word, coupling_bit,
+               coupling_aggressor);
+    end
+  end
+
   function automatic logic [63:0] faulty(input logic [7:0] address, input logic [63:0] word);
     logic [63:0] result;
     result = word;
@@ -61,6 +89,10 @@ module fakeram_256x64 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
         rd_out          <= 'x;
+        if (coupling_enable && addr_in == coupling_aggressor[7:0]
+            && !memory[addr_in][coupling_bit[5:0]] && wd_in[coupling_bit[5:0]]) begin
+          memory[coupling_word[7:0]][coupling_bit[5:0]] <= 1'b1;
+        end
       end else begin
         rd_out          <= faulty(addr_in, memory[addr_in]);
       end
