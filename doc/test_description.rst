@@ -188,16 +188,22 @@ engine on each drawn mutant, once with the top as the design and once
 with ``solve_partition``, whose mutants are placed in all four copies. A
 mutant is caught when a run fails or hangs. The wide run starts from an
 all-zero state, where the other runs start from all ones or, for the
-reset run, from a random state. The mutants that no run catches are
+reset run, from a random state. The panel loading order has no reset, so
+its power-up value decides which slot an idle panel write would reach. The tap run's memory models hold a
+stuck-at cell in every row-index map and a coupling cell in the first
+panel memory of every partition, where a write of word 17 from 0 to 1
+sets bit 5 of word 200. Only the ascending r0 of March C- finds the
+coupling cell. The mutants that no run catches are
 listed below with the reason. None of them is removed by a change of the
 design.
 
 5.2 Mutants that change no port
 -------------------------------
 
-The mutants below change no value at the block ports, in scan or through
-the TAP and BIST in any legal use, so no test can catch them. Each is
-given with the reason.
+The mutants below change nothing at the block ports that the interface
+defines, in functional use, in scan or through the TAP and BIST, so no
+test written from the specification can catch them. Each is given with
+the reason.
 
 ==========================================  ==============================================================
 Mutant                                      Reason
@@ -217,6 +223,13 @@ off-diagonal done set for every panel       work begins. A slot finishes only wh
 ``supernode_sequencer.sv`` line 149,        A slot that is not busy has its write count and x count both at
 ``busy[1]`` stuck at 1 in the write         zero, cleared by reset and at the end of each supernode, so no
 pending term                                write is requested.
+``sptrsv_engine.sv`` line 517, bank clock   The bank pipeline gates are then open in use, and in reset and
+gate force inverted                         BIST they follow their own enables. Every stage register that a
+                                            port sees is qualified by a valid bit, and any set valid bit
+                                            opens the gate, so reset still clears them. Only the
+                                            last-written register can keep a stale word through a reset, and
+                                            it is read only for a word that the interface leaves undefined
+                                            (before the first write after power-up, or after a BIST run).
 ``bank_arbiter.sv`` line 41, bit 2 of the   The bank takes its requesters in another order. Every request is
 next pointer inverted                       still served, and the outcome of the requests of one bank does
                                             not depend on their order (*Interface*, section 7.2), except in
@@ -236,18 +249,11 @@ Mutant                                      Reason
 ``panel_buffer.sv`` lines 125, 131, 181     Each acts only when a LOAD reaches the panel buffer while the
 and 182 (loading order and ready):          previous panel's half-beats are still arriving. The spine holds
 slot written at a queued LOAD, LOAD in the  a partition's half-beats while its LOAD is pending and sends the
-cycle of a panel's end, held index          rest at one a cycle, and the index queue stops a partition only
-half-beat in ready, panel end in ready      during index half-beats, which every panel follows with at least
-                                            twice as many value half-beats. Random panel mixes built to fill
-                                            the index queue did not reach the case. It is believed
-                                            unreachable from the block ports but has not been proved.
-``mbist_controller.sv`` line 108, address   A partition engine then skips elements 1 and 2 of March C- and
-step after an element kept                  finishes early, and the spine's engine still sets the time of
-                                            done. Elements 3 to 5 find every stuck-at cell, and the memory
-                                            models of the bench inject stuck-at cells only, so a coupling
-                                            fault would be needed to catch it.
-``sptrsv_engine.sv`` line 517, bank clock   The bank clock gates are then open in use and follow their own
-gate force inverted                         enables in reset and BIST. This is expected to show as a stale
-                                            bank pipeline register after a reset from some start state, which
-                                            the reset run's random start does not produce.
+cycle of a panel's end, held index          rest at one a cycle. The index queue can stop a partition only
+half-beat in ready, panel end in ready      until one entry drains, at most four cycles after the panel's
+                                            last index half-beat, and every panel has at least twice as
+                                            many value half-beats as index half-beats. Random panel mixes
+                                            built to fill the index queue did not reach the case. It is
+                                            believed unreachable from the block ports but has not been
+                                            proved.
 ==========================================  ==============================================================
