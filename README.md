@@ -49,8 +49,8 @@ The table gives each target of the specification against what was measured.
 | Bank accumulate, acceptance to written word | at most 8 cycles | 8 cycles, held by an assertion | `xb_bank` |
 | Bench runs on the RTL | all pass | 12 of 12 | `signoff --only bench`, both levels |
 | Line and branch coverage of the RTL | at least 90% each | 99.1% of lines, 97.5% of branches | `signoff --only coverage`, top (in CI) |
-| Mutants over all modules | at least 26 of 30 | 26 of 30 | `signoff --only mutants`, top |
-| Mutants in control logic | at least 14 of 20 | 16 of 20 | `signoff --only mutants`, top |
+| Mutants over all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants`, top |
+| Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
 | Partition setup after routing, every mode, SS/TT/FF | not negative | +8.1 ps (worst, SS, func, capture and mbist) | partition `signoff run`, R09 |
@@ -59,7 +59,7 @@ The table gives each target of the specification against what was measured.
 | Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -34.3 ps at SS, hold -30.6 ps at FF (miss) | top `signoff run`, R11 and R12 |
 | Top power at the workload | (none) | 212.2 mW, partitions included | top `signoff run`, R11 |
 | Partition power and static IR drop | 0.4% | 39.3 mW, 0.32% | partition `signoff run`, R09 |
-| Mutants at the partition level | at least 26 of 30 | 26 of 30, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09) | partition `signoff run`, third run |
+| Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
 | SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
 | Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss, R05); 103.8% from the synthesis flop counts since the response registers moved into the partitions, not yet stitched | `scan_chains.rpt`, `check_floorplan.py`, `synth_stat.txt` |
