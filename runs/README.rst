@@ -10,7 +10,7 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08 and R13 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11 and R12 are the top's own sign-off
+the implementation constraints. R11, R12, R15 and R16 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
 R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count;
 "stop" marks a run that the router ended with an error.
@@ -32,6 +32,8 @@ R11    top, first full sign-off         0dd5cfe     -34.3      -37.0       -30.6
 R12    top, new mesh, full sign-off    0dd5cfe     -34.9      -37.8       -30.5       n/a       0      n/a
 R13    partition, clock tree            0dd5cfe     +5.1       0           +11.8       n/a       n/a    45,923
 R14    both, final netlist tests       0dd5cfe     n/a        n/a         n/a         n/a       n/a    n/a
+R15    partition, ECO, full sign-off   0dd5cfe     -3.5       -5.6        +11.0       n/a       0      n/a
+R16    top, rebuilt, full sign-off     0dd5cfe     -23.2      -120.4      -0.9        0         0      50,040
 =====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
 
 Each run has a record in this folder, named after its number. The

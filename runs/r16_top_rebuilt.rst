@@ -75,3 +75,38 @@ reported. The skew comes from the partitions: their own registers spread
 over about 140 ps at SS once the derates apply, so the block's skew
 cannot reach 100 ps from the top alone. The partition's tree of R13,
 not yet routed, is estimated at 66 ps.
+
+Sign-off
+--------
+
+The full ``signoff run`` of the rebuilt top (excerpt
+``excerpts/r16_top_signoff.txt``) ended SIGNOFF FAIL with 23 checks
+passing. DRC, LVS, routing, crossings, equivalence, gate-level bench,
+power (211.8 mW) and IR (1.81% VDD, 1.86% VSS) pass. Macros, clocks and
+the port-buffer item pass and failed only because their pending rows of
+R11 are now void, which are removed. Open or failing:
+
+* slack: setup -23.2 ps at SS on 14 endpoints, hold -0.9 ps at FF on
+  three descriptor-table address pins (R11: -34.3 and -30.6 ps);
+* electrical: 39 pins over the 0.32 ns slew limit at SS (placement
+  repair buffers, worst 0.399 ns) and 21 at TT and FF on the TAP data
+  register's SETN pins, the ``trst_n`` tree (R11: 5 nets);
+* levels: the partition run that it reads is not a pass;
+* record: cell area and hold differ from the figures recorded for R12.
+
+``make ir-sum`` on the sign-off reports gives 2.16% against 2.4%, and
+2.70% at 1.25 times the power against 3.0%. ``make ports-600ps`` on the
+routed top misses input setup by 97.4 ps and output hold by 70.1 ps,
+since the engine's registers now arrive at 452 ps (SS) against the
+neighbour's 600 ps (R10: -1.9 ps hold). ``make final-checks`` passes the
+channels (11.83 um) and the Vt mix (12.8% SLVT at the top) and fails the
+chain balance (912 cells, 106.2%), since the RTL is that of 0dd5cfe.
+
+What failed or was not done
+---------------------------
+
+The slack and slew misses need a scripted ECO on the routed top, which
+was not run. The stream-port miss needs the whole tree about 80 ps
+later, within the 600 ps cap; it was not tried. The top was finished on
+the partition of R15's first ECO stage, not its setup round.
+

@@ -15,13 +15,16 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 The design is **not signed off**. Both levels are routed without router
 violations and finished to GDS, and each has had full `signoff run`s.
 The partition was mended on its routed database by two scripted ECO
-stages (R15): after the first, its sign-off run passed electrical and
-clocks and missed only setup, by 15.2 ps at SS on seven endpoints, and
-the structure row of `test_mode`; the second, a setup repair round, had
-not finished its detailed route when these figures were taken. The top
+stages (R15). After the second, a setup repair round, its sign-off run
+ended SIGNOFF FAIL with 25 checks passing: setup misses by 3.5 ps at SS
+on three endpoints (15.2 ps on seven after the first stage), and
+structure is open on the listed `test_mode` row. The top
 was placed and routed again on the finished partition's hand-off
 abstract and views, with a clock trunk of its own up the spine and its
-branches balanced to the partitions' registers (R16). Flat timing of the
+branches balanced to the partitions' registers (R16). The top's sign-off run
+ended SIGNOFF FAIL with 23 checks passing: its macros, clocks and port
+buffer items now pass and ask for their pending rows to go, and slack,
+slew and `levels` stay open. Flat timing of the
 whole block in func at SS went from -69.9 ps setup, -95.3 ps hold, 746 ps
 insertion and 361 ps skew (R11) to -23.2 ps, +0.4 ps, 520.9 ps and
 149.2 ps (R16). Each miss stands in `signoff/pending` with its figure and
@@ -63,11 +66,11 @@ The table gives each target of the specification against what was measured.
 | Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, every mode, SS/TT/FF | not negative | +8.1 ps (worst, SS, func, capture and mbist) | partition `signoff run`, R09 |
-| Partition hold after routing, every mode | not negative | +5.9 ps (worst, FF) | partition `signoff run`, R09 |
-| Partition DRC, LVS, equivalence, gate-level bench | clean | pass (drc, lvs, equiv, rtl, gatesim 24 of 24) | partition `signoff run`, R09 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -34.3 ps at SS, hold -30.6 ps at FF (miss) | top `signoff run`, R11 and R12 |
-| Top power at the workload | (none) | 212.2 mW, partitions included | top `signoff run`, R11 |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | -3.5 ps at SS in func, capture and mbist, 3 endpoints from `pnl_valid` (miss; -15.2 ps after the first ECO stage; R09: +8.1 ps) | partition `signoff run`, R15 |
+| Partition hold after routing, every mode | not negative | +11.0 ps (worst, FF) | partition `signoff run`, R15 |
+| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | pass (drc, lvs, equiv, rtl, gatesim 24 of 24, electrical, clocks) | partition `signoff run`, R15 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -23.2 ps at SS (14 endpoints), hold -0.9 ps at FF (3 endpoints) (miss; R11: -34.3 and -30.6 ps) | top `signoff run`, R16 |
+| Top power at the workload | (none) | 211.8 mW, partitions included | top `signoff run`, R16 |
 | Partition power and static IR drop | 0.4% | 39.3 mW, 0.32% | partition `signoff run`, R09 |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
@@ -79,12 +82,12 @@ The table gives each target of the specification against what was measured.
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R14 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | mean 294 ps, skew 77 ps at SS; latest 353 ps (miss by 53 ps) | partition `signoff run`, R09 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 746 ps and 361 ps at SS, 490 ps and 244 ps at FF, latest at the bank 0 SRAM (miss) | `make timing-flat` on the final databases with extracted parasitics, R11 |
-| Flat timing, whole block, every mode | not negative | setup -69.9 ps at SS in func, capture and mbist (crossbar to a partition's update unit); hold -95.3 ps at SS and -77.4 ps at FF in those modes, -17.8 and -14.2 ps in shift (miss) | `make timing-flat` on the final databases, R11 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | 4.75% on the first mesh (R11); 1.85% on the present one (R12, power and IR run again with the partition's report in place), 2.17% with the partition's 0.32% | top `signoff run`, `make ir-sum` |
-| Routing, DRC, LVS | clean | both levels routed without router violation; DRC and LVS pass at both levels (the top's LVS since its new mesh) | R09, R11, R12 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | setup +41.5 ps in, +429.2 ps out; hold -1.9 ps out at FF (miss) | `make ports-600ps` on the routed top, R10 |
-| Channels between the partitions | at most 12 um | 12.94 um (miss) | `make final-checks` |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 520.9 ps and 149.2 ps at SS, 334.1 ps and 99.6 ps at FF (skew at SS a miss; R11: 746 and 361 ps) | `make timing-flat` on the final databases, R16 |
+| Flat timing, whole block, every mode | not negative | setup -23.2 ps at SS in func, capture and mbist (the top's own ingress and crossbar paths); hold +0.4 ps at SS and -0.9 ps at FF; shift setup +376.4 ps, shift hold +5.5 ps at SS and -0.9 ps at FF (miss; R11: -69.9 and -95.3 ps) | `make timing-flat` on the final databases, R16 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | 1.86% (worst rail) on the rebuilt top; 2.16% summed with the partition's 0.30%, 2.70% at 1.25 times the power against 3.0% | top `signoff run` and `make ir-sum`, R16 |
+| Routing, DRC, LVS | clean | both levels routed without router violation; DRC and LVS pass at both levels | partition R15, top R16 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -97.4 ps at SS, output hold -70.1 ps at FF, with the engine's registers at 452.3 ps against the neighbour's 600 ps (miss; R10: -1.9 ps) | `make ports-600ps` on the routed top, R16 |
+| Channels between the partitions | at most 12 um | 11.83 um (R10: 12.94 um) | `make final-checks`, R16 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
 per partition and 43,750 at the top, about 206,000 in all (4 x 40,569 +
@@ -100,7 +103,7 @@ section 3.4 (`make unit-cells`).
 
 Closed:
 
-* Specification, interface, design review (DR-01 to DR-15), test
+* Specification, interface, design review (DR-01 to DR-17), test
   description, integration notes and the test access description
   (chains, lockup latches, wrapper and TAP registers, BIST procedure) in
   `doc/`.
@@ -149,45 +152,76 @@ Also closed, since R11:
   and all 30 of its boundary cells survive synthesis. The level stays
   in the dispatcher.
 * The top's crossings, listed in its configuration (synchronizers, the
-  reset, the partitions' wrapper outputs, and the BIST status, which is
-  listed as other with its reason).
+  reset, the partitions' wrapper outputs and the BIST status).
+
+Also closed, in runs R13 to R16:
+
+* The partition's electrical and clock-slew misses and its 105
+  unbuffered ports, by a scripted ECO stage on its routed database
+  (`make eco-partition`, R15), which its sign-off run then passed.
+* The top's macros check: the top is built on the finished partition's
+  hand-off abstract and views (R16).
+* The top's 36 unbuffered ports: every signal port gets a buffer at
+  placement (R16).
+* The whole block's insertion delay: 520.9 ps at SS and 334.1 ps at FF
+  against 600 ps, with a clock trunk of the top's own up the spine and
+  its branches balanced to the partitions' registers (R16).
+* Channels between the partitions: 11.83 um, the die's rounding now in
+  its north margin (R16).
+* Port-register skew at the top, which the `clocks` check now passes
+  (R11: 70.5 ps against 55.6 ps).
+* The top's IR drop on the rebuilt top: 1.86% against 2.0%, 2.16%
+  summed with the partition's against 2.4% (`make ir-sum`, R16).
+* A BIST request held through a core reset: the test of a core reset in
+  mid-BIST, as first written, failed on the RTL before the change and
+  passes after it, with the clear-then-set that the interface now gives.
+* The BIST done flags are registered ahead of their synchronizer, and
+  the crossing entries name a synchronizer (not yet checked by sign-off
+  on a layout of the new RTL).
+* A fresh review of the changed partition interface (DR-16, DR-17): the
+  response inputs got their own 650 ps budget, and the specification's
+  unit table was corrected.
+* The partition's pre-route stages for its next build (R13, estimated at
+  the tree stage): a port-buffer stage, a scan-enable tree under its
+  slew limit in the constraints, a clock tree whose latest register is
+  at 320.5 ps.
+* Mutants: 27 of 30 and 19 of 20 at the top with new checks; the
+  survivors that remain are listed with reasons in the test description.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* Whole-block clock tree: 746 ps of insertion and 361 ps of skew at SS
-  on the final databases, because the top's tree delays its own
-  registers and the bank SRAMs behind delay buffers to meet the
-  partitions' internal latency. Flat timing misses setup by 70 ps and
-  hold by 95 ps; the top's own timing, which reads the partition's
-  Liberty, sees -34.3 ps and -30.6 ps, and port skew 70.5 ps against
-  55.6. The top must be placed and routed again with a reworked tree,
-  on the partition's hand-off abstract (the macros check still fails on
-  the clock-tree abstract that R10 used).
-* The partition's sign-off misses: clock slew at TT (28 pins at 76 ps against 60),
-  scan enable slew (80 pins at 0.458 ns against 0.32 ns) and 105
-  unbuffered input ports, for an ECO on the routed partition.
-* The top's electrical misses: 5 nets over the slew limit and 36
-  unbuffered ports.
-* Partition clock tree: 353 ps against its 300 ps share.
+* The partition's setup: -3.5 ps at SS on three endpoints after the
+  setup round (`make eco-setup-partition`), whose own extraction read
+  +10.4 ps. A round with a larger margin and no hold repair takes about
+  three hours and was not run. The top's `levels` check stays open with
+  it, and the top was finished on the partition of the first stage.
+* The top's own timing: setup -23.2 ps at SS on 14 endpoints (ingress
+  panel outputs, bank 3 crossbar queue) and hold -0.9 ps at FF on three
+  descriptor-table address pins, and 39 pins over the slew limit (placement
+  repair buffers, and the TAP register's `trst_n` tree at TT and FF). They
+  need a scripted ECO on the routed top.
+* Whole-block skew: 149.2 ps at SS against 100, from the partitions' own
+  registers (about 140 ps spread at SS). The partition's new tree (R13)
+  is estimated at 66 ps and is not yet routed.
+* Stream ports against the chip's 600 ps clock (DR-14): input setup
+  -97.4 ps and output hold -70.1 ps, because the engine's registers now
+  arrive at 452 ps, not near the neighbour's 600 ps. Moving the whole
+  tree about 80 ps later stays within the 600 ps cap and would bring both
+  near zero; it was not tried.
+* Partition clock tree: 353 ps against its 300 ps share in the routed
+  partition (R09); 320.5 ps estimated for the next build (R13).
 * Scan balance: top chains at 106.2% of the 40-chain mean, against 105%
-  (R05). The crossbar's response registers now sit in the partitions,
-  which brings the top to 7,131 flops and each partition to 6,807 at
-  synthesis (103.8%), to be confirmed by the next scan stitch of both
-  levels.
-* Channels between the partitions: 12.94 um against 12.
-* Stream ports against the chip's 600 ps clock (DR-14): hold -1.9 ps.
+  (R16, RTL of 0dd5cfe). The crossbar's response registers now sit in
+  the partitions, which brings the top to 7,131 flops and each partition
+  to 6,807 at synthesis (103.8%), to be confirmed by the next scan
+  stitch of both levels.
 * `make signoff` has targets for every step but has not yet been run in
   one go from a clean checkout; the runs above were made stage by stage.
-* Five RTL changes were made after the runs above, each for a finding
-  of those runs: the BIST done flags are ANDed into a `clk` register
-  ahead of the TCK synchronizer; the partition's copy of the BIST run
-  request has no reset, so that a request held through a core reset
-  restarts no engine; the partition's unused `test_mode` port is
-  removed; `dsp_desc` carries only the 30 bits that the partition reads;
-  and each partition's crossbar response register moved into the
-  partition. The routed databases of the runs above predate them, so
-  both levels must be built again. The TAP departs from IEEE 1149.1
-  where the test access description says so.
+  The partition's ECO stage alone took 3 h 12 min on 4 threads.
+* Both levels must be built again from the RTL of commit 2941335, with
+  the partition's new pre-route stages; every layout figure above comes
+  from the RTL of commit 0dd5cfe. The TAP departs from IEEE 1149.1 where
+  the test access description says so.
 
 ## Layout of the repository
 
