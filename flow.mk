@@ -145,10 +145,10 @@ finish-partition: eco-setup-partition
 # its own.
 views-partition: cts-partition
 	$(STAGE) --name views-partition-slow --log $(PARTITION_DIR)/views_slow.log \
-	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/solve_partition.lef \
+	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/views/solve_partition.lef \
 	    $(foreach file,$(PARTITION_DIR)/4_cts.odb flow/scripts/views.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
-	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/solve_partition.lef \
+	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/views/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name views-partition-fast --log $(PARTITION_DIR)/views_fast.log \
 	    --output $(PARTITION_DIR)/views/solve_partition_fast.lib \
@@ -199,13 +199,19 @@ synth-top: synth-partition
 	           cp $(call orfs_reports,sptrsv_engine)/synth_stat.txt $(ENGINE_DIR)/synth_stat.txt && \
 	           cp $(call orfs_objects,sptrsv_engine)/vars.tcl $(ENGINE_DIR)/vars.tcl'
 
-# The top is built against the finished partition's hand-off abstract and
-# views, which sign-off compares with the layout. The abstract of the
-# clock-tree stage differs from it in its obstructions.
-ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR))
-VIEW_FILES   := $(addprefix $(PARTITION_DIR)/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
+# The top is placed, clocked and routed against the partition's views of
+# its clock-tree stage, so that both levels route side by side. The pins
+# are the floorplan's, and the supply grid's via stacks already occupy
+# M1 to M6, so this abstract obstructs the same layers over the core as
+# the finished one. The Liberty views carry the tree's estimated latency,
+# not the routed one. The finish stage, the hand-off and sign-off read
+# the finished partition's views.
+ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR)/views)
+VIEW_FILES   := $(addprefix $(PARTITION_DIR)/views/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
+FINAL_VIEWS  := PARTITION_VIEWS=$(abspath $(PARTITION_DIR))
+FINAL_VIEW_FILES := $(addprefix $(PARTITION_DIR)/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
 
-place-top: synth-top handoff-partition
+place-top: synth-top views-partition
 	$(STAGE) --name floorplan-top --log $(ENGINE_DIR)/floorplan.log \
 	    --output $(ENGINE_DIR)/floorplan.odb \
 	    $(foreach file,$(ENGINE_DIR)/1_synth.v $(ENGINE_DIR)/vars.tcl $(VIEW_FILES) $(STAGE_TCL) flow/scripts/floorplan_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
@@ -262,7 +268,7 @@ finish-top: grid-top handoff-partition
 	    --output $(ENGINE_DIR)/6_final.odb --output $(ENGINE_DIR)/6_final.def \
 	    --output $(ENGINE_DIR)/6_final.v --output $(ENGINE_DIR)/6_final.gds --output $(ENGINE_DIR)/6_final.spef \
 	    $(foreach file,$(ENGINE_DIR)/5_grid.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
-	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_grid.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
+	    $(call stage_env,sptrsv_engine) $(FINAL_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_grid.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(ENGINE_DIR)/6_final.def OUTPUT_NETLIST=$(ENGINE_DIR)/6_final.v OUTPUT_GDS=$(ENGINE_DIR)/6_final.gds \
 	    OUTPUT_SPEF=$(ENGINE_DIR)/6_final.spef \
 	    PARTITION_LEF=$(PARTITION_DIR)/solve_partition.lef PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
@@ -312,7 +318,7 @@ ci-flow: place-partition check-floorplan-selftest
 PORTS_DB ?= $(ENGINE_DIR)/4_cts.odb
 
 ports-600ps:
-	$(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
+	$(call stage_env,sptrsv_engine) $(FINAL_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
 	    $(OPENROAD) scripts/flow/ports_600ps.tcl
 
 # ======================================================================

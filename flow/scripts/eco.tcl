@@ -429,15 +429,23 @@ puts "rerouted nets: [dict size $rerouted]"
 # Routing
 # ======================================================================
 
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+# A database that needs no edit passes through unrouted: the detailed
+# router would otherwise search the whole partition for an hour or more.
+if {[dict size $rerouted] == 0} {
+    puts "no net changed: the routed database passes through"
+    set attempt_limit 0
+} else {
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+    set attempt_limit 4
+}
 
 # The router stops on a pin left without access (DRT-1231), also on a
 # net that kept its wires, and names the pin only in its log. The nets
 # of that cell and of its row neighbours are routed again, and the router
 # starts over.
 set retried {}
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$attempt <= $attempt_limit} {incr attempt} {
     if {![catch {detailed_route \
             -output_drc           $::env(REPORT_DIR)/eco_drc.rpt \
             -drc_report_iter_step 5 \

@@ -45,9 +45,12 @@ set_global_routing_layer_adjustment M4-$top_layer 0.15
 global_route -start_incremental
 
 # The margin covers the difference between the repair's estimate of the
-# new wires and their extraction.
-repair_timing -setup -setup_margin 10 -skip_gate_cloning
-repair_timing -hold -hold_margin 12
+# new wires and their extraction: with 10 ps the round of run R15 read
+# +10.4 ps and sign-off -3.5 ps. Hold is repaired only where it misses,
+# since the 12 ps margin of R15 added 90 buffers and 1,289 rerouted nets
+# to a partition whose hold then stood at +11 ps.
+repair_timing -setup -setup_margin 25 -skip_gate_cloning
+repair_timing -hold -hold_margin 0
 
 set changed [place_changes]
 puts "changed instances: [llength $changed]"
@@ -57,9 +60,14 @@ release_wires $changed
 # Routing
 # ======================================================================
 
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORT_DIR)/congestion_eco_setup.rpt
-route_changes $::env(REPORT_DIR)/eco_setup_drc.rpt $::env(ECO_LOG)
+# A database that needs no edit passes through unrouted
+if {[dict size $::rerouted] == 0} {
+    puts "no net changed: the routed database passes through"
+} else {
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORT_DIR)/congestion_eco_setup.rpt
+    route_changes $::env(REPORT_DIR)/eco_setup_drc.rpt $::env(ECO_LOG)
+}
 
 write_db $::env(OUTPUT_DB)
 

@@ -57,8 +57,11 @@ set_placement_padding -global -left 1 -right 1
 # (GRT-0228, run R09), so the design is routed again in full instead.
 # Extraction read up to 10% more slew than the global-route estimate on
 # repair buffers (run R11), so slew is repaired with that margin.
+# Sign-off read setup 14 ps worse than an estimate of the same kind on
+# the partition (run R15: +10.4 ps estimated, -3.5 ps signed off), so
+# setup is repaired with a margin of 15 ps.
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 12
 detailed_placement
 global_route \
