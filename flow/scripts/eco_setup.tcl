@@ -49,8 +49,14 @@ global_route -start_incremental
 # +10.4 ps and sign-off -3.5 ps. Hold is repaired only where it misses,
 # since the 12 ps margin of R15 added 90 buffers and 1,289 rerouted nets
 # to a partition whose hold then stood at +11 ps.
-repair_timing -setup -setup_margin 25 -skip_gate_cloning
-repair_timing -hold -hold_margin 0
+# Sign-off read 14 ps less than this session (run R15), so a database
+# with at least 15 ps of setup slack and no hold miss is left as it is.
+if {[sta::worst_slack -max] < 15.0} {
+    repair_timing -setup -setup_margin 25 -skip_gate_cloning
+}
+if {[sta::worst_slack -min] < 0.0} {
+    repair_timing -hold -hold_margin 0
+}
 
 set changed [place_changes]
 puts "changed instances: [llength $changed]"
