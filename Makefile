@@ -13,7 +13,7 @@ TOP       := sptrsv_engine
 PARTITION := solve_partition
 
 .PHONY: all ci bench mutants coverage early unit mbist-fault cases xprop xprop-netlist xprop-netlist-selftest \
-        signoff signoff-checks clean
+        proof signoff signoff-checks clean
 
 all: place-partition
 
@@ -65,6 +65,29 @@ xprop-netlist-selftest:
 	else \
 	    grep FAIL build/xprop_netlist_selftest.log; echo "xprop rejected the bad netlist as expected"; \
 	fi
+
+# ---------------------------------------------------------------- proofs
+# Run outside CI. The early_load task is a spine that decides a header
+# before the packet ahead has been pushed, so it must end in a
+# counterexample (sby status 2). The loading order proof rests on the
+# finish latency proof. Each proof stops after an hour, and an undecided
+# proof fails the target.
+PROOF_BUILD ?= build/proof
+
+proof:
+	@mkdir -p $(PROOF_BUILD)
+	@sby -f --prefix $(PROOF_BUILD)/panel_order tests/formal/panel_order.sby early_load \
+	    > $(PROOF_BUILD)/panel_order_early_load.log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ]; then \
+	    tail -n 5 $(PROOF_BUILD)/panel_order_early_load.log; \
+	    echo "proof: early_load ended with status $$status, not a counterexample"; exit 1; \
+	fi; \
+	grep "failed assertion" $(PROOF_BUILD)/panel_order_early_load.log; \
+	echo "proof: the early-loading spine breaks the loading order, as expected"
+	@failed=0; \
+	sby -f -d $(PROOF_BUILD)/done_latency tests/formal/done_latency.sby || failed=1; \
+	sby -f --prefix $(PROOF_BUILD)/panel_order tests/formal/panel_order.sby prove || failed=1; \
+	exit $$failed
 
 # ---------------------------------------------------------------- CI
 ci:
