@@ -69,9 +69,8 @@ xprop-netlist-selftest:
 # ---------------------------------------------------------------- proofs
 # Run outside CI. The early_load task is a spine that decides a header
 # before the packet ahead has been pushed, so it must end in a
-# counterexample (sby status 2). The loading order proof rests on the
-# finish latency proof. Each proof stops after an hour, and an undecided
-# proof fails the target.
+# counterexample (sby status 2). The proof stops after an hour, and an
+# undecided proof fails the target.
 PROOF_BUILD ?= build/proof
 
 proof:
@@ -84,10 +83,7 @@ proof:
 	fi; \
 	grep "failed assertion" $(PROOF_BUILD)/panel_order_early_load.log; \
 	echo "proof: the early-loading spine breaks the loading order, as expected"
-	@failed=0; \
-	sby -f -d $(PROOF_BUILD)/done_latency tests/formal/done_latency.sby || failed=1; \
-	sby -f --prefix $(PROOF_BUILD)/panel_order tests/formal/panel_order.sby prove || failed=1; \
-	exit $$failed
+	sby -f --prefix $(PROOF_BUILD)/panel_order tests/formal/panel_order.sby prove
 
 # ---------------------------------------------------------------- CI
 ci:

@@ -221,10 +221,8 @@ module panel_order
   // Partition: sequencer and panel buffer
   // ====================================================================
 
-  // The update unit is left out, so its side of the sequencer is free but
-  // for one rule, proved on the whole partition by the finish latency
-  // proof: a slot finishes no sooner than eight cycles after its last
-  // row-index map read.
+  // The update unit is left out, so its side of the sequencer is free and
+  // a slot may finish at any time after its work is issued.
   logic        reset_n = 1'b0;
   logic        load_valid;
   logic        load_slot;
@@ -320,29 +318,6 @@ module panel_order
     .bist_expect   (1'b0),
     .bist_mismatch (bist_mismatch)
   );
-
-  // map read age per slot
-  logic [3:0] map_age [2];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (!reset_n) begin
-        map_age[s] <= 4'd15;
-      end else if (map_read && issue_slot == s[0]) begin
-        map_age[s] <= 4'd0;
-      end else if (map_age[s] != 4'd15) begin
-        map_age[s] <= map_age[s] + 4'd1;
-      end
-    end
-  end
-
-  // finish latency rule
-  always_comb begin
-    if (spine_rst_n && reset_n) begin
-      assume (!(dsp_done && map_read && (issue_slot == dsp_done_slot)));
-      assume (!(dsp_done && (map_age[dsp_done_slot] < 4'd7)));
-    end
-  end
 
   // ====================================================================
   // Properties
