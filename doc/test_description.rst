@@ -197,6 +197,20 @@ coupling cell. The mutants that no run catches are
 listed below with the reason. None of them is removed by a change of the
 design.
 
+The figures below are from the partition's check, run as ``signoff run
+signoff/solve_partition.toml --only lock,design,bench,mutants --out
+build/signoff_mutants_partition -j2``. The top's check was not repeated,
+because no bench run changed.
+
+=======  ========  ===========================================================
+Draw     Caught    Survivors
+=======  ========  ===========================================================
+all      26 of 30  ``clock_gate.sv`` line 13, ``sram_256x64.sv`` line 36,
+                   ``panel_buffer.sv`` lines 181 and 182
+control  17 of 20  ``panel_buffer.sv`` lines 125 and 131,
+                   ``supernode_sequencer.sv`` line 472
+=======  ========  ===========================================================
+
 5.2 Mutants that change no port
 -------------------------------
 
@@ -246,14 +260,129 @@ run reaches it. They stay listed as survivors.
 ==========================================  ==============================================================
 Mutant                                      Reason
 ==========================================  ==============================================================
-``panel_buffer.sv`` lines 125, 131, 181     Each acts only when a LOAD reaches the panel buffer while the
-and 182 (loading order and ready):          previous panel's half-beats are still arriving. The spine holds
-slot written at a queued LOAD, LOAD in the  a partition's half-beats while its LOAD is pending and sends the
-cycle of a panel's end, held index          rest at one a cycle. The index queue can stop a partition only
-half-beat in ready, panel end in ready      until one entry drains, at most four cycles after the panel's
-                                            last index half-beat, and every panel has at least twice as
-                                            many value half-beats as index half-beats. Random panel mixes
-                                            built to fill the index queue did not reach the case. It is
-                                            believed unreachable from the block ports but has not been
-                                            proved.
+``panel_buffer.sv`` lines 125, 131, 181     Lines 125 and 131 act only when a LOAD reaches the panel buffer
+and 182 (loading order and ready):          while the panel ahead still has a half-beat to come, line 182
+slot written at a queued LOAD, LOAD in the  only when a half-beat is taken in the cycle in which the last
+cycle of a panel's end, held index          half-beat of the panel ahead is used, and line 181 only when a
+half-beat in ready, panel end in ready      half-beat that waits for its LOAD is an index half-beat and the
+                                            index queue will hold seven entries. The loading order proof of
+                                            section 5.4 is undecided, so these mutants are believed
+                                            unreachable from the block ports but are not proved so.
 ==========================================  ==============================================================
+
+The spine decides the next LOAD for a partition only after the packet
+ahead has been pushed, only while the partition has a free slot, and
+holds the partition's half-beats in the LOAD's transfer cycle. A LOAD
+then reaches the panel buffer three cycles after its decision, when at
+most one half-beat of the panel ahead is still in the spine, unless the
+index queue stalled the last half-beats. A free slot means that the
+queue holds entries of the panel ahead alone. A panel of n index
+half-beats has at least 2n - 1 value half-beats, which follow the index
+half-beats and pass only while the queue holds seven entries or fewer,
+and the queue never grows during them. The queue therefore cannot stall
+the last two half-beats of a panel. It holds seven entries or fewer once
+a panel is in, and its row-index map writes have stopped only while the
+other slot is solving. That slot must finish before the next LOAD is
+decided, and the LOAD reaches the panel buffer at least seven cycles
+after the slot's last map read. The queue drains one entry every four
+cycles, so it holds six entries or fewer when a half-beat waits for its
+LOAD. This is the argument that the proof is meant to check.
+
+The runs were measured for these cases with a monitor in a copy of the
+panel buffer that was not kept. In all twelve runs a LOAD reached the
+panel buffer at least two cycles after the last half-beat of the panel
+ahead had been used, and every half-beat that waited for its LOAD met an
+empty index queue. A directed case of forty one-column panels of two to
+five rows, and of one-column panels of up to 256 rows mixed with small
+ones, kept the same two-cycle margin and at most two queue entries at a
+waiting half-beat, so it was not added as a run.
+
+*Interface*, section 9 lets a spine send a LOAD while the panel ahead is
+still arriving, and the loading order of the panel buffer is built for
+it. Only the present spine never does so. A bench that drives the
+partition's own ports would reach these mutants, and a spine that
+decides headers earlier (for example with a deeper panel buffer per
+partition) would make them reachable with no run to catch them.
+
+5.4 Loading order proof
+-----------------------
+
+``make proof`` runs the loading order proof with SymbiYosys and the PDR
+engine of ABC. Its model holds the RTL of the panel buffer and the
+supernode sequencer of one partition, fed by the spine's own panel
+buffer (``spine_skid``) with its hold of half-beats during a LOAD's
+transfer. The ingress and the dispatcher are reduced to the rules listed
+below, each of which the spine RTL keeps, and every other choice of the
+host is free in every cycle.
+
+=============================================  ===================================================
+Rule of the model                              Where the spine keeps it
+=============================================  ===================================================
+A LOAD is decided only after the last          The ingress decides a header only in its header
+half-beat of the packet ahead has been         state, which it enters after the packet's last
+pushed, at least four cycles after the         beat. The partition choice is registered from the
+previous LOAD's transfer, with no message      previous cycle and excludes a partition with a
+valid and a free slot.                         message valid or a LOAD in its two tracking cycles.
+A slot is free again three cycles after its    The dispatcher registers ``dsp_done``, clears the
+``dsp_done`` pulse.                            slot mirror in the next cycle and then registers
+                                               the partition choice.
+A panel has ceil((h - w) / 8) index            The dispatcher's table entry, from a valid
+half-beats and then ceil(V / 4) value          descriptor (1 <= w <= 32, w <= h <= 256,
+half-beats, pushed from the cycle after its    V <= 1024).
+LOAD is decided, at most one a cycle.
+A START may be sent whenever no message is     Wider than the dispatcher, which starts only
+valid, from three cycles after a LOAD.         loaded slots of the current level.
+=============================================  ===================================================
+
+The update unit is left out, so the sequencer's inputs from it (read and
+write takes, responses, accepts, credits and x broadcasts) are free, and
+a slot may finish at any time after its work is issued. The model starts
+from a reset of three cycles, with every register that has no reset
+(such as the loading order) at an arbitrary value, and takes no later
+reset, which returns both sides to such a state. The wrapper is in
+bypass, the BIST idle and scan off. The SRAM macros hold no data, since
+their read data reaches no property, and the clock gates are the cell
+model, which needs the multiclock mode of SymbiYosys.
+
+The properties are listed below, each for every cycle after reset.
+
+=================================================  ===========================
+Property                                           Mutants it answers
+=================================================  ===========================
+No LOAD reaches the panel buffer while its         lines 125 and 131
+loading order is not empty.
+No half-beat is taken in the cycle in which the    line 182
+last half-beat of a panel is used.
+A half-beat that waits for its LOAD is not an      line 181
+index half-beat while the index queue will hold
+seven or more entries.
+Every LOAD finds a free slot in the sequencer.     a check of the model
+=================================================  ===========================
+
+The proof is seen to fail on a bad input. Its ``early_load`` task gives
+the model a spine that decides the next header before the packet ahead
+has been pushed, and ABC's BMC finds a LOAD reaching the panel buffer
+with one panel in its loading order at step 23 (11 cycles after the
+start), while the panel ahead still has value half-beats to come.
+``make proof`` fails unless that task ends in a counterexample.
+
+The results are listed below. An undecided proof is not a pass, so the
+mutants of section 5.3 stay survivors, and ``make proof`` fails and
+stands on the pending list.
+
+========================  ===========  ==========================================================
+Task                      Engine       Result
+========================  ===========  ==========================================================
+``early_load``            ABC bmc3     counterexample at step 23, in 7 s
+``prove``, four           ABC pdr      undecided: no counterexample up to frame 32 (about 16
+properties                             cycles after the start), stopped by hand after 23 minutes
+========================  ===========  ==========================================================
+
+Three other forms of the model were tried and were also undecided: the
+whole ``solve_partition`` behind the same spine rules (12 minutes, frame
+31), the present model with a rule that a slot finishes no sooner than
+eight cycles after its last row-index map read (25 minutes, frame 30),
+and the first property alone (20 minutes, frame 22). The proof needs a
+counting invariant over the spine's beat counters, the index queue and
+the slot states, which PDR did not find in that time. No run of one hour,
+the limit that ``make proof`` sets, has been made.

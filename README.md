@@ -72,7 +72,7 @@ The table gives each target of the specification against what was measured.
 | Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -23.2 ps at SS (14 endpoints), hold -0.9 ps at FF (3 endpoints) (miss; R11: -34.3 and -30.6 ps) | top `signoff run`, R16 |
 | Top power at the workload | (none) | 211.8 mW, partitions included | top `signoff run`, R16 |
 | Partition power and static IR drop | 0.4% | 39.3 mW, 0.32% | partition `signoff run`, R09 |
-| Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description | partition `signoff --only mutants` |
+| Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
 | SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
 | Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss); 103.8% from the synthesis flop counts since the response registers moved into the partitions, not yet stitched | `make chain-list` on the final netlists (R14), `check_floorplan.py` |
@@ -246,8 +246,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 KLayout, Verilator 5, Icarus Verilog 13, Python 3 and GNU Make.
-`make model` also needs Rumur (Debian package `rumur`), which CI does not
-run.
+`make model` also needs Rumur (Debian package `rumur`), and `make proof`
+SymbiYosys with ABC; CI runs neither.
 
 ## Tests
 
@@ -261,4 +261,5 @@ levels. It ends with a line `N passed, N failed`.
 Other targets: `make handoff`, `make unit-cells`, `make model`, `make
 place-partition`, `make place-top`, `make check-chains`, `make
 shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
-`model/workloads.py`).
+`model/workloads.py`), `make proof` (the panel loading order proof, at
+present undecided).
