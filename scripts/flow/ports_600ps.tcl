@@ -16,6 +16,10 @@ if {[info exists ::env(SPEF_SLOW)]} {
     read_spef -corner slow $::env(SPEF_SLOW)
     read_spef -corner fast $::env(SPEF_FAST)
 } else {
+    # Clock nets get wire parasitics only once the clocks are propagated,
+    # and the tree stage estimates them on M5
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
