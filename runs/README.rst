@@ -8,7 +8,7 @@ Runs
 
 Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
-estimated wires. R06 to R08 and R13 are after the clock tree or global route, and R09 and R10
+estimated wires. R06 to R08, R13 and R17 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
 the implementation constraints. R11, R12, R15 and R16 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
@@ -34,6 +34,7 @@ R13    partition, clock tree            0dd5cfe     +5.1       0           +11.8
 R14    both, final netlist tests       0dd5cfe     n/a        n/a         n/a         n/a       n/a    n/a
 R15    partition, ECO, full sign-off   0dd5cfe     -3.5       -5.6        +11.0       n/a       0      n/a
 R16    top, rebuilt, full sign-off     0dd5cfe     -23.2      -120.4      -0.9        0         0      50,040
+R17    top, clock tree, stream ports   c80b1a7     +0.4       0           +12.0       n/a       n/a    n/a
 =====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
 
 Each run has a record in this folder, named after its number. The
