@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -32,6 +32,13 @@ mbist-fault:
 
 cases:
 	$(PYTHON) model/workloads.py --out tests/cases
+	$(PYTHON) tests/partition/case.py --out tests/cases/partition.hex
+
+# One partition driven at its own ports, including LOADs that reach it
+# while the panel ahead is still arriving, which the spine never sends.
+# The runs must also fail once with one expected value wrong.
+partition-bench:
+	$(PYTHON) tests/partition/run.py --build build/partition
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
