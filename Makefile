@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -39,6 +39,12 @@ cases:
 # The runs must also fail once with one expected value wrong.
 partition-bench:
 	$(PYTHON) tests/partition/run.py --build build/partition
+
+# The loading order mutants of the panel buffer, each applied to its own
+# copy of the RTL in the build folder and run on the partition bench.
+# The target fails while any of them survives.
+partition-mutants:
+	$(PYTHON) tests/partition/mutants.py --build build/partition_mutants
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
