@@ -18,6 +18,7 @@ FUNCTION_LANE = [
     ("signoff-top-function", "signoff run signoff/sptrsv_engine.toml --only lock,design,bench,mutants"),
     ("signoff-partition-function", "signoff run signoff/solve_partition.toml --only lock,design,bench"),
     ("arith-unit", "make unit"),
+    ("partition-bench", "make partition-bench"),
     ("mbist-fault", "make mbist-fault"),
     ("xprop-reset", "make xprop"),
     ("signoff-top-coverage", "signoff run signoff/sptrsv_engine.toml --only lock,design,coverage"),
