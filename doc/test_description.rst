@@ -299,10 +299,46 @@ waiting half-beat, so it was not added as a run.
 
 *Interface*, section 9 lets a spine send a LOAD while the panel ahead is
 still arriving, and the loading order of the panel buffer is built for
-it. Only the present spine never does so. A bench that drives the
-partition's own ports would reach these mutants, and a spine that
-decides headers earlier (for example with a deeper panel buffer per
-partition) would make them reachable with no run to catch them.
+it. Only the present spine never does so. The partition bench of section
+5.5 sends such LOADs at the partition's own ports. ``make
+partition-mutants`` applies each of the four mutants to a copy of the
+RTL in the build folder and runs that bench on it. The results of one
+such run, which took 1 min 58 s on two cores, are listed below.
+
+============  ==============  ===================================================
+Mutant        Partition       First failure in run 1
+              bench
+============  ==============  ===================================================
+line 125      caught, runs    x write of row 125 with a wrong value, cycle 1,524
+              1, 2 and 3
+line 131      caught, runs    accumulate of row 5103 with a wrong value, cycle 24
+              1, 2 and 3
+line 181      survives        none
+line 182      caught, runs    accumulate of row 0 that matches no supernode in a
+              1, 2 and 3      slot, cycle 63
+============  ==============  ===================================================
+
+Line 181 acts only when an index half-beat waits for its LOAD while the
+index queue will hold seven entries. That LOAD needs a free slot, so the
+supernode in the other slot must have finished. Its ``dsp_done`` came at
+least 12 cycles after its last row-index map read in every run of the
+bench, because the read, the lanes and the accumulate requests form a
+pipeline that stalls only lengthen. The earliest LOAD that the interface
+allows, in the cycle before that pulse, then reaches the panel buffer 13
+cycles after the read. No slot reads the map in those cycles, so the
+queue writes 13 map words and loses at least three entries. It held
+seven entries or fewer when the last value half-beat of the panel ahead
+passed and has not grown since, so at most four remain. In the three
+runs, the 165 index half-beats that waited for their LOAD met at most two
+entries. Line 181 is therefore believed unreachable at the partition's
+ports too, and ``make partition-mutants`` fails and stands on the
+pending list while it survives.
+
+The sign-off mutant check does not run the partition bench, so the
+figures of section 5.1 are unchanged. A spine that decides headers
+earlier (for example with a deeper panel buffer per partition) would
+reach lines 125, 131 and 182 from the block ports, where the partition
+bench is then the only run that catches them.
 
 5.4 Loading order proof
 -----------------------
@@ -386,3 +422,87 @@ and the first property alone (20 minutes, frame 22). The proof needs a
 counting invariant over the spine's beat counters, the index queue and
 the slot states, which PDR did not find in that time. No run of one hour,
 the limit that ``make proof`` sets, has been made.
+
+5.5 Partition bench
+-------------------
+
+``make partition-bench`` builds one ``solve_partition`` with Verilator
+and drives its ports as *Interface*, section 9 allows, with the bench as
+dispatcher, panel source and bank. Each LOAD is sent as soon as a slot is
+free, or once the panels ahead have no more than a set number of
+half-beats still to be transferred. A START follows each LOAD after a set
+delay, and half-beats follow from the cycle after their LOAD. The bench
+assigns slots by the rule of section 9.1 and drives every input at the
+falling clock edge, so a LOAD can be sent in the cycle of the
+``dsp_done`` pulse that frees its slot. Reads are answered in order, one
+a cycle, at least four cycles after their transfer, from a table of b.
+
+The case is written by ``make cases`` into ``tests/cases/partition.hex``,
+with the expected requests from the reference model. Its 84 supernodes
+are in the groups below.
+
+=====================================================  ===========  ======================
+Group                                                  Supernodes   LOAD
+=====================================================  ===========  ======================
+Smallest panels back to back (w up to 4, h up to 12,   14           as soon as a slot is
+one with w = h = 1 and no half-beats)                               free
+A small supernode, a panel of 40 to 138 rows, and a    45           0 to 6 half-beats
+panel whose LOAD comes before the long panel's end                  before the end
+A one-column supernode of 33 to 256 rows whose map     15           as soon as a slot is
+reads hold back the index queue, a one-column panel                 free, for the third
+of 65 to 129 rows, and a panel that waits for the                   in the cycle of a
+first supernode's slot                                              ``dsp_done``
+Panels of 1 to 32 columns, mixed                       10           0 to 3 half-beats
+                                                                    before the end
+=====================================================  ===========  ======================
+
+Every fourth panel repeats rows, and the unused places of the last index
+and value half-beats carry random bits. The checks are listed below.
+
+================================================  ==========================================
+Check                                             Rule
+================================================  ==========================================
+Every x write and accumulate equals, in value     *Interface*, sections 5.2 and 7.1
+and ``req_err``, the next expected request of
+its row for a supernode in a slot
+Every read names a started slot and a column of   *Interface*, section 9.3
+its supernode, with the row ``first`` plus the
+column, once per column
+``dsp_done`` names a busy slot whose supernode    *Interface*, section 9.1
+was started, read every column and had every
+request accepted
+The run ends within 200,000 cycles with every     watchdog
+supernode finished, and nothing is requested
+after the last
+================================================  ==========================================
+
+The runs and their results on the RTL are listed below. Run 1 has no
+gaps or stalls, so every LOAD comes at the distance from the panel end
+that the case sets. Runs 2 and 3 start from random register values and
+add gaps between half-beats, request stalls and slower reads.
+
+===  =====================================================  ======  =======================
+Run  Plusargs                                               Result  Cycles
+===  =====================================================  ======  =======================
+1    ``+seed=1``                                            pass    7,362
+2    ``+seed=2 +gaps=15 +stalls=10 +latency=3``, random     pass    7,870
+     start
+3    ``+seed=3 +gaps=5 +stalls=40 +latency=6``, random      pass    8,890
+     start
+===  =====================================================  ======  =======================
+
+In run 1, 19 LOADs were transferred ahead of the last half-beat of the
+panel before them, 7 with it, and 61 in the cycle of a ``dsp_done``. A
+probe in a copy of the bench, which was not kept, counted at the panel
+buffer 10 LOADs that arrived with the panel ahead in progress (4 for slot
+0 and 6 for slot 1), 9 in the cycle of that panel's end, 26 half-beats
+taken in the cycle of a panel's end, and 60 index half-beats that waited
+for their LOAD. The target then flips one bit of the first expected
+accumulate, and every run must fail, which all three do. Build and runs
+take about 28 s on two cores, and CI runs the target.
+
+The bench leaves out poisoned reads (``rsp_err``), resets during
+traffic, the wrapper, scan and the BIST, and the protocol errors that the
+partition ignores. It never sends a LOAD in the cycle before a
+``dsp_done``, which the interface allows, since it cannot foresee the
+pulse.
