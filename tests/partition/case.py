@@ -47,7 +47,8 @@ class PartitionModel(Engine):
         self.requests = []
 
     def _read(self, row):
-        return Value(self.bank[row])
+        value, poisoned = self.bank[row]
+        return Value(value, poisoned)
 
     def _write(self, row, value):
         self.requests.append((REQ_WRITE, row, value.bits, int(value.poisoned)))
@@ -165,11 +166,12 @@ def write_case(path, seed):
     supernodes = build(rng)
     lines = []
 
+    # One b value in 40 reads as uncorrectable and poisons what rests on it.
     bank = {}
     for node in supernodes:
         for row in range(node.first, node.first + node.width):
-            bank[row] = random_value(rng, 1.0)
-            lines.append(line(RECORD_BANK, row, bank[row]))
+            bank[row] = (random_value(rng, 1.0), int(rng.random() < 0.025))
+            lines.append(line(RECORD_BANK, row | (bank[row][1] << 13), bank[row][0]))
 
     model = PartitionModel(bank)
     for ident, node in enumerate(supernodes):

@@ -125,6 +125,7 @@ module partition_tb;
   logic         expect_used [RECORDS];
 
   logic [31:0]  bank_value [ROWS];
+  logic         bank_err   [ROWS];
 
   task automatic load_case(input string path);
     logic [63:0] control;
@@ -145,6 +146,7 @@ module partition_tb;
       case (kind)
         RECORD_BANK: begin
           bank_value[control[12:0]] = records[r][31:0];
+          bank_err[control[12:0]]   = control[13];
         end
         RECORD_SUPERNODE: begin
           node                   = node_count;
@@ -243,11 +245,13 @@ module partition_tb;
   int          response_due  [RESPONSES];
   logic [5:0]  response_tag  [RESPONSES];
   logic [31:0] response_data [RESPONSES];
+  logic        response_err  [RESPONSES];
 
   // figures
   int loads_ahead;
   int loads_at_end;
   int loads_at_done;
+  int loads_before_done;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -295,6 +299,9 @@ module partition_tb;
       fail($sformatf("LOAD of supernode %0d found no free slot", pending_load));
       pending_load = -1;
       return;
+    end
+    if (dsp_done && int'(dsp_done_slot) == slot) begin
+      loads_before_done = loads_before_done + 1;
     end
     slot_node[slot]              = pending_load;
     node_start_due[pending_load] = cycle + node_start_delay[pending_load];
@@ -372,6 +379,7 @@ module partition_tb;
     response_due[response_tail % RESPONSES]  = response_last_due;
     response_tag[response_tail % RESPONSES]  = req_tag;
     response_data[response_tail % RESPONSES] = bank_value[req_row];
+    response_err[response_tail % RESPONSES]  = bank_err[req_row];
     response_tail                            = response_tail + 1;
   endtask
 
@@ -395,11 +403,12 @@ module partition_tb;
         rsp_valid     = 1'b1;
         rsp_tag       = response_tag[response_head % RESPONSES];
         rsp_data      = response_data[response_head % RESPONSES];
-        rsp_err       = 1'b0;
+        rsp_err       = response_err[response_head % RESPONSES];
         response_head = response_head + 1;
       end else begin
         rsp_tag  = 6'($urandom);
         rsp_data = $urandom;
+        rsp_err  = 1'($urandom);
       end
 
       // bank requests
@@ -494,6 +503,7 @@ module partition_tb;
     loads_ahead       = 0;
     loads_at_end      = 0;
     loads_at_done     = 0;
+    loads_before_done = 0;
     slot_node[0]      = -1;
     slot_node[1]      = -1;
     pnl_taken         = 1'b0;
@@ -541,8 +551,10 @@ module partition_tb;
       fail("reads left without a response");
     end
 
-    $display("LOADs ahead of the last half-beat before them %0d, with it %0d, with a dsp_done %0d",
-             loads_ahead, loads_at_end, loads_at_done);
+    $display("LOADs ahead of the last half-beat before them %0d, with it %0d",
+             loads_ahead, loads_at_end);
+    $display("LOADs in the cycle of a dsp_done %0d, in the cycle before it %0d", loads_at_done,
+             loads_before_done);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
