@@ -303,7 +303,7 @@ it. Only the present spine never does so. The partition bench of section
 5.5 sends such LOADs at the partition's own ports. ``make
 partition-mutants`` applies each of the four mutants to a copy of the
 RTL in the build folder and runs that bench on it. The results of one
-such run, which took 1 min 58 s on two cores, are listed below.
+such run, which took 1 min 55 s on two cores, are listed below.
 
 ============  ==============  ===================================================
 Mutant        Partition       First failure in run 1
@@ -325,11 +325,11 @@ least 12 cycles after its last row-index map read in every run of the
 bench, because the read, the lanes and the accumulate requests form a
 pipeline that stalls only lengthen. The earliest LOAD that the interface
 allows, in the cycle before that pulse, then reaches the panel buffer 13
-cycles after the read. No slot reads the map in those cycles, so the
+cycles after the read, as one LOAD of run 2 did. No slot reads the map in those cycles, so the
 queue writes 13 map words and loses at least three entries. It held
 seven entries or fewer when the last value half-beat of the panel ahead
 passed and has not grown since, so at most four remain. In the three
-runs, the 165 index half-beats that waited for their LOAD met at most two
+runs, the 171 index half-beats that waited for their LOAD met at most two
 entries. Line 181 is therefore believed unreachable at the partition's
 ports too, and ``make partition-mutants`` fails and stands on the
 pending list while it survives.
@@ -435,7 +435,8 @@ delay, and half-beats follow from the cycle after their LOAD. The bench
 assigns slots by the rule of section 9.1 and drives every input at the
 falling clock edge, so a LOAD can be sent in the cycle of the
 ``dsp_done`` pulse that frees its slot. Reads are answered in order, one
-a cycle, at least four cycles after their transfer, from a table of b.
+a cycle, at least four cycles after their transfer, from a table of b
+in which one value in 40 reads as uncorrectable (``rsp_err``).
 
 The case is written by ``make cases`` into ``tests/cases/partition.hex``,
 with the expected requests from the reference model. Its 84 supernodes
@@ -485,14 +486,15 @@ add gaps between half-beats, request stalls and slower reads.
 Run  Plusargs                                               Result  Cycles
 ===  =====================================================  ======  =======================
 1    ``+seed=1``                                            pass    7,362
-2    ``+seed=2 +gaps=15 +stalls=10 +latency=3``, random     pass    7,870
+2    ``+seed=2 +gaps=15 +stalls=10 +latency=3``, random     pass    7,853
      start
-3    ``+seed=3 +gaps=5 +stalls=40 +latency=6``, random      pass    8,890
+3    ``+seed=3 +gaps=5 +stalls=40 +latency=6``, random      pass    8,794
      start
 ===  =====================================================  ======  =======================
 
 In run 1, 19 LOADs were transferred ahead of the last half-beat of the
-panel before them, 7 with it, and 61 in the cycle of a ``dsp_done``. A
+panel before them, 7 with it, 61 in the cycle of a ``dsp_done`` and one
+in the cycle before the ``dsp_done`` that freed its slot. A
 probe in a copy of the bench, which was not kept, counted at the panel
 buffer 10 LOADs that arrived with the panel ahead in progress (4 for slot
 0 and 6 for slot 1), 9 in the cycle of that panel's end, 26 half-beats
@@ -501,8 +503,7 @@ for their LOAD. The target then flips one bit of the first expected
 accumulate, and every run must fail, which all three do. Build and runs
 take about 28 s on two cores, and CI runs the target.
 
-The bench leaves out poisoned reads (``rsp_err``), resets during
-traffic, the wrapper, scan and the BIST, and the protocol errors that the
-partition ignores. It never sends a LOAD in the cycle before a
-``dsp_done``, which the interface allows, since it cannot foresee the
-pulse.
+The bench leaves out resets during traffic, the wrapper, scan and the
+BIST, and the protocol errors that the partition ignores. It cannot
+foresee a ``dsp_done`` pulse, so a LOAD in the cycle before one comes
+only by chance, once in each run.
