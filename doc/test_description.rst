@@ -325,14 +325,14 @@ least 12 cycles after its last row-index map read in every run of the
 bench, because the read, the lanes and the accumulate requests form a
 pipeline that stalls only lengthen. The earliest LOAD that the interface
 allows, in the cycle before that pulse, then reaches the panel buffer 13
-cycles after the read, as one LOAD of run 2 did. No slot reads the map in those cycles, so the
-queue writes 13 map words and loses at least three entries. It held
-seven entries or fewer when the last value half-beat of the panel ahead
-passed and has not grown since, so at most four remain. In the three
-runs, the 171 index half-beats that waited for their LOAD met at most two
-entries. Line 181 is therefore believed unreachable at the partition's
-ports too, and ``make partition-mutants`` fails and stands on the
-pending list while it survives.
+cycles after the read, as one LOAD of run 2 did. No slot reads the map
+in those cycles, so the queue writes 13 map words and loses at least
+three entries. It held seven entries or fewer when the last value
+half-beat of the panel ahead passed and has not grown since, so at most
+four remain. In the three runs, the 171 index half-beats that waited for
+their LOAD met at most two entries. Line 181 is therefore believed
+unreachable at the partition's ports too, and ``make partition-mutants``
+fails and stands on the pending list while it survives.
 
 The sign-off mutant check does not run the partition bench, so the
 figures of section 5.1 are unchanged. A spine that decides headers
