@@ -131,12 +131,17 @@ eco-setup-partition: eco-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_setup.spef \
 	    ECO_LOG=$(PARTITION_DIR)/eco_setup.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco_setup.tcl
 
+# The finish reads the setup round's database. A sign-off run ahead of
+# that round names an earlier stage's database here, with make's -o for
+# the stages it skips.
+PARTITION_ROUTED ?= $(PARTITION_DIR)/5_eco_setup.odb
+
 finish-partition: eco-setup-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
 	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
 	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds --output $(PARTITION_DIR)/6_final.spef \
-	    $(foreach file,$(PARTITION_DIR)/5_eco_setup.odb $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
+	    $(foreach file,$(PARTITION_ROUTED) $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_ROUTED) OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds OUTPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
 	    $(OPENROAD) flow/scripts/finish.tcl
 
