@@ -152,7 +152,7 @@ views-partition: cts-partition
 	$(STAGE) --name views-partition-slow --log $(PARTITION_DIR)/views_slow.log \
 	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/views/solve_partition.lef \
 	    $(foreach file,$(PARTITION_DIR)/4_cts.odb flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=slow VIEW_CLOCK_TREE=1 VIEW_OBSTRUCT_OUTLINE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/views/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name views-partition-fast --log $(PARTITION_DIR)/views_fast.log \
@@ -168,7 +168,7 @@ handoff-partition: finish-partition
 	    --output $(PARTITION_DIR)/solve_partition_slow.lib --output $(PARTITION_DIR)/solve_partition.lef \
 	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef flow/scripts/views.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
-	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 \
+	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 VIEW_OBSTRUCT_OUTLINE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-partition-fast --log $(PARTITION_DIR)/handoff_fast.log \
@@ -207,8 +207,8 @@ synth-top: synth-partition
 # The top is placed, clocked and routed against the partition's views of
 # its clock-tree stage, so that both levels route side by side. The pins
 # are the floorplan's, and the supply grid's via stacks already occupy
-# M1 to M6, so this abstract obstructs the same layers over the core as
-# the finished one. The Liberty views carry the tree's estimated latency,
+# M1 to M6, so this abstract obstructs the same layers as the finished
+# one, and over the same outline (views.tcl). The Liberty views carry the tree's estimated latency,
 # not the routed one. The finish stage, the hand-off and sign-off read
 # the finished partition's views.
 ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR)/views)

@@ -45,6 +45,25 @@ if {[info exists ::env(OUTPUT_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
 }
 
+# The bloated obstructions follow the routed shapes, so the abstract of
+# the clock-tree stage differed from the finished one by a 1 um strip at
+# two edges, and sign-off's macros check failed the top built on it (run
+# R19). Each obstruction is widened to the whole outline, which gives the
+# same abstract at every stage.
+if {[info exists ::env(OUTPUT_LEF)] && [info exists ::env(VIEW_OBSTRUCT_OUTLINE)]} {
+    set stream [open $::env(OUTPUT_LEF)]
+    set text [read $stream]
+    close $stream
+    regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height
+    set obstruction [string first "  OBS" $text]
+    set head [string range $text 0 [expr {$obstruction - 1}]]
+    set tail [string range $text $obstruction end]
+    regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ ;} $tail "RECT  0 0 $width $height ;" tail
+    set stream [open $::env(OUTPUT_LEF) w]
+    puts -nonewline $stream "$head$tail"
+    close $stream
+}
+
 # The top's abstract gives its M8 and M9 mesh as supply pins
 if {[info exists ::env(VIEW_SUPPLY_LAYERS)]} {
     source [file join [file dirname [info script]] supply_pins.tcl]
