@@ -86,6 +86,7 @@ class Netlist:
         self.driver = {}
         self.loads = {}
         self.alias = {}
+        self.branches = {}
         for statement in split_top_level(text, ";"):
             self._statement(" ".join(statement.split()))
         if self.module is None:
@@ -176,10 +177,8 @@ class Netlist:
 # Tracing
 # ======================================================================
 
-def clock_branch(netlist, net, cache):
-    """The clock gate that drives a clock net, or the root port, and the inversion on the way."""
-    if net in cache:
-        return cache[net]
+def clock_source(netlist, net):
+    """The clock gate or port that drives a clock net, and the inversion on the way."""
     inverted, current = 0, net
     while True:
         source = netlist.driver.get(netlist.alias.get(current, current))
@@ -187,12 +186,10 @@ def clock_branch(netlist, net, cache):
             raise TraceError(f"{netlist.module}: clock net {current} has no driver")
         kind, name, pin = source
         if kind == "port":
-            branch = name
-            break
+            return ("port", name), inverted
         cell = netlist.instances[name][0]
         if CLOCK_GATE.match(cell):
-            branch = netlist.pin_net(name, "GCLK")
-            break
+            return ("gate", name), inverted
         if BUFFER.match(cell):
             current = netlist.pin_net(name, "A")
         elif INVERTER.match(cell):
@@ -200,7 +197,61 @@ def clock_branch(netlist, net, cache):
             current = netlist.pin_net(name, "A")
         else:
             raise TraceError(f"{netlist.module}: clock net {net} passes {cell} {name}")
-    cache[net] = (branch, inverted)
+
+
+def buffered_source(netlist, net):
+    """The driver of a net, past any buffers."""
+    for _ in range(64):
+        source = netlist.driver.get(netlist.alias.get(net, net))
+        if source is None:
+            return ("net", net, None)
+        kind, name, pin = source
+        if kind == "port" or not BUFFER.match(netlist.instances[name][0]):
+            return source
+        net = netlist.pin_net(name, "A")
+    raise TraceError(f"{netlist.module}: net {net} passes more than 64 buffers")
+
+
+def gate_branches(netlist):
+    """Maps each clock gate output to one name for the gate and its copies."""
+    # The clock-tree stage copies a gate of many registers by location, with
+    # the same cell, enable, test enable and clock, and a suffixed output net.
+    # Copies are matched by those inputs, traced back past buffers, because
+    # the tree and the repair stages give each copy its own input nets.
+    keys = {}
+
+    def key(gate):
+        if gate not in keys:
+            keys[gate] = ("untraced", gate)
+            try:
+                (kind, name), inverted = clock_source(netlist, netlist.pin_net(gate, "CLK"))
+            except TraceError:
+                return keys[gate]
+            upstream = key(name) if kind == "gate" else ("port", name)
+            keys[gate] = (netlist.instances[gate][0],
+                          buffered_source(netlist, netlist.pin_net(gate, "ENA")),
+                          buffered_source(netlist, netlist.pin_net(gate, "SE")),
+                          upstream, inverted)
+        return keys[gate]
+
+    copies = {}
+    for gate, (cell, pins) in netlist.instances.items():
+        if CLOCK_GATE.match(cell):
+            copies.setdefault(key(gate), []).append(netlist.pin_net(gate, "GCLK"))
+    names = {}
+    for outputs in copies.values():
+        first = min(outputs, key=lambda output: (len(output), output))
+        for output in outputs:
+            names[output] = first
+    return names
+
+
+def clock_branch(netlist, net, cache):
+    """The net of the gate or port that clocks a pin, its branch name and the inversion on the way."""
+    if net not in cache:
+        (kind, name), inverted = clock_source(netlist, net)
+        clock = name if kind == "port" else netlist.pin_net(name, "GCLK")
+        cache[net] = (clock, netlist.branches.get(clock, clock), inverted)
     return cache[net]
 
 
@@ -247,11 +298,13 @@ def trace_back(netlist, start, stop_ports, clocks):
             clock = clock_branch(netlist, netlist.pin_net(name, "CLK"), clocks)
             if not reaches_port(netlist, netlist.pin_net(name, "SE"), "scan_en"):
                 raise TraceError(f"{netlist.module}: {name} has SE off scan_en")
-            elements.append({"kind": "flop", "instance": name, "cell": cell, "clock": clock[0], "inverted": clock[1]})
+            elements.append({"kind": "flop", "instance": name, "cell": cell, "clock": clock[0], "branch": clock[1],
+                             "inverted": clock[2]})
             net = netlist.pin_net(name, "SI")
         elif LATCH.match(cell):
             clock = clock_branch(netlist, netlist.pin_net(name, "CLK"), clocks)
-            elements.append({"kind": "latch", "instance": name, "cell": cell, "clock": clock[0], "inverted": clock[1]})
+            elements.append({"kind": "latch", "instance": name, "cell": cell, "clock": clock[0], "branch": clock[1],
+                             "inverted": clock[2]})
             net = netlist.pin_net(name, "D")
         elif BUFFER.match(cell):
             buffers += 1
@@ -263,7 +316,8 @@ def trace_back(netlist, start, stop_ports, clocks):
             chained = [each for each in inputs if not reaches_port(netlist, each, "scan_en")]
             if len(chained) != 1:
                 raise TraceError(f"{netlist.module}: gate {name} is not gated by scan_en")
-            elements.append({"kind": "gate", "instance": name, "cell": cell, "clock": None, "inverted": 0})
+            elements.append({"kind": "gate", "instance": name, "cell": cell, "clock": None, "branch": None,
+                             "inverted": 0})
             net = chained[0]
         elif re.match(r"TIE", cell):
             raise TraceError(f"{netlist.module}: chain ends at constant {name}")
@@ -314,7 +368,8 @@ def top_chains(netlist, partition):
             raise TraceError(f"block chain {chain}: {owner} scan_in[{level_chain}] is fed from {start} "
                              f"through {len(ahead)} spine elements")
         copied = [dict(element, instance=f"{owner}.{element['instance']}",
-                       clock=None if element["clock"] is None else f"{owner}.{element['clock']}")
+                       clock=None if element["clock"] is None else f"{owner}.{element['clock']}",
+                       branch=None if element["branch"] is None else f"{owner}.{element['branch']}")
                   for element in inner["elements"]]
         chains.append({"elements": copied, "buffers": buffers + more + inner["buffers"], "owner": owner,
                        "level_chain": level_chain})
@@ -330,16 +385,17 @@ def summarize(chain):
             cells += 1
             if element["inverted"]:
                 raise TraceError(f"{element['instance']} is clocked through an odd number of inverters")
-            if previous is not None and element["clock"] != previous:
+            if previous is not None and element["branch"] != previous["branch"]:
                 changes += 1
                 if not latched_since:
                     unlatched.append(cells)
-            previous, latched_since = element["clock"], False
+            previous, latched_since = element, False
         elif element["kind"] == "latch":
-            if element["clock"] != previous:
-                raise TraceError(f"latch {element['instance']} is clocked by {element['clock']}, "
-                                 f"the cell ahead by {previous}")
-            latches.append((cells, element["instance"], element["clock"]))
+            if previous is None or element["branch"] != previous["branch"]:
+                ahead = "none" if previous is None else f"{previous['clock']} (branch {previous['branch']})"
+                raise TraceError(f"latch {element['instance']} is clocked by {element['clock']} "
+                                 f"(branch {element['branch']}), the cell ahead by {ahead}")
+            latches.append((cells, element["instance"], element["branch"]))
             latched_since = True
     chain.update(cells=cells, latches=latches, changes=changes, unlatched=unlatched,
                  end_latch=bool(latches) and latches[-1][0] == cells)
@@ -401,14 +457,16 @@ def listing(chains, sources):
                      f"level_chain {chain['level_chain']} cells {chain['cells']} latches {len(chain['latches'])} "
                      f"end_latch {'yes' if chain['end_latch'] else 'no'} branch_changes {chain['changes']} "
                      f"buffers {chain['buffers']}")
-        lines.append(f"{'position':>8}  {'kind':5}  {'polarity':8}  {'clock':48}  instance")
+        lines.append(f"{'position':>8}  {'kind':5}  {'polarity':8}  {'clock':56}  {'branch':56}  instance")
         cells = 0
         for element in chain["elements"]:
             if element["kind"] == "flop":
                 cells += 1
             polarity = "inverted" if cells % 2 else "true"
             clock = element["clock"] or "-"
-            lines.append(f"{cells:8d}  {element['kind']:5}  {polarity:8}  {clock:48}  {element['instance']}")
+            branch = element["branch"] or "-"
+            lines.append(f"{cells:8d}  {element['kind']:5}  {polarity:8}  {clock:56}  {branch:56}  "
+                         f"{element['instance']}")
         lines.append("")
     return lines
 
@@ -515,7 +573,9 @@ def latch_document(chains, partition, sources):
         "The lockup latches of both levels are listed below. A latch after cell k stands between the "
         "k-th and the (k + 1)-th scan cell counted from ``scan_in``, and one after the last cell is the "
         "end latch. The clock branch is named by its clock gate, or ``clk`` for the ungated tree, and is "
-        "that of the cell ahead of the latch.")
+        "that of the cell ahead of the latch. The copies of a clock gate that the clock-tree stage places "
+        "next to groups of its registers have the same cell, enable, test enable and clock, and they form "
+        "one branch, which is named by the output of the uncopied gate.")
     table = []
     for title, group in (("partition", partition), ("spine", chains[:CHAINS])):
         for index, chain in enumerate(group):
@@ -551,6 +611,8 @@ def run(args):
                          f"expected {PARTITION} and {TOP}")
     partition_netlist.connect({})
     top_netlist.connect({PARTITION: partition_netlist.port_directions()})
+    for netlist in (partition_netlist, top_netlist):
+        netlist.branches = gate_branches(netlist)
 
     partition = [summarize(dict(chain, owner="partition", level_chain=index))
                  for index, chain in enumerate(partition_chains(partition_netlist))]
