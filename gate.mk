@@ -116,8 +116,10 @@ shift-sim-selftest:
 	@$(call expect_fail,shift_timeout,timeout,$(SHIFT_SIM) --netlist $(PARTITION_NETLIST) \
 	    --chains $(PARTITION_CHAINS) --work $(SELFTEST)/shift_timeout --build-timeout 5)
 
-# A partition netlist with the end of chain 3 tied low, and a chain
-# report one flop longer than the netlist
+# A partition netlist with the end of chain 3 tied low, a chain report
+# one flop longer than the netlist, and a partition netlist whose first
+# gated lockup latch of chain 3 is moved to a new clock gate named and
+# wired as a copy of its own but enabled always
 chain-list-selftest:
 	@mkdir -p $(SELFTEST)
 	$(BAD_INPUTS) cut --netlist $(PARTITION_NETLIST) --chains $(PARTITION_CHAINS) --chain 3 --out $(SELFTEST)/cut_chain.v
@@ -126,6 +128,9 @@ chain-list-selftest:
 	$(BAD_INPUTS) lengthen --chains $(PARTITION_CHAINS) --chain 3 --out $(SELFTEST)/long_chains.rpt
 	@$(call expect_fail,chain_length,cells in the netlist,$(CHAIN_TABLE) --partition-netlist $(PARTITION_NETLIST) \
 	    --top-netlist $(TOP_NETLIST) --partition-chains $(SELFTEST)/long_chains.rpt --listing $(SELFTEST)/chain_length.txt)
+	$(BAD_INPUTS) reclock --netlist $(PARTITION_NETLIST) --chains $(PARTITION_CHAINS) --chain 3 --out $(SELFTEST)/reclock.v
+	@$(call expect_fail,chain_reclock,is clocked by,$(CHAIN_TABLE) --partition-netlist $(SELFTEST)/reclock.v \
+	    --top-netlist $(TOP_NETLIST) --listing $(SELFTEST)/chain_reclock.txt)
 
 # A stuck cell that the run is told not to expect, a missing partition
 # netlist, a top netlist cut short, and a run given five seconds. The
