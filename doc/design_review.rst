@@ -82,8 +82,9 @@ runs are named as ``bench test=NAME``.
        Scan cells are counted at the first synthesis, and queues or
        interface stages move into the spine if it falls short.
      - Chain balance check on the stitched netlist, in the CI placement
-       check and at sign-off. Top chains are 106.2% of the mean in run
-       R05, a listed miss until the top is stitched again.
+       check and at sign-off. Top chains were 106.2% of the mean in run
+       R05; with the response registers in the partitions they are
+       103.8% in runs R18 and R19 (``make check-chains``).
    * - DR-07
      - The IR split gave a partition 0.8% where its own drop is about 0.2%,
        and the top 1.6% where a 50 um bump mesh at about 2 W/mm2 drops

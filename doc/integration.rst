@@ -240,8 +240,9 @@ Pin                 Connection
 TAP pins            ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, chip TAP chain (6.1)
 ==================  =====================================================================
 
-The 40 chains hold 858.9 scan cells on average and 912 at most (run
-R05, *Sparse Triangular-Solve Engine: Test Description*, section 2). The
+The 40 chains hold 859.0 scan cells on average and 892 at most (runs
+R18 and R19, *Sparse Triangular-Solve Engine: Test Description*,
+section 2). The
 partition chains (block chains 8 to 39) leave their partitions through
 an AND with ``scan_en``, so they are low outside shift. In
 scan shift ``tck`` is stopped and ``rst_n`` held constant. The four

@@ -10,33 +10,36 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13 and R17 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15 and R16 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16, R18 and R19 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
 R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count;
 "stop" marks a run that the router ended with an error.
 
-=====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
-Run    Level and stage reached          RTL         WNS (ps)   TNS (ps)    hold (ps)   overflow  DRC    cells
-=====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
-R01    partition, global placement      pre ceade5b +65.2      0           -19.0       n/a       n/a    50,446
-R02    top, global placement            pre 2a60f3b -112.3     -12,098     -3.5        n/a       n/a    83,568
-R03    both, scan stitched (scratch)    pre 2a60f3b n/a        n/a         n/a         n/a       n/a    n/a
-R04    partition, scan stitched         0dd5cfe     +81.8      0           -19.8       n/a       n/a    40,569
-R05    top, scan stitched               0dd5cfe     +56.6      0           +0.8        n/a       n/a    43,749
-R06    partition, global route          0dd5cfe     -94.4      -358        +12.0       0         n/a    41,510
-R07    partition, detailed route        0dd5cfe     -0.3       -0.3        +12.0       0         stop   n/a
-R08    top, pin access                  0dd5cfe     -57.0      -118        +6.5        n/a       stop   n/a
-R09    partition, routed and finished   0dd5cfe     -22.5      -316        +5.9        0         0      n/a
-R10    top, routed and finished         0dd5cfe     -2.7       -2.7        -0.2        0         0      n/a
-R11    top, first full sign-off         0dd5cfe     -34.3      -37.0       -30.6       n/a       0      n/a
-R12    top, new mesh, full sign-off    0dd5cfe     -34.9      -37.8       -30.5       n/a       0      n/a
-R13    partition, clock tree            0dd5cfe     +5.1       0           +11.8       n/a       n/a    45,923
-R14    both, final netlist tests       0dd5cfe     n/a        n/a         n/a         n/a       n/a    n/a
-R15    partition, ECO, full sign-off   0dd5cfe     -3.5       -5.6        +11.0       n/a       0      n/a
-R16    top, rebuilt, full sign-off     0dd5cfe     -23.2      -120.4      -0.9        0         0      50,040
-R17    top, clock tree, stream ports   c80b1a7     +0.4       0           +12.0       n/a       n/a    n/a
-=====  ===============================  ==========  =========  ==========  ==========  ========  =====  ===========
+===  ==============================  ===========  ========  ========  =========  ========  ====  ======
+Run  Level and stage reached         RTL          WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC   cells
+===  ==============================  ===========  ========  ========  =========  ========  ====  ======
+R01  partition, global placement     pre ceade5b  +65.2     0         -19.0      n/a       n/a   50,446
+R02  top, global placement           pre 2a60f3b  -112.3    -12,098   -3.5       n/a       n/a   83,568
+R03  both, scan stitched (scratch)   pre 2a60f3b  n/a       n/a       n/a        n/a       n/a   n/a
+R04  partition, scan stitched        0dd5cfe      +81.8     0         -19.8      n/a       n/a   40,569
+R05  top, scan stitched              0dd5cfe      +56.6     0         +0.8       n/a       n/a   43,749
+R06  partition, global route         0dd5cfe      -94.4     -358      +12.0      0         n/a   41,510
+R07  partition, detailed route       0dd5cfe      -0.3      -0.3      +12.0      0         stop  n/a
+R08  top, pin access                 0dd5cfe      -57.0     -118      +6.5       n/a       stop  n/a
+R09  partition, routed and finished  0dd5cfe      -22.5     -316      +5.9       0         0     n/a
+R10  top, routed and finished        0dd5cfe      -2.7      -2.7      -0.2       0         0     n/a
+R11  top, first full sign-off        0dd5cfe      -34.3     -37.0     -30.6      n/a       0     n/a
+R12  top, new mesh, full sign-off    0dd5cfe      -34.9     -37.8     -30.5      n/a       0     n/a
+R13  partition, clock tree           0dd5cfe      +5.1      0         +11.8      n/a       n/a   45,923
+R14  both, final netlist tests       0dd5cfe      n/a       n/a       n/a        n/a       n/a   n/a
+R15  partition, ECO, full sign-off   0dd5cfe      -3.5      -5.6      +11.0      n/a       0     n/a
+R16  top, rebuilt, full sign-off     0dd5cfe      -23.2     -120.4    -0.9       0         0     50,040
+R17  top, clock tree, stream ports   2941335      +0.4      0         +12.0      n/a       n/a   n/a
+R18  partition, rebuilt, sign-off    2941335      +37.3     0         +6.3       0         0     43,851
+R19  top, rebuilt, partial sign-off  2941335      -24.1     -24.1     -2.7       0         0     47,153
+===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The
-pictures show the placed partition of R04 and the placed top of R05, drawn
-from their DEF by the project's picture script.
+pictures show the placed partition of R04 and the placed top of R05, and
+the routed partition of R18 and the routed top of R19, drawn from their
+DEF by the project's picture script.

@@ -12,43 +12,42 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
-The design is **not signed off**. Both levels are routed without router
-violations and finished to GDS, and each has had full `signoff run`s.
-The partition was mended on its routed database by two scripted ECO
-stages (R15). After the second, a setup repair round, its sign-off run
-ended SIGNOFF FAIL with 25 checks passing: setup misses by 3.5 ps at SS
-on three endpoints (15.2 ps on seven after the first stage), and
-structure is open on the listed `test_mode` row. The top
-was placed and routed again on the finished partition's hand-off
-abstract and views, with a clock trunk of its own up the spine and its
-branches balanced to the partitions' registers (R16). The top's sign-off run
-ended SIGNOFF FAIL with 23 checks passing: its macros, clocks and port
-buffer items now pass and ask for their pending rows to go, and slack,
-slew and `levels` stay open. Flat timing of the
-whole block in func at SS went from -69.9 ps setup, -95.3 ps hold, 746 ps
-insertion and 361 ps skew (R11) to -23.2 ps, +0.4 ps, 520.9 ps and
-149.2 ps (R16). Each miss stands in `signoff/pending` with its figure and
-run.
+The design is **not signed off**. Both levels were built again from a
+clean build folder on the RTL of the present freeze (commit 2941335),
+the partition as run R18 and the top as run R19, with the stage scripts
+of commit dbca32d. The top was placed, clocked and routed against the
+partition's views of its clock-tree stage, so that both levels routed
+side by side (about 3 h for the partition and 2 h 12 min for the top).
 
-The runs R15 and R16 were made on the RTL of commit 0dd5cfe with the
-flow and checks of commit 65a57b1; their sign-off runs read the
-configuration of commit 345422d, the last before the RTL changes below.
+The partition's sign-off run ended SIGNOFF FAIL with 25 checks passing.
+Setup (+37.3 ps), hold (+6.3 ps), electrical, DRC, LVS, equivalence, the
+gate-level bench, power (40.1 mW) and IR (0.35%) pass. Three items are
+open: one clock pin at 78.6 ps of slew at TT against 60 ps, which the
+first ECO stage moves but whose reroute could not finish in the
+session; the pending setup row, which nothing fails under any more; and
+the record of figures, which changed with the new RTL. The top was not
+given a full sign-off run. A run of its layout, timing and logic checks
+(no DRC, LVS, bench or mutants) found setup -24.1 ps at SS on one
+endpoint, hold -2.7 ps at FF on five, 17 pins over the slew limit at SS,
+and a macros miss because the clock-tree abstract it was built on
+differs from the finished one in its obstructions, which the flow now
+avoids (commit 40e6d94). Each miss stands in `signoff/pending` with its
+figure and run.
+
 Figures of earlier runs come from the commits named in `runs/`.
 
 ## RTL freeze
 
-The RTL was frozen at commit 0dd5cfe, and the layouts of every run so
-far are built from it. Five changes followed, each for a finding of
-those runs, and the freeze point moves to commit 2941335, which holds
-them all: the BIST done flags are registered in `clk` ahead of the TCK
-synchronizer; the partition's copy of the BIST request has no reset, so
-that a request held through a core reset restarts no engine; the
-partition's unused `test_mode` port is removed; `dsp_desc` carries only
-the 30 bits that the partition reads; and each partition's crossbar
-response register moved into the partition, which brings the chains to
-103.8% of the mean at synthesis. The bench passes at both levels on that
-RTL. Both levels must now be built again from it, which has not been
-done.
+The RTL is frozen at commit 2941335. It holds five changes to the
+earlier freeze at 0dd5cfe, each for a finding of the runs on it: the
+BIST done flags are registered in `clk` ahead of the TCK synchronizer;
+the partition's copy of the BIST request has no reset, so that a request
+held through a core reset restarts no engine; the partition's unused
+`test_mode` port is removed; `dsp_desc` carries only the 30 bits that
+the partition reads; and each partition's crossbar response register
+moved into the partition, which brings the longest scan chain to 103.8%
+of the mean. The runs R18 and R19 and every test figure in the table
+below come from this RTL unless the table names an earlier run.
 
 ## Targets and results
 
@@ -66,28 +65,28 @@ The table gives each target of the specification against what was measured.
 | Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, every mode, SS/TT/FF | not negative | -3.5 ps at SS in func, capture and mbist, 3 endpoints from `pnl_valid` (miss; -15.2 ps after the first ECO stage; R09: +8.1 ps) | partition `signoff run`, R15 |
-| Partition hold after routing, every mode | not negative | +11.0 ps (worst, FF) | partition `signoff run`, R15 |
-| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | pass (drc, lvs, equiv, rtl, gatesim 24 of 24, electrical, clocks) | partition `signoff run`, R15 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -23.2 ps at SS (14 endpoints), hold -0.9 ps at FF (3 endpoints) (miss; R11: -34.3 and -30.6 ps) | top `signoff run`, R16 |
-| Top power at the workload | (none) | 211.8 mW, partitions included | top `signoff run`, R16 |
-| Partition power and static IR drop | 0.4% | 39.3 mW, 0.32% | partition `signoff run`, R09 |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | +37.3 ps (worst mode and corner), no ECO stage (R15: -3.5 ps after two ECO stages) | partition `signoff run`, R18 |
+| Partition hold after routing, every mode | not negative | +6.3 ps (worst, FF) | partition `signoff run`, R18 |
+| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | pass (drc, lvs, equiv, rtl, gatesim 24 of 24, electrical, structure); clocks miss on one pin at 78.6 ps of slew at TT against 60 ps | partition `signoff run`, R18 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -24.1 ps at SS (1 endpoint), hold -2.7 ps at FF (5 endpoints) (miss; R16: -23.2 and -0.9 ps) | top `signoff run --only` of its layout, timing and logic checks, R19 |
+| Top power at the workload | (none) | 54.4 mW as the partial run reports it, against 211.8 mW in R16; the difference is not explained, so the R16 figure stands | top `signoff run --only`, R19 |
+| Partition power and static IR drop | 0.4% | 40.1 mW, 0.35% | partition `signoff run`, R18 |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
-| Partition detailed routing | no violation | 0 after 5 iterations, 2 h 2 min on 8 threads | R09 |
-| SLVT share of instances | at most 32% | 14.1% (partition), 12.2% (top), 13.7% (block), fill and taps left out | `make final-checks` on the final databases |
-| Scan chains, every chain of 40 | at most 105% of the mean | 106.2% (top chains, miss); 103.8% from the synthesis flop counts since the response registers moved into the partitions, not yet stitched | `make chain-list` on the final netlists (R14), `check_floorplan.py` |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists (zero delay); 40 of 40 with SS cell delays on the scan path (Icarus, no wire delays) | `make shift-sim`, `make sdf-shift`, R14 |
+| Partition detailed routing | no violation | 0 after 7 passes, 2 h 56 min on 8 threads for global and detailed routing | R18 |
+| SLVT share of instances | at most 32% | 12.1% (partition), 12.7% (top), 12.2% (block), fill and taps left out | `make final-checks` on the final databases, R18 and R19 |
+| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` on the stitched databases of R18 and R19 |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R18 and R19 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R19), `make sdf-shift` (R14) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists, a stuck cell in each of the 25 macros flagged alone; 25 on the RTL; not run with SDF | `make bist-gate`, `make mbist-fault`, R14 |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R18 and R19, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R19), `make mbist-fault`, R14 |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R14 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
-| Clock insertion inside the partition | 300 ps of the 600 ps budget | mean 294 ps, skew 77 ps at SS; latest 353 ps (miss by 53 ps) | partition `signoff run`, R09 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 520.9 ps and 149.2 ps at SS, 334.1 ps and 99.6 ps at FF (skew at SS a miss; R11: 746 and 361 ps) | `make timing-flat` on the final databases, R16 |
-| Flat timing, whole block, every mode | not negative | setup -23.2 ps at SS in func, capture and mbist (the top's own ingress and crossbar paths); hold +0.4 ps at SS and -0.9 ps at FF; shift setup +376.4 ps, shift hold +5.5 ps at SS and -0.9 ps at FF (miss; R11: -69.9 and -95.3 ps) | `make timing-flat` on the final databases, R16 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | 1.86% (worst rail) on the rebuilt top; 2.16% summed with the partition's 0.30%, 2.70% at 1.25 times the power against 3.0% | top `signoff run` and `make ir-sum`, R16 |
-| Routing, DRC, LVS | clean | both levels routed without router violation; DRC and LVS pass at both levels | partition R15, top R16 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -97.4 ps at SS, output hold -70.1 ps at FF, with the engine's registers at 452.3 ps against the neighbour's 600 ps (miss; R10: -1.9 ps) | `make ports-600ps` on the routed top, R16 |
-| Channels between the partitions | at most 12 um | 11.83 um (R10: 12.94 um) | `make final-checks`, R16 |
+| Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 290.3 ps at SS in the routed partition's view (R09: 353 ps); 337.2 ps estimated at its tree stage | hand-off Liberty of R18 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 536.2 ps and 182.9 ps at SS, 348.4 ps and 119.7 ps at FF (skew a miss; R16: 520.9 and 149.2 ps) | `make timing-flat` on the final databases, R19 |
+| Flat timing, whole block, every mode | not negative | setup -37.4 ps at SS in func, capture and mbist (partition 3's update unit output registers); hold -9.1 ps at SS and -11.8 ps at FF (the dispatcher's done slot register); shift setup +305.3 ps, shift hold +10.6 ps at SS and +1.5 ps at FF (miss; R16: -23.2 and -0.9 ps) | `make timing-flat` on the final databases, R19 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | 0.93% (worst rail) in the partial run of R19, with the power question above; R16: 1.86%, and 2.16% summed with the partition's | top `signoff run --only`, R19; `make ir-sum`, R16 |
+| Routing, DRC, LVS | clean | both levels routed without router violation (R18, R19); DRC and LVS pass on the partition (R18); not run on the top of R19 (R16: pass) | partition `signoff run` R18, top R16 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -70.7 ps at SS, output hold -48.6 ps at FF, with the engine's mean arrival at 479.1 ps against the neighbour's 600 ps (miss; R16: -97.4 and -70.1 ps) | `make ports-600ps` on the routed top, R19 |
+| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R19 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
 per partition and 43,750 at the top, about 206,000 in all (4 x 40,569 +
@@ -188,40 +187,71 @@ Also closed, in runs R13 to R16:
 * Mutants: 27 of 30 and 19 of 20 at the top with new checks; the
   survivors that remain are listed with reasons in the test description.
 
+Also closed, in runs R17 to R19 (RTL 2941335):
+
+* Both levels built again from the present RTL freeze, from a clean
+  build folder, with the top placed, clocked and routed against the
+  partition's clock-tree views while the partition routed (R18, R19).
+* The partition's setup: +37.3 ps in its sign-off run without an ECO
+  stage, with setup repaired at global route with 15 ps of margin (R15:
+  -3.5 ps after two ECO stages). Its pending row is void and goes.
+* The partition's structure item: the `test_mode` port is gone and the
+  structure check passes with no listed unread input (R18).
+* Scan balance: the longest of the 40 chains is 103.8% of the mean
+  (`make check-chains`, R18 and R19; R16: 106.2%).
+* The top's slew at TT and FF on the `trst_n` tree: no pin over the
+  limit at TT or FF (R19; R16: 21 pins).
+* Scan shift through all 40 chains on the new final netlists (`make
+  shift-sim`, R19).
+* The partition bench (`make partition-bench`, in CI): one partition
+  driven at its own ports, including LOADs that reach it while the panel
+  ahead is still arriving, which the spine never sends. It catches three
+  of the four loading-order mutants that the engine bench leaves.
+* Stream-port clocking was tried at the top's tree stage (R17): later
+  output registers and a later trunk bring the 600 ps check to -46.3 ps
+  and -8.5 ps at that stage. The trial is kept apart from the flow.
+
 Open, each with its figure in `signoff/pending` or above:
 
-* The partition's setup: -3.5 ps at SS on three endpoints after the
-  setup round (`make eco-setup-partition`), whose own extraction read
-  +10.4 ps. A round with a larger margin and no hold repair takes about
-  three hours and was not run. The top's `levels` check stays open with
-  it, and the top was finished on the partition of the first stage.
-* The top's own timing: setup -23.2 ps at SS on 14 endpoints (ingress
-  panel outputs, bank 3 crossbar queue) and hold -0.9 ps at FF on three
-  descriptor-table address pins, and 39 pins over the slew limit (placement
-  repair buffers, and the TAP register's `trst_n` tree at TT and FF). They
-  need a scripted ECO on the routed top.
-* Whole-block skew: 149.2 ps at SS against 100, from the partitions' own
-  registers (about 140 ps spread at SS). The partition's new tree (R13)
-  is estimated at 66 ps and is not yet routed.
-* Stream ports against the chip's 600 ps clock (DR-14): input setup
-  -97.4 ps and output hold -70.1 ps, because the engine's registers now
-  arrive at 452 ps, not near the neighbour's 600 ps. Moving the whole
-  tree about 80 ps later stays within the 600 ps cap and would bring both
-  near zero; it was not tried.
-* Partition clock tree: 353 ps against its 300 ps share in the routed
-  partition (R09); 320.5 ps estimated for the next build (R13).
-* Scan balance: top chains at 106.2% of the 40-chain mean, against 105%
-  (R16, RTL of 0dd5cfe). The crossbar's response registers now sit in
-  the partitions, which brings the top to 7,131 flops and each partition
-  to 6,807 at synthesis (103.8%), to be confirmed by the next scan
-  stitch of both levels.
-* `make signoff` has targets for every step but has not yet been run in
-  one go from a clean checkout; the runs above were made stage by stage.
-  The partition's ECO stage alone took 3 h 12 min on 4 threads.
-* Both levels must be built again from the RTL of commit 2941335, with
-  the partition's new pre-route stages; every layout figure above comes
-  from the RTL of commit 0dd5cfe. The TAP departs from IEEE 1149.1 where
-  the test access description says so.
+* The partition's clock slew at TT: one register clock pin at 78.6 ps
+  against 60 ps (R18). The first ECO stage moves that leaf's buffer, but
+  its detailed router worked over the whole partition (first pass
+  32 min, 1,208 violations) and was stopped, so the finish read the
+  routed database. The record item also fails, because the figures
+  changed with the new RTL (cell area, power, slack and exceptions).
+* The top has had no full sign-off run on R19. Its partial run misses
+  setup by 24.1 ps at SS (one endpoint, the crossbar's input target to
+  the ingress skid register), hold by 2.7 ps at FF (five endpoints in
+  bank 0), and has 17 pins over the slew limit at SS (worst 0.406 ns).
+  They need a scripted ECO on the routed top, which does not exist yet.
+* The top's macros item: R19 was built on the clock-tree abstract, whose
+  obstructions differ from the finished one's by a strip about 1 um wide
+  at two edges. The flow now widens both to the outline (commit
+  40e6d94), so the next top build reads one abstract throughout. No top
+  wire of R19 lies in those strips (a check of the DEF's wire centre
+  lines), but the top's DRC was not run.
+* Whole-block skew: 182.9 ps at SS and 119.7 ps at FF against 100 ps,
+  and flat setup -37.4 ps and hold -11.8 ps. The partition's routed tree
+  arrives about 40 ps earlier than its clock-tree views said (latest
+  277.3 against 318.0 ps, rise, at SS), and the top's registers were
+  balanced to the views. The top must be clocked on the finished
+  partition's views, or the views' latency corrected.
+* Stream ports against the chip's 600 ps clock (DR-14): -70.7 ps input
+  setup at SS and -48.6 ps output hold at FF on R19. The trial of R17
+  leaves about 46 ps and 9 ps, and the `m_axis_tready` path and the
+  shortest output paths need their own fixes.
+* The partition's own tree: 337.2 ps latest and 86.6 ps skew estimated
+  at its tree stage (290.3 ps latest in the routed view), against its
+  300 ps share and a skew near 50 ps.
+* `make signoff` has targets for every step, and `make -j2 signoff` now
+  routes both levels side by side, but it has not been run in one go
+  from a clean checkout. Release 1.0 is not named.
+* The loading-order mutant of `panel_buffer.sv` line 181 survives the
+  partition bench, and the proof that the spine never reaches the
+  other three is undecided (`make proof`).
+* The integration notes and hand-off figures still quote the runs R10
+  to R16; `make handoff` was not run on R18 and R19. The TAP departs
+  from IEEE 1149.1 where the test access description says so.
 
 ## Layout of the repository
 
