@@ -155,11 +155,13 @@ Also closed, since R11:
 
 Also closed, in runs R13 to R16:
 
-* The partition's electrical and clock-slew misses and its 105
-  unbuffered ports, by a scripted ECO stage on its routed database
-  (`make eco-partition`, R15), which its sign-off run then passed.
-* The top's macros check: the top is built on the finished partition's
-  hand-off abstract and views (R16).
+* The partition's electrical misses and its 105 unbuffered ports, by a
+  scripted ECO stage on its routed database (`make eco-partition`,
+  R15), and since R18 by the pre-route stages alone. Its clock slew at
+  TT passed in R15 and misses on one pin in R18, as listed under Open.
+* The top's macros check on the finished partition's hand-off abstract
+  (R16). R19 was built on the clock-tree abstract and misses it again,
+  as listed under Open.
 * The top's 36 unbuffered ports: every signal port gets a buffer at
   placement (R16).
 * The whole block's insertion delay: 520.9 ps at SS and 334.1 ps at FF
@@ -284,7 +286,7 @@ SymbiYosys with ABC; CI runs neither.
 The test command is `bash .ci/run`, which runs `make ci`. It runs the
 function checks of `signoff` at both levels (lock, design, bench, and
 mutants at the top), the arithmetic unit tests, the BIST fault script, the
-four-state reset run, the partition's flow through global placement with
+four-state reset run, the partition bench at its own ports, the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` at both
 levels. It ends with a line `N passed, N failed`.
 
@@ -292,4 +294,5 @@ Other targets: `make handoff`, `make unit-cells`, `make model`, `make
 place-partition`, `make place-top`, `make check-chains`, `make
 shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
 `model/workloads.py`), `make proof` (the panel loading order proof, at
-present undecided).
+present undecided), `make partition-mutants` (the loading-order mutants
+on the partition bench, failing while line 181 survives).
