@@ -43,7 +43,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition finish-partition
-.PHONY: views-partition handoff-partition synth-top place-top cts-top route-top grid-top finish-top
+.PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 
 # ======================================================================
@@ -110,7 +110,8 @@ route-partition: cts-partition
 	    --output $(PARTITION_DIR)/5_route.odb --output $(PARTITION_DIR)/5_route.spef --output $(PARTITION_DIR)/route.rpt \
 	    $(foreach file,$(PARTITION_DIR)/4_cts.odb $(STAGE_TCL) flow/scripts/route.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb OUTPUT_DB=$(PARTITION_DIR)/5_route.odb \
-	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/route.tcl
+	    ROUTE_TOP_LAYER=M6 ROUTE_SLEW_MARGIN=10 ROUTE_SETUP_MARGIN=15 ROUTE_HOLD_MARGIN=12 \
+	    $(OPENROAD) flow/scripts/route.tcl
 
 # Scan-enable leaves, input port buffers and clock leaves on the routed
 # database, rerouted in place
@@ -144,23 +145,6 @@ finish-partition: eco-setup-partition
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_ROUTED) OUTPUT_DB=$(PARTITION_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(PARTITION_DIR)/6_final.def OUTPUT_NETLIST=$(PARTITION_DIR)/6_final.v OUTPUT_GDS=$(PARTITION_DIR)/6_final.gds OUTPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
 	    $(OPENROAD) flow/scripts/finish.tcl
-
-# The top is built against views of the partition after its clock tree,
-# which carry the tree's latency. Each corner is written in a session of
-# its own.
-views-partition: cts-partition
-	$(STAGE) --name views-partition-slow --log $(PARTITION_DIR)/views_slow.log \
-	    --output $(PARTITION_DIR)/views/solve_partition_slow.lib --output $(PARTITION_DIR)/views/solve_partition.lef \
-	    $(foreach file,$(PARTITION_DIR)/4_cts.odb flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=slow VIEW_CLOCK_TREE=1 VIEW_OBSTRUCT_OUTLINE=1 \
-	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/views/solve_partition.lef \
-	    $(OPENROAD) flow/scripts/views.tcl
-	$(STAGE) --name views-partition-fast --log $(PARTITION_DIR)/views_fast.log \
-	    --output $(PARTITION_DIR)/views/solve_partition_fast.lib \
-	    $(foreach file,$(PARTITION_DIR)/4_cts.odb flow/scripts/views.tcl,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/4_cts.odb VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
-	    OUTPUT_LIB=$(PARTITION_DIR)/views/solve_partition_fast.lib \
-	    $(OPENROAD) flow/scripts/views.tcl
 
 # Hand-off views of the finished partition, with its extracted parasitics
 handoff-partition: finish-partition
@@ -204,19 +188,16 @@ synth-top: synth-partition
 	           cp $(call orfs_reports,sptrsv_engine)/synth_stat.txt $(ENGINE_DIR)/synth_stat.txt && \
 	           cp $(call orfs_objects,sptrsv_engine)/vars.tcl $(ENGINE_DIR)/vars.tcl'
 
-# The top is placed, clocked and routed against the partition's views of
-# its clock-tree stage, so that both levels route side by side. The pins
-# are the floorplan's, and the supply grid's via stacks already occupy
-# M1 to M6, so this abstract obstructs the same layers as the finished
-# one, and over the same outline (views.tcl). The Liberty views carry the tree's estimated latency,
-# not the routed one. The finish stage, the hand-off and sign-off read
-# the finished partition's views.
-ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR)/views)
-VIEW_FILES   := $(addprefix $(PARTITION_DIR)/views/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
-FINAL_VIEWS  := PARTITION_VIEWS=$(abspath $(PARTITION_DIR))
-FINAL_VIEW_FILES := $(addprefix $(PARTITION_DIR)/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
+# The top is placed, clocked and routed against the finished partition's
+# hand-off views, the same that its finish stage and sign-off read. The
+# clock-tree stage's views, which let both levels route side by side in
+# runs R18 and R19, put the partition's latest register 40 ps later than
+# the routed partition does (318.0 against 277.3 ps, rise, SS), and the
+# top's tree, balanced to them, missed flat skew and hold by that much.
+ENGINE_VIEWS := PARTITION_VIEWS=$(abspath $(PARTITION_DIR))
+VIEW_FILES   := $(addprefix $(PARTITION_DIR)/,solve_partition.lef solve_partition_slow.lib solve_partition_fast.lib)
 
-place-top: synth-top views-partition
+place-top: synth-top handoff-partition
 	$(STAGE) --name floorplan-top --log $(ENGINE_DIR)/floorplan.log \
 	    --output $(ENGINE_DIR)/floorplan.odb \
 	    $(foreach file,$(ENGINE_DIR)/1_synth.v $(ENGINE_DIR)/vars.tcl $(VIEW_FILES) $(STAGE_TCL) flow/scripts/floorplan_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
@@ -257,15 +238,30 @@ route-top: cts-top
 	    --output $(ENGINE_DIR)/5_route.odb --output $(ENGINE_DIR)/5_route.spef --output $(ENGINE_DIR)/route.rpt \
 	    $(foreach file,$(ENGINE_DIR)/4_cts.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/route.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/4_cts.odb OUTPUT_DB=$(ENGINE_DIR)/5_route.odb \
-	    ROUTE_TOP_LAYER=M7 $(OPENROAD) flow/scripts/route.tcl
+	    ROUTE_TOP_LAYER=M7 ROUTE_SLEW_MARGIN=30 ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=18 \
+	    $(OPENROAD) flow/scripts/route.tcl
+
+# Setup and hold repair of the last misses on the routed database,
+# rerouted in place; a database that meets both passes through
+eco-setup-top: route-top
+	$(STAGE) --name eco-setup-top --log $(ENGINE_DIR)/eco_setup.log \
+	    --output $(ENGINE_DIR)/5_eco_setup.odb --output $(ENGINE_DIR)/5_eco_setup.spef --output $(ENGINE_DIR)/eco_setup.rpt \
+	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_setup.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb INPUT_SPEF=$(ENGINE_DIR)/5_route.spef \
+	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
+	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 $(OPENROAD) flow/scripts/eco_setup.tcl
+
+# The supply mesh reads the setup round's database; a run ahead of that
+# round names the routed database here, with make's -o for the round.
+TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_setup.odb
 
 # The supply mesh is laid again on the routed database: M8 and M9 carry
 # no signals, and the M1 to M7 shapes repeat the floorplan's.
-grid-top: route-top
+grid-top: eco-setup-top
 	$(STAGE) --name grid-top --log $(ENGINE_DIR)/grid.log \
 	    --output $(ENGINE_DIR)/5_grid.odb \
-	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/power_grid_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl,--input $(file)) -- \
-	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb OUTPUT_DB=$(ENGINE_DIR)/5_grid.odb \
+	    $(foreach file,$(TOP_ROUTED) $(VIEW_FILES) $(STAGE_TCL) flow/scripts/power_grid_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(TOP_ROUTED) OUTPUT_DB=$(ENGINE_DIR)/5_grid.odb \
 	    $(OPENROAD) flow/scripts/power_grid_engine.tcl
 
 finish-top: grid-top handoff-partition
@@ -273,7 +269,7 @@ finish-top: grid-top handoff-partition
 	    --output $(ENGINE_DIR)/6_final.odb --output $(ENGINE_DIR)/6_final.def \
 	    --output $(ENGINE_DIR)/6_final.v --output $(ENGINE_DIR)/6_final.gds --output $(ENGINE_DIR)/6_final.spef \
 	    $(foreach file,$(ENGINE_DIR)/5_grid.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/solve_partition.lef $(STAGE_TCL) flow/scripts/finish.tcl,--input $(file)) -- \
-	    $(call stage_env,sptrsv_engine) $(FINAL_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_grid.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_grid.odb OUTPUT_DB=$(ENGINE_DIR)/6_final.odb \
 	    OUTPUT_DEF=$(ENGINE_DIR)/6_final.def OUTPUT_NETLIST=$(ENGINE_DIR)/6_final.v OUTPUT_GDS=$(ENGINE_DIR)/6_final.gds \
 	    OUTPUT_SPEF=$(ENGINE_DIR)/6_final.spef \
 	    PARTITION_LEF=$(PARTITION_DIR)/solve_partition.lef PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
@@ -323,7 +319,7 @@ ci-flow: place-partition check-floorplan-selftest
 PORTS_DB ?= $(ENGINE_DIR)/4_cts.odb
 
 ports-600ps:
-	$(call stage_env,sptrsv_engine) $(FINAL_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
+	$(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
 	    $(OPENROAD) scripts/flow/ports_600ps.tcl
 
 # ======================================================================

@@ -55,14 +55,19 @@ set_placement_padding -global -left 1 -right 1
 
 # The incremental router stopped on a corrupt edge count after repair
 # (GRT-0228, run R09), so the design is routed again in full instead.
-# Extraction read up to 10% more slew than the global-route estimate on
-# repair buffers (run R11), so slew is repaired with that margin.
-# Sign-off read setup 14 ps worse than an estimate of the same kind on
-# the partition (run R15: +10.4 ps estimated, -3.5 ps signed off), so
-# setup is repaired with a margin of 15 ps.
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 12
+# The margins are each level's, from flow.mk:
+# - slew: extraction read up to 10% more slew than the global-route
+#   estimate on the partition's repair buffers (run R11), and up to 41%
+#   more on the top's nets into partition pins (run R19: 0.406 ns where
+#   repair aimed below 0.288 ns);
+# - setup: sign-off read 14 ps less than an estimate of the same kind
+#   on the partition (run R15: +10.4 ps estimated, -3.5 ps signed off),
+#   and 26.5 ps less on the top (run R19: +2.4 and -24.1 ps);
+# - hold: the top's extracted hold read 8.5 ps less than its estimate
+#   (run R19: +5.8 and -2.7 ps at FF).
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route \
     -congestion_iterations   50 \
