@@ -188,15 +188,22 @@ proc leaf_nets {net_name} {
     return $leaves
 }
 
-# Leaves that only feed clock gates arrive early
+# Leaves that only feed clock gates arrive early, and an SRAM's own
+# leaf is no register leaf
 proc drives_registers {net} {
+    return [expr {[llength [register_loads $net]] > 0}]
+}
+
+proc register_loads {net} {
+    set loads {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-            return 1
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+            && ![string match ICG* [$master getName]]} {
+            lappend loads $iterm
         }
     }
-    return 0
+    return $loads
 }
 
 proc net_driver {net} {
@@ -246,6 +253,185 @@ foreach entry $macro_clocks {
     puts [format "cts: %s clk on %s, beside %s" [[$pin getInst] getName] [$net getName] [$leaf_buffer getName]]
     incr index
 }
+
+# ======================================================================
+# Registers on branch nets
+# ======================================================================
+
+# The builder can leave a register on a net that also feeds the next
+# tree level. In run R18 u_update.response_tag[1] sat on
+# clknet_2_1_0_clk_regs, 26 ps ahead of the register leaves and at
+# 78.6 ps of clock slew at TT once routed. Such a register moves to the
+# nearest register leaf below its net.
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]
+}
+
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_clock_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set branch_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [drives_registers $net] && [drives_buffers $net]} {
+        lappend branch_nets $net
+    }
+}
+foreach net $branch_nets {
+    set leaves [leaf_nets [$net getName]]
+    foreach iterm [register_loads $net] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set nearest  NULL
+        set distance inf
+        foreach leaf $leaves {
+            lassign [[net_driver $leaf] getAvgXY] found x y
+            set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$leaf ne $net && $length < $distance} {
+                set distance $length
+                set nearest  $leaf
+            }
+        }
+        if {$nearest eq "NULL"} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        puts [format "cts: %s from %s to %s" [[$iterm getInst] getName] [$net getName] [$nearest getName]]
+    }
+}
+
+global_connect
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ======================================================================
+# Gated branch balance
+# ======================================================================
+
+# The builder pads the gate tree with delay buffers from its own
+# estimate of the branches below the gates, and it did so unevenly. In
+# run R18 the gates' CLK pins were reached from 164 to 244 ps at SS,
+# while the branches below the gates took a steady 80 to 95 ps, so the
+# gated registers spread from 250.6 to 337.2 ps around a register tree
+# of 286.6 to 322.7 ps.
+#
+# The early tail was the panel buffer's index-entry gates on
+# clknet_leaf_26_clk and clknet_leaf_27_clk, the only gate leaves of
+# their level-2 buffer without its delay buffer (CLK at 164 ps against
+# 200 to 212 ps). The late tail was the update unit's odd write gates of
+# entries 12 to 15 on clknet_leaf_21_clk, which sat behind two delay
+# buffers where the leaf beside it had one (CLK at 244 ps against 215 ps).
+#
+# Each gate's registers are therefore held to a 45 ps window that ends
+# 5 ps after the register tree's latest register. A late gate moves to
+# the input of the buffer that drives it. Early gates on one net share a
+# buffer inserted ahead of their CLK pins, one stage a round, since the
+# tree builder ignores set_clock_latency. A BUFx12f stage added 19 to
+# 20 ps on the tree of R18's placement, and stage_ps bounds it. The
+# measurement follows legalization, which moved two index-entry gates
+# 26 um from the branch they drive and made them 25 ps later than their
+# neighbours.
+set window_ps    45.0
+set tolerance_ps 5.0
+set stage_ps     25.0
+set delay_cell   BUFx12f_ASAP7_75t_L
+
+proc gate_of {net} {
+    set name [$net getName]
+    if {[dict exists $::gate_memo $name]} {
+        return [dict get $::gate_memo $name]
+    }
+    set gate ""
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gate $inst
+        } elseif {[is_clock_buffer $inst] && [[$inst findITerm A] getNet] ne "NULL"} {
+            set gate [gate_of [[$inst findITerm A] getNet]]
+        }
+    }
+    dict set ::gate_memo $name $gate
+    return $gate
+}
+
+# Late arrival at each register's clk pin, by the gate it sits behind
+proc gate_arrivals {} {
+    set ::gate_memo {}
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            dict lappend arrivals [gate_of [[sta::sta_to_db_pin $pin] getNet]] $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc pin_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    get_property $pin arrival_max_rise
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set delayed  0
+set advanced 0
+for {set round 1} {$round <= 3} {incr round} {
+    set arrivals [gate_arrivals]
+    set window_end   [expr {[tcl::mathfunc::max {*}[dict get $arrivals ""]] + $tolerance_ps}]
+    set window_start [expr {$window_end - $window_ps}]
+
+    # All decisions ahead of any change, which leaves the estimate stale
+    set moves {}
+    set early {}
+    dict for {gate values} $arrivals {
+        if {$gate eq ""} {
+            continue
+        }
+        set first  [tcl::mathfunc::min {*}$values]
+        set last   [tcl::mathfunc::max {*}$values]
+        set clock  [$gate findITerm CLK]
+        set driver [net_driver [$clock getNet]]
+        if {$last > $window_end && $driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+            set buffer [$driver getInst]
+            set gain [expr {[pin_arrival [$buffer findITerm Y]] - [pin_arrival [$buffer findITerm A]]}]
+            if {$first - $gain >= $window_start} {
+                lappend moves [list $clock [[$buffer findITerm A] getNet]]
+                puts [format "cts: %s at %.1f to %.1f ps, one stage up" [$gate getName] $first $last]
+            }
+        } elseif {$first < $window_start && $last + $stage_ps < $window_end} {
+            dict lappend early [[$clock getNet] getName] $gate
+            puts [format "cts: %s at %.1f to %.1f ps, one stage down" [$gate getName] $first $last]
+        }
+    }
+
+    dict for {net_name gates} $early {
+        insert_buffer -buffer_cell $delay_cell \
+            -load_pins   [lmap gate $gates {get_pins "[$gate getName]/CLK"}] \
+            -buffer_name clock_delay_buffer -net_name clock_delay
+        incr delayed
+    }
+    foreach move $moves {
+        lassign $move clock net
+        $clock disconnect
+        $clock connect $net
+        incr advanced
+    }
+    if {[llength $moves] + [dict size $early] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $advanced gates one stage up, $delayed delay buffers"
 
 global_connect
 
@@ -307,6 +493,27 @@ foreach bin [lsort -integer [dict keys $bins]] {
     puts $stream [format "%4d-%-4d ps    %5d  %s" $bin [expr {$bin + 10}] $count \
         [string repeat "#" [expr {int(ceil($count / 50.0))}]]]
 }
+
+# Arrivals by the clock gate the registers sit behind, with a gate's
+# copies and the indices of its instances merged
+set branches {}
+dict for {gate values} [gate_arrivals] {
+    set name "register tree"
+    if {$gate ne ""} {
+        regsub -all {\\?\[[0-9]+\\?\]} [$gate getName] {[*]} name
+        regsub {_[0-9]+$} $name {} name
+    }
+    dict lappend branches $name {*}$values
+}
+set rows {}
+dict for {name values} $branches {
+    lappend rows [list $name [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts $stream [format "\n%-56s %5s %8s %8s" "branch at SS" sinks "min ps" "max ps"]
+foreach row [lsort -real -index 2 $rows] {
+    puts $stream [format "%-56s %5d %8.1f %8.1f" {*}$row]
+}
+puts $stream [format "gates one stage up %d, delay buffers %d" $advanced $delayed]
 
 # Ports without a buffer, and the scan enable pins' slew
 set worst 0.0
