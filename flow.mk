@@ -45,6 +45,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition finish-partition
 .PHONY: views-partition handoff-partition synth-top place-top cts-top route-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
+.PHONY: check-eco-wires-partition check-eco-wires-selftest
 
 # ======================================================================
 # Partition
@@ -117,7 +118,8 @@ route-partition: cts-partition
 eco-partition: route-partition
 	$(STAGE) --name eco-partition --log $(PARTITION_DIR)/eco.log \
 	    --output $(PARTITION_DIR)/5_eco.odb --output $(PARTITION_DIR)/5_eco.spef --output $(PARTITION_DIR)/eco.rpt \
-	    $(foreach file,$(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/5_route.spef flow/scripts/eco.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    --output $(PARTITION_DIR)/eco_rerouted.txt \
+	    $(foreach file,$(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/5_route.spef flow/scripts/eco_procs.tcl flow/scripts/eco.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_route.odb INPUT_SPEF=$(PARTITION_DIR)/5_route.spef \
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
 	    ECO_LOG=$(PARTITION_DIR)/eco.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco.tcl
@@ -126,6 +128,7 @@ eco-partition: route-partition
 eco-setup-partition: eco-partition
 	$(STAGE) --name eco-setup-partition --log $(PARTITION_DIR)/eco_setup.log \
 	    --output $(PARTITION_DIR)/5_eco_setup.odb --output $(PARTITION_DIR)/5_eco_setup.spef --output $(PARTITION_DIR)/eco_setup.rpt \
+	    --output $(PARTITION_DIR)/eco_setup_rerouted.txt \
 	    $(foreach file,$(PARTITION_DIR)/5_eco.odb $(PARTITION_DIR)/5_eco.spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_setup.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco.spef \
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_setup.spef \
@@ -303,6 +306,30 @@ check-floorplan-selftest:
 	    echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
 	    grep "FAIL" $(BUILD)/floorplan_selftest.log; echo "check_floorplan rejected the bad floorplan as expected"; \
+	fi
+
+# Each ECO round reroutes only the nets it lists. Every other net must
+# keep its wiring exactly, and the power grid too.
+eco_def = env FLOW_VARS=$(abspath $(PARTITION_DIR)/vars.tcl) INPUT_DB=$(1) OUTPUT_DEF=$(2) \
+	$(FLOW_PIN) openroad -exit -no_init scripts/flow/write_def.tcl > $(2).log 2>&1
+
+check-eco-wires-partition: eco-setup-partition
+	$(call eco_def,$(PARTITION_DIR)/5_route.odb,$(PARTITION_DIR)/5_route.def)
+	$(call eco_def,$(PARTITION_DIR)/5_eco.odb,$(PARTITION_DIR)/5_eco.def)
+	$(call eco_def,$(PARTITION_DIR)/5_eco_setup.odb,$(PARTITION_DIR)/5_eco_setup.def)
+	$(PYTHON) scripts/flow/compare_wires.py $(PARTITION_DIR)/5_route.def $(PARTITION_DIR)/5_eco.def \
+	    --rerouted $(PARTITION_DIR)/eco_rerouted.txt
+	$(PYTHON) scripts/flow/compare_wires.py $(PARTITION_DIR)/5_eco.def $(PARTITION_DIR)/5_eco_setup.def \
+	    --rerouted $(PARTITION_DIR)/eco_setup_rerouted.txt
+
+# The check must be seen to fail: a held net moved by one track
+check-eco-wires-selftest:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/flow/compare_wires.py tests/cases/eco_wires_bad/before.def tests/cases/eco_wires_bad/after.def \
+	    --rerouted tests/cases/eco_wires_bad/rerouted.txt > $(BUILD)/eco_wires_selftest.log 2>&1; then \
+	    echo "compare_wires passed a moved held net"; exit 1; \
+	else \
+	    grep "FAIL\|changed" $(BUILD)/eco_wires_selftest.log; echo "compare_wires rejected the moved held net as expected"; \
 	fi
 
 # Every mode's constraints on the placed partition: no unconstrained

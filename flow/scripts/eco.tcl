@@ -6,6 +6,7 @@
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_VARS)
+source [file join [file dirname [info script]] eco_procs.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # The clock-pin slew limit is judged at the typical corner, so the
@@ -191,15 +192,7 @@ report_state "routed database, extracted" $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 report_checks -from [all_inputs -no_clocks] -path_delay max >> $report
 
-# Instances and net pins as routed, to find what the ECO touched
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set net_pins {}
-foreach net [$block getNets] {
-    dict set net_pins [$net getName] [llength [$net getITerms]]
-}
+record_layout
 
 # Global routing follows the route stage
 set top_layer $::env(ROUTE_TOP_LAYER)
@@ -340,90 +333,9 @@ foreach net $clock_nets {
 estimate_parasitics -placement
 repair_design
 
-# Unchanged cells stay where they are routed
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set changed [place_changes]
 puts "changed instances: [llength $changed]"
-
-# ======================================================================
-# Wires of changed nets
-# ======================================================================
-
-# Access points are chosen for a row of cells together, so the nets of
-# the cells beside a changed one are routed again too. Kept, their wires
-# stopped the detailed router on a pin without access (DRT-1231).
-proc row_neighbours {inst margin} {
-    set box [$inst getBBox]
-    set found {}
-    if {![dict exists $::rows [$box yMin]]} {
-        return $found
-    }
-    foreach other [dict get $::rows [$box yMin]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - $margin && [$other_box xMin] <= [$box xMax] + $margin} {
-            lappend found $other
-        }
-    }
-    return $found
-}
-
-proc reroute_instance {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set ::rerouted [$net getName] $net
-        }
-    }
-}
-
-set rows {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-}
-
-set rerouted {}
-set margin [expr {2 * $dbu}]
-foreach inst $changed {
-    foreach neighbour [row_neighbours $inst $margin] {
-        reroute_instance $neighbour
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || [dict exists $rerouted $name]} {
-        continue
-    }
-    if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
-        dict set rerouted $name $net
-    }
-}
-
-proc destroy_wires {} {
-    dict for {name net} $::rerouted {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-destroy_wires
-puts "rerouted nets: [dict size $rerouted]"
+release_wires $changed
 
 # ======================================================================
 # Routing
@@ -431,51 +343,15 @@ puts "rerouted nets: [dict size $rerouted]"
 
 # A database that needs no edit passes through unrouted: the detailed
 # router would otherwise search the whole partition for an hour or more.
-if {[dict size $rerouted] == 0} {
+if {[dict size $::rerouted] == 0} {
     puts "no net changed: the routed database passes through"
-    set attempt_limit 0
 } else {
     global_route -end_incremental \
         -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
-    set attempt_limit 4
+    route_changes $::env(REPORT_DIR)/eco_drc.rpt $::env(ECO_LOG)
 }
 
-# The router stops on a pin left without access (DRT-1231), also on a
-# net that kept its wires, and names the pin only in its log. The nets
-# of that cell and of its row neighbours are routed again, and the router
-# starts over.
-set retried {}
-for {set attempt 1} {$attempt <= $attempt_limit} {incr attempt} {
-    if {![catch {detailed_route \
-            -output_drc           $::env(REPORT_DIR)/eco_drc.rpt \
-            -drc_report_iter_step 5 \
-            -verbose              1} message]} {
-        break
-    }
-    set stream [open $::env(ECO_LOG)]
-    set names [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} [read $stream]]
-    close $stream
-    set blocked {}
-    foreach {line name} $names {
-        if {$name ni $retried} {
-            lappend blocked $name
-        }
-    }
-    if {$attempt == 4 || [llength $blocked] == 0} {
-        error $message
-    }
-    foreach name $blocked {
-        set inst [$block findInst $name]
-        reroute_instance $inst
-        foreach neighbour [row_neighbours $inst $margin] {
-            reroute_instance $neighbour
-        }
-        lappend retried $name
-    }
-    destroy_wires
-    puts "detailed route attempt $attempt stopped on [join $blocked], [dict size $rerouted] nets now rerouted"
-}
-
+write_rerouted $::env(REPORT_DIR)/eco_rerouted.txt
 write_db $::env(OUTPUT_DB)
 
 # ======================================================================

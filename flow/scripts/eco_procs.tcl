@@ -102,17 +102,165 @@ proc release_wires {changed} {
     puts "rerouted nets: [dict size $::rerouted]"
 }
 
+# One net name a line, for the comparison of held wiring
+proc write_rerouted {path} {
+    set stream [open $path w]
+    foreach name [dict keys $::rerouted] {
+        puts $stream $name
+    }
+    close $stream
+}
+
+# ======================================================================
+# Held wiring
+# ======================================================================
+
+# Patch rectangles are left out by dbWirePathItr. Their offsets are the
+# four data words from the RECT opcode on, taken from the last point.
+proc wire_rects {wire} {
+    set indices {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend indices $index
+        }
+    }
+    set rects {}
+    if {[llength $indices] == 0} {
+        return $rects
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set count 0
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            set index [lindex $indices $count]
+            incr count
+            set offsets {}
+            foreach word {0 1 2 3} {
+                lappend offsets [$wire getData [expr {$index + $word}]]
+            }
+            lassign $offsets x1 y1 x2 y2
+            lappend rects [list [$decoder getLayer] \
+                [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    return $rects
+}
+
+# The shapes of a wire as special boxes of its net
+proc copy_to_special {net wire} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+    foreach rect [wire_rects $wire] {
+        odb::dbSBox_create $swire {*}$rect NONE
+    }
+}
+
+# The detailed router rips up every net in each window it visits, and no
+# wire type or net flag stops it. Every net outside $::rerouted is made
+# special for the route, with its shapes as special boxes, which the
+# router treats as fixed. Its wire and guides are set aside meanwhile:
+# guides on a special net stop the router (DRT-0218). Stored access
+# points on those pins made the router crash as it wrote its own back,
+# so they are cleared.
+proc hold_wires {} {
+    set ::held {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [dict exists $::rerouted [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            copy_to_special $net $wire
+            $wire detach
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        $net setSpecial
+        dict set ::held [$net getName] [list $net $wire $guides]
+    }
+    puts "held nets: [dict size $::held]"
+}
+
+proc release_held {} {
+    dict for {name entry} $::held {
+        lassign $entry net wire guides
+        $net destroySWires
+        $net clearSpecial
+        if {$wire ne "NULL"} {
+            $wire attach $net
+        }
+        foreach entry $guides {
+            lassign $entry layer via_layer box congested jumper connected
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $connected
+        }
+    }
+    set ::held {}
+}
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+# ECO_REROUTE=full lets the router rework every net, which took as long
+# as the first route on the partition. By default only the nets in
+# $::rerouted are routed and every other wire is held.
+#
 # The router stops on a pin left without access (DRT-1231), also on a
 # net that kept its wires, and names the pin only in its log. The nets
 # of that cell and of its row neighbours are routed again, and the
 # router starts over.
 proc route_changes {drc_report log} {
+    set hold [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "full"}]
     set retried {}
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route \
+        if {$hold} {
+            hold_wires
+        }
+        set failed [catch {detailed_route \
                 -output_drc           $drc_report \
                 -drc_report_iter_step 5 \
-                -verbose              1} message]} {
+                -verbose              1} message]
+        if {$hold} {
+            release_held
+        }
+        if {!$failed} {
             break
         }
         set stream [open $log]

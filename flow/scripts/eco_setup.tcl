@@ -75,6 +75,7 @@ if {[dict size $::rerouted] == 0} {
     route_changes $::env(REPORT_DIR)/eco_setup_drc.rpt $::env(ECO_LOG)
 }
 
+write_rerouted $::env(REPORT_DIR)/eco_setup_rerouted.txt
 write_db $::env(OUTPUT_DB)
 
 # ======================================================================
