@@ -45,7 +45,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition finish-partition
 .PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
-.PHONY: check-eco-wires-partition check-eco-wires-selftest
+.PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
 
 # ======================================================================
 # Partition
@@ -249,10 +249,11 @@ route-top: cts-top
 eco-setup-top: route-top
 	$(STAGE) --name eco-setup-top --log $(ENGINE_DIR)/eco_setup.log \
 	    --output $(ENGINE_DIR)/5_eco_setup.odb --output $(ENGINE_DIR)/5_eco_setup.spef --output $(ENGINE_DIR)/eco_setup.rpt \
+	    --output $(ENGINE_DIR)/eco_setup_rerouted.txt \
 	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_setup.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb INPUT_SPEF=$(ENGINE_DIR)/5_route.spef \
 	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
-	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 $(OPENROAD) flow/scripts/eco_setup.tcl
+	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_REPAIR_SLEW=1 $(OPENROAD) flow/scripts/eco_setup.tcl
 
 # The supply mesh reads the setup round's database; a run ahead of that
 # round names the routed database here, with make's -o for the round.
@@ -306,7 +307,7 @@ check-floorplan-selftest:
 
 # Each ECO round reroutes only the nets it lists. Every other net must
 # keep its wiring exactly, and the power grid too.
-eco_def = env FLOW_VARS=$(abspath $(PARTITION_DIR)/vars.tcl) INPUT_DB=$(1) OUTPUT_DEF=$(2) \
+eco_def = env FLOW_VARS=$(abspath $(dir $(1))vars.tcl) INPUT_DB=$(1) OUTPUT_DEF=$(2) \
 	$(FLOW_PIN) openroad -exit -no_init scripts/flow/write_def.tcl > $(2).log 2>&1
 
 check-eco-wires-partition: eco-setup-partition
@@ -317,6 +318,12 @@ check-eco-wires-partition: eco-setup-partition
 	    --rerouted $(PARTITION_DIR)/eco_rerouted.txt
 	$(PYTHON) scripts/flow/compare_wires.py $(PARTITION_DIR)/5_eco.def $(PARTITION_DIR)/5_eco_setup.def \
 	    --rerouted $(PARTITION_DIR)/eco_setup_rerouted.txt
+
+check-eco-wires-top: eco-setup-top
+	$(call eco_def,$(ENGINE_DIR)/5_route.odb,$(ENGINE_DIR)/5_route.def)
+	$(call eco_def,$(ENGINE_DIR)/5_eco_setup.odb,$(ENGINE_DIR)/5_eco_setup.def)
+	$(PYTHON) scripts/flow/compare_wires.py $(ENGINE_DIR)/5_route.def $(ENGINE_DIR)/5_eco_setup.def \
+	    --rerouted $(ENGINE_DIR)/eco_setup_rerouted.txt
 
 # The check must be seen to fail: a held net moved by one track
 check-eco-wires-selftest:

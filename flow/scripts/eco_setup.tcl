@@ -22,6 +22,7 @@ proc report_slack {title} {
     puts $stream "---------------------------------------------------------------- $title"
     puts $stream "setup slack   [format %.1f [sta::worst_slack -max]] ps"
     puts $stream "hold slack    [format %.1f [sta::worst_slack -min]] ps"
+    puts $stream "max slew violations [sta::max_slew_violation_count]"
     close $stream
     report_tns >> $::report
     report_checks -path_delay max -corner slow >> $::report
@@ -51,6 +52,12 @@ global_route -start_incremental
 # to a partition whose hold then stood at +11 ps.
 # Sign-off read 14 ps less than this session (run R15), so a database
 # with at least 15 ps of setup slack and no hold miss is left as it is.
+# The top's nets into partition pins read up to 41% more slew once
+# extracted than at global route (run R19), so the top's round repairs
+# slew on the extracted wires first.
+if {[info exists ::env(ECO_REPAIR_SLEW)] && [sta::max_slew_violation_count] > 0} {
+    repair_design -slew_margin 5
+}
 if {[sta::worst_slack -max] < 15.0} {
     repair_timing -setup -setup_margin 25 -skip_gate_cloning
 }
