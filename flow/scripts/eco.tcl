@@ -280,8 +280,73 @@ foreach pin [clock_pins_over $clock_slew_target] {
     }
 }
 
+# A register that the tree builder left on a branch net, one that also
+# feeds leaf buffers, moves to the nearest of those leaves. In run R18
+# u_update.response_tag[1] sat on clknet_2_1_0_clk_regs beside eight leaf
+# buffers, three memory leaf buffers and a 12 fF dummy load, at 78.6 ps
+# at TT, and moving the branch buffer left it over the limit.
+proc register_iterm {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+          && ![string match ICG* [$master getName]]}
+}
+
+proc register_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+            continue
+        }
+        set leaf [[$inst findITerm Y] getNet]
+        if {$leaf eq "NULL"} {
+            continue
+        }
+        foreach load [$leaf getITerms] {
+            if {[register_iterm $load]} {
+                lappend leaves $leaf
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+set moved_registers 0
+set branch_nets {}
+foreach net $clock_nets {
+    set leaves [register_leaves $net]
+    if {[llength $leaves] == 0} {
+        continue
+    }
+    lappend branch_nets $net
+    foreach iterm [$net getITerms] {
+        if {![register_iterm $iterm]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set nearest  NULL
+        set distance inf
+        foreach leaf $leaves {
+            lassign [[driver_iterm $leaf] getAvgXY] found x y
+            set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$length < $distance} {
+                set distance $length
+                set nearest  $leaf
+            }
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved_registers
+        puts "clock branch [$net getName]: [[$iterm getInst] getName] to [$nearest getName]"
+    }
+}
+
 set copy_count 0
 foreach net $clock_nets {
+    if {$net in $branch_nets} {
+        continue
+    }
     set driver [driver_iterm $net]
     set buffer [$driver getInst]
     set memories {}
