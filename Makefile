@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants proof-held-index xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -97,6 +97,34 @@ proof:
 	grep "failed assertion" $(PROOF_BUILD)/panel_order_early_load.log; \
 	echo "proof: the early-loading spine breaks the loading order, as expected"
 	sby -f --prefix $(PROOF_BUILD)/panel_order tests/formal/panel_order.sby prove
+
+# The held index half-beat mutant of the panel buffer (line 181) against the
+# original, under the partition's rules. The witness lets a slot finish two
+# cycles after its last row-index map read and must end at the miter's
+# assertion. The bounded miter and the proof must then pass.
+WITNESS_BUILD = $(PROOF_BUILD)/held_index_witness
+
+proof-held-index:
+	@mkdir -p $(WITNESS_BUILD)
+	sed -e "s/^module panel_buffer$$/module panel_buffer_mutant/" \
+	    -e "181s/(input_kind == PNL_INDEX));/(input_kind == (PNL_INDEX ^ 2'd1)));/" \
+	    rtl/panel_buffer.sv > $(WITNESS_BUILD)/panel_buffer_mutant.sv
+	grep -q "(input_kind == (PNL_INDEX ^ 2'd1)));" $(WITNESS_BUILD)/panel_buffer_mutant.sv
+	verilator --binary --timing --assert -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module held_index_witness --Mdir $(WITNESS_BUILD)/obj -o witness \
+	    rtl/sptrsv_pkg.sv rtl/panel_buffer.sv $(WITNESS_BUILD)/panel_buffer_mutant.sv \
+	    rtl/sram_256x64.sv rtl/sram_256x32.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+	    tests/formal/memory_stubs.sv tests/formal/held_index_miter.sv tests/formal/held_index_witness.sv \
+	    > $(WITNESS_BUILD)/build.log 2>&1
+	@$(WITNESS_BUILD)/obj/witness > $(WITNESS_BUILD)/run.log 2>&1; \
+	line=$$(grep "Assertion failed" $(WITNESS_BUILD)/run.log | head -n 1 | sed 's/.*held_index_miter.sv:\([0-9]*\).*/\1/'); \
+	if [ -z "$$line" ] || ! sed -n "$${line}p" tests/formal/held_index_miter.sv | grep -q "mutant_ready == pnl_ready"; then \
+	    cat $(WITNESS_BUILD)/run.log; \
+	    echo "proof-held-index: the witness did not end at the miter's ready assertion"; exit 1; \
+	fi; \
+	grep "held index witness" $(WITNESS_BUILD)/run.log; \
+	echo "proof-held-index: a finish two cycles after the last map read reaches line 181, as expected"
+	sby -f --prefix $(PROOF_BUILD)/held_index tests/formal/held_index_miter.sby proof miter
 
 # ---------------------------------------------------------------- CI
 ci:
