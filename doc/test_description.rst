@@ -265,9 +265,11 @@ and 182 (loading order and ready):          while the panel ahead still has a ha
 slot written at a queued LOAD, LOAD in the  only when a half-beat is taken in the cycle in which the last
 cycle of a panel's end, held index          half-beat of the panel ahead is used, and line 181 only when a
 half-beat in ready, panel end in ready      half-beat that waits for its LOAD is an index half-beat and the
-                                            index queue will hold seven entries. The loading order proof of
-                                            section 5.4 is undecided, so these mutants are believed
-                                            unreachable from the block ports but are not proved so.
+                                            index queue will hold seven entries. Section 5.6 proves that no
+                                            sequence at the partition's ports reaches line 181. The loading
+                                            order proof of section 5.4 is undecided, so lines 125, 131 and
+                                            182 are believed unreachable from the block ports but are not
+                                            proved so.
 ==========================================  ==============================================================
 
 The spine decides the next LOAD for a partition only after the packet
@@ -303,7 +305,7 @@ it. Only the present spine never does so. The partition bench of section
 5.5 sends such LOADs at the partition's own ports. ``make
 partition-mutants`` applies each of the four mutants to a copy of the
 RTL in the build folder and runs that bench on it. The results of one
-such run, which took 1 min 55 s on two cores, are listed below.
+such run, which took 1 min 41 s on two cores, are listed below.
 
 ============  ==============  ===================================================
 Mutant        Partition       First failure in run 1
@@ -318,21 +320,30 @@ line 182      caught, runs    accumulate of row 0 that matches no supernode in a
               1, 2 and 3      slot, cycle 63
 ============  ==============  ===================================================
 
-Line 181 acts only when an index half-beat waits for its LOAD while the
-index queue will hold seven entries. That LOAD needs a free slot, so the
-supernode in the other slot must have finished. Its ``dsp_done`` came at
-least 12 cycles after its last row-index map read in every run of the
-bench, because the read, the lanes and the accumulate requests form a
-pipeline that stalls only lengthen. The earliest LOAD that the interface
-allows, in the cycle before that pulse, then reaches the panel buffer 13
-cycles after the read, as one LOAD of run 2 did. No slot reads the map
-in those cycles, so the queue writes 13 map words and loses at least
-three entries. It held seven entries or fewer when the last value
-half-beat of the panel ahead passed and has not grown since, so at most
-four remain. In the three runs, the 171 index half-beats that waited for
-their LOAD met at most two entries. Line 181 is therefore believed
-unreachable at the partition's ports too, and ``make partition-mutants``
-fails and stands on the pending list while it survives.
+Line 181 changes ``pnl_ready`` only in a cycle in which an index
+half-beat waits for its LOAD in the input register, that LOAD reaches the
+panel buffer (``load_valid``), and the index queue will hold seven
+entries after the cycle's map write (``index_count_next`` = 7). The
+original keeps ready low there, and the mutant raises it, so that a
+second index half-beat of the new panel could be taken with no room left
+in the queue. The LOAD needs a free slot, so every queue entry belongs to the
+one panel ahead, whose n index half-beats were followed by at least
+2n - 1 value half-beats, and the supernode in the other slot must have
+finished. Its ``dsp_done`` comes at least 12 cycles after its last
+row-index map read, because the accumulate that the read issues passes
+stages D and E, five FMA stages, the accumulate queue, the request
+register and acceptance before the finish register. The earliest LOAD
+that the interface allows, in the cycle before that pulse, reaches the
+panel buffer 13 cycles after the read, as one LOAD of run 2 did. No slot
+reads the map in those cycles, so the queue writes at least 12 map words
+before the LOAD and holds five entries or fewer. In the three runs, the
+171 index half-beats that waited for their LOAD met at most two entries.
+
+Section 5.6 proves this argument on the RTL of the panel buffer. Line 181
+therefore changes no port of the partition in any sequence that
+*Interface*, section 9 allows, and no partition bench case can catch it.
+It stays a survivor, and ``make partition-mutants`` fails and stands on
+the pending list while it survives.
 
 The sign-off mutant check does not run the partition bench, so the
 figures of section 5.1 are unchanged. A spine that decides headers
@@ -507,3 +518,123 @@ The bench leaves out resets during traffic, the wrapper, scan and the
 BIST, and the protocol errors that the partition ignores. It cannot
 foresee a ``dsp_done`` pulse, so a LOAD in the cycle before one comes
 only by chance, once in each run.
+
+5.6 Held index half-beat proof
+------------------------------
+
+``make proof-held-index`` checks line 181 with SymbiYosys. Its model
+holds two copies of the panel buffer RTL, the original and a copy with
+the edit of ``make partition-mutants``, which the run makes from the
+checked-out file. Both copies take the same inputs. The rest of the
+partition is reduced to the rules below, each of which the sequencer and
+the update unit keep, and every other choice is free in every cycle.
+
+=============================================  ===================================================
+Rule of the model                              Where the partition keeps it
+=============================================  ===================================================
+Half-beats are held until taken. A panel has   *Interface*, sections 4.6 and 9.2, with
+n index half-beats (0 <= n <= 32) and then     n = ceil((h - w) / 8). Each off-diagonal row
+max(1, 2n - 1) value half-beats, with          carries at least one value. A further value
+``pnl_last`` on the last.                      half-beat writes only the panel memories, so it
+                                               acts as a gap with the loader clock running. A
+                                               panel without half-beats (w = h = 1) never
+                                               reaches the panel buffer.
+A LOAD reaches the panel buffer only for a     The sequencer drops a LOAD while both slots are
+slot that is not busy.                         busy. A slot is busy from its LOAD to its
+                                               ``dsp_done``.
+The row-index map is read only for a busy      The sequencer issues work only for a loaded slot.
+slot whose panel is in.
+A slot finishes only once its panel is in,     The pipeline of section 5.3. A LOAD sent in the
+at least 12 cycles after its last map read,    cycle before ``dsp_done`` reaches the panel buffer
+and is free for a LOAD from the next cycle.    one cycle after the pulse.
+Value reads are free.                          They only open the loader clock gate and read the
+                                               panel memories.
+=============================================  ===================================================
+
+Half-beat data and map and value addresses are zero, and the SRAM macros
+hold no data, because no data reaches ready or the loading order. The
+model starts from a reset of three cycles, with every register that has
+no reset at an arbitrary value in each copy, and takes no later reset.
+The wrapper is in bypass, the BIST idle and scan off. Yosys turns every
+register behind a clock gate cell into a register with an enable on the
+one clock (``formalff -declockgate``), and the run fails if a latch
+remains.
+
+Line 181 reaches only the ready register, so the two copies first differ
+in the cycle after the condition of section 5.3 holds in the original.
+The ``proof`` task checks that condition on the original alone, by
+induction, together with the invariants listed below.
+
+=================================  =========================================================
+Group                              Invariants
+=================================  =========================================================
+Input register and ready           Ready implies room for an index half-beat in the input
+                                   register, and such a half-beat implies at most seven
+                                   queue entries.
+Index queue                        At most eight entries. The pointers, the per-slot entry
+                                   counts and the slots of the live entries agree, and only a
+                                   busy slot whose panel is not in has entries.
+Map writes                         With W the map writes since the last queue write,
+                                   4 x entries - part + W <= 32. While the queue is not empty,
+                                   W + 1 is at least the number of cycles since the last
+                                   queue write or the last map read of either slot.
+Slots                              A slot whose panel is not in was last read at least 13
+                                   cycles ago. The loading order, pending and done flags name
+                                   busy slots whose panels are not in.
+Panels                             The half-beats used, held and still to come of the panel
+                                   in progress add up to its counts. While the panel that
+                                   wrote the youngest entry is not in progress, the cycles
+                                   since the last queue write are at least twice its slot's
+                                   entries.
+=================================  =========================================================
+
+The check is seen to fail on a bad input. ``held_index_witness.sv``
+drives the same model through a fixed sequence with a finish gap of two
+cycles. Panel A of one value half-beat is in at once, its map reads hold
+the queue while panel B writes seven entries and passes its 13 value
+half-beats, and the first index half-beat of panel C waits. Two cycles
+after the last read slot 0 finishes, and C's LOAD reaches the panel
+buffer with seven entries and part 2, so the copies differ in
+``pnl_ready`` one cycle later. Verilator checks the rules of the model
+as assertions on the way. ``make proof-held-index`` fails unless this
+run ends at the miter's ``pnl_ready`` assertion, and then runs
+``proof`` and ``miter`` side by side. The results of one run of the
+target are listed below.
+
+=========================  ==========  ===============================  ============================
+Run                        Finish gap  Tool                             Result
+=========================  ==========  ===============================  ============================
+``held_index_witness.sv``  2 cycles    Verilator, two copies            copies differ in
+                                                                        ``pnl_ready`` at cycle 35
+``proof``                  12 cycles   yosys-smtbmc with Yices,         proved by induction, in 6 s
+                                       k-induction of depth 3,
+                                       original and invariants
+``miter``                  12 cycles   ABC bmc3, two copies             no difference in steps 0 to
+                                                                        19, in 3 min 36 s
+=========================  ==========  ===============================  ============================
+
+The ``proof`` task also passes with a gap of 7 cycles, in a run with
+``-G FINISH_GAP=7`` added to its ``read_slang`` line by hand, so the
+invariants need five cycles less than the partition's pipeline gives.
+With 6 cycles its induction fails at the condition. That is not a
+counterexample, because the invariants then no longer exclude the
+condition, and the smallest gap at which the copies have been shown to
+differ is the witness's two cycles.
+
+Bounded checks alone do not reach a useful depth. The ``miter`` task
+reached step 17 after 50 s, step 18 after 110 s and step 19 after
+215 s, while the witness needs 35 cycles. Three other checks were tried
+and not kept. A bounded check of the whole ``solve_partition`` with the
+update unit cut out stopped at step 24 after five minutes. PDR on the
+two copies with a gap of two cycles found a difference at step 30 after
+five minutes in an earlier form of the model, and none in 30 minutes in
+the final form. PDR with a gap of 12 cycles was undecided after nine
+minutes.
+
+The proof rests on the 12-cycle gap of the rules table, which is taken
+from the pipeline of the update unit and the 12 cycles or more measured
+in every run of the partition bench, and is not itself proved. Resets
+during traffic, the wrapper's test modes and the BIST are not covered.
+In WS_INTEST the core's inputs come from the input boundary cells one
+cycle after the pins, and the interface gives no functional protocol for
+that mode.
