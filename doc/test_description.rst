@@ -632,8 +632,10 @@ the final form. PDR with a gap of 12 cycles was undecided after nine
 minutes.
 
 The proof rests on the 12-cycle gap of the rules table, which is taken
-from the pipeline of the update unit and the 12 cycles or more measured
-in every run of the partition bench, and is not itself proved. Resets
+from the pipeline of the update unit and is not itself proved. A probe
+in a copy of the partition bench, which was not kept, measured 12 cycles
+as the shortest gap from a slot's last map read to its ``dsp_done`` in
+each of the three runs on the present RTL. Resets
 during traffic, the wrapper's test modes and the BIST are not covered.
 In WS_INTEST the core's inputs come from the input boundary cells one
 cycle after the pins, and the interface gives no functional protocol for
