@@ -249,8 +249,10 @@ Open, each with its figure in `signoff/pending` or above:
   routes both levels side by side, but it has not been run in one go
   from a clean checkout. Release 1.0 is not named.
 * The loading-order mutant of `panel_buffer.sv` line 181 survives the
-  partition bench, and `make proof-held-index` proves that no sequence
-  at the partition's ports reaches it. The proof that the spine never
+  partition bench. `make proof-held-index` proves by induction that the
+  partition's ports never reach it, under port rules that include a
+  finish at least 12 cycles after a slot's last map read; that gap is
+  measured on the bench, not proved. The proof that the spine never
   reaches the other three is undecided (`make proof`).
 * The integration notes and hand-off figures still quote the runs R10
   to R16; `make handoff` was not run on R18 and R19. The TAP departs
@@ -297,5 +299,5 @@ shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
 `model/workloads.py`), `make proof` (the panel loading order proof, at
 present undecided), `make partition-mutants` (the loading-order mutants
 on the partition bench, failing while line 181 survives), `make
-proof-held-index` (the proof that the partition's ports never reach
-line 181 of the panel buffer).
+proof-held-index` (the inductive proof, under the partition's port
+rules, that line 181 of the panel buffer is never reached).
