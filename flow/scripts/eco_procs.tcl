@@ -10,8 +10,10 @@ proc record_layout {} {
         dict set ::placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     set ::net_pins {}
+    set ::net_wired {}
     foreach net [$::block getNets] {
         dict set ::net_pins [$net getName] [llength [$net getITerms]]
+        dict set ::net_wired [$net getName] [expr {[$net getWire] ne "NULL"}]
     }
 }
 
@@ -96,6 +98,19 @@ proc release_wires {changed} {
         }
         if {![dict exists $::net_pins $name] || [dict get $::net_pins $name] != [llength [$net getITerms]]} {
             dict set ::rerouted $name $net
+        }
+    }
+
+    # The resizer's undo of a move it rejects builds the net again under
+    # its old name, pins and all, but without its wire. Five scan-in port
+    # nets lost their wires so in the setup round of the partition, and
+    # were held unrouted. Each net that had a wire and has none is routed.
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && ![dict exists $::rerouted $name] && [$net getWire] eq "NULL"
+                && [dict exists $::net_wired $name] && [dict get $::net_wired $name]} {
+            dict set ::rerouted $name $net
+            puts "net $name lost its wire, routed again"
         }
     }
     destroy_wires
