@@ -183,6 +183,25 @@ proc copy_to_special {net wire} {
     }
 }
 
+proc take_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    return $guides
+}
+
+proc put_guides {net guides} {
+    foreach entry $guides {
+        lassign $entry layer via_layer box congested jumper connected
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+    }
+}
+
 # The detailed router rips up every net in each window it visits, and no
 # wire type or net flag stops it. Every net outside $::rerouted is made
 # special for the route, with its shapes as special boxes, which the
@@ -201,12 +220,7 @@ proc hold_wires {} {
             copy_to_special $net $wire
             $wire detach
         }
-        set guides {}
-        foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        $net clearGuides
+        set guides [take_guides $net]
         foreach iterm [$net getITerms] {
             $iterm clearPrefAccessPoints
         }
@@ -224,14 +238,111 @@ proc release_held {} {
         if {$wire ne "NULL"} {
             $wire attach $net
         }
-        foreach entry $guides {
-            lassign $entry layer via_layer box congested jumper connected
-            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $connected
-        }
+        put_guides $net $guides
     }
     set ::held {}
+}
+
+# Tiles of the die that the rerouted nets' wires reach, in database
+# units. One box around all of them took 15 GB in the router's check.
+proc rerouted_tiles {size margin} {
+    set tiles {}
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    dict for {name net} $::rerouted {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                set first_column [expr {max(0, [$shape xMin] - $margin) / $size}]
+                set last_column  [expr {([$shape xMax] + $margin) / $size}]
+                set first_row    [expr {max(0, [$shape yMin] - $margin) / $size}]
+                set last_row     [expr {([$shape yMax] + $margin) / $size}]
+                for {set column $first_column} {$column <= $last_column} {incr column} {
+                    for {set row $first_row} {$row <= $last_row} {incr row} {
+                        dict set tiles "$column $row" 1
+                    }
+                }
+            }
+        }
+    }
+    set die [$::block getDieArea]
+    set boxes {}
+    foreach tile [dict keys $tiles] {
+        lassign $tile column row
+        lappend boxes [list [expr {$column * $size}] [expr {$row * $size}] \
+            [expr {min([$die xMax], ($column + 1) * $size)}] [expr {min([$die yMax], ($row + 1) * $size)}]]
+    }
+    return $boxes
+}
+
+# The router leaves special nets out of its corner spacing check, so a
+# rerouted wire can pass it and still stand too close to a held one
+# (M2.S.6 and M3.S.6 at sign-off). Once every net is back, the router's
+# check runs over the rerouted area. pin_access comes first because it
+# makes the router read the database afresh: otherwise the check still
+# sees the held nets as special. The guides are set aside meanwhile,
+# since the check reads them all again for each tile. Returns the held
+# nets found beside a rerouted one, and fails on any other violation of
+# a rerouted net.
+proc held_conflicts {report} {
+    set micron [$::block getDbUnitsPerMicron]
+    set boxes [rerouted_tiles [expr {20 * $micron}] $micron]
+    if {[llength $boxes] == 0} {
+        return {}
+    }
+    set saved {}
+    foreach net [$::block getNets] {
+        dict set saved [$net getName] [list $net [take_guides $net]]
+    }
+    pin_access
+    set lines {}
+    foreach box $boxes {
+        drt::check_drc -box $box -output_file $report
+        set stream [open $report]
+        lappend lines {*}[split [read $stream] \n]
+        close $stream
+    }
+    dict for {name entry} $saved {
+        put_guides {*}$entry
+    }
+    set stream [open $report w]
+    puts $stream [join $lines \n]
+    close $stream
+    set conflicts {}
+    set others 0
+    foreach line $lines {
+        if {![regexp {srcs:(.*)} $line match sources]} {
+            continue
+        }
+        set touched 0
+        set held {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {[dict exists $::rerouted $name]} {
+                set touched 1
+            } else {
+                lappend held $name
+            }
+        }
+        if {!$touched} {
+            continue
+        }
+        if {[llength $held] == 0} {
+            incr others
+        }
+        foreach name $held {
+            dict set conflicts $name [$::block findNet $name]
+        }
+    }
+    if {$others > 0 && [dict size $conflicts] == 0} {
+        error "router check: $others violations on rerouted nets, see $report"
+    }
+    return $conflicts
 }
 
 # ======================================================================
@@ -240,7 +351,10 @@ proc release_held {} {
 
 # ECO_REROUTE=full lets the router rework every net, which took as long
 # as the first route on the partition. By default only the nets in
-# $::rerouted are routed and every other wire is held.
+# $::rerouted are routed and every other wire is held. Held nets that
+# the check finds too close are routed again with them, in a further
+# attempt. pin_access ahead of each attempt makes the router read the
+# database afresh, with the nets held for that attempt.
 #
 # The router stops on a pin left without access (DRT-1231), also on a
 # net that kept its wires, and names the pin only in its log. The nets
@@ -252,6 +366,7 @@ proc route_changes {drc_report log} {
     for {set attempt 1} {1} {incr attempt} {
         if {$hold} {
             hold_wires
+            pin_access
         }
         set failed [catch {detailed_route \
                 -output_drc           $drc_report \
@@ -260,8 +375,21 @@ proc route_changes {drc_report log} {
         if {$hold} {
             release_held
         }
-        if {!$failed} {
+        if {!$failed && !$hold} {
             break
+        }
+        if {!$failed} {
+            set conflicts [held_conflicts [file rootname $drc_report]_held.rpt]
+            if {[dict size $conflicts] == 0} {
+                break
+            }
+            if {$attempt == 4} {
+                error "held nets still too close to rerouted ones: [join [dict keys $conflicts]]"
+            }
+            set ::rerouted [dict merge $::rerouted $conflicts]
+            destroy_wires
+            puts "detailed route attempt $attempt left [join [dict keys $conflicts]] too close, [dict size $::rerouted] nets now rerouted"
+            continue
         }
         set stream [open $log]
         set names [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} [read $stream]]
