@@ -383,10 +383,16 @@ proc route_changes {drc_report log} {
             hold_wires
             pin_access
         }
+        # A violation against a held wire cannot be repaired by the router,
+        # which then ran all its 64 passes (about 70 minutes on the top).
+        # The passes are bounded, and the spacing check below releases the
+        # held net for the next attempt.
+        set passes [expr {$hold ? [list -droute_end_iter 12] : {}}]
         set failed [catch {detailed_route \
                 -output_drc           $drc_report \
                 -drc_report_iter_step 5 \
-                -verbose              1} message]
+                -verbose              1 \
+                {*}$passes} message]
         if {$hold} {
             release_held
         }
