@@ -10,7 +10,7 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13 and R17 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15, R16, R18 and R19 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16 and R18 to R21 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
 R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count;
 "stop" marks a run that the router ended with an error.
@@ -37,6 +37,8 @@ R16  top, rebuilt, full sign-off     0dd5cfe      -23.2     -120.4    -0.9      
 R17  top, clock tree, stream ports   2941335      +0.4      0         +12.0      n/a       n/a   n/a
 R18  partition, rebuilt, sign-off    2941335      +37.3     0         +6.3       0         0     43,851
 R19  top, rebuilt, partial sign-off  2941335      -24.1     -24.1     -2.7       0         0     47,153
+R20  partition, ECO, sign-off       2941335      +36.7     0         +2.9       n/a       0     n/a
+R21  top, rebuilt, sign-off parts   2941335      -11.4     -15.5     -3.6       0         0     49,398
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The

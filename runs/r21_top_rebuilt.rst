@@ -77,4 +77,65 @@ leave time for sign-off. The top was finished from the routed database
 4. Sign-off and checks
 ----------------------
 
-RESULTS_PLACEHOLDER
+Sign-off ran in two parts at once: every check but DRC, mutants and
+coverage (which CI runs on the same RTL), and DRC with LVS under an
+``--out`` of their own (``excerpts/r21_top_signoff.txt``). The main
+results are listed below.
+
+=================================  ==============================================
+Check                              Result
+=================================  ==============================================
+macros                             pass on the finished partition's abstract (the
+                                   failure is only the pending row, now removed)
+clocks                             32 of 32
+setup at SS                        -11.4 ps, 3 endpoints (R19: -24.1 ps, 1)
+hold at FF                         -3.6 ps, 1 endpoint (R19: -2.7 ps, 5)
+slew at SS                         1 pin, 0.340 ns (R19: 17 pins, 0.406 ns)
+power                              214.7 mW, the partitions counted by their own
+                                   run through ``levels``
+IR                                 VSS 2.0104% against 2.0% (fail), VDD passes
+levels                             open: the partition's run of R20 fails
+bench, gatesim, equiv, routing     pass (gatesim 24 of 24)
+LVS                                pass
+DRC                                not finished when this record was written
+verdict (first part)               SIGNOFF FAIL, 19 passed; failed: macros (row),
+                                   ir; open: slack, electrical, levels
+=================================  ==============================================
+
+The power of R19's partial run (54.4 mW) left out the partitions, whose
+Liberty views carry no power. Sign-off adds each copy's power from its
+own run only through the ``levels`` check, which that run did not
+include. With it the top reads 214.7 mW, and the IR drop rises with it.
+
+The project's checks on the final databases of R20 and R21 gave:
+
+=====================================  ===================================================
+Check                                  Result
+=====================================  ===================================================
+``make timing-flat``, func, SS         setup -11.4 ps, hold +9.5 ps, insertion 492.8 ps,
+                                       skew 144.0 ps (R19: 182.9 ps)
+``make timing-flat``, func, FF         setup +250.2 ps, hold -3.6 ps, insertion 314.6 ps,
+                                       skew 87.2 ps
+``make timing-flat``, shift, SS / FF   hold +24.6 ps / +5.0 ps, skew 108.3 ps at SS
+``make ports-600ps``                   input setup -109.0 ps (SS), output hold -74.8 ps
+                                       (FF), engine mean arrival 428.3 ps at SS
+``make check-chains``                  PASS, longest chain 103.8% of the mean
+``make shift-sim``                     40 of 40 chains shift (zero delay)
+``make bist-gate``                     PASS, 25 macros pass and a stuck cell in bits
+                                       15, 23 and 25 each flagged (zero delay)
+``make chain-list``                    PASS, tables regenerated (11 top lockup latches)
+``make final-checks``                  PASS, SLVT 12.1% of the block
+=====================================  ===================================================
+
+The flat skew fell by 39 ps with the top balanced to the finished
+partition. What is left is the partition's own spread (about 90 ps at
+SS) and the 27.5 ps between the partitions' pins. The stream ports
+are worse than in R19, because the engine's registers now arrive
+earlier, further from the neighbour's 600 ps.
+
+5. Not done
+-----------
+
+No ECO on the top (stopped, see section 3), no ``make handoff``, no
+``make ir-sum`` and no ``make xprop-netlist`` on these databases, and no
+full sign-off run in one go.
