@@ -12,26 +12,25 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
-The design is **not signed off**. Both levels were built again from a
-clean build folder on the RTL of the present freeze (commit 2941335),
-the partition as run R18 and the top as run R19, with the stage scripts
-of commit dbca32d. The top was placed, clocked and routed against the
-partition's views of its clock-tree stage, so that both levels routed
-side by side (about 3 h for the partition and 2 h 12 min for the top).
+The design is **not signed off**. The figures below come from runs R20
+and R21 on the RTL of the present freeze (commit 2941335), recorded at
+commit 719aa69. R20 took the partition of R18 through both ECO rounds
+with the new local rerouting, which routes only the changed nets and
+holds every other wire. R21 placed, clocked and routed the top again on
+the finished partition's views (stage scripts of commit b2d932d).
 
-The partition's sign-off run ended SIGNOFF FAIL with 25 checks passing.
-Setup (+37.3 ps), hold (+6.3 ps), electrical, DRC, LVS, equivalence, the
-gate-level bench, power (40.1 mW) and IR (0.35%) pass. Three items are
-open: one clock pin at 78.6 ps of slew at TT against 60 ps, which the
-first ECO stage moves but whose reroute could not finish in the
-session; the pending setup row, which nothing fails under any more; and
-the record of figures, which changed with the new RTL. The top was not
-given a full sign-off run. A run of its layout, timing and logic checks
-(no DRC, LVS, bench or mutants) found setup -24.1 ps at SS on one
-endpoint, hold -2.7 ps at FF on five, 17 pins over the slew limit at SS,
-and a macros miss because the clock-tree abstract it was built on
-differs from the finished one in its obstructions, which the flow now
-avoids (commit 40e6d94). Each miss stands in `signoff/pending` with its
+The partition's sign-off run (R20) ended SIGNOFF FAIL with 24 checks
+passing. Setup (+36.7 ps), hold (+2.9 ps), the clock pin slew at TT,
+electrical, LVS, equivalence, the gate-level bench, power (40.1 mW) and
+IR pass. Its routing and DRC items fail on corner-spacing markers
+between rerouted and held wires of the ECO reroute. The spacing check
+added since then did not converge within four attempts on the setup
+round. The top's sign-off ran in two parts (R21). Macros, clocks,
+routing, LVS, the bench and the gate-level bench pass. Setup misses by
+11.4 ps (3 endpoints), hold by 3.6 ps (1 endpoint), one pin by 20 ps of
+slew, and the VSS drop by 0.01 points. Its setup round was stopped in
+its second reroute attempt, and its DRC run had not finished when these
+figures were written. Each miss stands in `signoff/pending` with its
 figure and run.
 
 Figures of earlier runs come from the commits named in `runs/`.
@@ -65,11 +64,11 @@ The table gives each target of the specification against what was measured.
 | Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, every mode, SS/TT/FF | not negative | +37.3 ps (worst mode and corner), no ECO stage (R15: -3.5 ps after two ECO stages) | partition `signoff run`, R18 |
-| Partition hold after routing, every mode | not negative | +6.3 ps (worst, FF) | partition `signoff run`, R18 |
-| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | pass (drc, lvs, equiv, rtl, gatesim 24 of 24, electrical, structure); clocks miss on one pin at 78.6 ps of slew at TT against 60 ps | partition `signoff run`, R18 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -24.1 ps at SS (1 endpoint), hold -2.7 ps at FF (5 endpoints) (miss; R16: -23.2 and -0.9 ps) | top `signoff run --only` of its layout, timing and logic checks, R19 |
-| Top power at the workload | (none) | 54.4 mW as the partial run reports it, against 211.8 mW in R16; the difference is not explained, so the R16 figure stands | top `signoff run --only`, R19 |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | +36.7 ps (worst mode and corner), after both ECO rounds (R18: +37.3 ps) | partition `signoff run`, R20 |
+| Partition hold after routing, every mode | not negative | +2.9 ps (worst, FF) | partition `signoff run`, R20 |
+| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass (no clock pin over 60 ps at TT; R18: 78.6 ps); routing and drc miss on 11 and 6 corner-spacing markers left by the ECO reroute | partition `signoff run`, R20 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -11.4 ps at SS (3 endpoints), hold -3.6 ps at FF (1 endpoint) (miss; R19: -24.1 and -2.7 ps) | top `signoff run`, first part, R21 |
+| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run; R19's 54.4 mW left the partitions out because its partial run did not include `levels` | top `signoff run`, R21 |
 | Partition power and static IR drop | 0.4% | 40.1 mW, 0.35% | partition `signoff run`, R18 |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 7 passes, 2 h 56 min on 8 threads for global and detailed routing | R18 |
@@ -81,11 +80,11 @@ The table gives each target of the specification against what was measured.
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R14 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 290.3 ps at SS in the routed partition's view (R09: 353 ps); 337.2 ps estimated at its tree stage | hand-off Liberty of R18 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 536.2 ps and 182.9 ps at SS, 348.4 ps and 119.7 ps at FF (skew a miss; R16: 520.9 and 149.2 ps) | `make timing-flat` on the final databases, R19 |
-| Flat timing, whole block, every mode | not negative | setup -37.4 ps at SS in func, capture and mbist (partition 3's update unit output registers); hold -9.1 ps at SS and -11.8 ps at FF (the dispatcher's done slot register); shift setup +305.3 ps, shift hold +10.6 ps at SS and +1.5 ps at FF (miss; R16: -23.2 and -0.9 ps) | `make timing-flat` on the final databases, R19 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | 0.93% (worst rail) in the partial run of R19, with the power question above; R16: 1.86%, and 2.16% summed with the partition's | top `signoff run --only`, R19; `make ir-sum`, R16 |
-| Routing, DRC, LVS | clean | both levels routed without router violation (R18, R19); DRC and LVS pass on the partition (R18); not run on the top of R19 (R16: pass) | partition `signoff run` R18, top R16 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -70.7 ps at SS, output hold -48.6 ps at FF, with the engine's mean arrival at 479.1 ps against the neighbour's 600 ps (miss; R16: -97.4 and -70.1 ps) | `make ports-600ps` on the routed top, R19 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.8 ps and 144.0 ps at SS, 314.6 ps and 87.2 ps at FF (skew a miss at SS; R19: 536.2 and 182.9 ps) | `make timing-flat` on the final databases, R20 and R21 |
+| Flat timing, whole block, every mode | not negative | setup -11.4 ps at SS and hold -3.6 ps at FF in func, capture and mbist (the same paths as the top's own misses); hold +9.5 ps at SS; shift hold +24.6 ps at SS and +5.0 ps at FF (miss) | `make timing-flat` on the final databases, R20 and R21 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 2.0104% (miss by 0.01 points), VDD passes, at 214.7 mW; `make ir-sum` not run on R21 (R16: 2.16%) | top `signoff run`, R21 |
+| Routing, DRC, LVS | clean | top: router 0 violations, routing check and LVS pass, DRC run not finished (R21); partition: LVS passes, routing and DRC miss on the ECO's corner-spacing markers (R20) | `signoff run`, R20 and R21 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -109.0 ps at SS, output hold -74.8 ps at FF, with the engine's mean arrival at 428.3 ps against the neighbour's 600 ps (miss; R19: -70.7 and -48.6 ps) | `make ports-600ps` on the routed top, R21 |
 | Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R19 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
@@ -213,50 +212,53 @@ Also closed, in runs R17 to R19 (RTL 2941335):
   output registers and a later trunk bring the 600 ps check to -46.3 ps
   and -8.5 ps at that stage. The trial is kept apart from the flow.
 
+Also closed, in runs R20 and R21 (RTL 2941335):
+
+* Local ECO rerouting: the ECO rounds route only the nets they change
+  and hold every other wire (`check-eco-wires-partition` and
+  `check-eco-wires-top` compare the held wiring, with a self-test). A
+  round took 9 to 13 min on the partition, against about 3 h before.
+* The partition's clock pin at TT: a register left on a branch net
+  moves to the nearest register leaf (R20: no pin over 60 ps).
+* The top is built on the finished partition's views (R21), and its
+  macros check passes on that abstract.
+* The top's slew at SS: 1 pin left (R19: 17), with a 30% slew margin at
+  global route on the top.
+* The power question: R19's 54.4 mW left the partitions out, and the
+  full figure is 214.7 mW (R21).
+* The partition's clock tree for its next build (commit dcbcf63):
+  42.8 ps of estimated skew at its tree stage, against 86.6 ps, by
+  balancing the gated branches and moving registers off branch nets.
+  Not yet routed.
+* Mutant line 181: an inductive proof under the partition's port rules
+  (`make proof-held-index`), resting on a measured 12-cycle gap.
+
 Open, each with its figure in `signoff/pending` or above:
 
-* The partition's clock slew at TT: one register clock pin at 78.6 ps
-  against 60 ps (R18). The first ECO stage moves that leaf's buffer, but
-  its detailed router worked over the whole partition (first pass
-  32 min, 1,208 violations) and was stopped, so the finish read the
-  routed database. The record item also fails, because the figures
-  changed with the new RTL (cell area, power, slack and exceptions).
-* The top has had no full sign-off run on R19. Its partial run misses
-  setup by 24.1 ps at SS (one endpoint, the crossbar's input target to
-  the ingress skid register), hold by 2.7 ps at FF (five endpoints in
-  bank 0), and has 17 pins over the slew limit at SS (worst 0.406 ns).
-  They need a scripted ECO on the routed top, which does not exist yet.
-* The top's macros item: R19 was built on the clock-tree abstract, whose
-  obstructions differ from the finished one's by a strip about 1 um wide
-  at two edges. The flow now widens both to the outline (commit
-  40e6d94), so the next top build reads one abstract throughout. No top
-  wire of R19 lies in those strips (a check of the DEF's wire centre
-  lines), but the top's DRC was not run.
-* Whole-block skew: 182.9 ps at SS and 119.7 ps at FF against 100 ps,
-  and flat setup -37.4 ps and hold -11.8 ps. The partition's routed tree
-  arrives about 40 ps earlier than its clock-tree views said (latest
-  277.3 against 318.0 ps, rise, at SS), and the top's registers were
-  balanced to the views. The top must be clocked on the finished
-  partition's views, or the views' latency corrected.
-* Stream ports against the chip's 600 ps clock (DR-14): -70.7 ps input
-  setup at SS and -48.6 ps output hold at FF on R19. The trial of R17
-  leaves about 46 ps and 9 ps, and the `m_axis_tready` path and the
-  shortest output paths need their own fixes.
-* The partition's own tree: 337.2 ps latest and 86.6 ps skew estimated
-  at its tree stage (290.3 ps latest in the routed view), against its
-  300 ps share and a skew near 50 ps.
-* `make signoff` has targets for every step, and `make -j2 signoff` now
-  routes both levels side by side, but it has not been run in one go
-  from a clean checkout. Release 1.0 is not named.
-* The loading-order mutant of `panel_buffer.sv` line 181 survives the
-  partition bench. `make proof-held-index` proves by induction that the
-  partition's ports never reach it, under port rules that include a
-  finish at least 12 cycles after a slot's last map read; that gap is
-  measured on the bench, not proved. The proof that the spine never
-  reaches the other three is undecided (`make proof`).
-* The integration notes and hand-off figures still quote the runs R10
-  to R16; `make handoff` was not run on R18 and R19. The TAP departs
-  from IEEE 1149.1 where the test access description says so.
+* The partition's routing and DRC items: 11 router and 6 deck
+  corner-spacing markers left by the ECO reroute (R20). The spacing
+  check that reroutes held nets found too close did not converge within
+  four attempts on the setup round. It must keep the wires that passed
+  and reroute only the nets at each marker.
+* The top: setup -11.4 ps, hold -3.6 ps, one slew pin and the VSS drop
+  at 2.0104% (R21). Its setup round marked 566 nets and was stopped in
+  its second attempt. The hold margin of 18 ps at global route added
+  2,107 buffers and cost setup, and goes back to 12 ps. The top's DRC run
+  of R21 had not finished when these figures were written.
+* Whole-block skew: 144.0 ps at SS against 100 ps. The partition's own
+  spread (about 90 ps) and 27.5 ps between the partitions' pins remain;
+  the new partition tree must be routed and the top rebuilt on it.
+* Stream ports against the chip's 600 ps clock (DR-14): -109.0 ps input
+  setup at SS and -74.8 ps output hold at FF (R21). The port registers
+  need a clock branch of their own near 600 ps.
+* `make signoff` has not been run in one go from a clean checkout, and
+  release 1.0 is not named. `make handoff`, `make ir-sum` and the
+  integration notes were not brought to R20 and R21; the notes still
+  quote R10 to R16.
+* The proof that the spine never reaches the other three loading-order
+  mutants is undecided (`make proof`), and line 181's proof rests on a
+  measured, unproved gap. The TAP departs from IEEE 1149.1 where the
+  test access description says so.
 
 ## Layout of the repository
 
