@@ -43,5 +43,5 @@ R21  top, rebuilt, sign-off parts   2941335      -11.4     -15.5     -3.6       
 
 Each run has a record in this folder, named after its number. The
 pictures show the placed partition of R04 and the placed top of R05, and
-the routed partition of R18 and the routed top of R19, drawn from their
+the routed partition of R18 and the routed top of R21, drawn from their
 DEF by the project's picture script.
