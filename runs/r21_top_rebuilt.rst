@@ -97,7 +97,8 @@ IR                                 VSS 2.0104% against 2.0% (fail), VDD passes
 levels                             open: the partition's run of R20 fails
 bench, gatesim, equiv, routing     pass (gatesim 24 of 24)
 LVS                                pass
-DRC                                not finished when this record was written
+DRC                                fail: 2 M2.S.6 and 3 M3.S.6 corner-spacing
+                                   markers (5,303 s)
 verdict (first part)               SIGNOFF FAIL, 19 passed; failed: macros (row),
                                    ir; open: slack, electrical, levels
 =================================  ==============================================

@@ -29,8 +29,8 @@ round. The top's sign-off ran in two parts (R21). Macros, clocks,
 routing, LVS, the bench and the gate-level bench pass. Setup misses by
 11.4 ps (3 endpoints), hold by 3.6 ps (1 endpoint), one pin by 20 ps of
 slew, and the VSS drop by 0.01 points. Its setup round was stopped in
-its second reroute attempt, and its DRC run had not finished when these
-figures were written. Each miss stands in `signoff/pending` with its
+its second reroute attempt, and its DRC run found 2 M2.S.6 and 3
+M3.S.6 corner-spacing markers, of the same kind as the partition's. Each miss stands in `signoff/pending` with its
 figure and run.
 
 Figures of earlier runs come from the commits named in `runs/`.
@@ -83,7 +83,7 @@ The table gives each target of the specification against what was measured.
 | Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.8 ps and 144.0 ps at SS, 314.6 ps and 87.2 ps at FF (skew a miss at SS; R19: 536.2 and 182.9 ps) | `make timing-flat` on the final databases, R20 and R21 |
 | Flat timing, whole block, every mode | not negative | setup -11.4 ps at SS and hold -3.6 ps at FF in func, capture and mbist (the same paths as the top's own misses); hold +9.5 ps at SS; shift hold +24.6 ps at SS and +5.0 ps at FF (miss) | `make timing-flat` on the final databases, R20 and R21 |
 | Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 2.0104% (miss by 0.01 points), VDD passes, at 214.7 mW; `make ir-sum` not run on R21 (R16: 2.16%) | top `signoff run`, R21 |
-| Routing, DRC, LVS | clean | top: router 0 violations, routing check and LVS pass, DRC run not finished (R21); partition: LVS passes, routing and DRC miss on the ECO's corner-spacing markers (R20) | `signoff run`, R20 and R21 |
+| Routing, DRC, LVS | clean | top: router 0 violations, routing check and LVS pass, DRC misses on 2 M2.S.6 and 3 M3.S.6 corner-spacing markers (R21); partition: LVS passes, routing and DRC miss on the ECO's corner-spacing markers (R20) | `signoff run`, R20 and R21 |
 | Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -109.0 ps at SS, output hold -74.8 ps at FF, with the engine's mean arrival at 428.3 ps against the neighbour's 600 ps (miss; R19: -70.7 and -48.6 ps) | `make ports-600ps` on the routed top, R21 |
 | Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R19 |
 
@@ -244,7 +244,7 @@ Open, each with its figure in `signoff/pending` or above:
   at 2.0104% (R21). Its setup round marked 566 nets and was stopped in
   its second attempt. The hold margin of 18 ps at global route added
   2,107 buffers and cost setup, and goes back to 12 ps. The top's DRC run
-  of R21 had not finished when these figures were written.
+  of R21 found 5 corner-spacing markers, not yet located.
 * Whole-block skew: 144.0 ps at SS against 100 ps. The partition's own
   spread (about 90 ps) and 27.5 ps between the partitions' pins remain;
   the new partition tree must be routed and the top rebuilt on it.
