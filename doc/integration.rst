@@ -14,22 +14,32 @@ Sparse Triangular-Solve Engine: Integration
 M9, and the accelerator places 16 of them. Each engine abuts a
 host-interface neighbour on its south edge, which carries both streams,
 and takes its test pins from the west edge. Signals are routed up to M7,
-and M8 and M9 carry power only. The outline of the present final database
-is 406.08 by 261.36 um (106,133 um2), read from its abstract in the
-hand-off run (``runs/excerpts/handoff_views.txt``). Ports and packets are
-given in *Sparse Triangular-Solve Engine: Interface*, and the design in
-*Sparse Triangular-Solve Engine: Specification*. Macro origins are chosen
-so that the macros' M4 pins fall on the engine's M4 tracks (0.048 um
-pitch, 0.012 um offset), because a partition placed half a pitch off them
+and M8 and M9 carry power only. Ports and packets are given in *Sparse
+Triangular-Solve Engine: Interface*, and the design in *Sparse
+Triangular-Solve Engine: Specification*. Macro origins are chosen so that
+the macros' M4 pins fall on the engine's M4 tracks (0.048 um pitch,
+0.012 um offset), because a partition placed half a pitch off them
 leaves pins that the router cannot reach.
 
-The block is not signed off. The figures below are those of the present
-databases of both levels, each with the run that produced it. The top is
-to be placed and routed again with a reworked clock tree, so its clock
-and timing figures will change.
+The die of the present top covers about 106,360 um2 (1.0636e+05 um2 in
+the sign-off figures of run R21). Its edge lengths were last read from
+the abstract by the hand-off run on the top of run R12, which gave
+406.08 by 261.36 um (106,133 um2). No hand-off run has read the abstract
+of R21, so its edge lengths are not recorded.
+
+The block is not signed off. The figures below come from the present
+databases, both on the RTL of commit 2941335: the partition of run R20
+(the routed partition of R18 after both ECO rounds) and the top of run
+R21 (placed, clocked and routed on the finished partition's views).
+Each figure names the run that measured it. Where R20 and R21 did not
+measure a figure, the older one is kept with its run, and the text says
+so.
 
 2 Clock
 =======
+
+2.1 Clock pins and the spine
+----------------------------
 
 ``clk`` enters on the south edge next to ``rst_n``. The chip's clock
 spine delivers it to the block pin and balances each of the 16 engines
@@ -39,30 +49,69 @@ reach every register, partitions included, within 600 ps, with a skew
 within 100 ps. ``tck`` is asynchronous to ``clk`` and runs at up to
 25 MHz.
 
-The hand-off Liberty of each level gives the clock latency at its ``clk``
-pin as its earliest and latest paths to a register. The values of the
-present databases are listed below (rise and fall, in ps).
+Each partition's ``clk`` pin is on its spine edge, between its request
+and response pins. The top's tree runs a trunk up the spine to the four
+partition pins and balances the top's registers and SRAMs to the
+partitions' register arrivals. At the tree stage of run R21 the
+partition pins were reached 170.7 to 198.2 ps after the block pin at SS,
+27.5 ps apart, and the top's registers at 437.1 to 471.3 ps (estimated
+wires).
 
-===================  ======  =================  =================
-View                 Corner  Earliest register  Latest register
-===================  ======  =================  =================
-``sptrsv_engine``    SS      144.5 and 150.0    676.6 and 732.4
-``sptrsv_engine``    TT      121.3 and 126.8    534.1 and 562.6
-``sptrsv_engine``    FF      106.5 and 111.9    454.0 and 474.0
-``solve_partition``  SS      219.4 and 226.3    308.3 and 317.9
-``solve_partition``  TT      167.7 and 171.9    234.3 and 242.5
-``solve_partition``  FF      138.0 and 141.1    193.4 and 201.4
-===================  ======  =================  =================
+2.2 Latency in the Liberty views
+--------------------------------
 
-Flat timing of both final databases (run R11) measured 746.0 ps of
-insertion and 360.7 ps of skew at SS, and 489.7 ps and 243.8 ps at FF,
-with the latest sinks at the bank SRAMs. Inside the partition the tree has
-a mean of 294 ps and a skew of 77 ps at SS, and its latest flop is at 353
-ps against its 300 ps share (R09). The partition's present view, after its
-ECO, puts its latest register at 308.3 ps at SS. The engine therefore
-misses the 600 ps that the spine assumes, and a chip spine built to 600 ps
-would see the engine's registers up to 146 ps late. This is open until the
-top is rebuilt.
+The Liberty view of each level gives the clock latency at its ``clk``
+pin as its earliest and latest paths to a register. The values are
+listed below (rise and fall, in ps), each with the run that wrote the
+view.
+
+===================  ======  ================  ================  ==================
+View                 Corner  Earliest          Latest            Run
+===================  ======  ================  ================  ==================
+``solve_partition``  SS      187.3 and 196.9   277.3 and 290.3   R18
+``solve_partition``  TT      167.7 and 171.9   234.3 and 242.5   hand-off, 0dd5cfe
+``solve_partition``  FF      138.0 and 141.1   193.4 and 201.4   hand-off, 0dd5cfe
+``sptrsv_engine``    SS      144.5 and 150.0   676.6 and 732.4   hand-off, 0dd5cfe
+``sptrsv_engine``    TT      121.3 and 126.8   534.1 and 562.6   hand-off, 0dd5cfe
+``sptrsv_engine``    FF      106.5 and 111.9   454.0 and 474.0   hand-off, 0dd5cfe
+===================  ======  ================  ================  ==================
+
+The partition's slow view of R18 is the routed partition's, and its
+latest register lies inside the partition's 300 ps share. The top of R21
+was placed, clocked and routed on these views of R18. The views of the
+R20 partition were written again after its ECO rounds, and the finish
+and sign-off of R21 read them, but their latencies are not in the
+record of R20. The rows marked "hand-off, 0dd5cfe" come from the
+hand-off run on the databases of the earlier RTL (the top of R12 and the
+partition of that time). No later run has recorded them, and they do
+not describe the present databases. In particular the top's latest
+register at 676.6 ps belongs to the R12 tree, which later builds
+replaced (section 2.3).
+
+2.3 Flat insertion and skew
+---------------------------
+
+Flat timing reads both final databases together with their extracted
+parasitics. Its clock figures on the partition of R20 and the top of R21
+are listed below.
+
+===============================  ========  ========  =======  ======
+Figure                           SS        FF        Limit    Run
+===============================  ========  ========  =======  ======
+latest register, func            492.8 ps  314.6 ps  600 ps   R21
+skew, func, capture and mbist    144.0 ps  87.2 ps   100 ps   R21
+skew, shift                      108.3 ps  82.6 ps   100 ps   R21
+===============================  ========  ========  =======  ======
+
+The latest register lies in ``u_part2`` at both corners, so every
+register of the block is clocked within the 600 ps that the spine
+assumes. The skew misses at SS in every mode (R19: 182.9 ps in func). What remains is the
+partition's own spread of about 90 ps at SS and the 27.5 ps between the
+partitions' pins (R21). A partition tree with 42.8 ps of estimated skew
+at its tree stage exists (commit dcbcf63), but it has not been routed.
+Because the registers arrive well before 600 ps, a chip spine built to
+600 ps sees them early, with a mean arrival of 428.3 ps at SS (R21).
+Section 3.2 gives the effect on the stream ports.
 
 3 Port timing
 =============
@@ -101,24 +150,26 @@ own mean arrival. Design review finding DR-14 therefore added a second
 check of the stream ports: the same budgets (500 ps in, 450 ps out),
 timed against a neighbour clock at 600 ps from the pin at SS, and at the
 fast corner at 600 ps scaled by the engine's own tree. ``make
-ports-600ps`` runs it. Its results on the routed top of run R10 are
+ports-600ps`` runs it. Its results on the final top of run R21 are
 listed below.
 
 =======================  =============  =============
 Figure                   SS             FF
 =======================  =============  =============
-engine mean arrival      574.2 ps       348.3 ps
-neighbour clock          600.0 ps       363.9 ps
-ingress setup slack      +41.5 ps
-ingress hold slack                      +52.3 ps
-egress setup slack       +429.2 ps
-egress hold slack                       -1.9 ps
+engine mean arrival      428.3 ps       263.3 ps
+neighbour clock          600.0 ps       368.8 ps
+ingress setup slack      -109.0 ps
+ingress hold slack                      +138.7 ps
+egress setup slack       +546.3 ps
+egress hold slack                       -74.8 ps
 =======================  =============  =============
 
-Egress misses hold by 1.9 ps at the fast corner against that clock, and
-the miss stays open until the top is rebuilt. The check has not been run
-on the final database of the top, whose supply mesh was laid again after
-R10 without changing its signal wires.
+Ingress misses setup by 109.0 ps at SS and egress misses hold by
+74.8 ps at FF. Both are open misses (R19: -70.7 and -48.6 ps). They
+grew in R21 because the top's tree now balances to the finished
+partition and the engine's registers arrive earlier. The stream port
+registers need a clock branch of their own near 600 ps. A trial of such
+a branch at the tree stage (R17) is kept apart from the flow.
 
 4 Resets
 ========
@@ -127,7 +178,7 @@ R10 without changing its signal wires.
 controller may assert and release them without synchronizing, because
 ``rst_n`` passes a two-stage synchronizer in the spine and ``trst_n``
 resets the TAP directly. Their minimum lengths are listed below
-(*Interface*, sections 3.2 and 3.3).
+(*Interface*, sections 3.2, 3.3 and 10.3).
 
 ==========  ==================  ==========================================================
 Reset       Minimum length      Condition and effect at the ports
@@ -137,13 +188,15 @@ Reset       Minimum length      Condition and effect at the ports
                                 the rising edge. ``s_axis_tready`` and ``m_axis_tvalid``
                                 are low throughout.
 ``trst_n``  2 ``tck`` periods   Acts without ``tck``. The core keeps running, and a BIST run
-                                stops within 4 ``clk`` cycles.
+                                stops within 5 ``clk`` cycles of the falling edge.
 ==========  ==================  ==========================================================
 
 The 16 cycles cover the two synchronizer stages, the reset pipeline to
 the partitions and one open edge on every gated clock branch. Bank
-contents survive a core reset. Each reset leaves the other domain
-running.
+contents survive a core reset. A core reset ends a BIST run and leaves
+its request as it was, so a request held through the reset starts no
+new run until the TAP clears and sets it again (*Interface*, section
+10.4). Each reset leaves the other domain running.
 
 5 Power
 =======
@@ -160,39 +213,51 @@ is left out.
 =========================================  ==========  ========================================
 Figure                                     Power       Run
 =========================================  ==========  ========================================
-one partition                              39.3 mW     partition sign-off, R09
-one engine, four partitions included       212.2 mW    top sign-off, R11
-one engine, on the present top database    212.0 mW    top power and IR on the R12 database
-16 engines                                 3.39 W      16 times the R12 figure
+one partition                              40.1 mW     partition sign-off, R20
+one engine, four partitions included       214.7 mW    top sign-off, R21
+16 engines                                 3.43 W      16 times the R21 figure (214.66 mW)
 =========================================  ==========  ========================================
+
+The top's sign-off adds each partition copy from the partition's own
+run through its levels check. The partial top run of R19 left that
+check out and read 54.4 mW, which omits the four partitions and is not
+the engine's power.
 
 5.2 Bumps and IR drop
 ---------------------
 
 The engine is fed from bumps over the block at a 50 um pitch for each
 rail, with the VDD bumps offset from the VSS bumps by 25 um in both axes.
-The present outline holds 54 VSS and 40 VDD bumps (R11). Each bump sits
-on a 16 um pad over four 1.6 um M9 straps of its own rail, and an M8 mesh
-carries both rails every 12.5 um. The pad size is a project assumption,
-since the specification gives only the pitch. The hand-off abstract gives
-the M8 and M9 straps as the supply pins.
+The outline of run R11 held 54 VSS and 40 VDD bumps. No later run has
+counted them again, and the list of feed points that sign-off reads was
+last generated with the mesh of R11. Each bump sits on a 16 um pad
+over four 1.6 um M9 straps of its own rail, and an M8 mesh carries both
+rails every 12.5 um. The pad size is a project assumption, since the
+specification gives only the pitch. The hand-off abstract gives the M8
+and M9 straps as the supply pins.
 
 Static drop must stay within 3% per rail at 1.25 times the sustained
 power, which is 2.4% at the sustained power. The two levels add, so the
 budget is shared as listed below, with the measured drops.
 
-===========  ===========  ===============  ==============================================
-Level        Share        Measured         Run
-===========  ===========  ===============  ==============================================
-top          2.0%         1.85%            top power and IR on the R12 database, worst
-                                           rail (VSS, 13.0 mV)
-partition    0.4%         0.32%            partition's third sign-off run
-sum          2.4%         2.17%            ``make ir-sum``
-sum, 1.25x   3.0%         2.71%            ``make ir-sum``
-===========  ===========  ===============  ==============================================
+===========  ===========  ======================  ==============================================
+Level        Share        Measured                Run
+===========  ===========  ======================  ==============================================
+top          2.0%         VSS 2.0104% (14.1 mV),  top sign-off, R21, at 214.7 mW (VSS a miss)
+                          VDD within its share
+partition    0.4%         0.35%, worst rail       partition sign-off, R18
+sum          2.4%         2.16%                   ``make ir-sum``, R16
+sum, 1.25x   3.0%         2.70%                   ``make ir-sum``, R16
+===========  ===========  ======================  ==============================================
 
-The drops are measured from ideal sources at the bump pads. The chip's
-package and redistribution drop is not part of these shares.
+The VSS drop of R21 misses the top's share by 0.01 points, at its worst
+point over ``u_part3``, and stands as an open miss. It was 1.86% in R16,
+at 211.8 mW. The record of R21 gives the VDD rail only as passing,
+without its figure. The partition's IR item passed in R20, but its
+record gives no figure, so the 0.35% of R18 stands. ``make ir-sum``
+was not run on R20 and R21, so the sums are those of R16. The drops are
+measured from ideal sources at the bump pads. The chip's package and
+redistribution drop is not part of these shares.
 
 6 Test access
 =============
@@ -240,13 +305,13 @@ Pin                 Connection
 TAP pins            ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, chip TAP chain (6.1)
 ==================  =====================================================================
 
-The 40 chains hold 859.0 scan cells on average and 892 at most (runs
-R18 and R19, *Sparse Triangular-Solve Engine: Test Description*,
-section 2). The
-partition chains (block chains 8 to 39) leave their partitions through
-an AND with ``scan_en``, so they are low outside shift. In
-scan shift ``tck`` is stopped and ``rst_n`` held constant. The four
-partition wrappers and the memory BIST are reached through the TAP.
+The 40 chains hold 859.0 scan cells on average and 892 at most, 103.8%
+of the mean (chain tables regenerated from the final netlists of runs
+R20 and R21, *Test Access*, section 2.6). The partition chains (block
+chains 8 to 39) leave their partitions through an AND with ``scan_en``,
+so they are low outside shift. In scan shift ``tck`` is stopped and
+``rst_n`` held constant. The four partition wrappers and the memory BIST
+are reached through the TAP.
 
 7 Hand-off views
 ================
@@ -281,28 +346,102 @@ of the same corner. In the SDC files, each budget of section 3.1 is
 referred to the register nearest the mean arrival, named as a reference
 pin, so they need no sign-off procedure to be read.
 
+``make handoff`` last ran on the databases of RTL 0dd5cfe (the top of
+R12). The partition's own views stage wrote its abstract and Liberty
+for R18 and again for R20. The top of R21 was built on the views of R18
+and finished and signed off on those of R20. The top's views have not
+been written for R21.
+
 8 What was run
 ==============
 
-The hand-off run wrote the views of both levels from the present final
-databases (``runs/excerpts/handoff_views.txt``). The partition's abstract
-and Liberty are those of its own hand-off stage on its database after the
-ECO, which the run gathered with the rest. The top's views come from its
-database of run R12, whose clock tree was built against the partition's
-views after its clock tree, while its Liberty reads the partition's
-present views. That database predates the extraction in the finish
-stage, so its SPEF was extracted once by hand with the same rules.
-Sign-off has read the partition's abstract, Liberty and GDS at the top
-(R11, R12). The partition's hand-off func constraints, read back on its
-final database, gave the same worst setup and hold slack and total
-negative slack as its mode file. What was not run is listed below.
+8.1 Runs on the present databases
+---------------------------------
+
+The runs on the partition of R20 and the top of R21 are listed below
+with their results.
+
+=====================================  ==============================================================
+Run                                    Result
+=====================================  ==============================================================
+partition sign-off, R20                SIGNOFF FAIL, 24 checks passed. Setup +36.7 ps and hold
+                                       +2.9 ps in every mode and corner, no clock pin over 60 ps of
+                                       slew at TT (R18: 78.6 ps), LVS, equivalence, gate-level bench
+                                       (24 of 24), power and IR pass. Routing and DRC fail on
+                                       corner-spacing markers.
+top sign-off, R21, first part          SIGNOFF FAIL, 19 checks passed, in every check but DRC, LVS,
+                                       coverage and mutants. Macros on the finished partition's
+                                       abstract (failed only on a void open item), clocks (32 of 32),
+                                       routing, equivalence, the bench and the gate-level bench
+                                       (24 of 24) pass. Slack, slew and IR miss, and levels is open
+                                       because the partition's run fails.
+top sign-off, R21, DRC and LVS         LVS passes. DRC finds 2 M2.S.6 and 3 M3.S.6 corner-spacing
+                                       markers.
+``make timing-flat``, R20 and R21      setup -11.4 ps at SS and hold -3.6 ps at FF in func, capture
+                                       and mbist, the same paths as the top's own misses. Shift hold
+                                       +24.6 ps at SS and +5.0 ps at FF. Clock figures in 2.3.
+``make ports-600ps``, R21              see 3.2
+``make check-chains``, R21             pass, longest chain 103.8% of the mean
+``make chain-list``, R20 and R21       pass, chain and latch tables regenerated
+``make shift-sim``, R20 and R21        40 of 40 chains shift on the final netlists (zero delay)
+``make bist-gate``, R20 and R21        pass, 25 macros, with a stuck cell in bits 15, 23 and 25
+                                       each flagged (zero delay)
+``make final-checks``, R20 and R21     pass, SLVT 12.1% of the block
+=====================================  ==============================================================
+
+8.2 Open misses
+---------------
+
+The misses that stand on the present databases are listed below. Each
+stands as an open item of sign-off with its figure and run.
+
+===================================  ============================================  ===========  ======
+Miss                                 Figure                                        Limit        Run
+===================================  ============================================  ===========  ======
+top setup at SS                      -11.4 ps, 3 endpoints                         0            R21
+top hold at FF                       -3.6 ps, 1 endpoint                           0            R21
+top slew at SS                       1 pin, 0.340 ns                               0.32 ns      R21
+top static IR drop, VSS              2.0104%                                       2.0%         R21
+top DRC                              2 M2.S.6 and 3 M3.S.6 corner-spacing markers  none         R21
+partition routing                    3 M2 and 8 M3 corner-spacing markers          none         R20
+partition DRC                        2 M2.S.6 and 4 M3.S.6 corner-spacing markers  none         R20
+stream ingress setup at SS           -109.0 ps against the 600 ps neighbour        0            R21
+stream egress hold at FF             -74.8 ps against the 600 ps neighbour         0            R21
+flat skew at SS                      144.0 ps (108.3 ps in shift)                  100 ps       R21
+===================================  ============================================  ===========  ======
+
+The partition's markers lie between rerouted and held wires of its
+local ECO reroute. The top's markers are of the same kind, and they are
+thought to lie in its partition copies, which was not checked. The
+top's setup round (``make eco-setup-top``), meant to repair its setup,
+hold and slew misses, was stopped in its second reroute attempt, so the
+top was finished from its routed database. Because the partition's own
+run fails, the top's levels check stays open.
+
+8.3 Not run
+-----------
+
+What was not run is listed below.
 
 =============================================  ============================================
 Not run                                        Reason
 =============================================  ============================================
-the top's Liberty against flat timing          the top is to be rebuilt
-the hand-off SDC files of the other modes      only the partition's func file was read back
-the stream port check on the final top         the top is to be rebuilt (R10 stands)
+``make handoff`` on R20 and R21                not yet done, the views of 7 and the top's
+                                               latency rows of 2.2 are older
+``make ir-sum`` on R20 and R21                 not yet done, the sums of 5.2 are R16's
+``make xprop-netlist`` on R20 and R21          not yet done, last run in R14 (RTL 0dd5cfe)
+the top's setup round to its end               stopped in its second reroute attempt (R21)
+a partition finished with the spacing check    the check did not converge in four attempts
+                                               (R20)
+the partition tree of commit dcbcf63           built to its tree stage only
+top sign-off in one run, with coverage and     run in two parts, with coverage and mutants
+mutants                                        left to CI on the same RTL (R21)
+``make signoff`` from a clean checkout         not yet done
+shift and BIST with cell delays                shift last run in R14 (RTL 0dd5cfe), BIST
+                                               never run with cell delays
+the top's Liberty against flat timing          the top's views were not written for R21
+the hand-off SDC files of the other modes      only the partition's func file was read back,
+                                               in the hand-off run
 16 engines in one TAP chain                    chip level, outside this block
 chip-level IR drop with package and bumps      chip level, outside this block
 =============================================  ============================================
