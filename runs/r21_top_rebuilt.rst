@@ -93,7 +93,7 @@ hold at FF                         -3.6 ps, 1 endpoint (R19: -2.7 ps, 5)
 slew at SS                         1 pin, 0.340 ns (R19: 17 pins, 0.406 ns)
 power                              214.7 mW, the partitions counted by their own
                                    run through ``levels``
-IR                                 VSS 2.0104% against 2.0% (fail), VDD passes
+IR                                 VSS 2.0104% against 2.0% (fail), VDD 1.7843%
 levels                             open: the partition's run of R20 fails
 bench, gatesim, equiv, routing     pass (gatesim 24 of 24)
 LVS                                pass
