@@ -42,7 +42,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	FLOORPLAN_SETTINGS=$(CURDIR)/flow/$(1)/floorplan_settings.tcl \
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
-.PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition finish-partition
+.PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition finish-partition
 .PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
@@ -135,12 +135,23 @@ eco-setup-partition: eco-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_setup.spef \
 	    ECO_LOG=$(PARTITION_DIR)/eco_setup.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco_setup.tcl
 
-# The finish reads the setup round's database. A sign-off run ahead of
-# that round names an earlier stage's database here, with make's -o for
-# the stages it skips.
-PARTITION_ROUTED ?= $(PARTITION_DIR)/5_eco_setup.odb
+# Routing violations left by the rounds above, rerouted in place after
+# a check of the whole die
+eco-drc-partition: eco-setup-partition
+	$(STAGE) --name eco-drc-partition --log $(PARTITION_DIR)/eco_drc.log \
+	    --output $(PARTITION_DIR)/5_eco_drc.odb --output $(PARTITION_DIR)/eco_drc.rpt \
+	    --output $(PARTITION_DIR)/eco_drc_rerouted.txt \
+	    $(foreach file,$(PARTITION_DIR)/5_eco_setup.odb $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_drc.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb \
+	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_drc.odb \
+	    ECO_LOG=$(PARTITION_DIR)/eco_drc.log $(OPENROAD) flow/scripts/eco_drc.tcl
 
-finish-partition: eco-setup-partition
+# The finish reads the last ECO round's database. A sign-off run ahead
+# of that round names an earlier stage's database here, with make's -o
+# for the stages it skips.
+PARTITION_ROUTED ?= $(PARTITION_DIR)/5_eco_drc.odb
+
+finish-partition: eco-drc-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
 	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
 	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds --output $(PARTITION_DIR)/6_final.spef \
@@ -245,7 +256,12 @@ route-top: cts-top
 	    $(OPENROAD) flow/scripts/route.tcl
 
 # Setup and hold repair of the last misses on the routed database,
-# rerouted in place; a database that meets both passes through
+# rerouted in place; a database that meets both passes through. Two
+# reroute attempts, and what the router's check leaves is listed for
+# the sign-off deck to judge: with ten attempts the nets to reroute
+# went 197, 90, 70, 75, 90, 108, 129, 154, 189 on the top's round of
+# R21's database, on corner spacing markers of the router's check,
+# without converging (stopped after 3 hours).
 eco-setup-top: route-top
 	$(STAGE) --name eco-setup-top --log $(ENGINE_DIR)/eco_setup.log \
 	    --output $(ENGINE_DIR)/5_eco_setup.odb --output $(ENGINE_DIR)/5_eco_setup.spef --output $(ENGINE_DIR)/eco_setup.rpt \
@@ -253,7 +269,8 @@ eco-setup-top: route-top
 	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_setup.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb INPUT_SPEF=$(ENGINE_DIR)/5_route.spef \
 	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
-	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_REPAIR_SLEW=1 $(OPENROAD) flow/scripts/eco_setup.tcl
+	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_REPAIR_SLEW=1 ECO_ATTEMPTS=2 ECO_STRICT=0 \
+	    $(OPENROAD) flow/scripts/eco_setup.tcl
 
 # The supply mesh reads the setup round's database; a run ahead of that
 # round names the routed database here, with make's -o for the round.
@@ -310,7 +327,7 @@ check-floorplan-selftest:
 eco_def = env FLOW_VARS=$(abspath $(dir $(1))vars.tcl) INPUT_DB=$(1) OUTPUT_DEF=$(2) \
 	$(FLOW_PIN) openroad -exit -no_init scripts/flow/write_def.tcl > $(2).log 2>&1
 
-check-eco-wires-partition: eco-setup-partition
+check-eco-wires-partition: eco-drc-partition
 	$(call eco_def,$(PARTITION_DIR)/5_route.odb,$(PARTITION_DIR)/5_route.def)
 	$(call eco_def,$(PARTITION_DIR)/5_eco.odb,$(PARTITION_DIR)/5_eco.def)
 	$(call eco_def,$(PARTITION_DIR)/5_eco_setup.odb,$(PARTITION_DIR)/5_eco_setup.def)
@@ -318,6 +335,9 @@ check-eco-wires-partition: eco-setup-partition
 	    --rerouted $(PARTITION_DIR)/eco_rerouted.txt
 	$(PYTHON) scripts/flow/compare_wires.py $(PARTITION_DIR)/5_eco.def $(PARTITION_DIR)/5_eco_setup.def \
 	    --rerouted $(PARTITION_DIR)/eco_setup_rerouted.txt
+	$(call eco_def,$(PARTITION_DIR)/5_eco_drc.odb,$(PARTITION_DIR)/5_eco_drc.def)
+	$(PYTHON) scripts/flow/compare_wires.py $(PARTITION_DIR)/5_eco_setup.def $(PARTITION_DIR)/5_eco_drc.def \
+	    --rerouted $(PARTITION_DIR)/eco_drc_rerouted.txt
 
 check-eco-wires-top: eco-setup-top
 	$(call eco_def,$(ENGINE_DIR)/5_route.odb,$(ENGINE_DIR)/5_route.def)

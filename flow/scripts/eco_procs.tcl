@@ -18,13 +18,31 @@ proc record_layout {} {
 }
 
 # New, resized and moved cells are legalized with every other cell locked
+# A threshold-voltage swap in place keeps its wires: the L, R and SL
+# views of a cell differ only in their implant layers, with the same
+# size and the same pin shapes. The resizer's 40 edits of the top's
+# setup round in run R21 were 37 such swaps, and rerouting the nets of
+# their row neighbours made 566 nets of them.
+proc vt_family {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+    return $family
+}
+
 proc place_changes {} {
     set changed {}
     set locked {}
+    set swapped 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {![dict exists $::placed $name] || [dict get $::placed $name] ne $now} {
+        set swap 0
+        if {[dict exists $::placed $name] && [dict get $::placed $name] ne $now} {
+            lassign [dict get $::placed $name] master location
+            set swap [expr {$location eq [lindex $now 1] && $master ne [lindex $now 0]
+                && [vt_family $master] eq [vt_family [lindex $now 0]]}]
+            incr swapped $swap
+        }
+        if {!$swap && (![dict exists $::placed $name] || [dict get $::placed $name] ne $now)} {
             lappend changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -37,6 +55,7 @@ proc place_changes {} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    puts "threshold-voltage swaps kept in place with their wires: $swapped"
     return $changed
 }
 
@@ -67,8 +86,11 @@ proc reroute_instance {inst} {
     }
 }
 
-proc destroy_wires {} {
-    dict for {name net} $::rerouted {
+proc destroy_wires {{nets ""}} {
+    if {[llength [info level 0]] == 1} {
+        set nets $::rerouted
+    }
+    dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -77,15 +99,19 @@ proc destroy_wires {} {
 
 # Marks the nets of changed cells, of their row neighbours and of nets
 # whose pins changed, and takes their wires off
-proc release_wires {changed} {
+proc index_rows {} {
     set ::rows {}
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             dict lappend ::rows [[$inst getBBox] yMin] $inst
         }
     }
-    set ::rerouted {}
     set ::margin [expr {2 * [$::block getDbUnitsPerMicron]}]
+}
+
+proc release_wires {changed} {
+    index_rows
+    set ::rerouted {}
     foreach inst $changed {
         foreach neighbour [row_neighbours $inst $::margin] {
             reroute_instance $neighbour
@@ -218,7 +244,8 @@ proc put_guides {net guides} {
 }
 
 # The detailed router rips up every net in each window it visits, and no
-# wire type or net flag stops it. Every net outside $::rerouted is made
+# wire type or net flag stops it. Every net outside $::routing (the nets
+# of the current attempt) is made
 # special for the route, with its shapes as special boxes, which the
 # router treats as fixed. Its wire and guides are set aside meanwhile:
 # guides on a special net stop the router (DRT-0218). Stored access
@@ -227,7 +254,7 @@ proc put_guides {net guides} {
 proc hold_wires {} {
     set ::held {}
     foreach net [$::block getNets] {
-        if {[$net isSpecial] || [dict exists $::rerouted [$net getName]]} {
+        if {[$net isSpecial] || [dict exists $::routing [$net getName]]} {
             continue
         }
         set wire [$net getWire]
@@ -260,12 +287,12 @@ proc release_held {} {
 
 # Tiles of the die that the rerouted nets' wires reach, in database
 # units. One box around all of them took 15 GB in the router's check.
-proc rerouted_tiles {size margin} {
+proc net_tiles {nets size margin} {
     set tiles {}
     set path  [odb::dbWirePath]
     set step  [odb::dbWirePathShape]
     set paths [odb::dbWirePathItr]
-    dict for {name net} $::rerouted {
+    dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             continue
@@ -296,21 +323,25 @@ proc rerouted_tiles {size margin} {
     return $boxes
 }
 
-# The router leaves special nets out of its corner spacing check, so a
-# rerouted wire can pass it and still stand too close to a held one
-# (M2.S.6 and M3.S.6 at sign-off). Once every net is back, the router's
-# check runs over the rerouted area. pin_access comes first because it
-# makes the router read the database afresh: otherwise the check still
-# sees the held nets as special. The guides are set aside meanwhile,
-# since the check reads them all again for each tile. Returns the held
-# nets found beside a rerouted one, and fails on any other violation of
-# a rerouted net.
-proc held_conflicts {report} {
-    set micron [$::block getDbUnitsPerMicron]
-    set boxes [rerouted_tiles [expr {20 * $micron}] $micron]
-    if {[llength $boxes] == 0} {
-        return {}
+# Every tile of the die, for a check of the whole routed database
+proc die_tiles {size} {
+    set die [$::block getDieArea]
+    set boxes {}
+    for {set x [$die xMin]} {$x < [$die xMax]} {incr x $size} {
+        for {set y [$die yMin]} {$y < [$die yMax]} {incr y $size} {
+            lappend boxes [list $x $y [expr {min([$die xMax], $x + $size)}] [expr {min([$die yMax], $y + $size)}]]
+        }
     }
+    return $boxes
+}
+
+# The router's own check over the given boxes. pin_access comes first
+# because it makes the router read the database afresh: otherwise the
+# check still sees held nets as special. The guides are set aside
+# meanwhile, since the check reads them all again for each tile.
+# Returns one entry a violation: its type, its layer and the names of
+# the nets among its sources. The whole report is written to $report.
+proc router_markers {boxes report} {
     set saved {}
     foreach net [$::block getNets] {
         dict set saved [$net getName] [list $net [take_guides $net]]
@@ -329,35 +360,76 @@ proc held_conflicts {report} {
     set stream [open $report w]
     puts $stream [join $lines \n]
     close $stream
-    set conflicts {}
-    set others 0
+
+    set markers {}
+    set type ""
+    set sources {}
     foreach line $lines {
-        if {![regexp {srcs:(.*)} $line match sources]} {
+        if {[regexp {violation type: (.*)} $line match type]} {
+            set sources {}
+        } elseif {[regexp {srcs:(.*)} $line match text]} {
+            set sources {}
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                lappend sources $name
+            }
+        } elseif {[regexp {bbox = .* on Layer (\S+)} $line match layer]} {
+            lappend markers [list $type $layer $sources]
+        }
+    }
+    return $markers
+}
+
+# Signal nets of the markers that name a net of $nets, each marker's
+# nets together: the net routed in this attempt and the held one that
+# it stands too close to. Power nets stay as they are.
+#
+# A marker that names one net only (Metal Spacing, Lef58EolKeepOut and
+# Min Width at the memories' edges, about 390 on the partition in run
+# R20) is left out: neither the sign-off deck nor the sign-off routing
+# check found any of them, where both found the corner spacing markers
+# between two nets, and no held neighbour takes part in it.
+proc marker_nets {markers nets} {
+    set found {}
+    foreach marker $markers {
+        lassign $marker type layer sources
+        if {[llength [lsort -unique $sources]] < 2} {
             continue
         }
         set touched 0
-        set held {}
-        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-            if {[dict exists $::rerouted $name]} {
+        foreach name $sources {
+            if {[dict exists $nets $name]} {
                 set touched 1
-            } else {
-                lappend held $name
             }
         }
         if {!$touched} {
             continue
         }
-        if {[llength $held] == 0} {
-            incr others
-        }
-        foreach name $held {
-            dict set conflicts $name [$::block findNet $name]
+        foreach name $sources {
+            set net [$::block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set found $name $net
+            }
         }
     }
-    if {$others > 0 && [dict size $conflicts] == 0} {
-        error "router check: $others violations on rerouted nets, see $report"
+    return $found
+}
+
+# The router leaves special nets out of its corner spacing check, so a
+# wire routed beside a held one can pass it and still stand too close
+# (M2.S.6 and M3.S.6 at sign-off). Once every net is back, the router's
+# check runs over the tiles of the nets routed in this attempt, and the
+# nets of each violation found there, on both sides, are routed again
+# in the next attempt, while every wire that passed is held. Routing
+# the whole set again instead, as the first version of this loop did,
+# found as many held nets too close at each attempt (10, 7, 8, then 83
+# on the partition in run R20; 147 on the top in run R21).
+proc held_conflicts {report} {
+    set micron [$::block getDbUnitsPerMicron]
+    set boxes [net_tiles $::routing [expr {20 * $micron}] $micron]
+    if {[llength $boxes] == 0} {
+        return {}
     }
-    return $conflicts
+    return [marker_nets [router_markers $boxes $report] $::routing]
 }
 
 # ======================================================================
@@ -366,27 +438,35 @@ proc held_conflicts {report} {
 
 # ECO_REROUTE=full lets the router rework every net, which took as long
 # as the first route on the partition. By default only the nets in
-# $::rerouted are routed and every other wire is held. Held nets that
-# the check finds too close are routed again with them, in a further
-# attempt. pin_access ahead of each attempt makes the router read the
-# database afresh, with the nets held for that attempt.
+# $::routing are routed and every other wire is held: at first every
+# net of $::rerouted, then at each further attempt only the nets of the
+# violations that the check found. pin_access ahead of each attempt
+# makes the router read the database afresh, with the nets held for
+# that attempt. ECO_ATTEMPTS bounds the attempts (10 by default).
 #
 # The router stops on a pin left without access (DRT-1231), also on a
 # net that kept its wires, and names the pin only in its log. The nets
 # of that cell and of its row neighbours are routed again, and the
 # router starts over.
-proc route_changes {drc_report log} {
+#
+# With strict 0 the violations left after the last attempt are kept in
+# ::left for the caller to report, instead of stopping the stage.
+proc route_changes {drc_report log {strict 1}} {
+    set ::left {}
     set hold [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "full"}]
+    set attempts [expr {[info exists ::env(ECO_ATTEMPTS)] ? $::env(ECO_ATTEMPTS) : 10}]
     set retried {}
+    set ::routing $::rerouted
     for {set attempt 1} {1} {incr attempt} {
+        puts "detailed route attempt $attempt: [dict size $::routing] nets"
         if {$hold} {
             hold_wires
             pin_access
         }
         # A violation against a held wire cannot be repaired by the router,
         # which then ran all its 64 passes (about 70 minutes on the top).
-        # The passes are bounded, and the spacing check below releases the
-        # held net for the next attempt.
+        # The passes are bounded, and the check below routes the held net
+        # again in the next attempt.
         set passes [expr {$hold ? [list -droute_end_iter 12] : {}}]
         set failed [catch {detailed_route \
                 -output_drc           $drc_report \
@@ -402,14 +482,21 @@ proc route_changes {drc_report log} {
         if {!$failed} {
             set conflicts [held_conflicts [file rootname $drc_report]_held.rpt]
             if {[dict size $conflicts] == 0} {
+                puts "detailed route attempt $attempt: no violation on its nets"
                 break
             }
-            if {$attempt == 4} {
-                error "held nets still too close to rerouted ones: [join [dict keys $conflicts]]"
+            if {$attempt == $attempts} {
+                if {$strict} {
+                    error "violations still on [dict size $conflicts] nets after $attempt attempts: [join [dict keys $conflicts]]"
+                }
+                set ::left $conflicts
+                puts "detailed route attempt $attempt left violations on [join [dict keys $conflicts]], the last attempt"
+                break
             }
+            destroy_wires $conflicts
+            set ::routing $conflicts
             set ::rerouted [dict merge $::rerouted $conflicts]
-            destroy_wires
-            puts "detailed route attempt $attempt left [join [dict keys $conflicts]] too close, [dict size $::rerouted] nets now rerouted"
+            puts "detailed route attempt $attempt left violations on [join [dict keys $conflicts]], routed again alone"
             continue
         }
         set stream [open $log]
@@ -421,9 +508,11 @@ proc route_changes {drc_report log} {
                 lappend blocked $name
             }
         }
-        if {$attempt == 4 || [llength $blocked] == 0} {
+        if {$attempt == $attempts || [llength $blocked] == 0} {
             error $message
         }
+        set before $::rerouted
+        set ::rerouted {}
         foreach name $blocked {
             set inst [$::block findInst $name]
             reroute_instance $inst
@@ -432,7 +521,9 @@ proc route_changes {drc_report log} {
             }
             lappend retried $name
         }
-        destroy_wires
-        puts "detailed route attempt $attempt stopped on [join $blocked], [dict size $::rerouted] nets now rerouted"
+        set ::routing [dict merge $::routing $::rerouted]
+        set ::rerouted [dict merge $before $::rerouted]
+        destroy_wires $::routing
+        puts "detailed route attempt $attempt stopped on [join $blocked], [dict size $::routing] nets now routed"
     }
 }

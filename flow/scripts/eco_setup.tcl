@@ -79,7 +79,15 @@ if {[dict size $::rerouted] == 0} {
 } else {
     global_route -end_incremental \
         -congestion_report_file $::env(REPORT_DIR)/congestion_eco_setup.rpt
-    route_changes $::env(REPORT_DIR)/eco_setup_drc.rpt $::env(ECO_LOG)
+    # ECO_STRICT=0 keeps the violations left after the last attempt,
+    # listed in the report, for the sign-off checks to judge
+    set strict [expr {[info exists ::env(ECO_STRICT)] ? $::env(ECO_STRICT) : 1}]
+    route_changes $::env(REPORT_DIR)/eco_setup_drc.rpt $::env(ECO_LOG) $strict
+    if {[dict size $::left] > 0} {
+        set stream [open $::report a]
+        puts $stream "router check after the last attempt: violations left on [dict size $::left] nets,            not repaired: [join [dict keys $::left]]"
+        close $stream
+    }
 }
 
 write_rerouted $::env(REPORT_DIR)/eco_setup_rerouted.txt

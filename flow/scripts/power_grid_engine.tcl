@@ -30,7 +30,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset $mesh_offset
+# M8 is 1.92 um wide, near the deck's 2.0 um limit: with 1.6 um straps
+# the top's VSS drop read 2.0104% against 2.0 in run R21, at the centre
+# of u_part3 beside a VSS bump, where the current climbs from the
+# partition's pins through the M7 and M8 via arrays (8.2 and 6.3 ohm a
+# cut at sign-off), which grow with the M8 width.
+set m8_width 1.92
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$mesh_pitch / 2 - $m8_width}] -pitch $mesh_pitch -offset $mesh_offset
 foreach shift $pad_straps {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets VSS \
         -offset [expr {fmod($bump_start + $shift + $bump_pitch, $bump_pitch)}]
