@@ -6,14 +6,14 @@ solve_partition,core_area_um2,15728.7
 solve_partition,die_area_um2,16275.5
 solve_partition,excepted_endpoints,3120
 solve_partition,exceptions,6
-solve_partition,hold_slack_ns,0.002913
+solve_partition,hold_slack_ns,0.001876
 solve_partition,max_delays_ns,1.111
 solve_partition,period_ns,1.111
-solve_partition,power_mw,40.0785
-solve_partition,setup_slack_ns,0.036725
+solve_partition,power_mw,40.0786
+solve_partition,setup_slack_ns,0.035546
 solve_partition,synth_cells,40770
 solve_partition,timed_endpoints,57896
-solve_partition,wire_length_um,273827
+solve_partition,wire_length_um,273861
 sptrsv_engine,bench_cycles,11348
 sptrsv_engine,bench_fma_per_kcycle,7726
 sptrsv_engine,cell_area_um2,6964.6
