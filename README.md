@@ -12,26 +12,25 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
-The design is **not signed off**. The figures below come from runs R20
-and R21 on the RTL of the present freeze (commit 2941335), recorded at
-commit 719aa69. R20 took the partition of R18 through both ECO rounds
-with the new local rerouting, which routes only the changed nets and
-holds every other wire. R21 placed, clocked and routed the top again on
-the finished partition's views (stage scripts of commit b2d932d).
+The design is **not signed off**. The figures below come from runs R22
+and R23 on the RTL of the present freeze (commit 2941335), with the
+stage scripts of commit 79608d8, recorded at commit RECORD_COMMIT. R22
+took the partition of R20 through a new routing-violation round
+(`make eco-drc-partition`), and R23 took the routed top of R21 through
+its setup round and a wider M8 mesh, finished with the partition of R22.
 
-The partition's sign-off run (R20) ended SIGNOFF FAIL with 24 checks
-passing. Setup (+36.7 ps), hold (+2.9 ps), the clock pin slew at TT,
-electrical, LVS, equivalence, the gate-level bench, power (40.1 mW) and
-IR pass. Its routing and DRC items fail on corner-spacing markers
-between rerouted and held wires of the ECO reroute. The spacing check
-added since then did not converge within four attempts on the setup
-round. The top's sign-off ran in two parts (R21). Macros, clocks,
-routing, LVS, the bench and the gate-level bench pass. Setup misses by
-11.4 ps (3 endpoints), hold by 3.6 ps (1 endpoint), one pin by 20 ps of
-slew, and the VSS drop by 0.01 points. Its setup round was stopped in
-its second reroute attempt, and its DRC run found 2 M2.S.6 and 3
-M3.S.6 corner-spacing markers, of the same kind as the partition's. Each miss stands in `signoff/pending` with its
-figure and run.
+The partition's sign-off run (R22) ended SIGNOFF OPEN with 25 checks
+passing. Setup (+35.5 ps), hold (+1.9 ps), clocks, electrical, LVS,
+equivalence, the bench, the gate-level bench, mutants, coverage, power
+(40.1 mW) and IR pass. Its routing and DRC items stay open on 16
+corner-spacing markers (8 by the deck) between rerouted and held wires.
+The round cleared the eleven pairs of R20 and made new ones, because
+the router leaves held wires out of its corner-spacing check. The top's
+sign-off ran in two parts (R23). Setup (+16.2 ps), hold (+5.4 ps), IR
+(VSS 1.9083%), clocks, macros, LVS, the bench and the gate-level bench
+pass. One pin misses its slew limit by 17 ps, and the setup round's
+rerouted wires left 51 routing markers of the same kind. Its DRC run found 18 M2.S.6 and 29 M3.S.6 markers, and LVS passes.
+Each miss stands in `signoff/pending` with its figure and run.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -64,28 +63,28 @@ The table gives each target of the specification against what was measured.
 | Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, every mode, SS/TT/FF | not negative | +36.7 ps (worst mode and corner), after both ECO rounds (R18: +37.3 ps) | partition `signoff run`, R20 |
-| Partition hold after routing, every mode | not negative | +2.9 ps (worst, FF) | partition `signoff run`, R20 |
-| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass (no clock pin over 60 ps at TT; R18: 78.6 ps); routing and drc miss on 11 and 6 corner-spacing markers left by the ECO reroute | partition `signoff run`, R20 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup -11.4 ps at SS (3 endpoints), hold -3.6 ps at FF (1 endpoint) (miss; R19: -24.1 and -2.7 ps) | top `signoff run`, first part, R21 |
-| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run; R19's 54.4 mW left the partitions out because its partial run did not include `levels` | top `signoff run`, R21 |
-| Partition power and static IR drop | 0.4% | 40.1 mW, 0.35% | partition `signoff run`, R18 |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | +35.5 ps (worst mode and corner), after the ECO rounds and the routing-violation round (R20: +36.7 ps) | partition `signoff run`, R22 |
+| Partition hold after routing, every mode | not negative | +1.9 ps (worst, FF) | partition `signoff run`, R22 |
+| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass; routing and drc open on 16 and 8 corner-spacing markers left by the ECO reroute (R20: 11 and 6) | partition `signoff run`, R22 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +16.2 ps, hold +5.4 ps, after the top's setup round (R21: -11.4 and -3.6 ps) | top `signoff run`, first part, R23 |
+| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run | top `signoff run`, R23 |
+| Partition power and static IR drop | 0.4% | 40.1 mW, 0.331% | partition `signoff run`, R22; `make ir-sum` |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 7 passes, 2 h 56 min on 8 threads for global and detailed routing | R18 |
-| SLVT share of instances | at most 32% | 12.1% (partition), 12.7% (top), 12.2% (block), fill and taps left out | `make final-checks` on the final databases, R18 and R19 |
-| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` on the stitched databases of R18 and R19 |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R18 and R19 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R19), `make sdf-shift` (R14) |
+| SLVT share of instances | at most 32% | 12.1% (partition), 12.3% (top), 12.1% (block), fill and taps left out | `make final-checks` on the final databases, R22 and R23 |
+| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R23) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R22 and R23 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R23), `make sdf-shift` (R14) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R18 and R19, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R19), `make mbist-fault`, R14 |
-| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 432 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists, R14 |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R22 and R23, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R23), `make mbist-fault`, R14 |
+| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R22 and R23 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 290.3 ps at SS in the routed partition's view (R09: 353 ps); 337.2 ps estimated at its tree stage | hand-off Liberty of R18 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.8 ps and 144.0 ps at SS, 314.6 ps and 87.2 ps at FF (skew a miss at SS; R19: 536.2 and 182.9 ps) | `make timing-flat` on the final databases, R20 and R21 |
-| Flat timing, whole block, every mode | not negative | setup -11.4 ps at SS and hold -3.6 ps at FF in func, capture and mbist (the same paths as the top's own misses); hold +9.5 ps at SS; shift hold +24.6 ps at SS and +5.0 ps at FF (miss) | `make timing-flat` on the final databases, R20 and R21 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 2.0104% (miss by 0.01 points), VDD passes, at 214.7 mW; `make ir-sum` not run on R21 (R16: 2.16%) | top `signoff run`, R21 |
-| Routing, DRC, LVS | clean | top: router 0 violations, routing check and LVS pass, DRC misses on 2 M2.S.6 and 3 M3.S.6 corner-spacing markers (R21); partition: LVS passes, routing and DRC miss on the ECO's corner-spacing markers (R20) | `signoff run`, R20 and R21 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -109.0 ps at SS, output hold -74.8 ps at FF, with the engine's mean arrival at 428.3 ps against the neighbour's 600 ps (miss; R19: -70.7 and -48.6 ps) | `make ports-600ps` on the routed top, R21 |
-| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R19 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.9 ps and 143.9 ps at SS, 315.2 ps and 87.6 ps at FF (skew a miss at SS; R21: 492.8 and 144.0 ps) | `make timing-flat` on the final databases, R22 and R23 |
+| Flat timing, whole block, every mode | not negative | setup -5.1 ps at SS in func, capture and mbist (top reset fan-out into `u_part2`; R21: -11.4 ps); hold passes in every mode, +3.1 ps at FF, +24.6 ps at SS, shift +4.7 ps at FF | `make timing-flat` on the final databases, R22 and R23 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.9083%, VDD 1.6937% at 214.7 mW, with 1.92 um M8 straps (R21: 2.0104%); 2.239% summed with the partition's 0.331% | top `signoff run`, R23; `make ir-sum`, R22 and R23 |
+| Routing, DRC, LVS | clean | top: LVS passes, routing misses on 51 markers of the setup round's reroute (R21, without it: pass), DRC misses on 18 M2.S.6 and 29 M3.S.6 markers (R23); partition: LVS passes, routing and DRC miss on 16 and 8 corner-spacing markers (R22) | `signoff run`, R22 and R23 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -71.2 ps at SS, output hold -75.6 ps at FF, with the engine's mean arrival at 428.4 ps against the neighbour's 600 ps (miss; R21: -109.0 and -74.8 ps) | `make ports-600ps` on the final top, R23 |
+| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R23 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
 per partition and 43,750 at the top, about 206,000 in all (4 x 40,569 +
@@ -233,28 +232,42 @@ Also closed, in runs R20 and R21 (RTL 2941335):
 * Mutant line 181: an inductive proof under the partition's port rules
   (`make proof-held-index`), resting on a measured 12-cycle gap.
 
+Also closed, in runs R22 and R23 (RTL 2941335):
+
+* The top's own setup and hold: +16.2 ps and +5.4 ps at sign-off, by
+  its setup round on the routed database, whose Vt swaps now keep their
+  wires in place (197 nets rerouted in the first attempt, 566 before).
+* The top's IR drop: VSS 1.9083% with 1.92 um M8 straps, 2.239% summed
+  with the partition's (`make ir-sum`).
+* Flat hold in every mode at SS and FF, shift included (+3.1 ps worst).
+* R20's eleven corner-spacing pairs in the partition, by the new
+  routing-violation round.
+
 Open, each with its figure in `signoff/pending` or above:
 
-* The partition's routing and DRC items: 11 router and 6 deck
-  corner-spacing markers left by the ECO reroute (R20). The spacing
-  check that reroutes held nets found too close did not converge within
-  four attempts on the setup round. It must keep the wires that passed
-  and reroute only the nets at each marker.
-* The top: setup -11.4 ps, hold -3.6 ps, one slew pin and the VSS drop
-  at 2.0104% (R21). Its setup round marked 566 nets and was stopped in
-  its second attempt. The hold margin of 18 ps at global route added
-  2,107 buffers and cost setup, and goes back to 12 ps. The top's DRC run
-  of R21 found 5 corner-spacing markers, not yet located.
-* Whole-block skew: 144.0 ps at SS against 100 ps. The partition's own
+* Corner-spacing markers from the local ECO reroute, at both levels: 16
+  in the partition (R22) and 51 routing markers at the top (R23),
+  with 18 M2.S.6 and 29 M3.S.6 markers in its DRC run. The router leaves held (special) wires out of its
+  corner-spacing check, so about one rerouted net in five ends beside a
+  held wire end, and each further attempt shrinks the set by about a
+  fifth. A hold that the router checks against is needed, or a reroute
+  that does not hold the neighbours.
+* The top's slew: one pin, `_40641_/Y` at 0.3373 ns against 0.32 ns at
+  SS (R23).
+* Flat setup: -5.1 ps at SS through the top's reset fan-out into
+  `u_part2` (R23), a path the top's own timing sees only through the
+  partition's Liberty view.
+* Whole-block skew: 143.9 ps at SS against 100 ps. The partition's own
   spread (about 90 ps) and 27.5 ps between the partitions' pins remain;
   the new partition tree must be routed and the top rebuilt on it.
-* Stream ports against the chip's 600 ps clock (DR-14): -109.0 ps input
-  setup at SS and -74.8 ps output hold at FF (R21). The port registers
+* Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input
+  setup at SS and -75.6 ps output hold at FF (R23). The port registers
   need a clock branch of their own near 600 ps.
+* The top's hold margin at global route stays at 18 ps in the flow,
+  which added 2,107 buffers in R21; it was not changed without a new
+  top route.
 * `make signoff` has not been run in one go from a clean checkout, and
-  release 1.0 is not named. `make handoff`, `make ir-sum` and the
-  integration notes were not brought to R20 and R21; the notes still
-  quote R10 to R16.
+  release 1.0 is not named, because neither level passes.
 * The proof that the spine never reaches the other three loading-order
   mutants is undecided (`make proof`), and line 181's proof rests on a
   measured, unproved gap. The TAP departs from IEEE 1149.1 where the
