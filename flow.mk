@@ -255,22 +255,20 @@ route-top: cts-top
 	    ROUTE_TOP_LAYER=M7 ROUTE_SLEW_MARGIN=30 ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=18 \
 	    $(OPENROAD) flow/scripts/route.tcl
 
-# Setup and hold repair of the last misses on the routed database,
-# rerouted in place; a database that meets both passes through. Two
-# reroute attempts, and what the router's check leaves is listed for
-# the sign-off deck to judge: with ten attempts the nets to reroute
-# went 197, 90, 70, 75, 90, 108, 129, 154, 189 on the top's round of
-# R21's database, on corner spacing markers of the router's check,
-# without converging (stopped after 3 hours).
+# Setup, hold and slew repair of the last misses on the routed
+# database by threshold-voltage swaps alone, which keep every wire. The
+# full round of run R23 rerouted 251 nets in two attempts and left 51
+# corner-spacing markers; with ten attempts its reroute did not converge
+# (197, 90, 70, 75, 90, 108, 129, 154 and 189 nets, stopped after 3 h).
 eco-setup-top: route-top
 	$(STAGE) --name eco-setup-top --log $(ENGINE_DIR)/eco_setup.log \
 	    --output $(ENGINE_DIR)/5_eco_setup.odb --output $(ENGINE_DIR)/5_eco_setup.spef --output $(ENGINE_DIR)/eco_setup.rpt \
-	    --output $(ENGINE_DIR)/eco_setup_rerouted.txt \
-	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_setup.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    --output $(ENGINE_DIR)/eco_setup_rerouted.txt --output $(ENGINE_DIR)/eco_swaps.txt \
+	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_apply_swaps.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb INPUT_SPEF=$(ENGINE_DIR)/5_route.spef \
 	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
-	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_REPAIR_SLEW=1 ECO_ATTEMPTS=2 ECO_STRICT=0 \
-	    $(OPENROAD) flow/scripts/eco_setup.tcl
+	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_SWAP_ONLY=1 ECO_SWAPS=$(ENGINE_DIR)/eco_swaps.txt \
+	    sh -c '$(OPENROAD) flow/scripts/eco_setup.tcl && $(OPENROAD) flow/scripts/eco_apply_swaps.tcl'
 
 # The supply mesh reads the setup round's database; a run ahead of that
 # round names the routed database here, with make's -o for the round.

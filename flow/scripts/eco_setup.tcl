@@ -55,14 +55,56 @@ global_route -start_incremental
 # The top's nets into partition pins read up to 41% more slew once
 # extracted than at global route (run R19), so the top's round repairs
 # slew on the extracted wires first.
-if {[info exists ::env(ECO_REPAIR_SLEW)] && [sta::max_slew_violation_count] > 0} {
-    repair_design -slew_margin 5
+# ECO_SWAP_ONLY=1 repairs by threshold-voltage swaps alone, and this
+# session only lists them (eco_apply_swaps.tcl applies them to a fresh
+# copy of the routed database). Here the incremental global router drops
+# the wires of every net on a swapped cell (131 nets for 43 swaps on
+# the top), and rerouting them brought 51 corner-spacing markers into
+# the top of run R23, whose routed database had none.
+set swap_only [expr {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)}]
+if {$swap_only} {
+    source [file join [file dirname [info script]] eco_swaps.tcl]
+    if {[sta::worst_slack -max] < 15.0} {
+        repair_timing -setup -setup_margin 25 -sequence vt_swap
+    }
+    set setup_floor [expr {min(0.0, [sta::worst_slack -max])}]
+    if {[sta::worst_slack -min] < 0.0} {
+        puts "hold swaps: [hold_swaps $setup_floor]"
+    }
+    if {[sta::max_slew_violation_count] > 0} {
+        puts "slew swaps: [slew_swaps $setup_floor]"
+    }
+} else {
+    if {[info exists ::env(ECO_REPAIR_SLEW)] && [sta::max_slew_violation_count] > 0} {
+        repair_design -slew_margin 5
+    }
+    if {[sta::worst_slack -max] < 15.0} {
+        repair_timing -setup -setup_margin 25 -skip_gate_cloning
+    }
+    if {[sta::worst_slack -min] < 0.0} {
+        repair_timing -hold -hold_margin 0
+    }
 }
-if {[sta::worst_slack -max] < 15.0} {
-    repair_timing -setup -setup_margin 25 -skip_gate_cloning
-}
-if {[sta::worst_slack -min] < 0.0} {
-    repair_timing -hold -hold_margin 0
+
+if {$swap_only} {
+    set stream [open $::env(ECO_SWAPS) w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::placed $name]} {
+            error "swaps alone added instance $name"
+        }
+        lassign [dict get $::placed $name] before location
+        if {$master ne $before} {
+            if {[vt_family $master] ne [vt_family $before] || $location ne [$inst getLocation]} {
+                error "swaps alone changed $name from $before to $master"
+            }
+            puts $stream "$name $master"
+        }
+    }
+    close $stream
+    report_slack "after the swaps, in this session"
+    exit
 }
 
 set changed [place_changes]

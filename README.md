@@ -14,7 +14,7 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 The design is **not signed off**. The figures below come from runs R22
 and R23 on the RTL of the present freeze (commit 2941335), with the
-stage scripts of commit 79608d8, recorded at commit RECORD_COMMIT. R22
+stage scripts of commit 79608d8, recorded at commit 59e22e8. R22
 took the partition of R20 through a new routing-violation round
 (`make eco-drc-partition`), and R23 took the routed top of R21 through
 its setup round and a wider M8 mesh, finished with the partition of R22.
