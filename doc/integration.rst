@@ -21,17 +21,16 @@ the macros' M4 pins fall on the engine's M4 tracks (0.048 um pitch,
 0.012 um offset), because a partition placed half a pitch off them
 leaves pins that the router cannot reach.
 
-The die of the present top covers about 106,360 um2 (1.0636e+05 um2 in
-the sign-off figures of run R21). Its edge lengths were last read from
-the abstract by the hand-off run on the top of run R12, which gave
-406.08 by 261.36 um (106,133 um2). No hand-off run has read the abstract
-of R21, so its edge lengths are not recorded.
+The hand-off abstract of the present top gives 406.944 by 261.36 um
+(106,359 um2, 1.0636e+05 um2 in the sign-off figures of run R24), and
+the partition's 132.192 by 123.12 um.
 
 The block is not signed off. The figures below come from the present
-databases, both on the RTL of commit 2941335: the partition of run R20
-(the routed partition of R18 after both ECO rounds) and the top of run
-R21 (placed, clocked and routed on the finished partition's views).
-Each figure names the run that measured it. Where R20 and R21 did not
+databases, both on the RTL of commit 2941335: the partition of run R22
+(the routed partition of R18 after its ECO rounds and a
+routing-violation round) and the top of run R24 (the routed top of R21
+after a setup round of threshold-voltage swaps, with a wider M8 mesh).
+Each figure names the run that measured it. Where R22 and R24 did not
 measure a figure, the older one is kept with its run, and the text says
 so.
 
@@ -65,53 +64,52 @@ pin as its earliest and latest paths to a register. The values are
 listed below (rise and fall, in ps), each with the run that wrote the
 view.
 
-===================  ======  ================  ================  ==================
+===================  ======  ================  ================  ======
 View                 Corner  Earliest          Latest            Run
-===================  ======  ================  ================  ==================
-``solve_partition``  SS      187.3 and 196.9   277.3 and 290.3   R18
-``solve_partition``  TT      167.7 and 171.9   234.3 and 242.5   hand-off, 0dd5cfe
-``solve_partition``  FF      138.0 and 141.1   193.4 and 201.4   hand-off, 0dd5cfe
-``sptrsv_engine``    SS      144.5 and 150.0   676.6 and 732.4   hand-off, 0dd5cfe
-``sptrsv_engine``    TT      121.3 and 126.8   534.1 and 562.6   hand-off, 0dd5cfe
-``sptrsv_engine``    FF      106.5 and 111.9   454.0 and 474.0   hand-off, 0dd5cfe
-===================  ======  ================  ================  ==================
+===================  ======  ================  ================  ======
+``solve_partition``  SS      187.2 and 196.8   277.4 and 290.4   R22
+``solve_partition``  TT      145.2 and 151.8   208.8 and 216.7   R22
+``solve_partition``  FF      121.5 and 126.8   172.8 and 181.8   R22
+``sptrsv_engine``    SS      170.9 and 182.1   180.7 and 492.0   R24
+``sptrsv_engine``    TT      134.7 and 143.0   143.5 and 152.9   R24
+``sptrsv_engine``    FF      114.2 and 120.8   122.2 and 130.0   R24
+===================  ======  ================  ================  ======
 
-The partition's slow view of R18 is the routed partition's, and its
-latest register lies inside the partition's 300 ps share. The top of R21
-was placed, clocked and routed on these views of R18. The views of the
-R20 partition were written again after its ECO rounds, and the finish
-and sign-off of R21 read them, but their latencies are not in the
-record of R20. The rows marked "hand-off, 0dd5cfe" come from the
-hand-off run on the databases of the earlier RTL (the top of R12 and the
-partition of that time). No later run has recorded them, and they do
-not describe the present databases. In particular the top's latest
-register at 676.6 ps belongs to the R12 tree, which later builds
-replaced (section 2.3).
+The partition's latest register lies inside its 300 ps share at every
+corner. The top's views list latencies of 122 to 181 ps at TT and FF
+and for the rising edge at SS, which are close to the top's own
+registers and the partitions' pins rather than to the block's latest
+register. The falling-edge latest at SS (492.0 ps) matches flat timing
+(492.9 ps) instead. The difference between the views' edges was found
+on these views and not explained, so the chip should take the block's
+latency from section 2.3, and the views' clock figures are an open
+item.
 
 2.3 Flat insertion and skew
 ---------------------------
 
 Flat timing reads both final databases together with their extracted
-parasitics. Its clock figures on the partition of R20 and the top of R21
+parasitics. Its clock figures on the partition of R22 and the top of R24
 are listed below.
 
 ===============================  ========  ========  =======  ======
 Figure                           SS        FF        Limit    Run
 ===============================  ========  ========  =======  ======
-latest register, func            492.8 ps  314.6 ps  600 ps   R21
-skew, func, capture and mbist    144.0 ps  87.2 ps   100 ps   R21
-skew, shift                      108.3 ps  82.6 ps   100 ps   R21
+latest register, func            492.9 ps  315.3 ps  600 ps   R24
+skew, func, capture and mbist    143.9 ps  87.7 ps   100 ps   R24
+skew, shift                      106.9 ps  80.3 ps   100 ps   R24
 ===============================  ========  ========  =======  ======
 
 The latest register lies in ``u_part2`` at both corners, so every
 register of the block is clocked within the 600 ps that the spine
-assumes. The skew misses at SS in every mode (R19: 182.9 ps in func). What remains is the
-partition's own spread of about 90 ps at SS and the 27.5 ps between the
-partitions' pins (R21). A partition tree with 42.8 ps of estimated skew
-at its tree stage exists (commit dcbcf63), but it has not been routed.
-Because the registers arrive well before 600 ps, a chip spine built to
-600 ps sees them early, with a mean arrival of 428.3 ps at SS (R21).
-Section 3.2 gives the effect on the stream ports.
+assumes. The skew misses at SS in every mode (R19: 182.9 ps in func).
+What remains is the partition's own spread of about 90 ps at SS and the
+27.5 ps between the partitions' pins (R21). A partition tree with
+42.8 ps of estimated skew at its tree stage exists (commit dcbcf63),
+but it has not been routed. Because the registers arrive well before
+600 ps, a chip spine built to 600 ps sees them early, with a mean
+arrival of 429.8 ps at SS (R24). Section 3.2 gives the effect on the
+stream ports.
 
 3 Port timing
 =============
@@ -150,24 +148,25 @@ own mean arrival. Design review finding DR-14 therefore added a second
 check of the stream ports: the same budgets (500 ps in, 450 ps out),
 timed against a neighbour clock at 600 ps from the pin at SS, and at the
 fast corner at 600 ps scaled by the engine's own tree. ``make
-ports-600ps`` runs it. Its results on the final top of run R21 are
+ports-600ps`` runs it. Its results on the final top of run R24 are
 listed below.
 
 =======================  =============  =============
 Figure                   SS             FF
 =======================  =============  =============
-engine mean arrival      428.3 ps       263.3 ps
-neighbour clock          600.0 ps       368.8 ps
-ingress setup slack      -109.0 ps
-ingress hold slack                      +138.7 ps
-egress setup slack       +546.3 ps
-egress hold slack                       -74.8 ps
+engine mean arrival      429.8 ps       263.7 ps
+neighbour clock          600.0 ps       368.2 ps
+ingress setup slack      -71.2 ps
+ingress hold slack                      +138.1 ps
+egress setup slack       +547.7 ps
+egress hold slack                       -75.0 ps
 =======================  =============  =============
 
-Ingress misses setup by 109.0 ps at SS and egress misses hold by
-74.8 ps at FF. Both are open misses (R19: -70.7 and -48.6 ps). They
-grew in R21 because the top's tree now balances to the finished
-partition and the engine's registers arrive earlier. The stream port
+Ingress misses setup by 71.2 ps at SS and egress misses hold by
+75.0 ps at FF (R24). Both are open misses (R21: -109.0 and -74.8 ps;
+R19: -70.7 and -48.6 ps). They grew from R19 because the top's tree
+balances to the finished partition and the engine's registers arrive
+earlier. The stream port
 registers need a clock branch of their own near 600 ps. A trial of such
 a branch at the tree stage (R17) is kept apart from the flow.
 
@@ -213,9 +212,9 @@ is left out.
 =========================================  ==========  ========================================
 Figure                                     Power       Run
 =========================================  ==========  ========================================
-one partition                              40.1 mW     partition sign-off, R20
-one engine, four partitions included       214.7 mW    top sign-off, R21
-16 engines                                 3.43 W      16 times the R21 figure (214.66 mW)
+one partition                              40.1 mW     partition sign-off, R22
+one engine, four partitions included       214.7 mW    top sign-off, R24
+16 engines                                 3.43 W      16 times the R24 figure (214.66 mW)
 =========================================  ==========  ========================================
 
 The top's sign-off adds each partition copy from the partition's own
@@ -231,8 +230,8 @@ rail, with the VDD bumps offset from the VSS bumps by 25 um in both axes.
 The outline of run R11 held 54 VSS and 40 VDD bumps. No later run has
 counted them again, and the list of feed points that sign-off reads was
 last generated with the mesh of R11. Each bump sits on a 16 um pad
-over four 1.6 um M9 straps of its own rail, and an M8 mesh carries both
-rails every 12.5 um. The pad size is a project assumption, since the
+over four 1.6 um M9 straps of its own rail, and an M8 mesh of 1.92 um
+straps carries both rails every 12.5 um. The pad size is a project assumption, since the
 specification gives only the pitch. The hand-off abstract gives the M8
 and M9 straps as the supply pins.
 
@@ -243,21 +242,18 @@ budget is shared as listed below, with the measured drops.
 ===========  ===========  ======================  ==============================================
 Level        Share        Measured                Run
 ===========  ===========  ======================  ==============================================
-top          2.0%         VSS 2.0104% (14.1 mV),  top sign-off, R21, at 214.7 mW (VSS a miss)
-                          VDD within its share
-partition    0.4%         0.35%, worst rail       partition sign-off, R18
-sum          2.4%         2.16%                   ``make ir-sum``, R16
-sum, 1.25x   3.0%         2.70%                   ``make ir-sum``, R16
+top          2.0%         VSS 1.9083% (13.4 mV),  top sign-off, R24, at 214.7 mW
+                          VDD 1.6937% (11.9 mV)
+partition    0.4%         0.331%, worst rail      partition sign-off, R22
+sum          2.4%         2.239%                  ``make ir-sum``, R22 and R23
+sum, 1.25x   3.0%         2.799%                  ``make ir-sum``, R22 and R23
 ===========  ===========  ======================  ==============================================
 
-The VSS drop of R21 misses the top's share by 0.01 points, at its worst
-point over ``u_part3``, and stands as an open miss. It was 1.86% in R16,
-at 211.8 mW. The record of R21 gives the VDD rail only as passing,
-without its figure. The partition's IR item passed in R20, but its
-record gives no figure, so the 0.35% of R18 stands. ``make ir-sum``
-was not run on R20 and R21, so the sums are those of R16. The drops are
-measured from ideal sources at the bump pads. The chip's package and
-redistribution drop is not part of these shares.
+The top's drops fell below its share when the M8 straps widened from
+1.6 to 1.92 um (R21: VSS 2.0104%). ``make ir-sum`` ran on the top of
+R23, whose mesh and drops are those of R24. The drops are measured from
+ideal sources at the bump pads. The chip's package and redistribution
+drop is not part of these shares.
 
 6 Test access
 =============
@@ -307,7 +303,7 @@ TAP pins            ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, chip TAP 
 
 The 40 chains hold 859.0 scan cells on average and 892 at most, 103.8%
 of the mean (chain tables regenerated from the final netlists of runs
-R20 and R21, *Test Access*, section 2.6). The partition chains (block
+R22 and R24, *Test Access*, section 2.6). The partition chains (block
 chains 8 to 39) leave their partitions through an AND with ``scan_en``,
 so they are low outside shift. In scan shift ``tck`` is stopped and
 ``rst_n`` held constant. The four partition wrappers and the memory BIST
@@ -346,11 +342,9 @@ of the same corner. In the SDC files, each budget of section 3.1 is
 referred to the register nearest the mean arrival, named as a reference
 pin, so they need no sign-off procedure to be read.
 
-``make handoff`` last ran on the databases of RTL 0dd5cfe (the top of
-R12). The partition's own views stage wrote its abstract and Liberty
-for R18 and again for R20. The top of R21 was built on the views of R18
-and finished and signed off on those of R20. The top's views have not
-been written for R21.
+``make handoff`` wrote the views of both levels from the final
+databases of R22 and R24 (the top's views on R24, the partition's on
+R22).
 
 8 What was run
 ==============
@@ -358,36 +352,42 @@ been written for R21.
 8.1 Runs on the present databases
 ---------------------------------
 
-The runs on the partition of R20 and the top of R21 are listed below
+The runs on the partition of R22 and the top of R24 are listed below
 with their results.
 
 =====================================  ==============================================================
 Run                                    Result
 =====================================  ==============================================================
-partition sign-off, R20                SIGNOFF FAIL, 24 checks passed. Setup +36.7 ps and hold
-                                       +2.9 ps in every mode and corner, no clock pin over 60 ps of
-                                       slew at TT (R18: 78.6 ps), LVS, equivalence, gate-level bench
-                                       (24 of 24), power and IR pass. Routing and DRC fail on
-                                       corner-spacing markers.
-top sign-off, R21, first part          SIGNOFF FAIL, 19 checks passed, in every check but DRC, LVS,
-                                       coverage and mutants. Macros on the finished partition's
-                                       abstract (failed only on a void open item), clocks (32 of 32),
-                                       routing, equivalence, the bench and the gate-level bench
-                                       (24 of 24) pass. Slack, slew and IR miss, and levels is open
-                                       because the partition's run fails.
-top sign-off, R21, DRC and LVS         LVS passes. DRC finds 2 M2.S.6 and 3 M3.S.6 corner-spacing
-                                       markers.
-``make timing-flat``, R20 and R21      setup -11.4 ps at SS and hold -3.6 ps at FF in func, capture
-                                       and mbist, the same paths as the top's own misses. Shift hold
-                                       +24.6 ps at SS and +5.0 ps at FF. Clock figures in 2.3.
-``make ports-600ps``, R21              see 3.2
-``make check-chains``, R21             pass, longest chain 103.8% of the mean
-``make chain-list``, R20 and R21       pass, chain and latch tables regenerated
-``make shift-sim``, R20 and R21        40 of 40 chains shift on the final netlists (zero delay)
-``make bist-gate``, R20 and R21        pass, 25 macros, with a stuck cell in bits 15, 23 and 25
+partition sign-off, R22                SIGNOFF OPEN, 25 checks passed. Setup +35.5 ps and hold
+                                       +1.9 ps in every mode and corner, clocks, electrical, LVS,
+                                       equivalence, the bench, the gate-level bench (24 of 24),
+                                       mutants, coverage, power and IR pass. Routing and DRC are
+                                       open on corner-spacing markers.
+top sign-off, R24, first part          21 checks passed, in every check but DRC, LVS, coverage and
+                                       mutants. Setup +25.0 ps, hold +0.7 ps, slew, routing, IR,
+                                       clocks (32 of 32), macros, equivalence, the bench and the
+                                       gate-level bench (24 of 24) pass. Electrical and routing
+                                       failed only on open items that no longer apply, now removed.
+                                       Levels is open because the partition's run is.
+top sign-off, R24, DRC and LVS         LVS passes; DRC not yet recorded
+``make timing-flat``, R22 and R24      setup -5.9 ps at SS in func, capture and mbist, through the
+                                       top's reset fan-out into ``u_part2``. Hold passes in every
+                                       mode, +0.7 ps at FF. Clock figures in 2.3.
+``make ports-600ps``, R24              see 3.2
+``make ir-sum``, R22 and R23           pass, 2.239% against 2.4% (section 5.2)
+``make chain-list``, R22 and R24       pass, tables regenerated, longest chain 103.8% of the mean
+``make shift-sim``, R22 and R23        40 of 40 chains shift on the final netlists (zero delay)
+``make bist-gate``, R22 and R23        pass, 25 macros, with a stuck cell in bits 15, 23 and 25
                                        each flagged (zero delay)
-``make final-checks``, R20 and R21     pass, SLVT 12.1% of the block
+``make final-checks``, R22 and R23     pass, SLVT 12.1% of the block
+``make xprop-netlist``, R22 and R23    pass, 11 of 11 on both final netlists
+``make handoff``, R22 and R24          every view of both levels written
 =====================================  ==============================================================
+
+The top of R23 differs from that of R24 only in its setup round, which
+rerouted nets there and swapped threshold voltages alone in R24. The
+netlist checks of R23 were not repeated on R24, whose netlist differs
+from R23's in cell masters only.
 
 8.2 Open misses
 ---------------
@@ -398,25 +398,19 @@ stands as an open item of sign-off with its figure and run.
 ===================================  ============================================  ===========  ======
 Miss                                 Figure                                        Limit        Run
 ===================================  ============================================  ===========  ======
-top setup at SS                      -11.4 ps, 3 endpoints                         0            R21
-top hold at FF                       -3.6 ps, 1 endpoint                           0            R21
-top slew at SS                       1 pin, 0.340 ns                               0.32 ns      R21
-top static IR drop, VSS              2.0104%                                       2.0%         R21
-top DRC                              2 M2.S.6 and 3 M3.S.6 corner-spacing markers  none         R21
-partition routing                    3 M2 and 8 M3 corner-spacing markers          none         R20
-partition DRC                        2 M2.S.6 and 4 M3.S.6 corner-spacing markers  none         R20
-stream ingress setup at SS           -109.0 ps against the 600 ps neighbour        0            R21
-stream egress hold at FF             -74.8 ps against the 600 ps neighbour         0            R21
-flat skew at SS                      144.0 ps (108.3 ps in shift)                  100 ps       R21
+partition routing                    5 M2 and 11 M3 corner-spacing markers         none         R22
+partition DRC                        3 M2.S.6 and 5 M3.S.6 corner-spacing markers  none         R22
+top DRC                              not yet recorded                              none         R24
+flat setup at SS                     -5.9 ps                                       0            R24
+stream ingress setup at SS           -71.2 ps against the 600 ps neighbour         0            R24
+stream egress hold at FF             -75.0 ps against the 600 ps neighbour         0            R24
+flat skew at SS                      143.9 ps (106.9 ps in shift)                  100 ps       R24
 ===================================  ============================================  ===========  ======
 
 The partition's markers lie between rerouted and held wires of its
-local ECO reroute. The top's markers are of the same kind, and they are
-thought to lie in its partition copies, which was not checked. The
-top's setup round (``make eco-setup-top``), meant to repair its setup,
-hold and slew misses, was stopped in its second reroute attempt, so the
-top was finished from its routed database. Because the partition's own
-run fails, the top's levels check stays open.
+local ECO reroute, because the router leaves held wires out of its
+corner-spacing check. Because the partition's own run is open, the
+top's levels check stays open.
 
 8.3 Not run
 -----------
@@ -426,20 +420,16 @@ What was not run is listed below.
 =============================================  ============================================
 Not run                                        Reason
 =============================================  ============================================
-``make handoff`` on R20 and R21                not yet done, the views of 7 and the top's
-                                               latency rows of 2.2 are older
-``make ir-sum`` on R20 and R21                 not yet done, the sums of 5.2 are R16's
-``make xprop-netlist`` on R20 and R21          not yet done, last run in R14 (RTL 0dd5cfe)
-the top's setup round to its end               stopped in its second reroute attempt (R21)
-a partition finished with the spacing check    the check did not converge in four attempts
-                                               (R20)
+the partition's ECO by Vt swaps alone          not yet built; its hold buffers and moved
+                                               register of R20 need a reroute
 the partition tree of commit dcbcf63           built to its tree stage only
 top sign-off in one run, with coverage and     run in two parts, with coverage and mutants
-mutants                                        left to CI on the same RTL (R21)
+mutants                                        left to CI on the same RTL (R24)
 ``make signoff`` from a clean checkout         not yet done
 shift and BIST with cell delays                shift last run in R14 (RTL 0dd5cfe), BIST
                                                never run with cell delays
-the top's Liberty against flat timing          the top's views were not written for R21
+the top's Liberty against flat timing          not compared; the views' rise and fall
+                                               maxima at SS differ (section 2.2)
 the hand-off SDC files of the other modes      only the partition's func file was read back,
                                                in the hand-off run
 16 engines in one TAP chain                    chip level, outside this block

@@ -10,9 +10,9 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13 and R17 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15, R16 and R18 to R23 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16 and R18 to R24 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
-R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count, for R22 and R23 the sign-off
+R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count, for R22 to R24 the sign-off
 routing check's markers;
 "stop" marks a run that the router ended with an error.
 
@@ -42,6 +42,7 @@ R20  partition, ECO, sign-off       2941335      +36.7     0         +2.9       
 R21  top, rebuilt, sign-off parts   2941335      -11.4     -15.5     -3.6       0         0     49,398
 R22  partition, ECO DRC, sign-off   2941335      +35.5     0         +1.9       n/a       16    n/a
 R23  top, ECO, sign-off parts       2941335      +16.2     0         +5.4       n/a       51    n/a
+R24  top, Vt swaps, sign-off parts  2941335      +25.0     0         +0.7       n/a       0     n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The

@@ -13,11 +13,14 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
 The design is **not signed off**. The figures below come from runs R22
-and R23 on the RTL of the present freeze (commit 2941335), with the
-stage scripts of commit 79608d8, recorded at commit 59e22e8. R22
-took the partition of R20 through a new routing-violation round
-(`make eco-drc-partition`), and R23 took the routed top of R21 through
-its setup round and a wider M8 mesh, finished with the partition of R22.
+to R24 on the RTL of the present freeze (commit 2941335), recorded at
+commit the commit that adds the record of R24. R22 took the partition of R20 through a new
+routing-violation round (`make eco-drc-partition`, stage scripts of
+commit 79608d8). R24 took the routed top of R21 through a setup round
+of threshold-voltage swaps alone, which keeps every wire (commit
+4819d87), laid its mesh again with wider M8 straps and finished it with
+the partition of R22. R23, the same top through a full setup round with
+local rerouting, is recorded and superseded.
 
 The partition's sign-off run (R22) ended SIGNOFF OPEN with 25 checks
 passing. Setup (+35.5 ps), hold (+1.9 ps), clocks, electrical, LVS,
@@ -25,12 +28,12 @@ equivalence, the bench, the gate-level bench, mutants, coverage, power
 (40.1 mW) and IR pass. Its routing and DRC items stay open on 16
 corner-spacing markers (8 by the deck) between rerouted and held wires.
 The round cleared the eleven pairs of R20 and made new ones, because
-the router leaves held wires out of its corner-spacing check. The top's
-sign-off ran in two parts (R23). Setup (+16.2 ps), hold (+5.4 ps), IR
-(VSS 1.9083%), clocks, macros, LVS, the bench and the gate-level bench
-pass. One pin misses its slew limit by 17 ps, and the setup round's
-rerouted wires left 51 routing markers of the same kind. Its DRC run found 18 M2.S.6 and 29 M3.S.6 markers, and LVS passes.
-Each miss stands in `signoff/pending` with its figure and run.
+the router leaves held wires out of its corner-spacing check. In the
+top's sign-off (R24, two parts) every check of the top's own passes:
+setup (+25.0 ps), hold (+0.7 ps), slew, routing, IR (VSS 1.9083%),
+clocks, macros, LVS, the bench and the gate-level bench. Its DRC run had not ended when these figures were recorded.
+Its `levels` check is open because the partition's run is. Each miss
+stands in `signoff/pending` with its figure and run.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -66,8 +69,8 @@ The table gives each target of the specification against what was measured.
 | Partition setup after routing, every mode, SS/TT/FF | not negative | +35.5 ps (worst mode and corner), after the ECO rounds and the routing-violation round (R20: +36.7 ps) | partition `signoff run`, R22 |
 | Partition hold after routing, every mode | not negative | +1.9 ps (worst, FF) | partition `signoff run`, R22 |
 | Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass; routing and drc open on 16 and 8 corner-spacing markers left by the ECO reroute (R20: 11 and 6) | partition `signoff run`, R22 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +16.2 ps, hold +5.4 ps, after the top's setup round (R21: -11.4 and -3.6 ps) | top `signoff run`, first part, R23 |
-| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run | top `signoff run`, R23 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +25.0 ps, hold +0.7 ps, after the top's setup round of Vt swaps alone (R21: -11.4 and -3.6 ps) | top `signoff run`, first part, R24 |
+| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run | top `signoff run`, R24 |
 | Partition power and static IR drop | 0.4% | 40.1 mW, 0.331% | partition `signoff run`, R22; `make ir-sum` |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 7 passes, 2 h 56 min on 8 threads for global and detailed routing | R18 |
@@ -79,11 +82,11 @@ The table gives each target of the specification against what was measured.
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R22 and R23 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 290.3 ps at SS in the routed partition's view (R09: 353 ps); 337.2 ps estimated at its tree stage | hand-off Liberty of R18 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.9 ps and 143.9 ps at SS, 315.2 ps and 87.6 ps at FF (skew a miss at SS; R21: 492.8 and 144.0 ps) | `make timing-flat` on the final databases, R22 and R23 |
-| Flat timing, whole block, every mode | not negative | setup -5.1 ps at SS in func, capture and mbist (top reset fan-out into `u_part2`; R21: -11.4 ps); hold passes in every mode, +3.1 ps at FF, +24.6 ps at SS, shift +4.7 ps at FF | `make timing-flat` on the final databases, R22 and R23 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.9083%, VDD 1.6937% at 214.7 mW, with 1.92 um M8 straps (R21: 2.0104%); 2.239% summed with the partition's 0.331% | top `signoff run`, R23; `make ir-sum`, R22 and R23 |
-| Routing, DRC, LVS | clean | top: LVS passes, routing misses on 51 markers of the setup round's reroute (R21, without it: pass), DRC misses on 18 M2.S.6 and 29 M3.S.6 markers (R23); partition: LVS passes, routing and DRC miss on 16 and 8 corner-spacing markers (R22) | `signoff run`, R22 and R23 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -71.2 ps at SS, output hold -75.6 ps at FF, with the engine's mean arrival at 428.4 ps against the neighbour's 600 ps (miss; R21: -109.0 and -74.8 ps) | `make ports-600ps` on the final top, R23 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.9 ps and 143.9 ps at SS, 315.3 ps and 87.7 ps at FF (skew a miss at SS; R21: 492.8 and 144.0 ps) | `make timing-flat` on the final databases, R22 and R24 |
+| Flat timing, whole block, every mode | not negative | setup -5.9 ps at SS in func, capture and mbist (top reset fan-out into `u_part2`; R21: -11.4 ps); hold passes in every mode, +0.7 ps at FF, +23.4 ps at SS, shift +4.7 ps at FF | `make timing-flat` on the final databases, R22 and R24 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.9083%, VDD 1.6937% at 214.7 mW, with 1.92 um M8 straps (R21: 2.0104%); 2.239% summed with the partition's 0.331% | top `signoff run`, R24; `make ir-sum`, R22 and R23 |
+| Routing, DRC, LVS | clean | top: routing check and LVS pass, DRC not yet recorded (R24); partition: LVS passes, routing and DRC miss on 16 and 8 corner-spacing markers (R22) | `signoff run`, R22 and R24 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -71.2 ps at SS, output hold -75.0 ps at FF, with the engine's mean arrival at 429.8 ps against the neighbour's 600 ps (miss; R21: -109.0 and -74.8 ps) | `make ports-600ps` on the final top, R24 |
 | Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R23 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
@@ -232,36 +235,38 @@ Also closed, in runs R20 and R21 (RTL 2941335):
 * Mutant line 181: an inductive proof under the partition's port rules
   (`make proof-held-index`), resting on a measured 12-cycle gap.
 
-Also closed, in runs R22 and R23 (RTL 2941335):
+Also closed, in runs R22 to R24 (RTL 2941335):
 
-* The top's own setup and hold: +16.2 ps and +5.4 ps at sign-off, by
-  its setup round on the routed database, whose Vt swaps now keep their
-  wires in place (197 nets rerouted in the first attempt, 566 before).
+* The top's own setup, hold and slew: +25.0 ps, +0.7 ps and no pin over
+  the limit at sign-off (R24), by a setup round of 43 Vt swaps that
+  keeps every wire (`check-eco-wires-top`: 49,235 held nets, 0
+  differences), so the top's routing check still passes. R23's full
+  round reached +16.2 and +5.4 ps but left 51 routing markers.
 * The top's IR drop: VSS 1.9083% with 1.92 um M8 straps, 2.239% summed
   with the partition's (`make ir-sum`).
-* Flat hold in every mode at SS and FF, shift included (+3.1 ps worst).
+* Flat hold in every mode at SS and FF, shift included (R23).
 * R20's eleven corner-spacing pairs in the partition, by the new
   routing-violation round.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* Corner-spacing markers from the local ECO reroute, at both levels: 16
-  in the partition (R22) and 51 routing markers at the top (R23),
-  with 18 M2.S.6 and 29 M3.S.6 markers in its DRC run. The router leaves held (special) wires out of its
-  corner-spacing check, so about one rerouted net in five ends beside a
-  held wire end, and each further attempt shrinks the set by about a
-  fifth. A hold that the router checks against is needed, or a reroute
-  that does not hold the neighbours.
-* The top's slew: one pin, `_40641_/Y` at 0.3373 ns against 0.32 ns at
-  SS (R23).
-* Flat setup: -5.1 ps at SS through the top's reset fan-out into
-  `u_part2` (R23), a path the top's own timing sees only through the
+* The partition's corner-spacing markers from its local ECO reroute: 16
+  in the routing check and 8 by the deck (R22). The router leaves held
+  (special) wires out of its corner-spacing check, so about one
+  rerouted net in five ends beside a held wire end, and each further
+  attempt shrinks the set by about a fifth. The partition's ECO needs
+  the top's approach where it can (Vt swaps, no reroute), and a reroute
+  that the router checks against its neighbours where it cannot (its
+  two hold buffers and the moved register of R20). The top's DRC
+  carries the partition's markers, and its `levels` check reads the
+  partition's OPEN run.
+* Flat setup: -5.9 ps at SS through the top's reset fan-out into
+  `u_part2` (R24), a path the top's own timing sees only through the
   partition's Liberty view.
 * Whole-block skew: 143.9 ps at SS against 100 ps. The partition's own
   spread (about 90 ps) and 27.5 ps between the partitions' pins remain;
   the new partition tree must be routed and the top rebuilt on it.
-* Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input
-  setup at SS and -75.6 ps output hold at FF (R23). The port registers
+* Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input setup at SS and -75.0 ps output hold at FF (R24). The port registers
   need a clock branch of their own near 600 ps.
 * The top's hold margin at global route stays at 18 ps in the flow,
   which added 2,107 buffers in R21; it was not changed without a new
