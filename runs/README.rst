@@ -38,11 +38,11 @@ R16  top, rebuilt, full sign-off     0dd5cfe      -23.2     -120.4    -0.9      
 R17  top, clock tree, stream ports   2941335      +0.4      0         +12.0      n/a       n/a   n/a
 R18  partition, rebuilt, sign-off    2941335      +37.3     0         +6.3       0         0     43,851
 R19  top, rebuilt, partial sign-off  2941335      -24.1     -24.1     -2.7       0         0     47,153
-R20  partition, ECO, sign-off       2941335      +36.7     0         +2.9       n/a       0     n/a
-R21  top, rebuilt, sign-off parts   2941335      -11.4     -15.5     -3.6       0         0     49,398
-R22  partition, ECO DRC, sign-off   2941335      +35.5     0         +1.9       n/a       16    n/a
-R23  top, ECO, sign-off parts       2941335      +16.2     0         +5.4       n/a       51    n/a
-R24  top, Vt swaps, sign-off parts  2941335      +25.0     0         +0.7       n/a       0     n/a
+R20  partition, ECO, sign-off        2941335      +36.7     0         +2.9       n/a       0     n/a
+R21  top, rebuilt, sign-off parts    2941335      -11.4     -15.5     -3.6       0         0     49,398
+R22  partition, ECO DRC, sign-off    2941335      +35.5     0         +1.9       n/a       16    n/a
+R23  top, ECO, sign-off parts        2941335      +16.2     0         +5.4       n/a       51    n/a
+R24  top, Vt swaps, sign-off parts   2941335      +25.0     0         +0.7       n/a       0     n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The

@@ -92,7 +92,7 @@ Check                                  Result
                                        87.6 ps
 ``make ports-600ps``                   input setup -71.2 ps (SS), output hold -75.6 ps
                                        (FF) (R21: -109.0 and -74.8 ps)
-``make ir-sum``                       PASS, 2.239% (top 1.908%, partition 0.331%)
+``make ir-sum``                        PASS, 2.239% (top 1.908%, partition 0.331%)
                                        against 2.4%
 ``make shift-sim``                     PASS, 40 of 40 chains at the top, 8 of 8 in the
                                        partition (zero delay)
