@@ -369,25 +369,27 @@ top sign-off, R24, first part          21 checks passed, in every check but DRC,
                                        gate-level bench (24 of 24) pass. Electrical and routing
                                        failed only on open items that no longer apply, now removed.
                                        Levels is open because the partition's run is.
-top sign-off, R24, DRC and LVS         LVS passes; DRC not yet recorded
+top sign-off, R24, DRC and LVS         LVS passes. DRC finds 2 M3.S.6 markers, both the partition's
+                                       own markers seen through its copies.
 ``make timing-flat``, R22 and R24      setup -5.9 ps at SS in func, capture and mbist, through the
                                        top's reset fan-out into ``u_part2``. Hold passes in every
                                        mode, +0.7 ps at FF. Clock figures in 2.3.
 ``make ports-600ps``, R24              see 3.2
 ``make ir-sum``, R22 and R23           pass, 2.239% against 2.4% (section 5.2)
 ``make chain-list``, R22 and R24       pass, tables regenerated, longest chain 103.8% of the mean
-``make shift-sim``, R22 and R23        40 of 40 chains shift on the final netlists (zero delay)
-``make bist-gate``, R22 and R23        pass, 25 macros, with a stuck cell in bits 15, 23 and 25
+``make shift-sim``, R22 and R24        40 of 40 chains shift on the final netlists (zero delay)
+``make bist-gate``, R22 and R24        pass, 25 macros, with a stuck cell in bits 15, 23 and 25
                                        each flagged (zero delay)
-``make final-checks``, R22 and R23     pass, SLVT 12.1% of the block
+``make final-checks``, R22 and R24     pass, SLVT 12.1% of the block
 ``make xprop-netlist``, R22 and R23    pass, 11 of 11 on both final netlists
 ``make handoff``, R22 and R24          every view of both levels written
 =====================================  ==============================================================
 
 The top of R23 differs from that of R24 only in its setup round, which
-rerouted nets there and swapped threshold voltages alone in R24. The
-netlist checks of R23 were not repeated on R24, whose netlist differs
-from R23's in cell masters only.
+rerouted nets there and swapped threshold voltages alone in R24.
+``make ir-sum`` and ``make xprop-netlist`` were not repeated on R24,
+whose mesh is R23's and whose netlist differs from R23's in cell
+masters only.
 
 8.2 Open misses
 ---------------
@@ -400,7 +402,7 @@ Miss                                 Figure                                     
 ===================================  ============================================  ===========  ======
 partition routing                    5 M2 and 11 M3 corner-spacing markers         none         R22
 partition DRC                        3 M2.S.6 and 5 M3.S.6 corner-spacing markers  none         R22
-top DRC                              not yet recorded                              none         R24
+top DRC                              2 M3.S.6 markers, inside partition copies     none         R24
 flat setup at SS                     -5.9 ps                                       0            R24
 stream ingress setup at SS           -71.2 ps against the 600 ps neighbour         0            R24
 stream egress hold at FF             -75.0 ps against the 600 ps neighbour         0            R24

@@ -72,7 +72,10 @@ clocks, macros, bench, gatesim,    pass (gatesim 24 of 24, clocks 32 of 32)
 equiv, power, sdc, exceptions
 levels                             open: the partition's run of R22 is OPEN
 LVS                                pass
-DRC                                not yet recorded
+DRC                                open: 2 M3.S.6 markers in the deck's 222 of
+                                   1,107 windows (3,578 s), both the partition's
+                                   own markers of R22 seen through ``u_part2`` and
+                                   ``u_part1`` (R23: 18 M2.S.6 and 29 M3.S.6)
 verdict (first part)               SIGNOFF FAIL, 21 passed; failed: routing and
                                    electrical on their pending rows only; open:
                                    levels
@@ -104,6 +107,11 @@ Check                                  Result
 ``make chain-list``                    PASS, longest chain 103.8% of the mean; the
                                        tables change only in the top netlist's hash
 ``make handoff``                       every view of the top written again
+``make final-checks``                  PASS, SLVT 12.3% of the top, 12.1% of the block
+``make shift-sim``                     PASS, 40 of 40 chains at the top, 8 of 8 in the
+                                       partition (zero delay)
+``make bist-gate``                     PASS, 25 macros pass and a stuck cell in bits
+                                       15, 23 and 25 each flagged (zero delay)
 =====================================  ===================================================
 
 The flat setup miss is the path of R23 (the top's reset pipeline

@@ -14,7 +14,7 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 The design is **not signed off**. The figures below come from runs R22
 to R24 on the RTL of the present freeze (commit 2941335), recorded at
-commit the commit that adds the record of R24. R22 took the partition of R20 through a new
+commit 1ea8faa (DRC of R24 at the following commit). R22 took the partition of R20 through a new
 routing-violation round (`make eco-drc-partition`, stage scripts of
 commit 79608d8). R24 took the routed top of R21 through a setup round
 of threshold-voltage swaps alone, which keeps every wire (commit
@@ -31,7 +31,7 @@ The round cleared the eleven pairs of R20 and made new ones, because
 the router leaves held wires out of its corner-spacing check. In the
 top's sign-off (R24, two parts) every check of the top's own passes:
 setup (+25.0 ps), hold (+0.7 ps), slew, routing, IR (VSS 1.9083%),
-clocks, macros, LVS, the bench and the gate-level bench. Its DRC run had not ended when these figures were recorded.
+clocks, macros, LVS, the bench and the gate-level bench. Its DRC run found 2 M3.S.6 markers, both the partition's own, seen through its copies.
 Its `levels` check is open because the partition's run is. Each miss
 stands in `signoff/pending` with its figure and run.
 
@@ -74,20 +74,20 @@ The table gives each target of the specification against what was measured.
 | Partition power and static IR drop | 0.4% | 40.1 mW, 0.331% | partition `signoff run`, R22; `make ir-sum` |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 7 passes, 2 h 56 min on 8 threads for global and detailed routing | R18 |
-| SLVT share of instances | at most 32% | 12.1% (partition), 12.3% (top), 12.1% (block), fill and taps left out | `make final-checks` on the final databases, R22 and R23 |
-| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R23) |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R22 and R23 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R23), `make sdf-shift` (R14) |
+| SLVT share of instances | at most 32% | 12.1% (partition), 12.3% (top), 12.1% (block), fill and taps left out | `make final-checks` on the final databases, R22 and R24 |
+| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R24) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R22 and R24 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R24), `make sdf-shift` (R14) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R22 and R23, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R23), `make mbist-fault`, R14 |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R22 and R24, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R24), `make mbist-fault`, R14 |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R22 and R23 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 290.3 ps at SS in the routed partition's view (R09: 353 ps); 337.2 ps estimated at its tree stage | hand-off Liberty of R18 |
 | Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.9 ps and 143.9 ps at SS, 315.3 ps and 87.7 ps at FF (skew a miss at SS; R21: 492.8 and 144.0 ps) | `make timing-flat` on the final databases, R22 and R24 |
 | Flat timing, whole block, every mode | not negative | setup -5.9 ps at SS in func, capture and mbist (top reset fan-out into `u_part2`; R21: -11.4 ps); hold passes in every mode, +0.7 ps at FF, +23.4 ps at SS, shift +4.7 ps at FF | `make timing-flat` on the final databases, R22 and R24 |
 | Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.9083%, VDD 1.6937% at 214.7 mW, with 1.92 um M8 straps (R21: 2.0104%); 2.239% summed with the partition's 0.331% | top `signoff run`, R24; `make ir-sum`, R22 and R23 |
-| Routing, DRC, LVS | clean | top: routing check and LVS pass, DRC not yet recorded (R24); partition: LVS passes, routing and DRC miss on 16 and 8 corner-spacing markers (R22) | `signoff run`, R22 and R24 |
+| Routing, DRC, LVS | clean | top: routing check and LVS pass, DRC misses on 2 M3.S.6 markers, both inside partition copies (R24); partition: LVS passes, routing and DRC miss on 16 and 8 corner-spacing markers (R22) | `signoff run`, R22 and R24 |
 | Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -71.2 ps at SS, output hold -75.0 ps at FF, with the engine's mean arrival at 429.8 ps against the neighbour's 600 ps (miss; R21: -109.0 and -74.8 ps) | `make ports-600ps` on the final top, R24 |
-| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R23 |
+| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R24 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
 per partition and 43,750 at the top, about 206,000 in all (4 x 40,569 +
@@ -244,7 +244,7 @@ Also closed, in runs R22 to R24 (RTL 2941335):
   round reached +16.2 and +5.4 ps but left 51 routing markers.
 * The top's IR drop: VSS 1.9083% with 1.92 um M8 straps, 2.239% summed
   with the partition's (`make ir-sum`).
-* Flat hold in every mode at SS and FF, shift included (R23).
+* Flat hold in every mode at SS and FF, shift included (R23 and R24).
 * R20's eleven corner-spacing pairs in the partition, by the new
   routing-violation round.
 
