@@ -42,7 +42,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	FLOORPLAN_SETTINGS=$(CURDIR)/flow/$(1)/floorplan_settings.tcl \
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
-.PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition finish-partition
+.PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition finish-partition
 .PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
@@ -146,12 +146,23 @@ eco-drc-partition: eco-setup-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_drc.odb \
 	    ECO_LOG=$(PARTITION_DIR)/eco_drc.log $(OPENROAD) flow/scripts/eco_drc.tcl
 
+# The ECO rounds' placement routed again in full, every wire checked
+# against every other (reroute.tcl says why). eco-drc-partition above
+# stays for its record (run R22) and is not on the way to the finish.
+reroute-partition: eco-setup-partition
+	$(STAGE) --name reroute-partition --log $(PARTITION_DIR)/reroute.log \
+	    --output $(PARTITION_DIR)/5_reroute.odb --output $(PARTITION_DIR)/5_reroute.spef --output $(PARTITION_DIR)/reroute.rpt \
+	    $(foreach file,$(PARTITION_DIR)/5_eco_setup.odb $(STAGE_TCL) flow/scripts/reroute.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb \
+	    OUTPUT_DB=$(PARTITION_DIR)/5_reroute.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
+	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/reroute.tcl
+
 # The finish reads the last ECO round's database. A sign-off run ahead
 # of that round names an earlier stage's database here, with make's -o
 # for the stages it skips.
-PARTITION_ROUTED ?= $(PARTITION_DIR)/5_eco_drc.odb
+PARTITION_ROUTED ?= $(PARTITION_DIR)/5_reroute.odb
 
-finish-partition: eco-drc-partition
+finish-partition: reroute-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
 	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
 	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds --output $(PARTITION_DIR)/6_final.spef \
@@ -267,7 +278,7 @@ eco-setup-top: route-top
 	    $(foreach file,$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_apply_swaps.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_route.odb INPUT_SPEF=$(ENGINE_DIR)/5_route.spef \
 	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
-	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_SWAP_ONLY=1 ECO_SWAPS=$(ENGINE_DIR)/eco_swaps.txt \
+	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_SWAP_ONLY=1 ECO_PIN_SLEW=120 ECO_SWAPS=$(ENGINE_DIR)/eco_swaps.txt \
 	    sh -c '$(OPENROAD) flow/scripts/eco_setup.tcl && $(OPENROAD) flow/scripts/eco_apply_swaps.tcl'
 
 # The supply mesh reads the setup round's database; a run ahead of that
