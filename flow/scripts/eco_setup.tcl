@@ -74,6 +74,9 @@ if {$swap_only} {
     if {[sta::max_slew_violation_count] > 0} {
         puts "slew swaps: [slew_swaps $setup_floor]"
     }
+    if {[info exists ::env(ECO_PIN_SLEW)]} {
+        puts "partition pin slew swaps: [pin_slew_swaps $setup_floor $::env(ECO_PIN_SLEW)]"
+    }
 } else {
     if {[info exists ::env(ECO_REPAIR_SLEW)] && [sta::max_slew_violation_count] > 0} {
         repair_design -slew_margin 5

@@ -13,7 +13,9 @@ proc vt_master {inst vt} {
 }
 
 proc vt_of {inst} {
-    regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] match vt
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] match vt]} {
+        return ""
+    }
     return $vt
 }
 
@@ -115,6 +117,57 @@ proc slew_swaps {setup_floor} {
             } elseif {$vt eq "R" && [try_swap $inst SL $accept]} {
                 incr swaps
                 puts "slew swap [$inst getName] to SL"
+            }
+        }
+    }
+    return $swaps
+}
+
+# Faster Vt on the driver of each partition input pin whose slew is over
+# $limit. The partition's views give each input a scalar setup check,
+# made with a BUFx4 driving the pin, so a slow edge at the pin delays
+# the partition's port buffer by more than any view shows. Flat timing
+# of runs R22 and R24 missed setup by 5.9 ps on such a path (169 ps at
+# u_part2/req_ready), where the top's own timing read +45.9 ps.
+proc pin_slew_swaps {setup_floor limit} {
+    set swaps 0
+    set faster {R L L SL}
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} {
+                lappend pins [list $slew $pin [$iterm getNet]]
+            }
+        }
+    }
+    puts "partition input pins over $limit ps: [llength $pins]"
+    foreach entry [lsort -real -decreasing -index 0 $pins] {
+        lassign $entry slew pin net
+        set ::swap_pin $pin
+        set slew [get_property $pin slew_max]
+        foreach candidate [$net getITerms] {
+            if {![$candidate isOutputSignal]} {
+                continue
+            }
+            set inst [$candidate getInst]
+            while {[set vt [vt_of $inst]] ne "" && $vt ne "SL" && $slew > $limit} {
+                set hold_floor [expr {min(0.0, [sta::worst_slack -min])}]
+                set accept [list expr "\[sta::worst_slack -max\] >= $setup_floor && \[sta::worst_slack -min\] >= $hold_floor && \[get_property \$::swap_pin slew_max\] < $slew"]
+                if {![try_swap $inst [dict get $faster $vt] $accept]} {
+                    break
+                }
+                incr swaps
+                set after [get_property $pin slew_max]
+                puts "pin slew swap [$inst getName] to [dict get $faster $vt], [get_full_name $pin] [format %.1f $slew] -> [format %.1f $after] ps"
+                set slew $after
             }
         }
     }
