@@ -41,6 +41,50 @@ read_sdc $::env(SDC)
 
 write_timing_model -library_name [$block getName]_$corner $::env(OUTPUT_LIB)
 
+# Clock latency through the partitions
+# write_timing_model picks the earliest and latest sink with a
+# partition's own clock_tree_path added, but writes only the arrival at
+# that partition's clock pin. The full latencies are written over them,
+# without derates as in every other arc of the model.
+unset_timing_derate
+set stream [open $::env(OUTPUT_LIB)]
+set text [read $stream]
+close $stream
+
+foreach clock [all_clocks] {
+    set port [get_property $clock sources]
+    if {[llength $port] != 1} continue
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -include_internal_latency -digits 5
+    set report [sta::redirect_string_end]
+
+    set start [string first "pin(\"[get_full_name $port]\") \{" $text]
+    if {$start < 0} {
+        error "no pin group for clock port [get_full_name $port] in the model"
+    }
+    set end [string first "\n    \}\n" $text $start]
+    set group [string range $text $start $end]
+    foreach block [split [string map {"\n\n" \x01} $report] \x01] {
+        if {![regexp {(rise|fall) -> (rise|fall)} $block -> source sink]} continue
+        if {![regexp {\n *([-0-9.]+) +([-0-9.]+) latency\n} $block -> early late]} {
+            error "latency report of [get_name $clock] not understood"
+        }
+        set sense [expr {$source eq $sink ? "positive_unate" : "negative_unate"}]
+        foreach {side value} [list min $early max $late] {
+            set arc {(timing_sense : SENSE;\s*timing_type : SIDE_clock_tree_path;\s*(?:cell_rise\(scalar\) \{\s*values\("[-0-9.]+"\);\s*\}\s*)?cell_EDGE\(scalar\) \{\s*values\(")[-0-9.]+}
+            set arc [string map [list SENSE $sense SIDE $side EDGE $sink] $arc]
+            if {![regsub $arc $group "\\1$value" group]} {
+                error "no $side clock_tree_path ($sense, $sink) on pin [get_full_name $port]"
+            }
+        }
+    }
+    set text [string replace $text $start $end $group]
+}
+
+set stream [open $::env(OUTPUT_LIB) w]
+puts -nonewline $stream $text
+close $stream
+
 if {[info exists ::env(OUTPUT_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
 }
