@@ -10,9 +10,9 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13 and R17 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15, R16 and R18 to R24 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16 and R18 to R26 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
-R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count, for R22 to R24 the sign-off
+R14 is the test simulations on the final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26 the sign-off
 routing check's markers;
 "stop" marks a run that the router ended with an error.
 
@@ -43,9 +43,13 @@ R21  top, rebuilt, sign-off parts    2941335      -11.4     -15.5     -3.6      
 R22  partition, ECO DRC, sign-off    2941335      +35.5     0         +1.9       n/a       16    n/a
 R23  top, ECO, sign-off parts        2941335      +16.2     0         +5.4       n/a       51    n/a
 R24  top, Vt swaps, sign-off parts   2941335      +25.0     0         +0.7       n/a       0     n/a
+R25  partition, full reroute, PASS   2941335      +40.5     0         +3.6       0         0     n/a
+R26  top, pin-slew swaps, PASS       2941335      +25.0     0         +0.7       n/a       0     n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The
 pictures show the placed partition of R04 and the placed top of R05, and
-the routed partition of R18 and the routed top of R21, drawn from their
-DEF by the project's picture script.
+the routed partition and top, drawn from their DEF by the project's
+picture script. The routed pictures were drawn again from the final
+DEFs of R25 and R26 and came out identical to those of R18 and R21,
+since the ECO rounds moved no macro and few cells.

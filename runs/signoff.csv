@@ -6,26 +6,26 @@ solve_partition,core_area_um2,15728.7
 solve_partition,die_area_um2,16275.5
 solve_partition,excepted_endpoints,3120
 solve_partition,exceptions,6
-solve_partition,hold_slack_ns,0.001876
+solve_partition,hold_slack_ns,0.003649
 solve_partition,max_delays_ns,1.111
 solve_partition,period_ns,1.111
-solve_partition,power_mw,40.0786
-solve_partition,setup_slack_ns,0.035546
+solve_partition,power_mw,40.0773
+solve_partition,setup_slack_ns,0.040476
 solve_partition,synth_cells,40770
 solve_partition,timed_endpoints,57896
-solve_partition,wire_length_um,273861
+solve_partition,wire_length_um,273796
 sptrsv_engine,bench_cycles,11348
 sptrsv_engine,bench_fma_per_kcycle,7726
-sptrsv_engine,cell_area_um2,6964.6
-sptrsv_engine,core_area_um2,104696
-sptrsv_engine,die_area_um2,106133
+sptrsv_engine,cell_area_um2,6825.89
+sptrsv_engine,core_area_um2,104483
+sptrsv_engine,die_area_um2,106359
 sptrsv_engine,excepted_endpoints,13576
 sptrsv_engine,exceptions,15
-sptrsv_engine,hold_slack_ns,-0.030476
+sptrsv_engine,hold_slack_ns,0.00074
 sptrsv_engine,max_delays_ns,1.111
 sptrsv_engine,period_ns,1.111
-sptrsv_engine,power_mw,212.028
-sptrsv_engine,setup_slack_ns,-0.034862
-sptrsv_engine,synth_cells,43749
-sptrsv_engine,timed_endpoints,64640
-sptrsv_engine,wire_length_um,536550
+sptrsv_engine,power_mw,214.66
+sptrsv_engine,setup_slack_ns,0.025015
+sptrsv_engine,synth_cells,43231
+sptrsv_engine,timed_endpoints,63364
+sptrsv_engine,wire_length_um,529036

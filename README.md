@@ -12,28 +12,27 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
-The design is **not signed off**. The figures below come from runs R22
-to R24 on the RTL of the present freeze (commit 2941335), recorded at
-commit 1ea8faa (DRC of R24 at the following commit). R22 took the partition of R20 through a new
-routing-violation round (`make eco-drc-partition`, stage scripts of
-commit 79608d8). R24 took the routed top of R21 through a setup round
-of threshold-voltage swaps alone, which keeps every wire (commit
-4819d87), laid its mesh again with wider M8 straps and finished it with
-the partition of R22. R23, the same top through a full setup round with
-local rerouting, is recorded and superseded.
+Both levels are **signed off**: `signoff run` gives SIGNOFF PASS for the
+partition (run R25, 27 checks) and for the top (run R26, 29 checks, DRC,
+LVS, mutants, coverage and `levels` in the same run). The figures below
+come from runs R25 and R26 on the RTL of the present freeze (commit
+2941335), made with the flow of commit f6441b6 and recorded in the
+commit that follows it. R25 routed the partition's ECO placement of R20
+again in full (`make reroute-partition`), which cleared the
+corner-spacing markers that the held-wire reroutes had left (R22: 16 in
+the routing check, 8 in the deck). R26 took the routed top of R21
+through its swap round again, now also speeding up the drivers of slow
+partition input pins, and finished it with the partition of R25.
 
-The partition's sign-off run (R22) ended SIGNOFF OPEN with 25 checks
-passing. Setup (+35.5 ps), hold (+1.9 ps), clocks, electrical, LVS,
-equivalence, the bench, the gate-level bench, mutants, coverage, power
-(40.1 mW) and IR pass. Its routing and DRC items stay open on 16
-corner-spacing markers (8 by the deck) between rerouted and held wires.
-The round cleared the eleven pairs of R20 and made new ones, because
-the router leaves held wires out of its corner-spacing check. In the
-top's sign-off (R24, two parts) every check of the top's own passes:
-setup (+25.0 ps), hold (+0.7 ps), slew, routing, IR (VSS 1.9083%),
-clocks, macros, LVS, the bench and the gate-level bench. Its DRC run found 2 M3.S.6 markers, both the partition's own, seen through its copies.
-Its `levels` check is open because the partition's run is. Each miss
-stands in `signoff/pending` with its figure and run.
+The partition passes with setup +40.5 ps and hold +3.6 ps, the top with
+setup +25.0 ps and hold +0.7 ps, in every mode at SS, TT and FF. Flat
+timing of the whole block passes setup (+25.0 ps, R24: -5.9 ps) and
+hold in every mode. The misses that remain stand in `signoff/pending`:
+the block's skew at SS (143.8 ps against 100 ps), the stream ports
+against the chip's 600 ps clock (DR-14), the undecided proof of the
+panel loading order, and the partition mutant whose proof rests on a
+measured gap. `make signoff` has not yet
+been run in one go from a clean checkout, so release 1.0 is not named.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -66,28 +65,28 @@ The table gives each target of the specification against what was measured.
 | Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, every mode, SS/TT/FF | not negative | +35.5 ps (worst mode and corner), after the ECO rounds and the routing-violation round (R20: +36.7 ps) | partition `signoff run`, R22 |
-| Partition hold after routing, every mode | not negative | +1.9 ps (worst, FF) | partition `signoff run`, R22 |
-| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass; routing and drc open on 16 and 8 corner-spacing markers left by the ECO reroute (R20: 11 and 6) | partition `signoff run`, R22 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +25.0 ps, hold +0.7 ps, after the top's setup round of Vt swaps alone (R21: -11.4 and -3.6 ps) | top `signoff run`, first part, R24 |
-| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run | top `signoff run`, R24 |
-| Partition power and static IR drop | 0.4% | 40.1 mW, 0.331% | partition `signoff run`, R22; `make ir-sum` |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | +40.5 ps (worst mode and corner), the ECO placement of R20 routed again in full (R22: +35.5 ps) | partition `signoff run`, R25 |
+| Partition hold after routing, every mode | not negative | +3.6 ps (worst, FF; R22: +1.9 ps) | partition `signoff run`, R25 |
+| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | SIGNOFF PASS, 27 checks: routing, drc, LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass (R22: 16 and 8 corner-spacing markers) | partition `signoff run`, R25 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +25.0 ps, hold +0.7 ps, after the top's round of Vt swaps alone (R21: -11.4 and -3.6 ps) | top `signoff run`, R26 |
+| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run | top `signoff run`, R26 |
+| Partition power and static IR drop | 0.4% | 40.1 mW, 0.335% | partition `signoff run`, R25; `make ir-sum` |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
-| Partition detailed routing | no violation | 0 after 7 passes, 2 h 56 min on 8 threads for global and detailed routing | R18 |
-| SLVT share of instances | at most 32% | 12.1% (partition), 12.3% (top), 12.1% (block), fill and taps left out | `make final-checks` on the final databases, R22 and R24 |
-| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R24) |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R22 and R24 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R24), `make sdf-shift` (R14) |
+| Partition detailed routing | no violation | 0 after 7 passes, 1 h 25 min on 12 threads for global and detailed routing of the ECO placement (R18: 2 h 56 min on 8 threads) | `make reroute-partition`, R25 |
+| SLVT share of instances | at most 32% | 12.1% (partition), 12.8% (top), 12.2% (block), fill and taps left out | `make final-checks` on the final databases, R25 and R26 |
+| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R26) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R25 and R26 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R26), `make sdf-shift` (R14) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R22 and R24, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R24), `make mbist-fault`, R14 |
-| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R22 and R23 |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R26), `make mbist-fault`, R14 |
+| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R25 and R26 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
-| Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 290.3 ps at SS in the routed partition's view (R09: 353 ps); 337.2 ps estimated at its tree stage | hand-off Liberty of R18 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 492.9 ps and 143.9 ps at SS, 315.3 ps and 87.7 ps at FF (skew a miss at SS; R21: 492.8 and 144.0 ps) | `make timing-flat` on the final databases, R22 and R24 |
-| Flat timing, whole block, every mode | not negative | setup -5.9 ps at SS in func, capture and mbist (top reset fan-out into `u_part2`; R21: -11.4 ps); hold passes in every mode, +0.7 ps at FF, +23.4 ps at SS, shift +4.7 ps at FF | `make timing-flat` on the final databases, R22 and R24 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.9083%, VDD 1.6937% at 214.7 mW, with 1.92 um M8 straps (R21: 2.0104%); 2.239% summed with the partition's 0.331% | top `signoff run`, R24; `make ir-sum`, R22 and R23 |
-| Routing, DRC, LVS | clean | top: routing check and LVS pass, DRC misses on 2 M3.S.6 markers, both inside partition copies (R24); partition: LVS passes, routing and DRC miss on 16 and 8 corner-spacing markers (R22) | `signoff run`, R22 and R24 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -71.2 ps at SS, output hold -75.0 ps at FF, with the engine's mean arrival at 429.8 ps against the neighbour's 600 ps (miss; R21: -109.0 and -74.8 ps) | `make ports-600ps` on the final top, R24 |
-| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R24 |
+| Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 294.4 ps at SS in the routed partition's view (R09: 353 ps) | hand-off Liberty of R25 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 496.4 ps and 143.8 ps at SS, 315.6 ps and 85.0 ps at FF (skew a miss at SS; R24: 492.9 and 143.9 ps) | `make timing-flat` on the final databases, R25 and R26 |
+| Flat timing, whole block, every mode | not negative | setup +25.0 ps at SS (R24: -5.9 ps, into `u_part2/req_ready`); hold passes in every mode, +0.7 ps at FF, +23.4 ps at SS, shift +5.4 ps at FF | `make timing-flat` on the final databases, R25 and R26 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.9083% at 214.7 mW, with 1.92 um M8 straps (R21: 2.0104%); 2.243% summed with the partition's 0.335%, 2.804% at 1.25 times the power | top `signoff run`, R26; `make ir-sum`, R25 and R26 |
+| Routing, DRC, LVS | clean | pass at both levels (R24 and R22: 2 and 8 deck markers, all the partition's) | `signoff run`, R25 and R26 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -71.2 ps at SS, output hold -75.0 ps at FF, with the engine's mean arrival at 429.8 ps against the neighbour's 600 ps (miss; R21: -109.0 and -74.8 ps) | `make ports-600ps` on the final top, R26 |
+| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R26 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
 per partition and 43,750 at the top, about 206,000 in all (4 x 40,569 +
@@ -248,31 +247,45 @@ Also closed, in runs R22 to R24 (RTL 2941335):
 * R20's eleven corner-spacing pairs in the partition, by the new
   routing-violation round.
 
+Also closed, in runs R25 and R26 (RTL 2941335):
+
+* SIGNOFF PASS at both levels: the partition in R25 (27 checks), the top
+  in R26 (29 checks, one run with DRC, LVS, mutants, coverage and
+  `levels`).
+* The partition's corner-spacing markers: its ECO placement routed
+  again in full (`make reroute-partition`), 0 router violations, and
+  the routing and drc checks pass (R25).
+* Flat setup: +25.0 ps at SS (R24: -5.9 ps). The partition's views give
+  each input a scalar setup check made with a BUFx4 at the pin, so the
+  top's own timing read +45.9 ps on a path that flat timing failed. The
+  top's swap round now also speeds up the drivers of partition input
+  pins over 120 ps at SS (363 pins, 394 swapped cells in all), with
+  every wire kept (`check-eco-wires-top`: 0 differences).
+* The top's Liberty views: the clock latency written at `clk` now runs
+  through the partitions (SS 362.4 to 492.0 ps; R24: 170.9 to 492.0 ps,
+  where the model wrote only the arrival at the partitions' clock pins).
+
 Open, each with its figure in `signoff/pending` or above:
 
-* The partition's corner-spacing markers from its local ECO reroute: 16
-  in the routing check and 8 by the deck (R22). The router leaves held
-  (special) wires out of its corner-spacing check, so about one
-  rerouted net in five ends beside a held wire end, and each further
-  attempt shrinks the set by about a fifth. The partition's ECO needs
-  the top's approach where it can (Vt swaps, no reroute), and a reroute
-  that the router checks against its neighbours where it cannot (its
-  two hold buffers and the moved register of R20). The top's DRC
-  carries the partition's markers, and its `levels` check reads the
-  partition's OPEN run.
-* Flat setup: -5.9 ps at SS through the top's reset fan-out into
-  `u_part2` (R24), a path the top's own timing sees only through the
-  partition's Liberty view.
-* Whole-block skew: 143.9 ps at SS against 100 ps. The partition's own
-  spread (about 90 ps) and 27.5 ps between the partitions' pins remain;
-  the new partition tree must be routed and the top rebuilt on it.
-* Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input setup at SS and -75.0 ps output hold at FF (R24). The port registers
+* Whole-block skew: 143.8 ps at SS against 100 ps (R26). The partition's
+  own spread (about 90 ps) and 27.5 ps between the partitions' pins
+  remain; the new partition tree (commit dcbcf63) must be routed and
+  the top rebuilt on it.
+* Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input
+  setup at SS and -75.0 ps output hold at FF (R26). The port registers
   need a clock branch of their own near 600 ps.
+* The partition views' input checks stay scalar, made with a BUFx4 at
+  the pin, so they are optimistic for slow edges at the partition pins
+  (up to 315.8 ps at SS after the swaps, on `u_part1/selectwir`). Flat
+  timing judges the paths into the partitions.
+* The ECO rounds `eco-partition` and `eco-setup-partition` still reroute
+  with held wires, which leaves corner-spacing markers; the partition
+  reaches the finish only through the full reroute after them.
 * The top's hold margin at global route stays at 18 ps in the flow,
   which added 2,107 buffers in R21; it was not changed without a new
   top route.
 * `make signoff` has not been run in one go from a clean checkout, and
-  release 1.0 is not named, because neither level passes.
+  release 1.0 is not named.
 * The proof that the spine never reaches the other three loading-order
   mutants is undecided (`make proof`), and line 181's proof rests on a
   measured, unproved gap. The TAP departs from IEEE 1149.1 where the
