@@ -25,7 +25,12 @@ The hand-off abstract of the present top gives 406.944 by 261.36 um
 (106,359 um2, 1.0636e+05 um2 in the sign-off figures of run R26), and
 the partition's 132.192 by 123.12 um.
 
-Both levels pass sign-off. The figures below come from the present
+The block is not yet signed off, although the sign-off runs of both
+levels pass on the present databases: it is signed off once one build
+from a clean checkout passes at every level together with the
+project's own checks, and that build has not been run. Flat skew at SS
+and the stream ports against the chip's clock still miss (section 8.2).
+The figures below come from the present
 databases, both on the RTL of commit 2941335: the partition of run R25
 (the placement of R18 after its ECO rounds, routed again in full) and
 the top of run R26 (the routed top of R21 after a round of
@@ -388,8 +393,9 @@ top sign-off, R26                      SIGNOFF PASS, 29 checks in one run. Setup
 8.2 Open misses
 ---------------
 
-The misses that stand on the present databases are listed below. Each
-stands as an open item of sign-off with its figure and run.
+The misses that stand on the present databases are listed below. The
+first three stand as open items of sign-off with their figures and
+runs.
 
 ===================================  ============================================  ===========  ======
 Miss                                 Figure                                        Limit        Run
@@ -397,7 +403,14 @@ Miss                                 Figure                                     
 stream ingress setup at SS           -71.2 ps against the 600 ps neighbour         0            R26
 stream egress hold at FF             -75.0 ps against the 600 ps neighbour         0            R26
 flat skew at SS                      143.8 ps (106.4 ps in shift)                  100 ps       R26
+partition input slew at SS           356.9 ps on ``u_part3/dsp_desc[12]``, 7 pins  320 ps       R26
+                                     over the limit
 ===================================  ============================================  ===========  ======
+
+The partition's views give their input pins no slew limit, so the
+top's sign-off does not check the slew at the partitions' pins. The
+figure above comes from a timer session on the final top with the
+partition's SS view.
 
 8.3 Not run
 -----------

@@ -1,10 +1,10 @@
 .. ======================================================================
 .. r25_partition_reroute.rst
-.. Partition signed off after a full reroute of the ECO placement
+.. Partition sign-off pass after a full reroute of the ECO placement
 .. ======================================================================
 
-R25: partition routed again in full, signed off
-===============================================
+R25: partition routed again in full, SIGNOFF PASS
+=================================================
 
 R22 left 16 corner-spacing markers in the sign-off routing check and 8
 in the deck, because the ECO rounds reroute their nets with every other

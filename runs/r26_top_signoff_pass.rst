@@ -1,10 +1,10 @@
 .. ======================================================================
-.. r26_top_signed_off.rst
-.. Top swap round with partition pin slews, signed off
+.. r26_top_signoff_pass.rst
+.. Top swap round with partition pin slews, sign-off pass
 .. ======================================================================
 
-R26: top on the partition of R25, signed off in one run
-=======================================================
+R26: top on the partition of R25, SIGNOFF PASS in one run
+=========================================================
 
 Flat timing of R22 and R24 missed setup by 5.9 ps at SS on a path from
 the top's reset pipeline through ``_40523_`` into ``u_part2/req_ready``,
@@ -94,7 +94,13 @@ figures in ``excerpts/r26_ports_600ps.txt``.
 
 Flat skew at SS (143.8 ps against 100 ps) and the stream ports against
 the 600 ps neighbour are unchanged, since neither clock tree was
-rebuilt. Partition pins on long nets keep slow edges after the swaps
-(``u_part1/selectwir`` 315.8 ps at SS), so the views' scalar input
-checks stay optimistic there, and flat timing remains the judge of
-paths into the partitions.
+rebuilt. Partition pins on long nets keep slow edges after the swaps.
+A timer session on the final top with the partition's SS view found 180
+of the 900 partition input pins over 120 ps (363 before the round) and
+7 over the cells' 320 ps limit, the worst ``u_part3/dsp_desc[12]`` at
+356.9 ps and ``u_part1/scan_in[4]`` at 353.6 ps. The partition's view
+gives its input pins no slew limit, so sign-off's electrical check of
+the top does not see them, and only new buffers on those nets, with a
+reroute, would mend them. The views' scalar input checks stay
+optimistic on such pins, and flat timing remains the judge of paths
+into the partitions.

@@ -12,17 +12,22 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
-Both levels are **signed off**: `signoff run` gives SIGNOFF PASS for the
-partition (run R25, 27 checks) and for the top (run R26, 29 checks, DRC,
-LVS, mutants, coverage and `levels` in the same run). The figures below
-come from runs R25 and R26 on the RTL of the present freeze (commit
-2941335), made with the flow of commit f6441b6 and recorded in the
-commit that follows it. R25 routed the partition's ECO placement of R20
-again in full (`make reroute-partition`), which cleared the
-corner-spacing markers that the held-wire reroutes had left (R22: 16 in
-the routing check, 8 in the deck). R26 took the routed top of R21
-through its swap round again, now also speeding up the drivers of slow
-partition input pins, and finished it with the partition of R25.
+The design is **not signed off**. On the present databases `signoff
+run` gives SIGNOFF PASS at both levels: the partition in run R25 (27
+checks) and the top in run R26 (29 checks, with DRC, LVS, mutants,
+coverage and `levels` in the same run). The design counts as signed off
+only when one `make signoff` from a clean checkout gives that result at
+every level and the project's own scripts pass. That run has not been
+made, and two of those scripts still fail (`make timing-flat` on skew,
+`make ports-600ps`). The figures below come from runs R25 and R26 on
+the RTL of the present freeze (commit 2941335), made with the flow of
+commit f6441b6 and recorded in commit 6eaaaa6. R25 routed the
+partition's ECO placement of R20 again in full (`make
+reroute-partition`), which cleared the corner-spacing markers that the
+held-wire reroutes had left (R22: 16 in the routing check, 8 in the
+deck). R26 took the routed top of R21 through its swap round again, now
+also speeding up the drivers of slow partition input pins, and finished
+it with the partition of R25.
 
 The partition passes with setup +40.5 ps and hold +3.6 ps, the top with
 setup +25.0 ps and hold +0.7 ps, in every mode at SS, TT and FF. Flat
@@ -249,9 +254,10 @@ Also closed, in runs R22 to R24 (RTL 2941335):
 
 Also closed, in runs R25 and R26 (RTL 2941335):
 
-* SIGNOFF PASS at both levels: the partition in R25 (27 checks), the top
-  in R26 (29 checks, one run with DRC, LVS, mutants, coverage and
-  `levels`).
+* SIGNOFF PASS of each level's `signoff run` on the present databases:
+  the partition in R25 (27 checks), the top in R26 (29 checks, one run
+  with DRC, LVS, mutants, coverage and `levels`). The clean-checkout
+  run that signs the design off is still open.
 * The partition's corner-spacing markers: its ECO placement routed
   again in full (`make reroute-partition`), 0 router violations, and
   the routing and drc checks pass (R25).
@@ -274,10 +280,14 @@ Open, each with its figure in `signoff/pending` or above:
 * Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input
   setup at SS and -75.0 ps output hold at FF (R26). The port registers
   need a clock branch of their own near 600 ps.
-* The partition views' input checks stay scalar, made with a BUFx4 at
-  the pin, so they are optimistic for slow edges at the partition pins
-  (up to 315.8 ps at SS after the swaps, on `u_part1/selectwir`). Flat
-  timing judges the paths into the partitions.
+* Slow edges at partition input pins: 7 pins stay over the cells'
+  320 ps limit at SS after the swaps (`u_part3/dsp_desc[12]` 356.9 ps,
+  `u_part1/scan_in[4]` 353.6 ps), and 180 over 120 ps (R26). The
+  partition's views give their input pins no slew limit, so the top's
+  sign-off does not see them; they need buffers on the top's nets and
+  a reroute. The views' input checks are scalar, made with a BUFx4 at
+  the pin, so they are optimistic for such edges, and flat timing
+  judges the paths into the partitions.
 * The ECO rounds `eco-partition` and `eco-setup-partition` still reroute
   with held wires, which leaves corner-spacing markers; the partition
   reaches the finish only through the full reroute after them.
