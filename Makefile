@@ -136,10 +136,11 @@ ci:
 # final layouts. The partition is signed off first, because the top's
 # levels check reads its run.
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CORES ?= 13
 
 signoff: finish-partition handoff-partition finish-top
-	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION)
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) --no-print-directory signoff-checks
 
 # The project's own checks of the final layouts and netlists
