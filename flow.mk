@@ -177,21 +177,21 @@ handoff-partition: finish-partition
 	    --output $(PARTITION_DIR)/solve_partition_slow.lib --output $(PARTITION_DIR)/solve_partition.lef \
 	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef flow/scripts/views.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
-	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 VIEW_OBSTRUCT_OUTLINE=1 \
+	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 VIEW_INPUT_SLEW=320 VIEW_OBSTRUCT_OUTLINE=1 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_slow.lib OUTPUT_LEF=$(PARTITION_DIR)/solve_partition.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-partition-fast --log $(PARTITION_DIR)/handoff_fast.log \
 	    --output $(PARTITION_DIR)/solve_partition_fast.lib \
 	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef flow/scripts/views.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
-	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
+	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 VIEW_INPUT_SLEW=320 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-partition-typical --log $(PARTITION_DIR)/handoff_typical.log \
 	    --output $(PARTITION_DIR)/solve_partition_typical.lib \
 	    $(foreach file,$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef flow/scripts/views.tcl,--input $(file)) -- \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/6_final.odb INPUT_SPEF=$(PARTITION_DIR)/6_final.spef \
-	    VIEW_CORNER=typical VIEW_CLOCK_TREE=1 \
+	    VIEW_CORNER=typical VIEW_CLOCK_TREE=1 VIEW_INPUT_SLEW=320 \
 	    OUTPUT_LIB=$(PARTITION_DIR)/solve_partition_typical.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 	cp $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/solve_partition.v

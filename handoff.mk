@@ -60,21 +60,21 @@ handoff-top: finish-top handoff-partition
 	    --output $(ENGINE_HANDOFF)/sptrsv_engine_slow.lib --output $(ENGINE_HANDOFF)/sptrsv_engine.lef \
 	    $(foreach file,$(TOP_VIEW_INPUTS) $(PARTITION_DIR)/solve_partition_slow.lib,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/6_final.odb INPUT_SPEF=$(ENGINE_DIR)/6_final.spef \
-	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 VIEW_SUPPLY_LAYERS="M8 M9" \
+	    VIEW_CORNER=slow VIEW_CLOCK_TREE=1 VIEW_INPUT_SLEW=320 VIEW_SUPPLY_LAYERS="M8 M9" \
 	    OUTPUT_LIB=$(ENGINE_HANDOFF)/sptrsv_engine_slow.lib OUTPUT_LEF=$(ENGINE_HANDOFF)/sptrsv_engine.lef \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-top-fast --log $(ENGINE_DIR)/handoff_fast.log \
 	    --output $(ENGINE_HANDOFF)/sptrsv_engine_fast.lib \
 	    $(foreach file,$(TOP_VIEW_INPUTS) $(PARTITION_DIR)/solve_partition_fast.lib,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/6_final.odb INPUT_SPEF=$(ENGINE_DIR)/6_final.spef \
-	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 \
+	    VIEW_CORNER=fast VIEW_CLOCK_TREE=1 VIEW_INPUT_SLEW=320 \
 	    OUTPUT_LIB=$(ENGINE_HANDOFF)/sptrsv_engine_fast.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(STAGE) --name handoff-top-typical --log $(ENGINE_DIR)/handoff_typical.log \
 	    --output $(ENGINE_HANDOFF)/sptrsv_engine_typical.lib \
 	    $(foreach file,$(TOP_VIEW_INPUTS) $(PARTITION_DIR)/solve_partition_typical.lib,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/6_final.odb INPUT_SPEF=$(ENGINE_DIR)/6_final.spef \
-	    VIEW_CORNER=typical VIEW_CLOCK_TREE=1 \
+	    VIEW_CORNER=typical VIEW_CLOCK_TREE=1 VIEW_INPUT_SLEW=320 \
 	    OUTPUT_LIB=$(ENGINE_HANDOFF)/sptrsv_engine_typical.lib \
 	    $(OPENROAD) flow/scripts/views.tcl
 	$(call handoff_sdc,sptrsv_engine,$(ENGINE_DIR),$(ENGINE_VIEWS),$(VIEW_FILES))

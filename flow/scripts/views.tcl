@@ -81,6 +81,18 @@ foreach clock [all_clocks] {
     set text [string replace $text $start $end $group]
 }
 
+# Input slew limit
+# The model's input checks are scalars, so the level above would pass an
+# edge at an input pin that the first cell behind it cannot take. Every
+# input gets the cells' own Liberty limit.
+if {[info exists ::env(VIEW_INPUT_SLEW)]} {
+    set limits [regsub -all {(\n( +)direction : input;)} $text "\\1\n\\2max_transition : $::env(VIEW_INPUT_SLEW);" text]
+    if {$limits == 0} {
+        error "no input pin in the model"
+    }
+    puts "views: max_transition $::env(VIEW_INPUT_SLEW) on $limits input pins"
+}
+
 set stream [open $::env(OUTPUT_LIB) w]
 puts -nonewline $stream $text
 close $stream
