@@ -5,9 +5,7 @@
 
 module panel_order
   import sptrsv_pkg::*;
-#(
-  parameter int FINISH_GAP = 2
-) (
+(
   input logic         clk,
 
   // host and dispatcher choices
@@ -217,9 +215,8 @@ module panel_order
   // Partition: sequencer and panel buffer
   // ====================================================================
 
-  // The update unit is left out, so its side of the sequencer is free, and
-  // a slot may finish at any time after its work is issued that the finish
-  // rule below allows.
+  // The update unit is left out, so its side of the sequencer is free and
+  // a slot may finish at any time after its work is issued.
   logic        reset_n = 1'b0;
   logic        load_valid;
   logic        load_slot;
@@ -317,33 +314,6 @@ module panel_order
   );
 
   // ====================================================================
-  // Finish of a slot
-  // ====================================================================
-
-  // Every map read issues an accumulate, and a slot finishes only once all its accumulates are
-  // accepted. Without the update unit, dsp_done is held to FINISH_GAP cycles after the slot's
-  // last map read. The pipeline from the read to the finish register gives 12.
-  logic [4:0] read_age [2];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (!reset_n) begin
-        read_age[s] <= 5'd31;
-      end else if (map_read && issue_slot == s[0]) begin
-        read_age[s] <= 5'd1;
-      end else if (read_age[s] != 5'd31) begin
-        read_age[s] <= read_age[s] + 5'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    if (reset_n && dsp_done) begin
-      assume (read_age[dsp_done_slot] >= 5'(FINISH_GAP));
-    end
-  end
-
-  // ====================================================================
   // Properties
   // ====================================================================
 
@@ -424,6 +394,7 @@ module panel_order
   // ====================================================================
 
   logic       running;
+  logic [4:0] read_age [2];
   logic [2:0] free_age [2];
   logic [1:0] old_count;
   logic [5:0] total_index;
@@ -436,6 +407,19 @@ module panel_order
 
   always_ff @(posedge clk) begin
     running <= reset_n;
+  end
+
+  // cycles since each slot's last row-index map read
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!reset_n) begin
+        read_age[s] <= 5'd31;
+      end else if (map_read && issue_slot == s[0]) begin
+        read_age[s] <= 5'd1;
+      end else if (read_age[s] != 5'd31) begin
+        read_age[s] <= read_age[s] + 5'd1;
+      end
+    end
   end
 
   // cycles since each slot's dsp_done pulse
@@ -481,12 +465,12 @@ module panel_order
     end
   end
 
-  // cycles and map writes since the last queue write
+  // cycles and map writes since the queue was last written or full
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       since_push <= 7'd127;
       writes     <= 6'd0;
-    end else if (u_panel_buffer.input_index) begin
+    end else if (u_panel_buffer.input_index || (entries == 4'd8)) begin
       since_push <= 7'd1;
       writes     <= 6'd0;
     end else begin
@@ -599,7 +583,7 @@ module panel_order
         assert ((free_age[s] != 3'd2) || done_delay[1]);
         assert ((free_age[s] != 3'd3) || done_delay[2]);
         if (!busy[s] && !(dsp_done && dsp_done_slot == s[0])) begin
-          assert (6'(read_age[s]) >= 6'(free_age[s]) + 6'(FINISH_GAP));
+          assert (6'(read_age[s]) >= 6'(free_age[s]) + 6'd1);
         end
       end
 
@@ -611,7 +595,7 @@ module panel_order
         assert (!u_sequencer.off_begun[s] || u_sequencer.diag_begun[s]);
         assert (!u_sequencer.diag_done[s] || u_sequencer.diag_begun[s]);
         assert (!u_sequencer.off_done[s] || u_sequencer.off_begun[s]);
-        assert (!waiting[s] || (7'(read_age[s]) >= 7'(FINISH_GAP) + 7'(load_age)));
+        assert (!waiting[s] || (7'(read_age[s]) >= 7'(load_age) + 7'd1));
       end
       assert (!u_sequencer.diag_active || (u_sequencer.diag_begun[u_sequencer.diag_slot]
                                            && !u_sequencer.diag_done[u_sequencer.diag_slot]));
@@ -624,18 +608,18 @@ module panel_order
       for (int s = 0; s < 2; s++) begin
         if (load_transfer && running && waiting[s]) begin
           assert (!busy[~s[0]]);
-          assert (6'(read_age[~s[0]]) >= 6'(FINISH_GAP) + 6'd4);
-          assert (6'(read_age[s]) >= 6'(FINISH_GAP) + 6'd4);
+          assert (6'(read_age[~s[0]]) >= 6'd5);
+          assert (6'(read_age[s]) >= 6'd5);
         end
         if (load_message && waiting[s]) begin
           assert (!busy[~s[0]]);
-          assert (6'(read_age[~s[0]]) >= 6'(FINISH_GAP) + 6'd5);
-          assert (6'(read_age[s]) >= 6'(FINISH_GAP) + 6'd5);
+          assert (6'(read_age[~s[0]]) >= 6'd6);
+          assert (6'(read_age[s]) >= 6'd6);
         end
       end
       if (load_valid && waiting[~load_slot]) begin
-        assert (6'(read_age[load_slot]) >= 6'(FINISH_GAP) + 6'd6);
-        assert (6'(read_age[~load_slot]) >= 6'(FINISH_GAP) + 6'd6);
+        assert (6'(read_age[load_slot]) >= 6'd7);
+        assert (6'(read_age[~load_slot]) >= 6'd7);
       end
 
       // panel buffer slots
@@ -658,6 +642,8 @@ module panel_order
       assert (u_panel_buffer.index_write == 3'(u_panel_buffer.index_read + 3'(entries)));
       assert ((slot_live[0] == slot_entries[0]) && (slot_live[1] == slot_entries[1]));
       assert (8'({entries, 2'd0}) + 8'(writes) <= 8'd32 + 8'(part));
+      assert ((entries == 4'd8) || (8'({entries, 2'd0}) + 8'(writes) <= 8'd28 + 8'(part)));
+      assert ((entries != 4'd8) || (at_buffer && (used_value == 9'd0)));
       assert ((entries == 4'd0) || (7'(writes) + 7'd1 >= quiet));
       assert (!input_valid || (entries <= 4'd7));
       assert (!pnl_ready || ready_rule);
