@@ -267,9 +267,9 @@ cycle of a panel's end, held index          half-beat of the panel ahead is used
 half-beat in ready, panel end in ready      half-beat that waits for its LOAD is an index half-beat and the
                                             index queue will hold seven entries. Section 5.6 proves that no
                                             sequence at the partition's ports reaches line 181. The loading
-                                            order proof of section 5.4 is undecided, so lines 125, 131 and
-                                            182 are believed unreachable from the block ports but are not
-                                            proved so.
+                                            order proof of section 5.4 proves that none of the four
+                                            conditions occurs behind a spine that keeps the rules of its
+                                            model.
 ==========================================  ==============================================================
 
 The spine decides the next LOAD for a partition only after the packet
@@ -288,7 +288,7 @@ other slot is solving. That slot must finish before the next LOAD is
 decided, and the LOAD reaches the panel buffer at least seven cycles
 after the slot's last map read. The queue drains one entry every four
 cycles, so it holds six entries or fewer when a half-beat waits for its
-LOAD. This is the argument that the proof is meant to check.
+LOAD. The loading order proof of section 5.4 checks this argument.
 
 The runs were measured for these cases with a monitor in a copy of the
 panel buffer that was not kept. In all twelve runs a LOAD reached the
@@ -354,13 +354,13 @@ bench is then the only run that catches them.
 5.4 Loading order proof
 -----------------------
 
-``make proof`` runs the loading order proof with SymbiYosys and the PDR
-engine of ABC. Its model holds the RTL of the panel buffer and the
-supernode sequencer of one partition, fed by the spine's own panel
-buffer (``spine_skid``) with its hold of half-beats during a LOAD's
-transfer. The ingress and the dispatcher are reduced to the rules listed
-below, each of which the spine RTL keeps, and every other choice of the
-host is free in every cycle.
+``make proof`` runs the loading order proof with SymbiYosys. Its model
+holds the RTL of the panel buffer and the supernode sequencer of one
+partition, fed by the spine's own panel buffer (``spine_skid``) with its
+hold of half-beats during a LOAD's transfer. The ingress and the
+dispatcher are reduced to the rules listed below, each of which the
+spine RTL keeps, and every other choice of the host is free in every
+cycle.
 
 =============================================  ===================================================
 Rule of the model                              Where the spine keeps it
@@ -383,13 +383,17 @@ valid, from three cycles after a LOAD.         loaded slots of the current level
 
 The update unit is left out, so the sequencer's inputs from it (read and
 write takes, responses, accepts, credits and x broadcasts) are free, and
-a slot may finish at any time after its work is issued. The model starts
-from a reset of three cycles, with every register that has no reset
-(such as the loading order) at an arbitrary value, and takes no later
-reset, which returns both sides to such a state. The wrapper is in
-bypass, the BIST idle and scan off. The SRAM macros hold no data, since
-their read data reaches no property, and the clock gates are the cell
-model, which needs the multiclock mode of SymbiYosys.
+a slot may finish at any time after its work is issued. The model has no
+rule on the time from a slot's last row-index map read to its
+``dsp_done``, so this proof does not rest on the 12-cycle gap of section
+5.6. The model starts from a reset of three cycles, with every register
+that has no reset (such as the loading order) at an arbitrary value, and
+takes no later reset, which returns both sides to such a state. The
+wrapper is in bypass, the BIST idle and scan off. The SRAM macros hold
+no data, since their read data reaches no property. The model runs on
+one clock. Yosys turns every register behind a clock gate cell into a
+register with an enable (``formalff -declockgate``), and the run fails
+if a latch remains.
 
 The properties are listed below, each for every cycle after reset.
 
@@ -406,33 +410,112 @@ seven or more entries.
 Every LOAD finds a free slot in the sequencer.     a check of the model
 =================================================  ===========================
 
+The ``prove`` task checks the properties by induction, together with the
+invariants listed below. For them the model counts the cycles since each
+slot's last map read and since its ``dsp_done`` pulse, the cycles and map
+writes since the index queue was last written or full, and the
+half-beats of the current panel, which is the panel of the last header
+decided.
+
+==================  ==============================================================
+Group               Invariants
+==================  ==============================================================
+Reset               In the cycle after the spine's reset and in the first cycle of
+                    the partition, the spine, the sequencer and the panel buffer
+                    hold their reset values.
+LOAD messages       A LOAD is in the sequencer's message register in the second
+                    cycle after its header is decided and at the panel buffer in
+                    the third, with no other message meanwhile. Its height is 1
+                    exactly when its panel has no half-beats.
+Slots held          The spine's count of held slots is the number of busy slots,
+                    plus a LOAD in the message register, the ``dsp_done`` pulse
+                    and its three delayed copies, and is at most two. A slot that
+                    is not busy was last read before its ``dsp_done`` pulse.
+Sequencer           Loaded and started imply busy, a begun diagonal implies
+                    loaded and started, and each done flag implies its begun
+                    flag. An active context names a slot that has begun it and
+                    not ended it, and work is issued only for a busy, loaded slot.
+Reads around a      A slot that waits for its panel was last read no later than
+LOAD                the last LOAD transfer. While a LOAD is on its way, at most
+                    one slot waits for its panel. If one does, the other is not
+                    busy, and neither has been read for 5, 6 and 7 cycles in the
+                    three cycles of that way.
+Panel buffer slots  Only a slot that waits for its panel has queue entries, a
+                    pending or done flag or a place in the loading order, which
+                    holds at most one LOAD.
+Index queue         At most eight entries. The pointers, the per-slot entry counts
+                    and the slots of the live entries agree. With W the map writes
+                    since the queue was last written or full,
+                    4 x entries - part + W <= 32, and <= 28 while it is not full.
+                    While the queue is not empty, W + 1 is at least the number of
+                    cycles since then or since the last map read of either slot.
+                    A full queue belongs to the panel in progress, which has used
+                    no value half-beat. Ready implies the condition from which it
+                    is registered, and a half-beat in the input register implies
+                    at most seven entries.
+Half-beats          The half-beats in the spine's buffer and the input register
+                    come in the panel's order, index half-beats first, and only
+                    the panel's last carries ``pnl_last``. A half-beat of the
+                    panel ahead remains only in the cycle after the next header is
+                    decided, as that panel's last, in the input register, where it
+                    is used.
+Current panel       The half-beats used, held and still to come add up to the
+                    panel's n index and V value half-beats, with V >= 2n - 1, and
+                    V >= 1 unless the panel has none. None is used before its
+                    LOAD reaches the panel buffer. After that the loading order
+                    is empty only once every half-beat is used, and the panel's
+                    slot has no more entries than index half-beats used.
+Queue age           For a panel in progress that has written the queue, the
+                    cycles since the queue was last written or full exceed its
+                    value half-beats used. Otherwise they are at least twice the
+                    entries of the slot that wrote the youngest entry.
+Header decision     When the spine can decide a header, its skid entry is empty,
+                    a half-beat in its output register meets ready, and at most
+                    one slot waits for its panel.
+==================  ==============================================================
+
+A half-beat waits for its LOAD only in the cycle in which the LOAD
+reaches the panel buffer. The queue then holds entries of the panel ahead
+alone, whose last half-beat has been used, so the queue is not full, and
+its last write or full cycle lies at least twice as many cycles back as
+it has entries.
+Neither slot has read the map for seven cycles. With seven entries, W
+would therefore be at least six, which the bound of 28 excludes, so the
+queue holds six entries or fewer. The bound of 28 holds because value
+half-beats pass only while the queue holds seven entries or fewer. A
+first set of invariants counted from the last queue write alone and
+needed a rule that ``dsp_done`` comes at least two cycles after the
+slot's last map read. Counting from a full queue as well removed that
+rule.
+
 The proof is seen to fail on a bad input. Its ``early_load`` task gives
 the model a spine that decides the next header before the packet ahead
-has been pushed, and ABC's BMC finds a LOAD reaching the panel buffer
-with one panel in its loading order at step 23 (11 cycles after the
-start), while the panel ahead still has value half-beats to come.
+has been pushed. ABC's BMC finds a counterexample at step 12, in which a
+LOAD reaches the panel buffer while the panel ahead is still in its
+loading order and a half-beat is taken in the cycle of that panel's end.
 ``make proof`` fails unless that task ends in a counterexample.
 
-The results are listed below. An undecided proof is not a pass, so the
-mutants of section 5.3 stay survivors, and ``make proof`` fails and
-stands on the pending list.
+The results of one run of ``make proof`` are listed below. The target
+took 14 s on one core.
 
-========================  ===========  ==========================================================
-Task                      Engine       Result
-========================  ===========  ==========================================================
-``early_load``            ABC bmc3     counterexample at step 23, in 7 s
-``prove``, four           ABC pdr      undecided: no counterexample up to frame 32 (about 16
-properties                             cycles after the start), stopped by hand after 23 minutes
-========================  ===========  ==========================================================
+========================  ======================================  =====================================
+Task                      Engine                                  Result
+========================  ======================================  =====================================
+``early_load``            ABC bmc3                                counterexample at step 12, in 3 s
+``prove``, four           yosys-smtbmc with Yices, k-induction    proved by induction, in 10 s
+properties and the        of depth 3
+invariants
+========================  ======================================  =====================================
 
-Three other forms of the model were tried and were also undecided: the
-whole ``solve_partition`` behind the same spine rules (12 minutes, frame
-31), the present model with a rule that a slot finishes no sooner than
-eight cycles after its last row-index map read (25 minutes, frame 30),
-and the first property alone (20 minutes, frame 22). The proof needs a
-counting invariant over the spine's beat counters, the index queue and
-the slot states, which PDR did not find in that time. No run of one hour,
-the limit that ``make proof`` sets, has been made.
+The proof covers the conditions under which the four mutants of section
+5.3 act, behind a spine that keeps the rules above. The sign-off mutant
+check does not see the proof, so they stay survivors there. Resets
+during traffic, the wrapper's test modes and the BIST are not covered,
+and the rules of the spine are taken from its RTL by hand and are not
+proved. An earlier form of the model, with the clock gates as cell
+models in the multiclock mode of SymbiYosys, was undecided with ABC's
+PDR after 23 minutes (frame 32, about 16 cycles), as were the whole
+``solve_partition`` behind the same rules and the first property alone.
 
 5.5 Partition bench
 -------------------
