@@ -34,10 +34,10 @@ setup +25.0 ps and hold +0.7 ps, in every mode at SS, TT and FF. Flat
 timing of the whole block passes setup (+25.0 ps, R24: -5.9 ps) and
 hold in every mode. The misses that remain stand in `signoff/pending`:
 the block's skew at SS (143.8 ps against 100 ps), the stream ports
-against the chip's 600 ps clock (DR-14), the undecided proof of the
-panel loading order, and the partition mutant whose proof rests on a
-measured gap. `make signoff` has not yet
-been run in one go from a clean checkout, so release 1.0 is not named.
+against the chip's 600 ps clock (DR-14), and the partition mutant whose
+proof at the partition's ports rests on a measured gap. `make signoff`
+has not yet been run in one go from a clean checkout, so release 1.0 is
+not named.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -76,7 +76,7 @@ The table gives each target of the specification against what was measured.
 | Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +25.0 ps, hold +0.7 ps, after the top's round of Vt swaps alone (R21: -11.4 and -3.6 ps) | top `signoff run`, R26 |
 | Top power at the workload | (none) | 214.7 mW, each partition counted by its own run | top `signoff run`, R26 |
 | Partition power and static IR drop | 0.4% | 40.1 mW, 0.335% | partition `signoff run`, R25; `make ir-sum` |
-| Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the four of the panel loading order are believed unreachable, with their proof undecided | partition `signoff --only mutants` |
+| Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the conditions of the four of the panel loading order are proved never to occur behind a spine that keeps the proof's rules (`make proof`) | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after 7 passes, 1 h 25 min on 12 threads for global and detailed routing of the ECO placement (R18: 2 h 56 min on 8 threads) | `make reroute-partition`, R25 |
 | SLVT share of instances | at most 32% | 12.1% (partition), 12.8% (top), 12.2% (block), fill and taps left out | `make final-checks` on the final databases, R25 and R26 |
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R26) |
@@ -296,10 +296,10 @@ Open, each with its figure in `signoff/pending` or above:
   top route.
 * `make signoff` has not been run in one go from a clean checkout, and
   release 1.0 is not named.
-* The proof that the spine never reaches the other three loading-order
-  mutants is undecided (`make proof`), and line 181's proof rests on a
-  measured, unproved gap. The TAP departs from IEEE 1149.1 where the
-  test access description says so.
+* Line 181's proof at the partition's ports rests on a measured,
+  unproved gap (`make proof-held-index`); behind the spine, `make proof`
+  needs no such gap. The TAP departs from IEEE 1149.1 where the test
+  access description says so.
 
 ## Layout of the repository
 
@@ -325,7 +325,7 @@ only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 KLayout, Verilator 5, Icarus Verilog 13, Python 3 and GNU Make.
 `make model` also needs Rumur (Debian package `rumur`), and `make proof`
-SymbiYosys with ABC; CI runs neither.
+SymbiYosys with ABC and Yices; CI runs neither.
 
 ## Tests
 
@@ -339,8 +339,9 @@ levels. It ends with a line `N passed, N failed`.
 Other targets: `make handoff`, `make unit-cells`, `make model`, `make
 place-partition`, `make place-top`, `make check-chains`, `make
 shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
-`model/workloads.py`), `make proof` (the panel loading order proof, at
-present undecided), `make partition-mutants` (the loading-order mutants
-on the partition bench, failing while line 181 survives), `make
+`model/workloads.py`), `make proof` (the inductive proof that the spine
+never reaches the conditions of the four loading-order mutants), `make
+partition-mutants` (the loading-order mutants on the partition bench,
+failing while line 181 survives), `make
 proof-held-index` (the inductive proof, under the partition's port
 rules, that line 181 of the panel buffer is never reached).
