@@ -493,7 +493,10 @@ the model a spine that decides the next header before the packet ahead
 has been pushed. ABC's BMC finds a counterexample at step 12, in which a
 LOAD reaches the panel buffer while the panel ahead is still in its
 loading order and a half-beat is taken in the cycle of that panel's end.
-``make proof`` fails unless that task ends in a counterexample.
+``make proof`` fails unless that task ends in a counterexample. In a
+separate run with the invariants kept in that task, yosys-smtbmc found
+the same spine breaking them at step 10, where the early LOAD meets a
+loading order that is not empty in its transfer cycle.
 
 The results of one run of ``make proof`` are listed below. The target
 took 14 s on one core.

@@ -409,7 +409,7 @@ module panel_order
     running <= reset_n;
   end
 
-  // cycles since each slot's last row-index map read
+  // cycles since each slot's map read
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!reset_n) begin
@@ -422,7 +422,7 @@ module panel_order
     end
   end
 
-  // cycles since each slot's dsp_done pulse
+  // cycles since each dsp_done
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!reset_n) begin
@@ -465,7 +465,9 @@ module panel_order
     end
   end
 
-  // cycles and map writes since the queue was last written or full
+  // Cycles and map writes are counted from the last queue write or full queue. Value
+  // half-beats pass only below eight entries, so the count from a full queue bounds the
+  // entries that a panel leaves behind.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       since_push <= 7'd127;
@@ -530,7 +532,7 @@ module panel_order
   // ====================================================================
 
   always_comb begin
-    // spine reset, then the first cycle of the partition
+    // reset values
     assert (!reset_n || spine_rst_n);
     if (spine_rst_n && !reset_n) begin
       assert (!dsp_valid && (load_age == 3'd7) && (slots_held == 2'd0) && (done_delay == 3'd0));
@@ -603,7 +605,7 @@ module panel_order
                                           && !u_sequencer.off_done[u_sequencer.off_slot]));
       assert (!issue_valid || (busy[issue_slot] && loaded[issue_slot]));
 
-      // LOAD on its way, with the slot ahead still waiting for its panel
+      // LOAD on its way
       assert (!(load_transfer || load_message) || !(waiting[0] && waiting[1]));
       for (int s = 0; s < 2; s++) begin
         if (load_transfer && running && waiting[s]) begin
@@ -649,7 +651,7 @@ module panel_order
       assert (!pnl_ready || ready_rule);
       assert (pnl_ready || !ready_rule || (!input_valid && (entries == 4'd0) && (order_count == 2'd0)));
 
-      // half-beats in the spine and the input register
+      // half-beats in flight
       assert (!skid_valid || out_valid);
       assert (!input_valid || (input_kind == PNL_INDEX) || (input_kind == PNL_VALUE));
       assert (!out_valid || (out_kind == PNL_INDEX) || (out_kind == PNL_VALUE));
@@ -669,7 +671,7 @@ module panel_order
         assert (skid_last == !panel_open);
       end
 
-      // counts of the current panel
+      // current panel counts
       assert ((total_index <= 6'd32) && (total_value <= 9'd256));
       assert ((total_index == 6'd0) || (total_value >= 9'({total_index, 1'b0}) - 9'd1));
       assert (no_beats || (total_value != 9'd0));
@@ -690,7 +692,7 @@ module panel_order
         assert (!(skid_valid && skid_kind == PNL_INDEX));
       end
 
-      // current panel from its header to its last half-beat
+      // current panel phases
       if (load_transfer || load_message || (load_age == 3'd1)) begin
         assert ((used_index == 6'd0) && (used_value == 9'd0));
       end
@@ -715,7 +717,7 @@ module panel_order
         assert ((used_value == 9'd0) || (entries <= 4'd7));
       end
 
-      // age of the youngest queue entry
+      // queue age
       if (at_buffer && (used_index != 6'd0)) begin
         assert ((since_push == 7'd127) || (10'(since_push) >= 10'(used_value) + 10'd1));
         assert ((entries == 4'd0) || (youngest_slot == current_slot));
@@ -723,7 +725,7 @@ module panel_order
         assert (8'(since_push) + 8'(old_count) >= 8'({slot_entries[youngest_slot], 1'b0}));
       end
 
-      // tail of the current panel when a header can be decided
+      // tail at a header decision
       if (!panel_open && (load_age >= 3'd3) && !dsp_valid && (slots_free_now != 2'd2)) begin
         assert (!skid_valid && (!out_valid || pnl_ready));
         assert (!(waiting[0] && waiting[1]));
