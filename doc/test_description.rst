@@ -499,13 +499,13 @@ the same spine breaking them at step 10, where the early LOAD meets a
 loading order that is not empty in its transfer cycle.
 
 The results of one run of ``make proof`` are listed below. The target
-took 14 s on one core.
+took 12 s on one core.
 
 ========================  ======================================  =====================================
 Task                      Engine                                  Result
 ========================  ======================================  =====================================
 ``early_load``            ABC bmc3                                counterexample at step 12, in 3 s
-``prove``, four           yosys-smtbmc with Yices, k-induction    proved by induction, in 10 s
+``prove``, four           yosys-smtbmc with Yices, k-induction    proved by induction, in 8 s
 properties and the        of depth 3
 invariants
 ========================  ======================================  =====================================
