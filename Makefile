@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants proof-held-index xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants proof-held-index proof-finish-gap xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -125,6 +125,22 @@ proof-held-index:
 	grep "held index witness" $(WITNESS_BUILD)/run.log; \
 	echo "proof-held-index: a finish two cycles after the last map read reaches line 181, as expected"
 	sby -f --prefix $(PROOF_BUILD)/held_index tests/formal/held_index_miter.sby proof miter
+
+# The gap from a slot's last row-index map read to its dsp_done, which the
+# held index proof takes as a rule. The gap13 task asserts one cycle more
+# than the proof and must end in a counterexample (sby status 2) at the gap
+# assertion. The proof must then pass.
+proof-finish-gap:
+	@mkdir -p $(PROOF_BUILD)
+	@sby -f --prefix $(PROOF_BUILD)/finish_gap tests/formal/finish_gap.sby gap13 \
+	    > $(PROOF_BUILD)/finish_gap_gap13.log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q "failed assertion finish_gap.gap " $(PROOF_BUILD)/finish_gap_gap13.log; then \
+	    tail -n 5 $(PROOF_BUILD)/finish_gap_gap13.log; \
+	    echo "proof-finish-gap: gap13 ended with status $$status, not a counterexample at the gap assertion"; exit 1; \
+	fi; \
+	grep "failed assertion" $(PROOF_BUILD)/finish_gap_gap13.log; \
+	echo "proof-finish-gap: a finish 12 cycles after the last map read is reached, as expected"
+	sby -f --prefix $(PROOF_BUILD)/finish_gap tests/formal/finish_gap.sby prove
 
 # ---------------------------------------------------------------- CI
 ci:
