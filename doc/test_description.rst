@@ -332,7 +332,8 @@ one panel ahead, whose n index half-beats were followed by at least
 finished. Its ``dsp_done`` comes at least 12 cycles after its last
 row-index map read, because the accumulate that the read issues passes
 stages D and E, five FMA stages, the accumulate queue, the request
-register and acceptance before the finish register. The earliest LOAD
+register and acceptance before the finish register (proved in section
+5.7). The earliest LOAD
 that the interface allows, in the cycle before that pulse, reaches the
 panel buffer 13 cycles after the read, as one LOAD of run 2 did. No slot
 reads the map in those cycles, so the queue writes at least 12 map words
@@ -631,12 +632,112 @@ five minutes in an earlier form of the model, and none in 30 minutes in
 the final form. PDR with a gap of 12 cycles was undecided after nine
 minutes.
 
-The proof rests on the 12-cycle gap of the rules table, which is taken
-from the pipeline of the update unit and is not itself proved. A probe
-in a copy of the partition bench, which was not kept, measured 12 cycles
-as the shortest gap from a slot's last map read to its ``dsp_done`` in
-each of the three runs on the present RTL. Resets
+The 12-cycle gap of the rules table is proved on the RTL of the
+sequencer, the update unit and the FMA lanes in section 5.7. The rest of
+that rule, that a slot finishes only once its panel is in and is free
+for a LOAD from the next cycle, follows from the slot logic of the
+sequencer and is not proved. A probe in a copy of the partition bench,
+which was not kept, measured 12 cycles as the shortest gap from a slot's
+last map read to its ``dsp_done`` in each of the three runs. Resets
 during traffic, the wrapper's test modes and the BIST are not covered.
 In WS_INTEST the core's inputs come from the input boundary cells one
 cycle after the pins, and the interface gives no functional protocol for
 that mode.
+
+5.7 Finish gap proof
+--------------------
+
+``make proof-finish-gap`` proves the finish gap of section 5.6 with
+SymbiYosys. Its model holds the RTL of the supernode sequencer, the
+update unit and both FMA lanes of one partition, connected as in
+``solve_partition`` and with the lane clock gate. A map read is the one
+that the panel buffer makes, for an off-diagonal final step in the issue
+register. The property is that ``dsp_done`` for a slot is never asserted
+in the cycle of a map read of that slot or in the 11 cycles after it, so
+the finish comes at least 12 cycles after the slot's last map read.
+
+The inputs of the model are listed below. None is held to a protocol
+rule, so each covers every choice that the rest of the partition and the
+spine can make.
+
+=====================================  ==========================  ===============================================
+Input                                  Model                       Partition
+=====================================  ==========================  ===============================================
+``dsp_valid``, ``dsp_desc``            free, any descriptor        the dispatcher, valid descriptors only
+``load_done``                          free                        the panel buffer, once a slot's panel is in
+Panel value and map read data          free                        the panel memories, which feed only lane
+                                                                   operands and request rows
+``req_ready``, ``rsp_valid``,          free, without the           the bank crossbar
+``rsp_tag``, ``rsp_data``,             response stage, which only
+``rsp_err``                            delays responses
+FMA lane results                       zero                        ``fp32_fma``, whose values reach no control
+``scan_en``, ``bist_active``           low                         functional mode
+Reset                                  three cycles at the start,  the core reset, also during traffic
+                                       none later
+=====================================  ==========================  ===============================================
+
+The ``prove`` task checks the property by induction, together with the
+invariants listed below. The counts of the path are kept in separate
+counters for the lanes and for each accumulate queue, each of which
+changes only by moves into and out of its own part, because a single
+count over the whole path left the induction step undecided.
+
+=================================  =========================================================
+Group                              Invariants
+=================================  =========================================================
+Lanes                              A lane stage holds an operation only while its shadow
+                                   bit keeps the lane clock running. Lane 1 holds one only
+                                   beside lane 0, for the same slot and kind.
+Accumulate queues and credits      At most eight entries in each queue, with the pointers
+                                   and count in agreement, and at most two requests. The
+                                   credits in use equal the final pairs in the issue
+                                   register, stages D and E and lane 0, plus the lane 0
+                                   entries and a pair whose lane 1 row is still queued.
+                                   The lane 1 entries equal the partnered lane 0 entries
+                                   plus that pair.
+Counters                           The counters of each slot in the lanes and queues, and
+                                   of partnered entries, equal the counts from the
+                                   registers.
+Off-diagonal context               While it is active, its rows are its slot's, a group
+                                   has 1 to 8 pairs and ends at most one row past the
+                                   panel, and the rows issued for the slot equal the
+                                   group's first row plus two per pair issued in the
+                                   final column.
+Slot flags and rows                Off-diagonal work begun and not done is exactly the
+                                   active context's slot, and done, begun, diagonal begun
+                                   and busy follow from one another in that order. The
+                                   rows issued never exceed the slot's rows, and the rows
+                                   accepted plus those on the path equal the rows issued.
+Last map read                      At 1 to 10 cycles after a map read, its accumulate is
+                                   in stage D (1), stage E (2), lane 0 stages 1 to 5 (3 to
+                                   7), an accumulate queue (8), a queue or the request
+                                   queue (9), or these or the acceptance register (10).
+=================================  =========================================================
+
+The check is seen to fail on a bad input. The ``gap13`` task asserts a
+gap of 13 cycles by bounded check, with LOAD descriptors held to those
+of the dispatcher's table (1 <= w <= 32, w <= h <= 256). It ends in a
+counterexample at the gap assertion at step 22. A supernode of w = 1 and
+h = 2 is loaded in slot 0 and has its one map read at step 10. With
+the request port ready, its accumulate reaches the acceptance register
+at step 20, and ``dsp_done`` follows at step 22, 12 cycles after the
+read. ``make proof-finish-gap`` fails unless this task ends in a
+counterexample at that assertion, and then runs ``prove``. The results of one run of the
+target, which took 2 min 41 s on one core, are listed below.
+
+==========  ==============================  =============================  ==========
+Task        Tool                            Result                         Time
+==========  ==============================  =============================  ==========
+``gap13``   yosys-smtbmc with Yices, BMC    counterexample at step 22,     17 s
+            to 30 steps                     gap of 12 cycles
+``prove``   yosys-smtbmc with Yices,        proved by induction            2 min 22 s
+            k-induction of depth 2
+==========  ==============================  =============================  ==========
+
+The gap is therefore exactly 12 cycles at its shortest, which covers
+the 7 cycles that the held index proof needs. A first form of the
+model, with one count over the whole path, was not kept. Its induction
+step was undecided after 20 minutes with the FMA datapath in the model
+and after 10 minutes with the datapath returning zero, and ABC PDR on it
+was stopped undecided after 4 minutes. Resets during traffic, the wrapper's test
+modes and the BIST are not covered.

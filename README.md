@@ -237,7 +237,9 @@ Also closed, in runs R20 and R21 (RTL 2941335):
   balancing the gated branches and moving registers off branch nets.
   Not yet routed.
 * Mutant line 181: an inductive proof under the partition's port rules
-  (`make proof-held-index`), resting on a measured 12-cycle gap.
+  (`make proof-held-index`), resting on a 12-cycle gap from a slot's
+  last map read to its finish, which `make proof-finish-gap` proves on
+  the RTL.
 
 Also closed, in runs R22 to R24 (RTL 2941335):
 
@@ -343,4 +345,6 @@ shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
 present undecided), `make partition-mutants` (the loading-order mutants
 on the partition bench, failing while line 181 survives), `make
 proof-held-index` (the inductive proof, under the partition's port
-rules, that line 181 of the panel buffer is never reached).
+rules, that line 181 of the panel buffer is never reached), `make
+proof-finish-gap` (the proof of the 12-cycle gap from a slot's last
+map read to its `dsp_done`, which the former takes as a rule).
