@@ -21,6 +21,9 @@ FUNCTION_LANE = [
     ("partition-bench", "make partition-bench"),
     ("mbist-fault", "make mbist-fault"),
     ("xprop-reset", "make xprop"),
+    ("loading-order-proof", "make proof"),
+    ("finish-gap-proof", "make proof-finish-gap"),
+    ("held-index-proof", "make proof-held-index"),
     ("signoff-top-coverage", "signoff run signoff/sptrsv_engine.toml --only lock,design,coverage"),
 ]
 FLOW_LANE = [

@@ -326,15 +326,17 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 KLayout, Verilator 5, Icarus Verilog 13, Python 3 and GNU Make.
-`make model` also needs Rumur (Debian package `rumur`), and `make proof`
-SymbiYosys with ABC and Yices; CI runs neither.
+`make model` also needs Rumur (Debian package `rumur`), which CI does
+not run, and the three proofs SymbiYosys with ABC and Yices.
 
 ## Tests
 
 The test command is `bash .ci/run`, which runs `make ci`. It runs the
 function checks of `signoff` at both levels (lock, design, bench, and
 mutants at the top), the arithmetic unit tests, the BIST fault script, the
-four-state reset run, the partition bench at its own ports, the partition's flow through global placement with
+four-state reset run, the partition bench at its own ports, the three
+proofs (`make proof`, `make proof-finish-gap` and `make
+proof-held-index`), the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` at both
 levels. It ends with a line `N passed, N failed`.
 
