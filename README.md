@@ -34,8 +34,10 @@ setup +25.0 ps and hold +0.7 ps, in every mode at SS, TT and FF. Flat
 timing of the whole block passes setup (+25.0 ps, R24: -5.9 ps) and
 hold in every mode. The misses that remain stand in `signoff/pending`:
 the block's skew at SS (143.8 ps against 100 ps), the stream ports
-against the chip's 600 ps clock (DR-14), and the partition mutant whose
-proof at the partition's ports rests on a measured gap. `make signoff`
+against the chip's 600 ps clock (DR-14), and the partition mutant of
+line 181, which survives the partition bench because, as `make
+proof-held-index` and `make proof-finish-gap` prove, no sequence at the
+partition's ports reaches it. `make signoff`
 has not yet been run in one go from a clean checkout, so release 1.0 is
 not named.
 
@@ -298,10 +300,11 @@ Open, each with its figure in `signoff/pending` or above:
   top route.
 * `make signoff` has not been run in one go from a clean checkout, and
   release 1.0 is not named.
-* Line 181's proof at the partition's ports rests on a measured,
-  unproved gap (`make proof-held-index`); behind the spine, `make proof`
-  needs no such gap. The TAP departs from IEEE 1149.1 where the test
-  access description says so.
+* `make partition-mutants` fails on line 181, which survives because
+  no sequence at the partition's ports reaches it (`make
+  proof-held-index`, on the 12-cycle gap that `make proof-finish-gap`
+  proves). The TAP departs from IEEE 1149.1 where the test access
+  description says so.
 
 ## Layout of the repository
 
