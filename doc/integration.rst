@@ -407,10 +407,13 @@ partition input slew at SS           356.9 ps on ``u_part3/dsp_desc[12]``, 7 pin
                                      over the limit
 ===================================  ============================================  ===========  ======
 
-The partition's views give their input pins no slew limit, so the
-top's sign-off does not check the slew at the partitions' pins. The
-figure above comes from a timer session on the final top with the
-partition's SS view.
+The partition views of R25, on which the top of R26 was built and
+signed off, gave their input pins no slew limit, so the top's sign-off
+did not check the slew at the partitions' pins. The figure above comes
+from a timer session on the final top with the partition's SS view.
+Both levels' views now give every input pin the cells' 320 ps
+``max_transition``, and the same session with such views reports the
+same 7 pins as slew violations. The top has not been rebuilt on them.
 
 8.3 Not run
 -----------

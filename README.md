@@ -287,9 +287,12 @@ Open, each with its figure in `signoff/pending` or above:
 * Slow edges at partition input pins: 7 pins stay over the cells'
   320 ps limit at SS after the swaps (`u_part3/dsp_desc[12]` 356.9 ps,
   `u_part1/scan_in[4]` 353.6 ps), and 180 over 120 ps (R26). The
-  partition's views give their input pins no slew limit, so the top's
-  sign-off does not see them; they need buffers on the top's nets and
-  a reroute. The views' input checks are scalar, made with a BUFx4 at
+  views of R25, on which R26 was built and signed off, gave the input
+  pins no slew limit, so the top's sign-off did not see them. The views
+  now give every input pin the cells' 320 ps `max_transition` (commit
+  b407e93), and a timer session on the R26 top with them reports
+  exactly these 7 pins; the top's repair stages see them from its next
+  build, which has not been run. The views' input checks are scalar, made with a BUFx4 at
   the pin, so they are optimistic for such edges, and flat timing
   judges the paths into the partitions.
 * The ECO rounds `eco-partition` and `eco-setup-partition` still reroute
