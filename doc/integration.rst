@@ -327,7 +327,8 @@ LEF                    abstract with pins and one obstruction per layer. The top
                        and M9 shapes are given as its VDD and VSS pins, and M1 to M7 are
                        obstructed. The partition's M6 straps are its supply pins.
 Liberty                SS, TT and FF, each written in an OpenROAD session of its own,
-                       with the clock latency at the clock pins
+                       with the clock latency at the clock pins and the cells' 320 ps
+                       ``max_transition`` on every input pin
 netlist                the final netlist
 SPEF                   one extraction of the final database. The platform's rules have
                        one corner, which serves SS, TT and FF.
