@@ -24,6 +24,20 @@ set tck_period 40000.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period $tck_period [get_ports tck]
 
+# The chip's spine clocks the host-interface neighbour 600 ps after the
+# clk pin at SS. Once the tree is built, the implementation stages time
+# the stream ports against it as well (see the port delays), so that
+# repair speeds up the input paths and pads the shortest output paths.
+# Before the tree every register would sit 600 ps ahead of it, and a
+# views session would write it into the model, so neither gets it.
+set spine_point 0
+if {$sdc_mode eq "implementation" && [info exists ::clock_tree_built] && $::clock_tree_built
+        && !([info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS))} {
+    set spine_point 1
+    create_clock -name spine -period $clk_period
+    set_clock_latency -source 600 [get_clocks spine]
+}
+
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -123,6 +137,18 @@ set_input_delay  {*}$core_clock -max 500 $stream_inputs
 set_input_delay  {*}$core_clock -min 0   $stream_inputs
 set_output_delay {*}$core_clock -max 450 $stream_outputs
 set_output_delay {*}$core_clock -min 0   $stream_outputs
+
+# The same budgets against the spine's point. At FF the neighbour sits
+# at 600 ps scaled by the engine tree's FF-to-SS ratio, about 370 ps
+# (0.61 in run R26), so the outputs' hold keeps 230 ps of the 600. The
+# input hold and output setup against it are looser than the budgets
+# above at both corners.
+if {$spine_point} {
+    set_input_delay  -clock spine -max 500 -add_delay $stream_inputs
+    set_input_delay  -clock spine -min 0   -add_delay $stream_inputs
+    set_output_delay -clock spine -max 450 -add_delay $stream_outputs
+    set_output_delay -clock spine -min 230 -add_delay $stream_outputs
+}
 
 set scan_input_delay  500
 set scan_output_delay 450

@@ -184,6 +184,31 @@ foreach iterm $east_pins {
 }
 
 # ======================================================================
+# Stream port registers
+# ======================================================================
+
+# The chip's spine clocks the host-interface neighbour 600 ps after the
+# clk pin at SS, later than this tree reaches the top's registers. The
+# registers that drive the stream outputs get branches of their own,
+# balanced later than the rest of the top, which gives the neighbour's
+# hold. Registers behind the stream inputs stay with the rest. The
+# specification lets input data change right at the mean arrival, so a
+# later capture only draws hold buffers that cost the same setup against
+# the neighbour.
+set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [sta::sta_to_db_inst $cell] 1
+}
+set port_registers [dict create]
+foreach cell [get_fanin -to $stream_outputs -startpoints_only -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $registers $inst] && ![[$inst getMaster] isBlock]} {
+        dict set port_registers $inst 1
+    }
+}
+
+# ======================================================================
 # Top branches
 # ======================================================================
 
@@ -258,16 +283,27 @@ foreach iterm $top_sinks {
     } elseif {$iterm in $gate_pins} {
         branch gate_$label $iterm $x $y
         lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {[dict exists $port_registers $inst]} {
+        branch ports_[region $x $y] $iterm $centre_x $centre_y
     } else {
         branch registers_[region $x $y] $iterm $centre_x $centre_y
     }
 }
 dict for {name net} $branches {
-    if {[string match registers_* $name]} {
+    if {[string match registers_* $name] || [string match ports_* $name]} {
         lappend region_nets [$net getName]
     }
     puts [format "cts: branch %-40s %5d sinks" $name [expr {[llength [$net getITerms]] - 1}]]
 }
+
+# An output register behind a clock gate stays on the gate's branch
+set port_sinks 0
+dict for {name net} $branches {
+    if {[string match ports_* $name]} {
+        incr port_sinks [expr {[llength [$net getITerms]] - 1}]
+    }
+}
+puts "cts: [dict size $port_registers] stream output registers, $port_sinks of them on port branches"
 
 global_connect
 set_placement_padding -global -left 1 -right 1
@@ -396,24 +432,6 @@ proc branch_sinks {name} {
     return $net
 }
 
-set partition_late  {}
-set partition_early {}
-foreach iterm $partition_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    lappend partition_late  [get_property $pin arrival_max_rise]
-    lappend partition_early [get_property $pin arrival_min_rise]
-}
-
-# Each corner has a target at the middle of the partitions' register
-# arrivals, with the derates of the constraints on the view's nominal
-# latency, and a half width of that window.
-set target_slow [expr {[mean $partition_late] + 1.05 * ($inside_min + $inside_max) / 2.0}]
-set target_fast [expr {[mean $partition_early] + 0.95 * ($fast_min + $fast_max) / 2.0}]
-set width_slow  [expr {1.05 * ($inside_max - $inside_min) / 2.0}]
-set width_fast  [expr {0.95 * ($fast_max - $fast_min) / 2.0}]
-puts [format "cts: partition pins %.1f ps late, %.1f ps early, target %.1f ps late at SS, %.1f ps early at FF" \
-    [mean $partition_late] [mean $partition_early] $target_slow $target_fast]
-
 # A delay buffer goes in ahead of a branch's first buffer, on the spot
 # of the buffer that drives it, so that chains grow at the tap
 proc lengthen {head name} {
@@ -430,13 +448,81 @@ proc lengthen {head name} {
     return $inst
 }
 
+# Rising arrival at the partition clock pins, late and early
+proc partition_arrivals {} {
+    estimate_parasitics -placement
+    set lates  {}
+    set earlies {}
+    foreach iterm $::partition_pins {
+        set pin [get_pins [[$iterm getInst] getName]/clk]
+        lappend lates   [get_property $pin arrival_max_rise]
+        lappend earlies [get_property $pin arrival_min_rise]
+    }
+    return [list [mean $lates] [mean $earlies]]
+}
+
+# ======================================================================
+# Trunk delay
+# ======================================================================
+
+# The whole tree is delayed at the trunk's root, one buffer at a time,
+# so that the registers come as near the spine's 600 ps as the insertion
+# limit allows. The partitions' latest register, the pin arrival plus
+# the view's longest tree path with the late derate, stays under the
+# ceiling below, and the buffer that passes it is taken out again.
+set insertion_ceiling 590.0
+
+proc partition_latest {} {
+    lassign [partition_arrivals] late early
+    return [expr {$late + 1.05 * $::inside_max}]
+}
+
+proc remove_delay {inst head} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set trunk_count 0
+set trunk_head [$block findInst clkbuf_trunk_middle]
+for {set i 0} {$i < 8} {incr i} {
+    set inst [lengthen $trunk_head trunk_delay$trunk_count]
+    if {[partition_latest] > $insertion_ceiling} {
+        remove_delay $inst $trunk_head
+        break
+    }
+    set trunk_head $inst
+    incr trunk_count
+}
+lassign [partition_arrivals] pin_late pin_early
+puts [format "cts: trunk %d delay buffers, latest partition register %.1f ps at SS" $trunk_count [partition_latest]]
+
+# Each corner has a target at the middle of the partitions' register
+# arrivals, with the derates of the constraints on the view's nominal
+# latency, and a half width of that window.
+set target_slow [expr {$pin_late + 1.05 * ($inside_min + $inside_max) / 2.0}]
+set target_fast [expr {$pin_early + 0.95 * ($fast_min + $fast_max) / 2.0}]
+set width_slow  [expr {1.05 * ($inside_max - $inside_min) / 2.0}]
+set width_fast  [expr {0.95 * ($fast_max - $fast_min) / 2.0}]
+puts [format "cts: partition pins %.1f ps late, %.1f ps early, target %.1f ps late at SS, %.1f ps early at FF" \
+    $pin_late $pin_early $target_slow $target_fast]
+
 # The top's buffers gain more from the fast corner than the partition's
 # wire-heavier tree, so one delay cannot centre a branch at both
 # corners. Each branch takes the slow-corner shift that leaves it
 # furthest inside both windows, with a delay buffer moving the fast
-# corner by about half what it moves the slow one.
+# corner by about half what it moves the slow one. A stream output
+# branch has one target, at SS, and its fast corner follows its delay
+# buffers.
 set fast_share 0.53
-proc best_shift {late early} {
+set port_target 0.0
+proc best_shift {name late early} {
+    if {[string match ports_* $name]} {
+        return [expr {$::port_target - $late}]
+    }
     set best  0.0
     set worst inf
     for {set shift -60} {$shift <= 120} {incr shift} {
@@ -450,42 +536,78 @@ proc best_shift {late early} {
     return $best
 }
 
-proc branch_cost {figures} {
+proc branch_cost {name figures} {
     lassign $figures late early
+    if {[string match ports_* $name]} {
+        return [expr {abs($late - $::port_target) / $::width_slow}]
+    }
     return [expr {max(abs($late - $::target_slow) / $::width_slow, abs($early - $::target_fast) / $::width_fast)}]
 }
 
-# Every branch is measured as built, and each then gets the number of
-# delay buffers that its best shift asks for. Chains grow on all
-# branches at once, and a second round corrects the count from the
-# measured arrivals.
+# Each listed branch is measured as built and then gets the number of
+# delay buffers that its best shift asks for. Chains grow on all of
+# them at once, and a second round corrects the count from the measured
+# arrivals.
+proc balance {names} {
+    for {set round 0} {$round < 3} {incr round} {
+        set changed 0
+        foreach name $names {
+            lassign [dict get $::heads $name] head count
+            lassign [branch_arrivals [branch_sinks $name] $::arrivals] late early
+            set add [expr {round([best_shift $name $late $early] / $::step)}]
+            for {set i 0} {$i < $add} {incr i} {
+                set head [lengthen $head ${name}_delay$count]
+                incr count
+                set changed 1
+            }
+            dict set ::heads $name [list $head $count]
+        }
+        if {!$changed} {
+            break
+        }
+        set ::arrivals [clock_arrivals]
+    }
+}
+
 set arrivals [clock_arrivals]
 set natural [dict create]
 set heads   [dict create]
+set port_branches  {}
+set other_branches {}
 dict for {name net} $branches {
     dict set natural $name [branch_arrivals [branch_sinks $name] $arrivals]
     dict set heads $name [list [$block findInst clkbuf_$name] 0]
+    if {[string match ports_* $name]} {
+        lappend port_branches $name
+    } else {
+        lappend other_branches $name
+    }
 }
+
 # A BUFx4 in a chain is worth about 26 ps at SS
 set step 26.0
-for {set round 0} {$round < 3} {incr round} {
-    set changed 0
-    dict for {name entry} $heads {
-        lassign $entry head count
-        lassign [branch_arrivals [branch_sinks $name] $arrivals] late early
-        set add [expr {round([best_shift $late $early] / $step)}]
-        for {set i 0} {$i < $add} {incr i} {
-            set head [lengthen $head ${name}_delay$count]
-            incr count
-            set changed 1
-        }
-        dict set heads $name [list $head $count]
+balance $other_branches
+
+# The stream output branches follow, aimed the port offset after the mean
+# late arrival of the top's other registers (SRAMs are no registers).
+# The clock checks hold every port register within 5% of the period
+# (55.6 ps) of the mean at each corner, so the offset leaves about 20 ps
+# for the branch's own spread.
+set port_offset 35.0
+set late_sum       0.0
+set register_count 0
+foreach name $other_branches {
+    if {[string match memory_* $name]} {
+        continue
     }
-    if {!$changed} {
-        break
-    }
-    set arrivals [clock_arrivals]
+    lassign [branch_arrivals [branch_sinks $name] $arrivals] late early low high sinks
+    set late_sum       [expr {$late_sum + $late * $sinks}]
+    set register_count [expr {$register_count + $sinks}]
 }
+set top_mean    [expr {$late_sum / $register_count}]
+set port_target [expr {$top_mean + $port_offset}]
+puts [format "cts: top registers %.1f ps late at SS, stream port target %.1f ps" $top_mean $port_target]
+balance $port_branches
 
 # Trim by less than a delay buffer: a smaller branch buffer, or another
 # size for the delay buffer that drives it, each worth a few ps at SS
@@ -499,7 +621,7 @@ set trimmed [dict create]
 dict for {name entry} $heads {
     lassign $entry head count
     lassign [branch_arrivals [branch_sinks $name] $arrivals] late early
-    set shift [best_shift $late $early]
+    set shift [best_shift $name $late $early]
     set choice {}
     set miss [expr {abs($shift)}]
     foreach trim $trims {
@@ -521,14 +643,14 @@ dict for {name entry} $heads {
     } else {
         set inst [$block findInst clkbuf_${name}_delay0]
     }
-    dict set trimmed $name [list $inst [[$inst getMaster] getName] [branch_cost [list $late $early]]]
+    dict set trimmed $name [list $inst [[$inst getMaster] getName] [branch_cost $name [list $late $early]]]
     $inst swapMaster [master $cell]
 }
 set arrivals [clock_arrivals]
 set undone 0
 dict for {name entry} $trimmed {
     lassign $entry inst cell cost
-    if {[branch_cost [branch_arrivals [branch_sinks $name] $arrivals]] > $cost} {
+    if {[branch_cost $name [branch_arrivals [branch_sinks $name] $arrivals]] > $cost} {
         $inst swapMaster [master $cell]
         incr undone
     }
@@ -537,6 +659,33 @@ if {$undone > 0} {
     set arrivals [clock_arrivals]
 }
 puts "cts: [dict size $trimmed] branches trimmed, $undone trims undone"
+
+# An output branch whose latest register passes the insertion ceiling
+# gives back delay buffers from the tap end of its chain
+proc drop_head {name} {
+    lassign [dict get $::heads $name] head count
+    set next [[lindex [[[$head findITerm Y] getNet] getITerms] 0] getInst]
+    if {$next eq $head} {
+        set next [[lindex [[[$head findITerm Y] getNet] getITerms] 1] getInst]
+    }
+    remove_delay $head $next
+    dict set ::heads $name [list $next [expr {$count - 1}]]
+}
+
+set dropped 0
+foreach name $port_branches {
+    for {set i 0} {$i < 4} {incr i} {
+        lassign [branch_arrivals [branch_sinks $name] $arrivals] late early low high
+        lassign [dict get $heads $name] head count
+        if {$high <= $insertion_ceiling || $count == 0} {
+            break
+        }
+        drop_head $name
+        incr dropped
+        set arrivals [clock_arrivals]
+    }
+}
+puts "cts: $dropped delay buffers taken off the output branches"
 
 set report_lines {}
 dict for {name entry} $heads {
@@ -594,9 +743,13 @@ puts $stream [format "clk sinks        %d" [llength $arrivals]]
 puts $stream [format "insertion_min_ps %.1f" [lindex $arrivals 0]]
 puts $stream [format "insertion_max_ps %.1f" [lindex $arrivals end]]
 puts $stream [format "skew_ps          %.1f" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-puts $stream [format "partition_pin_ps %.1f" [mean $partition_late]]
+puts $stream [format "partition_pin_ps %.1f" $pin_late]
 puts $stream [format "target_slow_ps   %.1f" $target_slow]
 puts $stream [format "target_fast_ps   %.1f" $target_fast]
+puts $stream [format "trunk_buffers    %d" $trunk_count]
+puts $stream [format "port_registers   %d" [dict size $port_registers]]
+puts $stream [format "top_mean_ps      %.1f" $top_mean]
+puts $stream [format "port_target_ps   %.1f" $port_target]
 puts $stream ""
 puts $stream "Branches at balance, late arrival at the slow corner"
 foreach line $report_lines {
