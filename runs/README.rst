@@ -8,7 +8,7 @@ Runs
 
 Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
-estimated wires. R06 to R08, R13 and R17 are after the clock tree or global route, and R09 and R10
+estimated wires. R06 to R08, R13, R17 and R27 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
 the implementation constraints. R11, R12, R15, R16 and R18 to R26 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
@@ -45,6 +45,7 @@ R23  top, ECO, sign-off parts        2941335      +16.2     0         +5.4      
 R24  top, Vt swaps, sign-off parts   2941335      +25.0     0         +0.7       n/a       0     n/a
 R25  partition, full reroute, PASS   2941335      +40.5     0         +3.6       0         0     n/a
 R26  top, pin-slew swaps, PASS       2941335      +25.0     0         +0.7       n/a       0     n/a
+R27  top, clock tree, spine point     2941335      +1.5      0         +12.0      n/a       n/a   n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The

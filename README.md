@@ -282,8 +282,13 @@ Open, each with its figure in `signoff/pending` or above:
   remain; the new partition tree (commit dcbcf63) must be routed and
   the top rebuilt on it.
 * Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input
-  setup at SS and -75.0 ps output hold at FF (R26). The port registers
-  need a clock branch of their own near 600 ps.
+  setup at SS and -75.0 ps output hold at FF (R26). The flow's tree
+  stage now delays the trunk, puts the stream output registers on a
+  later branch and times the ports against the spine's point in the
+  implementation constraints (commit f71952f); at the tree stage on the
+  R25 partition this reads +9.4 and +20.5 ps, with 1,103 hold buffers
+  more and flat setup at SS down from -17.5 to -48.3 ps (R27). It has
+  not been routed.
 * Slow edges at partition input pins: 7 pins stay over the cells'
   320 ps limit at SS after the swaps (`u_part3/dsp_desc[12]` 356.9 ps,
   `u_part1/scan_in[4]` 353.6 ps), and 180 over 120 ps (R26). The
