@@ -69,7 +69,7 @@ chain-list:
 # ======================================================================
 
 # Icarus with the platform's cell models and SDF written from the routed
-# databases next to each netlist (6_final.odb, 5_route.spef). Wire delays
+# databases next to each netlist (6_final.odb, 6_final.spef). Wire delays
 # are left out, and a shift annotates only the cells that time it,
 # because Icarus annotates about 30 cells a second.
 sdf-shift:

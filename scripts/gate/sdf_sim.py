@@ -82,7 +82,7 @@ def write_sdf(work, level, directory, corner, sdc, extra, timeout):
     """Runs write_sdf on the level's routed database with its extracted SPEF."""
     output = os.path.join(work, f"{level}_{corner}.sdf")
     database = os.path.join(directory, "6_final.odb")
-    spef = os.path.join(directory, "5_route.spef")
+    spef = os.path.join(directory, "6_final.spef")
     liberty = liberty_files(corner, extra)
     gatesim.require(database, spef, sdc, *liberty)
     stamp = output + ".inputs"

@@ -82,7 +82,7 @@ The table gives each target of the specification against what was measured.
 | Partition detailed routing | no violation | 0 after 7 passes, 1 h 25 min on 12 threads for global and detailed routing of the ECO placement (R18: 2 h 56 min on 8 threads) | `make reroute-partition`, R25 |
 | SLVT share of instances | at most 32% | 12.1% (partition), 12.8% (top), 12.2% (block), fill and taps left out | `make final-checks` on the final databases, R25 and R26 |
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R26) |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R25 and R26 (zero delay); R14 also shifted 40 of 40 with SS cell delays on the scan path, on the netlists of RTL 0dd5cfe | `make shift-sim` (R26), `make sdf-shift` (R14) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R25 and R26, at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R26), `make sdf-shift` (R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
 | Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R26), `make mbist-fault`, R14 |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R25 and R26 |
