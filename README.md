@@ -18,8 +18,10 @@ checks) and the top in run R26 (29 checks, with DRC, LVS, mutants,
 coverage and `levels` in the same run). The design counts as signed off
 only when one `make signoff` from a clean checkout gives that result at
 every level and the project's own scripts pass. That run has not been
-made, and two of those scripts still fail (`make timing-flat` on skew,
-`make ports-600ps`). The figures below come from runs R25 and R26 on
+made in one go: its partition half (R28, from a clean clone) fails
+the partition's IR limit. Two of the project's scripts still fail on
+the present databases (`make timing-flat` on skew, `make
+ports-600ps`). The figures below come from runs R25 and R26 on
 the RTL of the present freeze (commit 2941335), made with the flow of
 commit f6441b6 and recorded in commit 6eaaaa6. R25 routed the
 partition's ECO placement of R20 again in full (`make
@@ -37,9 +39,12 @@ the block's skew at SS (143.8 ps against 100 ps), the stream ports
 against the chip's 600 ps clock (DR-14), and the partition mutant of
 line 181, which survives the partition bench because, as `make
 proof-held-index` and `make proof-finish-gap` prove, no sequence at the
-partition's ports reaches it. `make signoff`
-has not yet been run in one go from a clean checkout, so release 1.0 is
-not named.
+partition's ports reaches it. The flow has changed since R25 and R26:
+the partition's own tree (commit dcbcf63), the views' input slew limit
+and the top's tree stage against the spine's point (R27) are in it, so
+a clean checkout builds other databases. `make signoff` has not yet
+been run in one go from a clean checkout, so release 1.0 is not
+named.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -275,12 +280,38 @@ Also closed, in runs R25 and R26 (RTL 2941335):
   through the partitions (SS 362.4 to 492.0 ps; R24: 170.9 to 492.0 ps,
   where the model wrote only the arrival at the partitions' clock pins).
 
+Also closed, in runs R27 to R29 (RTL 2941335):
+
+* The loading order proof (`make proof`): the four properties are
+  proved by k-induction with Yices in 12 s, with no rule on the finish
+  gap; PDR had stayed undecided. The finish gap that line 181's proof
+  takes as a rule is proved on the RTL (`make proof-finish-gap`, 12
+  cycles, and a 13-cycle claim fails at step 22). CI now runs the three
+  proofs.
+* The partition's own tree of commit dcbcf63, routed for the first time
+  in the clean-checkout run R28: 42.8 ps of spread at the tree stage
+  (R18's tree 86.6 ps), 0 router violations, and sign-off slack,
+  routing, drc, LVS, gatesim and mutants pass.
+* Scan shift with SS cell delays on the final netlists of R25 and R26,
+  from SDF of the final extraction: 8 of 8 and 40 of 40 (R29).
+
 Open, each with its figure in `signoff/pending` or above:
 
-* Whole-block skew: 143.8 ps at SS against 100 ps (R26). The partition's
-  own spread (about 90 ps) and 27.5 ps between the partitions' pins
-  remain; the new partition tree (commit dcbcf63) must be routed and
-  the top rebuilt on it.
+* `make signoff` from a clean checkout (R28, commit b646041) ran the
+  partition's stages in 4 h 16 min on 12 threads and stopped before the
+  top, whose scripts changed later. The partition's `signoff run` fails
+  on IR drop alone: VDD 0.461% and VSS 0.408% against 0.4%, at a chain
+  of BUFx12f delay buffers of the new tree; setup +41.5 ps, hold
+  +0.1 ps. The full run needs about 8.7 h, more than one session, so it
+  must resume in the same clone, and it must run where sign-off finds
+  the locked limits (R28's `lock` check found none).
+* Whole-block skew: 143.8 ps at SS against 100 ps (R26). The flat
+  figure takes the early derate (0.95) at the earliest register and the
+  late one (1.05) at the latest, about 42 ps at these latencies by
+  estimate. The partition's own spread (139.4 ps with the derates,
+  about 97 ps without them by the same estimate) and
+  27.5 ps between the partitions' pins remain; the top must be rebuilt
+  on the partition of the new tree (R28).
 * Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input
   setup at SS and -75.0 ps output hold at FF (R26). The flow's tree
   stage now delays the trunk, puts the stream output registers on a
@@ -306,8 +337,8 @@ Open, each with its figure in `signoff/pending` or above:
 * The top's hold margin at global route stays at 18 ps in the flow,
   which added 2,107 buffers in R21; it was not changed without a new
   top route.
-* `make signoff` has not been run in one go from a clean checkout, and
-  release 1.0 is not named.
+* Release 1.0 is not named, since `make signoff` has not passed in one
+  go from a clean checkout.
 * `make partition-mutants` fails on line 181, which survives because
   no sequence at the partition's ports reaches it (`make
   proof-held-index`, on the 12-cycle gap that `make proof-finish-gap`
