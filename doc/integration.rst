@@ -424,10 +424,14 @@ What was not run is listed below.
 =============================================  ============================================
 Not run                                        Reason
 =============================================  ============================================
-the partition tree of commit dcbcf63           built to its tree stage only
-``make signoff`` from a clean checkout         not yet done
-shift and BIST with cell delays                shift last run in R14 (RTL 0dd5cfe), BIST
-                                               never run with cell delays
+the top on the partition tree of commit        the tree was routed, and its partition fails
+dcbcf63                                        sign-off on IR drop alone (R28, 0.461%
+                                               against 0.4%); the top has not been built on it
+``make signoff`` from a clean checkout         the partition's stages only (R28); a full run
+                                               needs about 8.7 h, more than one session
+BIST with cell delays                          never run; every cell must be annotated, some
+                                               hours in Icarus. Shift with SS cell delays
+                                               passes on the final netlists (R29)
 the top's Liberty against flat timing          compared for the clock latency alone
                                                (section 2.2), not for the port arcs
 the hand-off SDC files of the other modes      only the partition's func file was read back,
