@@ -47,7 +47,7 @@ R25  partition, full reroute, PASS   2941335      +40.5     0         +3.6      
 R26  top, pin-slew swaps, PASS       2941335      +25.0     0         +0.7       n/a       0     n/a
 R27  top, clock tree, spine point     2941335      +1.5      0         +12.0      n/a       n/a   n/a
 R28  partition, clean checkout, IR   2941335      +41.5     0         +0.1       0         0     n/a
-R29  both, SDF shift, final netlists  2941335      n/a       n/a       n/a        n/a       n/a   n/a
+R29  both, SDF shift, final nets     2941335      n/a       n/a       n/a        n/a       n/a   n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The
