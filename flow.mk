@@ -42,7 +42,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	FLOORPLAN_SETTINGS=$(CURDIR)/flow/$(1)/floorplan_settings.tcl \
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
-.PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition finish-partition
+.PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition eco-ir-partition finish-partition
 .PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
@@ -157,12 +157,24 @@ reroute-partition: eco-setup-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_reroute.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
 	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/reroute.tcl
 
+# Clock delay buffers that legalization put beside a memory's edge, on
+# the ends of rows that the grid feeds from one side, move beside their
+# drivers (eco_ir.tcl says why), rerouted in place
+eco-ir-partition: reroute-partition
+	$(STAGE) --name eco-ir-partition --log $(PARTITION_DIR)/eco_ir.log \
+	    --output $(PARTITION_DIR)/5_eco_ir.odb --output $(PARTITION_DIR)/5_eco_ir.spef --output $(PARTITION_DIR)/eco_ir.rpt \
+	    --output $(PARTITION_DIR)/eco_ir_rerouted.txt \
+	    $(foreach file,$(PARTITION_DIR)/5_reroute.odb $(PARTITION_DIR)/5_reroute.spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ir.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_reroute.odb INPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
+	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_ir.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_ir.spef \
+	    ECO_LOG=$(PARTITION_DIR)/eco_ir.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco_ir.tcl
+
 # The finish reads the last ECO round's database. A sign-off run ahead
 # of that round names an earlier stage's database here, with make's -o
 # for the stages it skips.
-PARTITION_ROUTED ?= $(PARTITION_DIR)/5_reroute.odb
+PARTITION_ROUTED ?= $(PARTITION_DIR)/5_eco_ir.odb
 
-finish-partition: reroute-partition
+finish-partition: eco-ir-partition
 	$(STAGE) --name finish-partition --log $(PARTITION_DIR)/finish.log \
 	    --output $(PARTITION_DIR)/6_final.odb --output $(PARTITION_DIR)/6_final.def \
 	    --output $(PARTITION_DIR)/6_final.v --output $(PARTITION_DIR)/6_final.gds --output $(PARTITION_DIR)/6_final.spef \
