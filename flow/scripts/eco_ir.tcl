@@ -18,7 +18,9 @@
 # the cell that drives it, where the tree's own buffers stand, as the
 # top's tree stage places its delay buffers (cts_engine.tcl). Only the
 # moved cells are legalized; their nets and their row neighbours' nets
-# are routed again with every other wire held (eco_procs.tcl). The
+# are routed again with every other wire held (eco_procs.tcl), for at
+# most four attempts, and then, if violations remain, together with the
+# nets of every violation met so far (see below). The
 # clock arrival at the buffer's loads and the worst slack are reported
 # before and after, extracted.
 
@@ -34,6 +36,9 @@ set_propagated_clock [all_clocks]
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set report $::env(REPORT_DIR)/eco_ir.rpt
+if {![info exists ::env(ECO_ATTEMPTS)]} {
+    set ::env(ECO_ATTEMPTS) 4
+}
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -163,7 +168,31 @@ if {[dict size $::rerouted] == 0} {
 } else {
     global_route -end_incremental \
         -congestion_report_file $::env(REPORT_DIR)/congestion_eco_ir.rpt
-    route_changes $::env(REPORT_DIR)/eco_ir_drc.rpt $::env(ECO_LOG) 1
+    set first [dict keys $::rerouted]
+    route_changes $::env(REPORT_DIR)/eco_ir_drc.rpt $::env(ECO_LOG) 0
+
+    # In run R30 the attempts after the first alternated between two held
+    # neighbours of one net at the memory's corner: routing that net with
+    # _30760_ left it too close to the held _30759_, and with _30759_ too
+    # close to the held _30760_, for all ten attempts. The nets of every
+    # violation met so far are therefore routed again together.
+    if {[dict size $::left] > 0} {
+        set together $::left
+        dict for {name net} $::rerouted {
+            if {$name ni $first} {
+                dict set together $name $net
+            }
+        }
+        set stream [open $report a]
+        puts $stream "violations left after [set ::env(ECO_ATTEMPTS)] attempts on [join [dict keys $::left]];\
+            the [dict size $together] nets of every violation met are routed again together"
+        close $stream
+        set routed $::rerouted
+        destroy_wires $together
+        set ::rerouted $together
+        route_changes $::env(REPORT_DIR)/eco_ir_drc.rpt $::env(ECO_LOG) 1
+        set ::rerouted [dict merge $routed $::rerouted]
+    }
 }
 
 write_rerouted $::env(REPORT_DIR)/eco_ir_rerouted.txt
