@@ -114,17 +114,19 @@ SELFTEST_DIR := $(TIMING_DIR)/selftest
 SELFTEST_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SPEF_HEADER  := *SPEF "IEEE 1481-1998"\n*DESIGN "bad"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""\n*DESIGN_FLOW ""\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n\n
 
-# A two-flop partition whose clock buffer drives 2 pF, so the flat
-# timing sees an insertion far over 600 ps and a setup miss at 5 ps.
+# A two-flop partition whose clock buffer drives 2 pF into the first
+# flop, while the second takes the pin directly, so the flat timing sees
+# an insertion far over 600 ps, a skew far over 100 ps without derates,
+# and a timing miss.
 timing-selftest-design:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/design/reports
-	@printf 'module solve_partition (clk, d, q);\n  input clk;\n  input d;\n  output q;\n  wire gclk;\n  wire n1;\n  BUFx2_ASAP7_75t_L cb (.A(clk), .Y(gclk));\n  DFFHQNx1_ASAP7_75t_L r1 (.CLK(gclk), .D(d), .QN(n1));\n  DFFHQNx1_ASAP7_75t_L r2 (.CLK(gclk), .D(n1), .QN(q));\nendmodule\n' \
+	@printf 'module solve_partition (clk, d, q);\n  input clk;\n  input d;\n  output q;\n  wire gclk;\n  wire n1;\n  BUFx2_ASAP7_75t_L cb (.A(clk), .Y(gclk));\n  DFFHQNx1_ASAP7_75t_L r1 (.CLK(gclk), .D(d), .QN(n1));\n  DFFHQNx1_ASAP7_75t_L r2 (.CLK(clk), .D(n1), .QN(q));\nendmodule\n' \
 	    > $(SELFTEST_DIR)/design/partition.v
 	@printf 'module sptrsv_engine (clk, d, q);\n  input clk;\n  input d;\n  output q;\n  solve_partition u_part0 (.clk(clk), .d(d), .q(q));\nendmodule\n' \
 	    > $(SELFTEST_DIR)/design/top.v
 	@printf 'create_clock -name clk -period 5 [get_ports clk]\nset_input_delay 0 -clock clk [get_ports d]\nset_output_delay 0 -clock clk [get_ports q]\n' \
 	    > $(SELFTEST_DIR)/design/bad.sdc
-	@printf '$(SPEF_HEADER)*D_NET gclk 2000\n*CONN\n*I cb:Y O\n*I r1:CLK I\n*I r2:CLK I\n*CAP\n1 r1:CLK 2000\n*RES\n1 cb:Y r1:CLK 0.01\n2 r1:CLK r2:CLK 0.01\n*END\n' \
+	@printf '$(SPEF_HEADER)*D_NET gclk 2000\n*CONN\n*I cb:Y O\n*I r1:CLK I\n*CAP\n1 r1:CLK 2000\n*RES\n1 cb:Y r1:CLK 0.01\n*END\n' \
 	    > $(SELFTEST_DIR)/design/partition.spef
 	@printf '$(SPEF_HEADER)*D_NET d 1.0\n*CONN\n*P d I\n*CAP\n1 d 1.0\n*END\n' > $(SELFTEST_DIR)/design/top.spef
 
@@ -146,6 +148,8 @@ timing-selftest: timing-selftest-design
 	    FLAT_SDC=$(SELFTEST_DIR)/design/bad.sdc FLAT_REPORTS=$(SELFTEST_DIR)/design/reports FLAT_INSTANCES=u_part0 \
 	    FLAT_TOP_SPEF=$(SELFTEST_DIR)/design/top.spef FLAT_PARTITION_SPEF=$(SELFTEST_DIR)/design/partition.spef \
 	    sta -no_splash -threads 1 -exit scripts/timing/flat_sta.tcl,$(SELFTEST_DIR)/flat_sta.log,flat_sta.tcl over its limits)
+	@grep -q "^FAIL skew: .* without derates" $(SELFTEST_DIR)/flat_sta.log || { echo "selftest: flat_sta.tcl gave no FAIL skew line, see $(SELFTEST_DIR)/flat_sta.log"; exit 1; }
+	@grep "^FAIL skew" $(SELFTEST_DIR)/flat_sta.log
 	@$(call timing_expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_over --signoff $(SELFTEST_DIR)/over,$(SELFTEST_DIR)/ir_over.log,ir_sum over its limit)
 	@$(call timing_expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_broken --signoff $(SELFTEST_DIR)/broken,$(SELFTEST_DIR)/ir_broken.log,ir_sum on an unreadable report)
 	@$(call timing_expect_fail,$(PYTHON) scripts/check_vt.py tests/cases/vt_bad/placed.def,$(SELFTEST_DIR)/vt.log,check_vt)

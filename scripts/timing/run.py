@@ -192,13 +192,16 @@ def write_tables(runs, top, partition, arguments):
 
     clocks = [
         "Core clock insertion from the block pin clk to every register, latch and macro clock pin,",
-        "partitions included (rising edge). Limits: insertion 600 ps, skew 100 ps.",
+        "partitions included (rising edge). Limits: insertion 600 ps, skew 100 ps. Insertion (max, min) and",
+        "'skew OCV' carry the OCV derates (late at the latest pin, early at the earliest); 'skew' is",
+        "the spread without them, which the limit judges.",
         "",
-        f"{'mode':<8} {'corner':<6} {'pins':>6} {'max ps':>8} {'min ps':>8} {'skew ps':>8}  latest pin / earliest pin",
+        f"{'mode':<8} {'corner':<6} {'pins':>6} {'max ps':>8} {'min ps':>8} {'skew ps':>8} {'skew OCV':>9}  latest pin / earliest pin",
     ]
     for (mode, corner), figures in runs.items():
         clocks.append(f"{mode:<8} {corner:<6} {value(figures, 'clock_pins'):>6} {value(figures, 'insertion_max_ps'):>8} "
-                      f"{value(figures, 'insertion_min_ps'):>8} {value(figures, 'clock_skew_ps'):>8}  "
+                      f"{value(figures, 'insertion_min_ps'):>8} {value(figures, 'clock_skew_ps'):>8} "
+                      f"{value(figures, 'clock_skew_ocv_ps'):>9}  "
                       f"{value(figures, 'insertion_max_pin')} / {value(figures, 'insertion_min_pin')}")
     clocks += ["", f"The 20 latest and earliest pins of each run: {arguments.build}/MODE_CORNER/clock_pins.rpt"]
     (arguments.build / "clock_table.txt").write_text("\n".join(clocks) + "\n")
