@@ -10,9 +10,9 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13, R17 and R27 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15, R16, R18 to R26 and R28 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16, R18 to R26, R28 and R30 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
-R14 and R29 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26 and R28 the sign-off
+R14 and R29 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28 and R30 the sign-off
 routing check's markers;
 "stop" marks a run that the router ended with an error.
 
@@ -48,6 +48,7 @@ R26  top, pin-slew swaps, PASS       2941335      +25.0     0         +0.7      
 R27  top, clock tree, spine point     2941335      +1.5      0         +12.0      n/a       n/a   n/a
 R28  partition, clean checkout, IR   2941335      +41.5     0         +0.1       0         0     n/a
 R29  both, SDF shift, final nets     2941335      n/a       n/a       n/a        n/a       n/a   n/a
+R30  partition, ECO for IR, PASS     2941335      +41.9     0         +0.5       n/a       0     n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The
