@@ -233,7 +233,12 @@ def scan_path_cells(path, partition_directions=None):
     return {plain(name) for name in keep}, netlist
 
 
-def plain_sdf(source, target, wires, keep=None):
+def plain_sdf(source, target, wires, keep=None, skip_types=()):
+    """The SDF as Icarus reads it. Cells of a type in skip_types are left
+    out: the top's SDF times each partition copy by its Liberty model's
+    arcs, which the partition's netlist, simulated in its place with an
+    SDF of its own, has no path for (59 'Unable to match ModPath' errors
+    in the first BIST run)."""
     token = re.compile(r"(?:[^\s()\\]|\\.)+")
     instance = re.compile(r"\(INSTANCE ?([^)]*)\)")
     with open(source) as stream, open(target, "w") as output:
@@ -256,7 +261,8 @@ def plain_sdf(source, target, wires, keep=None):
                 block = []
             elif block is not None and line.rstrip() == " )":
                 named = [instance.search(entry) for entry in block if "(INSTANCE" in entry]
-                if keep is None or not named or named[0].group(1) in keep:
+                skipped = any(f'(CELLTYPE "{kind}")' in entry for entry in block for kind in skip_types)
+                if not skipped and (keep is None or not named or named[0].group(1) in keep):
                     output.writelines(cell_block(block, wires))
                 block = None
             elif block is not None:
@@ -352,7 +358,8 @@ def run(args):
     netlists = [plain_netlist(path, os.path.join(work, os.path.basename(os.path.dirname(path)) + "_plain.v"))
                 for path in netlists]
     if args.level == "top":
-        top_sdf = plain_sdf(top_sdf, os.path.join(work, "sptrsv_engine_plain.sdf"), args.wires, top_keep)
+        top_sdf = plain_sdf(top_sdf, os.path.join(work, "sptrsv_engine_plain.sdf"), args.wires, top_keep,
+                            skip_types=(PARTITION,))
         scopes.append((top_sdf, dut))
         scopes += [(partition_sdf, f"{dut}.{copy}") for copy in COPIES]
     else:

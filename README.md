@@ -280,6 +280,17 @@ Also closed, in runs R25 and R26 (RTL 2941335):
   through the partitions (SS 362.4 to 492.0 ps; R24: 170.9 to 492.0 ps,
   where the model wrote only the arrival at the partitions' clock pins).
 
+Also closed, in run R30 (RTL 2941335):
+
+* The partition's IR drop on its own tree: a clock delay buffer that
+  legalization had put on a row end beside the index-map memory, fed
+  from one side, read 0.461% (VDD) and 0.408% (VSS) against 0.4% in
+  R28. A scripted ECO stage on the routed database (`make
+  eco-ir-partition`) moves such buffers beside their drivers and
+  reroutes their nets with every other wire held: 0.333% and 0.330%.
+  The partition's `signoff run` in the clean clone gives SIGNOFF PASS,
+  28 checks, `lock` included (setup +41.9 ps, hold +0.5 ps).
+
 Also closed, in runs R27 to R29 (RTL 2941335):
 
 * The loading order proof (`make proof`): the four properties are
@@ -297,14 +308,13 @@ Also closed, in runs R27 to R29 (RTL 2941335):
 
 Open, each with its figure in `signoff/pending` or above:
 
-* `make signoff` from a clean checkout (R28, commit b646041) ran the
-  partition's stages in 4 h 16 min on 12 threads and stopped before the
-  top, whose scripts changed later. The partition's `signoff run` fails
-  on IR drop alone: VDD 0.461% and VSS 0.408% against 0.4%, at a chain
-  of BUFx12f delay buffers of the new tree; setup +41.5 ps, hold
-  +0.1 ps. The full run needs about 8.7 h, more than one session, so it
-  must resume in the same clone, and it must run where sign-off finds
-  the locked limits (R28's `lock` check found none).
+* `make signoff` from a clean checkout has not run in one go. It was
+  started in a clean clone of commit b646041 (R28), ran the partition's
+  stages in 4 h 16 min on 12 threads and stopped before the top, whose
+  scripts changed later; it was resumed in the same clone at later
+  commits (R30, R31), where every stage whose inputs were unchanged was
+  kept by its input record. A full run needs about 8.7 h, more than one
+  session.
 * Whole-block skew: 143.8 ps at SS against 100 ps (R26). The flat
   figure takes the early derate (0.95) at the earliest register and the
   late one (1.05) at the latest, about 42 ps at these latencies by
