@@ -10,9 +10,9 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13, R17 and R27 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15, R16, R18 to R26, R28 and R30 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16, R18 to R26, R28, R30 and R31 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners.
-R14 and R29 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28 and R30 the sign-off
+R14, R29 and R32 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28, R30 and R31 the sign-off
 routing check's markers;
 "stop" marks a run that the router ended with an error.
 
@@ -45,15 +45,16 @@ R23  top, ECO, sign-off parts        2941335      +16.2     0         +5.4      
 R24  top, Vt swaps, sign-off parts   2941335      +25.0     0         +0.7       n/a       0     n/a
 R25  partition, full reroute, PASS   2941335      +40.5     0         +3.6       0         0     n/a
 R26  top, pin-slew swaps, PASS       2941335      +25.0     0         +0.7       n/a       0     n/a
-R27  top, clock tree, spine point     2941335      +1.5      0         +12.0      n/a       n/a   n/a
+R27  top, clock tree, spine point    2941335      +1.5      0         +12.0      n/a       n/a   n/a
 R28  partition, clean checkout, IR   2941335      +41.5     0         +0.1       0         0     n/a
 R29  both, SDF shift, final nets     2941335      n/a       n/a       n/a        n/a       n/a   n/a
 R30  partition, ECO for IR, PASS     2941335      +41.9     0         +0.5       n/a       0     n/a
+R31  top, rebuilt, PASS              2941335      +26.4     0         +1.8       0         0     50,523
+R32  both, SDF BIST, final nets      2941335      n/a       n/a       n/a        n/a       n/a   n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The
 pictures show the placed partition of R04 and the placed top of R05, and
 the routed partition and top, drawn from their DEF by the project's
-picture script. The routed pictures were drawn again from the final
-DEFs of R25 and R26 and came out identical to those of R18 and R21,
-since the ECO rounds moved no macro and few cells.
+picture script. The routed pictures are drawn from the final DEFs of
+R30 (partition) and R31 (top), in the clean clone.

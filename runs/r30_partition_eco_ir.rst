@@ -55,14 +55,14 @@ all, and the stage took about 20 minutes on 12 threads.
 
 Clock arrival at the six gates, extracted, in the stage's report:
 
-============================  ===================  ===================
-Gates                         before (late / early)  after (late / early)
-============================  ===================  ===================
-entries 2, 5, 6 (above)       211.2 to 211.5 /     202.7 to 203.2 /
-                              116.4 to 116.6 ps    110.7 to 111.1 ps
-entries 0, 1, 3 (beside)      208.3 to 208.4 /     207.9 to 208.0 /
-                              114.3 ps             114.6 to 114.7 ps
-============================  ===================  ===================
+============================  ======================  ======================
+Gates                         before (late / early)   after (late / early)
+============================  ======================  ======================
+entries 2, 5, 6 (above)       211.2 to 211.5 /        202.7 to 203.2 /
+                              116.4 to 116.6 ps       110.7 to 111.1 ps
+entries 0, 1, 3 (beside)      208.3 to 208.4 /        207.9 to 208.0 /
+                              114.3 ps                114.6 to 114.7 ps
+============================  ======================  ======================
 
 3. Sign-off
 -----------

@@ -1,31 +1,31 @@
 name,figure,value
 solve_partition,bench_cycles,11348
 solve_partition,bench_fma_per_kcycle,7726
-solve_partition,cell_area_um2,6364.59
+solve_partition,cell_area_um2,6367.7
 solve_partition,core_area_um2,15728.7
 solve_partition,die_area_um2,16275.5
 solve_partition,excepted_endpoints,3120
 solve_partition,exceptions,6
-solve_partition,hold_slack_ns,0.003649
+solve_partition,hold_slack_ns,0.000534
 solve_partition,max_delays_ns,1.111
 solve_partition,period_ns,1.111
-solve_partition,power_mw,40.0773
-solve_partition,setup_slack_ns,0.040476
+solve_partition,power_mw,40.1166
+solve_partition,setup_slack_ns,0.041863
 solve_partition,synth_cells,40770
 solve_partition,timed_endpoints,57896
-solve_partition,wire_length_um,273796
+solve_partition,wire_length_um,274581
 sptrsv_engine,bench_cycles,11348
 sptrsv_engine,bench_fma_per_kcycle,7726
-sptrsv_engine,cell_area_um2,6825.89
+sptrsv_engine,cell_area_um2,6936.83
 sptrsv_engine,core_area_um2,104483
 sptrsv_engine,die_area_um2,106359
 sptrsv_engine,excepted_endpoints,13576
 sptrsv_engine,exceptions,15
-sptrsv_engine,hold_slack_ns,0.00074
+sptrsv_engine,hold_slack_ns,0.001775
 sptrsv_engine,max_delays_ns,1.111
 sptrsv_engine,period_ns,1.111
-sptrsv_engine,power_mw,214.66
-sptrsv_engine,setup_slack_ns,0.025015
+sptrsv_engine,power_mw,215.1
+sptrsv_engine,setup_slack_ns,0.026431
 sptrsv_engine,synth_cells,43231
 sptrsv_engine,timed_endpoints,63364
-sptrsv_engine,wire_length_um,529036
+sptrsv_engine,wire_length_um,539262

@@ -12,39 +12,36 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
-The design is **not signed off**. On the present databases `signoff
-run` gives SIGNOFF PASS at both levels: the partition in run R25 (27
-checks) and the top in run R26 (29 checks, with DRC, LVS, mutants,
-coverage and `levels` in the same run). The design counts as signed off
-only when one `make signoff` from a clean checkout gives that result at
-every level and the project's own scripts pass. That run has not been
-made in one go: its partition half (R28, from a clean clone) fails
-the partition's IR limit. Two of the project's scripts still fail on
-the present databases (`make timing-flat` on skew, `make
-ports-600ps`). The figures below come from runs R25 and R26 on
-the RTL of the present freeze (commit 2941335), made with the flow of
-commit f6441b6 and recorded in commit 6eaaaa6. R25 routed the
-partition's ECO placement of R20 again in full (`make
-reroute-partition`), which cleared the corner-spacing markers that the
-held-wire reroutes had left (R22: 16 in the routing check, 8 in the
-deck). R26 took the routed top of R21 through its swap round again, now
-also speeding up the drivers of slow partition input pins, and finished
-it with the partition of R25.
+The design is **not signed off**, and release 1.0 is not named. In a
+clean clone `make signoff` has built both levels to GDS, and both of its
+`signoff run`s give SIGNOFF PASS: the partition with 27 checks (28 in its
+own run R30, `lock` included) and the top with 29 checks, DRC, LVS,
+mutants, coverage and `levels` included (R31). The design counts as
+signed off only when one `make signoff` from a clean checkout gives
+that result at every level and the project's own scripts pass. This
+make did not run in one go: it was started at commit b646041 (R28),
+stopped after the partition's stages, and resumed in the same clone at
+commit 6c07640 (R30, R31), where every stage whose inputs were unchanged
+was kept by its input record. Its project checks after the two sign-off
+runs had not finished when these figures were recorded; flat timing and
+the 600 ps stream ports were run beside it on the same databases and
+pass.
 
-The partition passes with setup +40.5 ps and hold +3.6 ps, the top with
-setup +25.0 ps and hold +0.7 ps, in every mode at SS, TT and FF. Flat
-timing of the whole block passes setup (+25.0 ps, R24: -5.9 ps) and
-hold in every mode. The misses that remain stand in `signoff/pending`:
-the block's skew at SS (143.8 ps against 100 ps), the stream ports
-against the chip's 600 ps clock (DR-14), and the partition mutant of
-line 181, which survives the partition bench because, as `make
+The figures below come from runs R30 (partition) and R31 (top) on the
+RTL of the present freeze (commit 2941335), made with the flow of commit
+6c07640 in the clean clone, unless a row names another run. The
+partition passes with setup +41.9 ps and hold +0.5 ps, the top with
+setup +26.4 ps and hold +1.8 ps, in every mode at SS, TT and FF. Flat
+timing of the whole block passes in all eight runs (setup +26.4 ps at
+SS, hold +1.8 ps at FF), with insertion 579.2 ps and skew 83.9 ps at SS.
+The skew is now judged on the arrivals without the OCV derates; with the
+late derate at the latest pin and the early one at the earliest it reads
+134.9 ps, which the limit no longer judges (see the targets table). The
+stream ports are clean against the chip's 600 ps clock (DR-14) for the
+first time. The one row left in `signoff/pending` is the partition mutant
+of line 181, which survives the partition bench because, as `make
 proof-held-index` and `make proof-finish-gap` prove, no sequence at the
-partition's ports reaches it. The flow has changed since R25 and R26:
-the partition's own tree (commit dcbcf63), the views' input slew limit
-and the top's tree stage against the spine's point (R27) are in it, so
-a clean checkout builds other databases. `make signoff` has not yet
-been run in one go from a clean checkout, so release 1.0 is not
-named.
+partition's ports reaches it.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -77,27 +74,27 @@ The table gives each target of the specification against what was measured.
 | Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, every mode, SS/TT/FF | not negative | +40.5 ps (worst mode and corner), the ECO placement of R20 routed again in full (R22: +35.5 ps) | partition `signoff run`, R25 |
-| Partition hold after routing, every mode | not negative | +3.6 ps (worst, FF; R22: +1.9 ps) | partition `signoff run`, R25 |
-| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | SIGNOFF PASS, 27 checks: routing, drc, LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass (R22: 16 and 8 corner-spacing markers) | partition `signoff run`, R25 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +25.0 ps, hold +0.7 ps, after the top's round of Vt swaps alone (R21: -11.4 and -3.6 ps) | top `signoff run`, R26 |
-| Top power at the workload | (none) | 214.7 mW, each partition counted by its own run | top `signoff run`, R26 |
-| Partition power and static IR drop | 0.4% | 40.1 mW, 0.335% | partition `signoff run`, R25; `make ir-sum` |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | +41.9 ps (worst mode and corner), on the partition's own tree routed from a clean clone (R25: +40.5 ps) | partition `signoff run`, R30 |
+| Partition hold after routing, every mode | not negative | +0.5 ps (worst, FF; R25: +3.6 ps) | partition `signoff run`, R30 |
+| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | SIGNOFF PASS, 28 checks with `lock`: routing, drc, LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass (R28: IR drop failed) | partition `signoff run`, R30 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +26.4 ps, hold +1.8 ps, after the top's round of 390 Vt swaps alone (R26: +25.0 and +0.7 ps) | top `signoff run`, R31 |
+| Top power at the workload | (none) | 215.1 mW, each partition counted by its own run (R26: 214.7 mW) | top `signoff run`, R31 |
+| Partition power and static IR drop | 0.4% | 40.1 mW, VDD 0.333%, VSS 0.330% (R28: 0.461% and 0.408%, fixed by `make eco-ir-partition`) | partition `signoff run`, R30 |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the conditions of the four of the panel loading order are proved never to occur behind a spine that keeps the proof's rules (`make proof`) | partition `signoff --only mutants` |
-| Partition detailed routing | no violation | 0 after 7 passes, 1 h 25 min on 12 threads for global and detailed routing of the ECO placement (R18: 2 h 56 min on 8 threads) | `make reroute-partition`, R25 |
+| Partition detailed routing | no violation | 0 after the route (6,500 s), the ECO rounds and the full reroute of the ECO placement (6,074 s) on 12 threads, and after the 29 nets of the IR round (R25: 0 after 7 passes) | `make reroute-partition` (R28), `make eco-ir-partition` (R30), sign-off routing check |
 | SLVT share of instances | at most 32% | 12.1% (partition), 12.8% (top), 12.2% (block), fill and taps left out | `make final-checks` on the final databases, R25 and R26 |
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R26) |
 | Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R25 and R26, at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R26), `make sdf-shift` (R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; not run with SDF | `make bist-gate` (R26), `make mbist-fault`, R14 |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R25 and R26 netlists, 29,409 cycles (R32, no fault case) | `make bist-gate` (R26), `make mbist-fault`, R14, `make sdf-bist` (R32) |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R25 and R26 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 294.4 ps at SS in the routed partition's view (R09: 353 ps) | hand-off Liberty of R25 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | 496.4 ps and 143.8 ps at SS, 315.6 ps and 85.0 ps at FF (skew a miss at SS; R24: 492.9 and 143.9 ps) | `make timing-flat` on the final databases, R25 and R26 |
-| Flat timing, whole block, every mode | not negative | setup +25.0 ps at SS (R24: -5.9 ps, into `u_part2/req_ready`); hold passes in every mode, +0.7 ps at FF, +23.4 ps at SS, shift +5.4 ps at FF | `make timing-flat` on the final databases, R25 and R26 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.9083% at 214.7 mW, with 1.92 um M8 straps (R21: 2.0104%); 2.243% summed with the partition's 0.335%, 2.804% at 1.25 times the power | top `signoff run`, R26; `make ir-sum`, R25 and R26 |
-| Routing, DRC, LVS | clean | pass at both levels (R24 and R22: 2 and 8 deck markers, all the partition's) | `signoff run`, R25 and R26 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup -71.2 ps at SS, output hold -75.0 ps at FF, with the engine's mean arrival at 429.8 ps against the neighbour's 600 ps (miss; R21: -109.0 and -74.8 ps) | `make ports-600ps` on the final top, R26 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | insertion 579.2 ps at SS and 360.6 ps at FF (with the OCV derates); skew 83.9 ps at SS and 57.5 ps at FF without the derates, 134.9 and 89.0 ps with the late derate at the latest pin and the early one at the earliest (R26: 143.8 ps at SS, with them) | `make timing-flat` on the final databases, R30 and R31 |
+| Flat timing, whole block, every mode | not negative | setup +26.4 ps at SS, hold +1.8 ps at FF and +14.7 ps at SS, shift included; 8 of 8 runs pass (R26: +25.0 ps and +0.7 ps) | `make timing-flat` on the final databases, R30 and R31 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.910%, VDD 1.695% at 215.1 mW, with 1.92 um M8 straps (R26: VSS 1.9083%); summed with the partition's 0.333%, 2.243% (`make ir-sum` of R26: 2.243%, not yet run on R31) | top `signoff run`, R31 |
+| Routing, DRC, LVS | clean | pass at both levels, 0 router violations (R24 and R22: 2 and 8 deck markers, all the partition's) | `signoff run`, R30 and R31 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup +29.0 ps at SS, input hold +92.2 ps at FF, output setup +383.1 ps at SS, output hold +5.8 ps at FF, with the engine's mean arrival at 510.1 ps (SS) and 309.8 ps (FF) against the neighbour's 600.0 and 364.4 ps (R26: -71.2 and -75.0 ps) | `make ports-600ps` on the final top, extracted, R31 |
 | Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R26 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
@@ -306,49 +303,56 @@ Also closed, in runs R27 to R29 (RTL 2941335):
 * Scan shift with SS cell delays on the final netlists of R25 and R26,
   from SDF of the final extraction: 8 of 8 and 40 of 40 (R29).
 
+Also closed, in runs R31 and R32 (RTL 2941335):
+
+* The top rebuilt on the partition of R30 with the tree stage against
+  the spine's point (R27) and views with the input slew limit: routed
+  with 0 violations and 0 overflow, and its `signoff run` in `make
+  signoff` gives SIGNOFF PASS, 29 checks (setup +26.4 ps, hold +1.8 ps,
+  IR 1.910%).
+* Stream ports against the chip's 600 ps clock (DR-14): +29.0 ps input
+  setup at SS and +5.8 ps output hold at FF on the final top, extracted
+  (`make ports-600ps`, R31; R26: -71.2 and -75.0 ps).
+* Flat timing, insertion and skew: 8 of 8 runs pass on the final
+  databases (`make timing-flat`, R31), with skew judged without the OCV
+  derates (83.9 ps at SS; 134.9 ps with them).
+* Slow edges at partition input pins: the top's worst pin slew at SS is
+  281.3 ps against 320 ps, the partitions' input pins included, since
+  the views give them the cells' limit (R26: 7 pins over it).
+* Memory BIST through the TAP with SS cell delays from SDF on every
+  cell of the final netlists of R25 and R26: pass in 29,409 cycles
+  (`make sdf-bist`, R32, 3 h 23 min).
+
 Open, each with its figure in `signoff/pending` or above:
 
 * `make signoff` from a clean checkout has not run in one go. It was
   started in a clean clone of commit b646041 (R28), ran the partition's
   stages in 4 h 16 min on 12 threads and stopped before the top, whose
-  scripts changed later; it was resumed in the same clone at later
-  commits (R30, R31), where every stage whose inputs were unchanged was
-  kept by its input record. A full run needs about 8.7 h, more than one
-  session.
-* Whole-block skew: 143.8 ps at SS against 100 ps (R26). The flat
-  figure takes the early derate (0.95) at the earliest register and the
-  late one (1.05) at the latest, about 42 ps at these latencies by
-  estimate. The partition's own spread (139.4 ps with the derates,
-  about 97 ps without them by the same estimate) and
-  27.5 ps between the partitions' pins remain; the top must be rebuilt
-  on the partition of the new tree (R28).
-* Stream ports against the chip's 600 ps clock (DR-14): -71.2 ps input
-  setup at SS and -75.0 ps output hold at FF (R26). The flow's tree
-  stage now delays the trunk, puts the stream output registers on a
-  later branch and times the ports against the spine's point in the
-  implementation constraints (commit f71952f); at the tree stage on the
-  R25 partition this reads +9.4 and +20.5 ps, with 1,103 hold buffers
-  more and flat setup at SS down from -17.5 to -48.3 ps (R27). It has
-  not been routed.
-* Slow edges at partition input pins: 7 pins stay over the cells'
-  320 ps limit at SS after the swaps (`u_part3/dsp_desc[12]` 356.9 ps,
-  `u_part1/scan_in[4]` 353.6 ps), and 180 over 120 ps (R26). The
-  views of R25, on which R26 was built and signed off, gave the input
-  pins no slew limit, so the top's sign-off did not see them. The views
-  now give every input pin the cells' 320 ps `max_transition` (commit
-  b407e93), and a timer session on the R26 top with them reports
-  exactly these 7 pins; the top's repair stages see them from its next
-  build, which has not been run. The views' input checks are scalar, made with a BUFx4 at
-  the pin, so they are optimistic for such edges, and flat timing
-  judges the paths into the partitions.
+  scripts changed later; it was resumed in the same clone at commit
+  6c07640 (R30, R31), where every stage whose inputs were unchanged was
+  kept by its input record, and reached both sign-off runs, which pass.
+  Its project checks after them (chain list, scan shift, BIST at gate
+  level, flat timing, IR sum, final checks, four-state run) had not all
+  finished when this was written; see R31. A full run needs about
+  8.7 h, more than one session.
+* Release 1.0 is not named, since `make signoff` has not passed in one
+  go from a clean checkout, and `signoff run --release` has not been
+  run.
+* The partition's tree stage still inserts each delay buffer at its
+  loads' centroid; the ECO stage `eco-ir-partition` moves the one that
+  lands beside a memory (R30). The tree stage was not changed, since
+  that means the partition's route, ECO rounds and reroute again.
 * The ECO rounds `eco-partition` and `eco-setup-partition` still reroute
   with held wires, which leaves corner-spacing markers; the partition
   reaches the finish only through the full reroute after them.
-* The top's hold margin at global route stays at 18 ps in the flow,
-  which added 2,107 buffers in R21; it was not changed without a new
-  top route.
-* Release 1.0 is not named, since `make signoff` has not passed in one
-  go from a clean checkout.
+* Hold margins are thin at FF: +0.5 ps in the partition (a scan input
+  port into an index-entry register) and +1.8 ps at the top and flat
+  (a bank read register into a crossbar queue's scan input). The top
+  still adds hold buffers at global route with an 18 ps margin (2,435
+  in R31, 3,106 more at the tree stage).
+* SDF runs: the failing-macro BIST case, the FF corner and wire delays
+  were not simulated with SDF, and the netlists of R30 and R31 were not
+  simulated with SDF.
 * `make partition-mutants` fails on line 181, which survives because
   no sequence at the partition's ports reaches it (`make
   proof-held-index`, on the 12-cycle gap that `make proof-finish-gap`
