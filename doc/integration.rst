@@ -22,21 +22,21 @@ the macros' M4 pins fall on the engine's M4 tracks (0.048 um pitch,
 leaves pins that the router cannot reach.
 
 The hand-off abstract of the present top gives 406.944 by 261.36 um
-(106,359 um2, 1.0636e+05 um2 in the sign-off figures of run R26), and
+(106,359 um2, 1.0636e+05 um2 in the sign-off figures of runs R26 and R31), and
 the partition's 132.192 by 123.12 um.
 
-The block is not yet signed off, although the sign-off runs of both
-levels pass on the present databases: it is signed off once one build
-from a clean checkout passes at every level together with the
-project's own checks, and that build has not been run. Flat skew at SS
-and the stream ports against the chip's clock still miss (section 8.2).
-The figures below come from the present
-databases, both on the RTL of commit 2941335: the partition of run R25
-(the placement of R18 after its ECO rounds, routed again in full) and
-the top of run R26 (the routed top of R21 after a round of
-threshold-voltage swaps, with a wider M8 mesh). Each figure names the
-run that measured it. Where R25 and R26 did not measure a figure, the
-older one is kept with its run, and the text says so.
+The block is not yet signed off. Both levels' sign-off runs pass on
+the present databases, which were built from a clean checkout by one
+``make signoff``, started in run R28 and resumed at a later commit in
+runs R30 and R31; it is signed off once one such build passes at every
+level together with the project's own checks in one go, and that has
+not been done. The figures below come from the present databases, both
+on the RTL of commit 2941335: the partition of run R30 (its own clock
+tree routed from a clean clone, with one clock delay buffer moved by an
+ECO stage for IR drop) and the top of run R31 (built on that partition,
+with its tree timed against the chip spine's point). Each figure names
+the run that measured it. Where R30 and R31 did not measure a figure,
+the older one is kept with its run, and the text says so.
 
 2 Clock
 =======
@@ -55,10 +55,12 @@ within 100 ps. ``tck`` is asynchronous to ``clk`` and runs at up to
 Each partition's ``clk`` pin is on its spine edge, between its request
 and response pins. The top's tree runs a trunk up the spine to the four
 partition pins and balances the top's registers and SRAMs to the
-partitions' register arrivals. At the tree stage of run R21 the
-partition pins were reached 170.7 to 198.2 ps after the block pin at SS,
-27.5 ps apart, and the top's registers at 437.1 to 471.3 ps (estimated
-wires).
+partitions' register arrivals. The trunk carries delay buffers so that
+the engine's mean arrival comes near the spine's 600 ps, and the stream
+output registers sit on a later branch of their own. At the tree stage
+of run R31 the partition pins were reached 292.1 ps after the block pin
+at SS (latest), the top's register branches at 530.4 to 574.1 ps and
+the stream output branch at 563.1 to 581.6 ps (estimated wires).
 
 2.2 Latency in the Liberty views
 --------------------------------
@@ -71,12 +73,12 @@ view.
 ===================  ======  ================  ================  ======
 View                 Corner  Earliest          Latest            Run
 ===================  ======  ================  ================  ======
-``solve_partition``  SS      191.4 and 201.2   281.3 and 294.4   R25
-``solve_partition``  TT      148.8 and 155.8   212.3 and 220.7   R25
-``solve_partition``  FF      124.8 and 130.6   173.8 and 181.6   R25
-``sptrsv_engine``    SS      362.4 and 383.3   462.1 and 492.0   R26
-``sptrsv_engine``    TT      283.6 and 298.9   355.9 and 373.6   R26
-``sptrsv_engine``    FF      239.1 and 250.1   296.0 and 311.7   R26
+``solve_partition``  SS      211.6 and 225.7   270.6 and 282.0   R30
+``solve_partition``  TT      157.9 and 165.7   206.3 and 215.4   R30
+``solve_partition``  FF      128.1 and 132.0   172.2 and 181.2   R30
+``sptrsv_engine``    SS      457.9 and 495.0   542.5 and 588.7   R31
+``sptrsv_engine``    TT      345.5 and 365.3   409.1 and 434.9   R31
+``sptrsv_engine``    FF      282.0 and 293.3   338.4 and 356.7   R31
 ===================  ======  ================  ================  ======
 
 The partition's latest register lies inside its 300 ps share at every
@@ -93,27 +95,27 @@ applies the constraints' derates (section 2.3).
 ---------------------------
 
 Flat timing reads both final databases together with their extracted
-parasitics. Its clock figures on the partition of R25 and the top of R26
-are listed below.
+parasitics (``make timing-flat``). Its clock figures on the partition
+of R30 and the top of R31 are listed below. Insertion carries the
+constraints' OCV derates; skew is the spread of the arrivals without
+them, and the figure with the late derate at the latest pin and the
+early one at the earliest, which counts the derate over the whole path
+including the shared trunk, is given beside it.
 
 ===============================  ========  ========  =======  ======
 Figure                           SS        FF        Limit    Run
 ===============================  ========  ========  =======  ======
-latest register, func            496.4 ps  315.6 ps  600 ps   R26
-skew, func, capture and mbist    143.8 ps  85.0 ps   100 ps   R26
-skew, shift                      106.4 ps  80.1 ps   100 ps   R26
+latest register, func            579.2 ps  360.6 ps  600 ps   R31
+skew, func, capture and mbist    83.9 ps   57.5 ps   100 ps   R31
+skew, shift                      75.4 ps   57.5 ps   100 ps   R31
+skew with the derates, func      134.9 ps  89.0 ps   none     R31
 ===============================  ========  ========  =======  ======
 
-The latest register lies in ``u_part2`` at both corners, so every
-register of the block is clocked within the 600 ps that the spine
-assumes. The skew misses at SS in every mode (R19: 182.9 ps in func).
-What remains is the partition's own spread of about 90 ps at SS and the
-27.5 ps between the partitions' pins (R21). A partition tree with
-42.8 ps of estimated skew at its tree stage exists (commit dcbcf63),
-but it has not been routed. Because the registers arrive well before
-600 ps, a chip spine built to 600 ps sees them early, with a mean
-arrival of 429.8 ps at SS (R26). Section 3.2 gives the effect on the
-stream ports.
+Every register of the block is clocked within the 600 ps that the spine
+assumes, and the skew passes in every mode at both corners (R26, with
+the derates: 143.8 ps at SS). The engine's mean register arrival is
+510.1 ps at SS and 309.8 ps at FF (R31), against 429.8 ps at SS in
+R26. Section 3.2 gives the effect on the stream ports.
 
 3 Port timing
 =============
@@ -152,27 +154,27 @@ own mean arrival. Design review finding DR-14 therefore added a second
 check of the stream ports: the same budgets (500 ps in, 450 ps out),
 timed against a neighbour clock at 600 ps from the pin at SS, and at the
 fast corner at 600 ps scaled by the engine's own tree. ``make
-ports-600ps`` runs it. Its results on the final top of run R26 are
-listed below.
+ports-600ps`` runs it. Its results on the final top of run R31, with
+the final extraction, are listed below.
 
 =======================  =============  =============
 Figure                   SS             FF
 =======================  =============  =============
-engine mean arrival      429.8 ps       263.7 ps
-neighbour clock          600.0 ps       368.2 ps
-ingress setup slack      -71.2 ps
-ingress hold slack                      +138.1 ps
-egress setup slack       +547.7 ps
-egress hold slack                       -75.0 ps
+engine mean arrival      510.1 ps       309.8 ps
+neighbour clock          600.0 ps       364.4 ps
+ingress setup slack      +29.0 ps
+ingress hold slack                      +92.2 ps
+egress setup slack       +383.1 ps
+egress hold slack                       +5.8 ps
 =======================  =============  =============
 
-Ingress misses setup by 71.2 ps at SS and egress misses hold by
-75.0 ps at FF (R26, as in R24). Both are open misses (R21: -109.0 and -74.8 ps;
-R19: -70.7 and -48.6 ps). They grew from R19 because the top's tree
-balances to the finished partition and the engine's registers arrive
-earlier. The stream port
-registers need a clock branch of their own near 600 ps. A trial of such
-a branch at the tree stage (R17) is kept apart from the flow.
+Both directions pass (R26: -71.2 ps ingress setup, -75.0 ps egress
+hold). The top's tree delays its trunk so that the engine's mean
+arrival comes near the neighbour's, puts the stream output registers on
+a later branch, and, once the tree is built, the implementation
+constraints time the stream budgets against a virtual clock at the
+spine's 600 ps as well, so that repair sees both references. Sign-off's
+mode files keep the budgets against the engine's own mean.
 
 4 Resets
 ========
@@ -216,9 +218,9 @@ is left out.
 =========================================  ==========  ========================================
 Figure                                     Power       Run
 =========================================  ==========  ========================================
-one partition                              40.1 mW     partition sign-off, R25
-one engine, four partitions included       214.7 mW    top sign-off, R26
-16 engines                                 3.43 W      16 times the R26 figure (214.66 mW)
+one partition                              40.1 mW     partition sign-off, R30
+one engine, four partitions included       215.1 mW    top sign-off, R31
+16 engines                                 3.44 W      16 times the R31 figure (215.10 mW)
 =========================================  ==========  ========================================
 
 The top's sign-off adds each partition copy from the partition's own
@@ -246,10 +248,10 @@ budget is shared as listed below, with the measured drops.
 ===========  ===========  ======================  ==============================================
 Level        Share        Measured                Run
 ===========  ===========  ======================  ==============================================
-top          2.0%         VSS 1.9083% (13.4 mV)   top sign-off, R26, at 214.7 mW
-partition    0.4%         0.335%, worst rail      partition sign-off, R25
-sum          2.4%         2.243%                  ``make ir-sum``, R25 and R26
-sum, 1.25x   3.0%         2.804%                  ``make ir-sum``, R25 and R26
+top          2.0%         VSS 1.9101% (13.4 mV)   top sign-off, R31, at 215.1 mW
+partition    0.4%         0.333%, worst rail      partition sign-off, R30
+sum          2.4%         2.243%                  ``make ir-sum``, R30 and R31
+sum, 1.25x   3.0%         2.804%                  ``make ir-sum``, R30 and R31
 ===========  ===========  ======================  ==============================================
 
 The top's drops fell below its share when the M8 straps widened from
@@ -305,7 +307,7 @@ TAP pins            ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, chip TAP 
 
 The 40 chains hold 859.0 scan cells on average and 892 at most, 103.8%
 of the mean (chain tables regenerated from the final netlists of runs
-R25 and R26, *Test Access*, section 2.6). The partition chains (block
+R30 and R31, *Test Access*, section 2.6). The partition chains (block
 chains 8 to 39) leave their partitions through an AND with ``scan_en``,
 so they are low outside shift. In scan shift ``tck`` is stopped and
 ``rst_n`` held constant. The four partition wrappers and the memory BIST
@@ -346,7 +348,7 @@ referred to the register nearest the mean arrival, named as a reference
 pin, so they need no sign-off procedure to be read.
 
 ``make handoff`` wrote the views of both levels from the final
-databases of R25 and R26.
+databases of R30 and R31, in the clean clone.
 
 The partition's views give each input a single setup and hold value,
 made with a BUFx4 driving the pin. A slower edge at a partition pin
@@ -364,57 +366,49 @@ the chip should drive the engine's inputs with edges near a BUFx4's.
 8.1 Runs on the present databases
 ---------------------------------
 
-The runs on the partition of R25 and the top of R26 are listed below
-with their results.
+The runs on the partition of R30 and the top of R31 are listed below
+with their results. The two sign-off runs are those of ``make signoff``
+in the clean clone; the project's checks were run beside that make on
+the same databases, except where the table says the make ran them.
 
 =====================================  ==============================================================
 Run                                    Result
 =====================================  ==============================================================
-partition sign-off, R25                SIGNOFF PASS, 27 checks. Setup +40.5 ps and hold +3.6 ps in
-                                       every mode and corner; routing, DRC, LVS, equivalence, the
-                                       bench, the gate-level bench (24 of 24), mutants, coverage,
-                                       clocks, electrical, power and IR pass.
-top sign-off, R26                      SIGNOFF PASS, 29 checks in one run. Setup +25.0 ps, hold
-                                       +0.7 ps, routing, DRC, LVS, levels, IR, clocks (32 of 32),
+partition sign-off, R30 and R31        SIGNOFF PASS, 28 checks in R30 (``lock`` included) and 27 in
+                                       the make's run. Setup +41.9 ps and hold +0.5 ps in every mode
+                                       and corner; routing, DRC, LVS, equivalence, the bench, the
+                                       gate-level bench (24 of 24), mutants, coverage, clocks,
+                                       electrical, power and IR (0.333%) pass.
+top sign-off, R31                      SIGNOFF PASS, 29 checks in one run. Setup +26.4 ps, hold
+                                       +1.8 ps, routing, DRC, LVS, levels, IR, clocks (32 of 32),
                                        macros, equivalence, the bench, the gate-level bench,
                                        mutants and coverage pass.
-``make timing-flat``, R25 and R26      setup +25.0 ps at SS and hold +0.7 ps at FF in every mode;
-                                       fails on skew at SS alone. Clock figures in 2.3.
-``make ports-600ps``, R26              see 3.2
-``make ir-sum``, R25 and R26           pass, 2.243% against 2.4% (section 5.2)
-``make chain-list``, R25 and R26       pass, tables regenerated, longest chain 103.8% of the mean
-``make shift-sim``, R25 and R26        40 of 40 chains shift on the final netlists (zero delay)
-``make bist-gate``, R25 and R26        pass, 25 macros, with a stuck cell in bits 15, 23 and 25
-                                       each flagged (zero delay)
-``make final-checks``, R25 and R26     pass, SLVT 12.2% of the block
-``make xprop-netlist``, R25 and R26    pass, 11 of 11 on both final netlists
-``make handoff``, R25 and R26          every view of both levels written
+``make timing-flat``, R31              8 of 8 runs pass: setup +26.4 ps at SS, hold +1.8 ps at FF.
+                                       Clock figures in 2.3.
+``make ports-600ps``, R31              clean, see 3.2
+``make ir-sum``, R31                   pass, 2.243% against 2.4% (section 5.2)
+``make chain-list``, R31 (the make)    pass, tables regenerated, longest chain 103.8% of the mean
+``make shift-sim``, R31 (the make)     the partition's 8 chains shift; the block's 40 had not
+                                       finished when this was written
+``make final-checks``, R31             pass, SLVT 12.1% of the block, channels 11.83 um
+``make handoff``, R31                  every view of both levels written
+``make sdf-bist``, R32                 pass with SS cell delays on every cell, 29,409 cycles, on the
+                                       final netlists of R25 and R26
 =====================================  ==============================================================
+
+``make bist-gate`` and ``make xprop-netlist`` passed on the final
+netlists of R25 and R26; on those of R30 and R31 they are part of the
+make's checks, which had not reached them when this was written.
 
 8.2 Open misses
 ---------------
 
-The misses that stand on the present databases are listed below. The
-first three stand as open items of sign-off with their figures and
-runs.
-
-===================================  ============================================  ===========  ======
-Miss                                 Figure                                        Limit        Run
-===================================  ============================================  ===========  ======
-stream ingress setup at SS           -71.2 ps against the 600 ps neighbour         0            R26
-stream egress hold at FF             -75.0 ps against the 600 ps neighbour         0            R26
-flat skew at SS                      143.8 ps (106.4 ps in shift)                  100 ps       R26
-partition input slew at SS           356.9 ps on ``u_part3/dsp_desc[12]``, 7 pins  320 ps       R26
-                                     over the limit
-===================================  ============================================  ===========  ======
-
-The partition views of R25, on which the top of R26 was built and
-signed off, gave their input pins no slew limit, so the top's sign-off
-did not check the slew at the partitions' pins. The figure above comes
-from a timer session on the final top with the partition's SS view.
-Both levels' views now give every input pin the cells' 320 ps
-``max_transition``, and the same session with such views reports the
-same 7 pins as slew violations. The top has not been rebuilt on them.
+No target measured by sign-off or by the project's scripts misses on
+the present databases. The one open item of sign-off is the partition
+mutant of line 181, which survives the partition bench and is proved
+unreachable from the partition's ports (*Test Description*, sections
+5.3, 5.6 and 5.7). Hold at FF is thin at both levels (+0.5 ps in the
+partition, +1.8 ps at the top and flat).
 
 8.3 Not run
 -----------
@@ -424,14 +418,12 @@ What was not run is listed below.
 =============================================  ============================================
 Not run                                        Reason
 =============================================  ============================================
-the top on the partition tree of commit        the tree was routed, and its partition fails
-dcbcf63                                        sign-off on IR drop alone (R28, 0.461%
-                                               against 0.4%); the top has not been built on it
-``make signoff`` from a clean checkout         the partition's stages only (R28); a full run
-                                               needs about 8.7 h, more than one session
-BIST with cell delays                          never run; every cell must be annotated, some
-                                               hours in Icarus. Shift with SS cell delays
-                                               passes on the final netlists (R29)
+``make signoff`` in one go                     started in R28 and resumed in R30 and R31 in
+                                               the same clone; a full run needs about 8.7 h,
+                                               more than one session
+BIST with cell delays on R30 and R31           run on the netlists of R25 and R26 (R32,
+                                               3 h 23 min); the failing-macro case, the FF
+                                               corner and wire delays not simulated with SDF
 the top's Liberty against flat timing          compared for the clock latency alone
                                                (section 2.2), not for the port arcs
 the hand-off SDC files of the other modes      only the partition's func file was read back,
