@@ -160,9 +160,12 @@ runs are named as ``bench test=NAME``.
        against a neighbour clock arriving 600 ps after the ``clk`` pin at
        the slow corner and the scaled figure at the fast one. No locked
        budget is relaxed.
-     - ``make ports-600ps``, on the routed top of run R10: setup passes,
-       and the stream outputs miss hold by 1.9 ps at the fast corner,
-       a listed miss.
+     - ``make ports-600ps``, on the final top of run R31 with its
+       extraction: +29.0 ps ingress setup at SS and +5.8 ps egress hold
+       at FF, clean (run R26: -71.2 and -75.0 ps; run R10: egress hold
+       -1.9 ps). The top's tree now delays its trunk, puts the stream
+       output registers on a later branch, and times the streams against
+       the spine's point in the implementation constraints.
    * - DR-15
      - The first crossbar kept sixteen four-entry queues, one per
        partition and bank. The top came to 83,568 cells and 14,278 scan
