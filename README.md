@@ -82,20 +82,20 @@ The table gives each target of the specification against what was measured.
 | Partition power and static IR drop | 0.4% | 40.1 mW, VDD 0.333%, VSS 0.330% (R28: 0.461% and 0.408%, fixed by `make eco-ir-partition`) | partition `signoff run`, R30 |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the conditions of the four of the panel loading order are proved never to occur behind a spine that keeps the proof's rules (`make proof`) | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after the route (6,500 s), the ECO rounds and the full reroute of the ECO placement (6,074 s) on 12 threads, and after the 29 nets of the IR round (R25: 0 after 7 passes) | `make reroute-partition` (R28), `make eco-ir-partition` (R30), sign-off routing check |
-| SLVT share of instances | at most 32% | 12.1% (partition), 12.8% (top), 12.2% (block), fill and taps left out | `make final-checks` on the final databases, R25 and R26 |
-| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` (R18, R19) and `make chain-list` on the final netlists (R26) |
+| SLVT share of instances | at most 32% | 12.1% (partition), 12.4% (top), 12.1% (block), fill and taps left out (R26: 12.1%, 12.8%, 12.2%) | `make final-checks` on the final databases, R30 and R31 |
+| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R30 and R31 |
 | Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R25 and R26, at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R26), `make sdf-shift` (R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
 | Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R25 and R26 netlists, 29,409 cycles (R32, no fault case) | `make bist-gate` (R26), `make mbist-fault`, R14, `make sdf-bist` (R32) |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R25 and R26 |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
-| Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 294.4 ps at SS in the routed partition's view (R09: 353 ps) | hand-off Liberty of R25 |
+| Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 270.6 ps (rise) and 282.0 ps (fall) at SS in the routed partition's view (R25: 294.4 ps; R09: 353 ps) | hand-off Liberty of R30 |
 | Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | insertion 579.2 ps at SS and 360.6 ps at FF (with the OCV derates); skew 83.9 ps at SS and 57.5 ps at FF without the derates, 134.9 and 89.0 ps with the late derate at the latest pin and the early one at the earliest (R26: 143.8 ps at SS, with them) | `make timing-flat` on the final databases, R30 and R31 |
 | Flat timing, whole block, every mode | not negative | setup +26.4 ps at SS, hold +1.8 ps at FF and +14.7 ps at SS, shift included; 8 of 8 runs pass (R26: +25.0 ps and +0.7 ps) | `make timing-flat` on the final databases, R30 and R31 |
 | Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.910%, VDD 1.695% at 215.1 mW, with 1.92 um M8 straps (R26: VSS 1.9083%); summed with the partition's 0.333%, 2.243% (`make ir-sum` of R26: 2.243%, not yet run on R31) | top `signoff run`, R31 |
 | Routing, DRC, LVS | clean | pass at both levels, 0 router violations (R24 and R22: 2 and 8 deck markers, all the partition's) | `signoff run`, R30 and R31 |
 | Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup +29.0 ps at SS, input hold +92.2 ps at FF, output setup +383.1 ps at SS, output hold +5.8 ps at FF, with the engine's mean arrival at 510.1 ps (SS) and 309.8 ps (FF) against the neighbour's 600.0 and 364.4 ps (R26: -71.2 and -75.0 ps) | `make ports-600ps` on the final top, extracted, R31 |
-| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R26 |
+| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R31 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
 per partition and 43,750 at the top, about 206,000 in all (4 x 40,569 +
