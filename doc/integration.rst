@@ -388,17 +388,16 @@ top sign-off, R31                      SIGNOFF PASS, 29 checks in one run. Setup
 ``make ports-600ps``, R31              clean, see 3.2
 ``make ir-sum``, R31                   pass, 2.243% against 2.4% (section 5.2)
 ``make chain-list``, R31 (the make)    pass, tables regenerated, longest chain 103.8% of the mean
-``make shift-sim``, R31 (the make)     the partition's 8 chains shift; the block's 40 had not
-                                       finished when this was written
+``make shift-sim``, R31 (the make)     8 of 8 partition chains and 40 of 40 block chains shift on
+                                       the final netlists (zero delay)
+``make bist-gate``, R31 (the make)     pass, 25 macros, with a stuck cell in bits 15, 23 and 25
+                                       each flagged (zero delay)
+``make xprop-netlist``, R31            pass, 11 of 11 on both final netlists
 ``make final-checks``, R31             pass, SLVT 12.1% of the block, channels 11.83 um
 ``make handoff``, R31                  every view of both levels written
 ``make sdf-bist``, R32                 pass with SS cell delays on every cell, 29,409 cycles, on the
                                        final netlists of R25 and R26
 =====================================  ==============================================================
-
-``make bist-gate`` and ``make xprop-netlist`` passed on the final
-netlists of R25 and R26; on those of R30 and R31 they are part of the
-make's checks, which had not reached them when this was written.
 
 8.2 Open misses
 ---------------

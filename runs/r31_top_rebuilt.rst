@@ -111,11 +111,40 @@ port skew at SS (ps)        n/a         28.0 of 55.6
 die area (um2)              106,359     106,359
 ==========================  ==========  ==========
 
-4. Not run
+4. Project checks of the make
+-----------------------------
+
+After the two sign-off runs the make went on into its project checks
+(``make signoff-checks``) on the same databases. Those that finished
+before this record was written passed:
+
+=============================  ==========================================
+Check                          Result
+=============================  ==========================================
+``check-chains``               PASS, 0 failures
+``chain-list``                 PASS, tables regenerated (committed), 40
+                               chains, longest 892 cells, 103.8% of the
+                               mean
+``shift-sim``                  8 of 8 partition chains and 40 of 40
+                               block chains shift (zero delay)
+``bist-gate``                  PASS 4 runs: status 0000001 after 29,409
+                               cycles, and stuck cells in bits 15, 23
+                               and 25 flagged (0008001, 0800001,
+                               2000001)
+=============================  ==========================================
+
+Beside the make, on the same databases: ``make ir-sum`` passes (2.243%
+against 2.4%, 2.804% at 1.25 times the power against 3.0%), ``make
+final-checks`` passes (SLVT 12.1% of the block, channels 11.83 um,
+chain balance 103.8%), ``make xprop-netlist`` passes 11 of 11 on both
+final netlists (772 clock-gate enables known), and ``make handoff``
+writes every view of both levels.
+
+5. Not run
 ----------
 
-The make's project checks after the two sign-off runs (``make
-signoff-checks``: chain list, scan shift, BIST at gate level, IR sum,
-final checks, the four-state run on the final netlists) did not finish
-in this session; the flat timing and the 600 ps ports above were run
-beside the make on the same databases.
+The make's own runs of flat timing, the clock figures, the IR sum, the
+final checks and the four-state run had not finished when this record
+was written; the same scripts were run beside it, as above. The make
+therefore did not complete, and ``make signoff`` has still not run in
+one go from a clean checkout.

@@ -84,10 +84,10 @@ The table gives each target of the specification against what was measured.
 | Partition detailed routing | no violation | 0 after the route (6,500 s), the ECO rounds and the full reroute of the ECO placement (6,074 s) on 12 threads, and after the 29 nets of the IR round (R25: 0 after 7 passes) | `make reroute-partition` (R28), `make eco-ir-partition` (R30), sign-off routing check |
 | SLVT share of instances | at most 32% | 12.1% (partition), 12.4% (top), 12.1% (block), fill and taps left out (R26: 12.1%, 12.8%, 12.2%) | `make final-checks` on the final databases, R30 and R31 |
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R30 and R31 |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R25 and R26, at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R26), `make sdf-shift` (R29) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31); 40 of 40 on those of R25 and R26 at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R26), `make sdf-shift` (R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R25 and R26 netlists, 29,409 cycles (R32, no fault case) | `make bist-gate` (R26), `make mbist-fault`, R14, `make sdf-bist` (R32) |
-| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R25 and R26 |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R30 and R31 (R31) and of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R25 and R26 netlists, 29,409 cycles (R32, no fault case) | `make bist-gate` (R31, R26), `make mbist-fault`, R14, `make sdf-bist` (R32) |
+| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R30 and R31 (R31) |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 270.6 ps (rise) and 282.0 ps (fall) at SS in the routed partition's view (R25: 294.4 ps; R09: 353 ps) | hand-off Liberty of R30 |
 | Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | insertion 579.2 ps at SS and 360.6 ps at FF (with the OCV derates); skew 83.9 ps at SS and 57.5 ps at FF without the derates, 134.9 and 89.0 ps with the late derate at the latest pin and the early one at the earliest (R26: 143.8 ps at SS, with them) | `make timing-flat` on the final databases, R30 and R31 |
@@ -331,10 +331,12 @@ Open, each with its figure in `signoff/pending` or above:
   scripts changed later; it was resumed in the same clone at commit
   6c07640 (R30, R31), where every stage whose inputs were unchanged was
   kept by its input record, and reached both sign-off runs, which pass.
-  Its project checks after them (chain list, scan shift, BIST at gate
-  level, flat timing, IR sum, final checks, four-state run) had not all
-  finished when this was written; see R31. A full run needs about
-  8.7 h, more than one session.
+  Of its project checks after them, the chain check and list, scan
+  shift through all 40 chains and the BIST at gate level passed; its
+  own flat timing, IR sum, final checks and four-state run had not
+  finished when this was written, and the same scripts, run beside it
+  on the same databases, pass (R31). A full run needs about 8.7 h, more
+  than one session.
 * Release 1.0 is not named, since `make signoff` has not passed in one
   go from a clean checkout, and `signoff run --release` has not been
   run.
