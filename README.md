@@ -29,7 +29,8 @@ pass.
 
 The figures below come from runs R30 (partition) and R31 (top) on the
 RTL of the present freeze (commit 2941335), made with the flow of commit
-6c07640 in the clean clone, unless a row names another run. The
+6c07640 in the clean clone (flat timing with the scripts of commit
+4b23541), unless a row names another run. The
 partition passes with setup +41.9 ps and hold +0.5 ps, the top with
 setup +26.4 ps and hold +1.8 ps, in every mode at SS, TT and FF. Flat
 timing of the whole block passes in all eight runs (setup +26.4 ps at
@@ -84,7 +85,7 @@ The table gives each target of the specification against what was measured.
 | Partition detailed routing | no violation | 0 after the route (6,500 s), the ECO rounds and the full reroute of the ECO placement (6,074 s) on 12 threads, and after the 29 nets of the IR round (R25: 0 after 7 passes) | `make reroute-partition` (R28), `make eco-ir-partition` (R30), sign-off routing check |
 | SLVT share of instances | at most 32% | 12.1% (partition), 12.4% (top), 12.1% (block), fill and taps left out (R26: 12.1%, 12.8%, 12.2%) | `make final-checks` on the final databases, R30 and R31 |
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R30 and R31 |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31); 40 of 40 on those of R25 and R26 at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R26), `make sdf-shift` (R29) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31); 40 of 40 on those of R25 and R26 at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R31, R26), `make sdf-shift` (R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
 | Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R30 and R31 (R31) and of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R25 and R26 netlists, 29,409 cycles (R32, no fault case) | `make bist-gate` (R31, R26), `make mbist-fault`, R14, `make sdf-bist` (R32) |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R30 and R31 (R31) |
