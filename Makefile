@@ -150,13 +150,15 @@ ci:
 # Both levels from a clean checkout to GDS and hand-off views, then the
 # sign-off command at each level and the project's own checks of the
 # final layouts. The partition is signed off first, because the top's
-# levels check reads its run.
+# levels check reads its run. A release is made with
+# SIGNOFF_FLAGS=--release, which applies the release bars in the same runs.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 13
+SIGNOFF_FLAGS ?=
 
 signoff: finish-partition handoff-partition finish-top
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$(PARTITION)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --record --out $(SIGNOFF_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --record --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) --no-print-directory signoff-checks
 
 # The project's own checks of the final layouts and netlists

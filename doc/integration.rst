@@ -403,10 +403,10 @@ top sign-off, R31                      SIGNOFF PASS, 29 checks in one run. Setup
 ---------------
 
 No target measured by sign-off or by the project's scripts misses on
-the present databases. The one open item of sign-off is the partition
-mutant of line 181, which survives the partition bench and is proved
-unreachable from the partition's ports (*Test Description*, sections
-5.3, 5.6 and 5.7). Hold at FF is thin at both levels (+0.5 ps in the
+the present databases. The partition mutant of line 181 survives the
+partition bench and is proved unreachable from the partition's ports;
+only the panel buffer's unit witness catches it (*Test Description*,
+sections 5.3, 5.6 and 5.7). Hold at FF is thin at both levels (+0.5 ps in the
 partition, +1.8 ps at the top and flat).
 
 8.3 Not run

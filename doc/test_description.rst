@@ -304,21 +304,29 @@ still arriving, and the loading order of the panel buffer is built for
 it. Only the present spine never does so. The partition bench of section
 5.5 sends such LOADs at the partition's own ports. ``make
 partition-mutants`` applies each of the four mutants to a copy of the
-RTL in the build folder and runs that bench on it. The results of one
-such run, which took 1 min 41 s on two cores, are listed below.
+RTL in the build folder, runs that bench on it, and then runs the panel
+buffer's unit witness of section 5.6 on the same copy. The witness
+drives the unchanged panel buffer and the changed one side by side with
+a finish two cycles after a slot's last map read, which the panel
+buffer's own ports allow and no spine sends, and catches a mutant when
+an output of the two copies differs. The script first runs the witness
+with no mutant, and stops unless the copies agree to its end. The
+results of one run of the target, which took 159 s on two cores,
+are listed below.
 
-============  ==============  ===================================================
-Mutant        Partition       First failure in run 1
+============  ==============  ================  ===============================================
+Mutant        Partition       Unit witness      First failure
               bench
-============  ==============  ===================================================
-line 125      caught, runs    x write of row 125 with a wrong value, cycle 1,524
-              1, 2 and 3
-line 131      caught, runs    accumulate of row 5103 with a wrong value, cycle 24
-              1, 2 and 3
-line 181      survives        none
-line 182      caught, runs    accumulate of row 0 that matches no supernode in a
-              1, 2 and 3      slot, cycle 63
-============  ==============  ===================================================
+============  ==============  ================  ===============================================
+line 125      caught, runs    caught            bench run 1: x write of row 125 with a wrong
+              1, 2 and 3      (``load_done``)   value, cycle 1,524
+line 131      caught, runs    not caught        bench run 1: accumulate of row 5103 with a
+              1, 2 and 3                        wrong value, cycle 24
+line 181      survives        caught            witness: the copies differ in ``pnl_ready``
+                              (``pnl_ready``)
+line 182      caught, runs    not caught        bench run 1: accumulate of row 0 that matches
+              1, 2 and 3                        no supernode in a slot, cycle 63
+============  ==============  ================  ===============================================
 
 Line 181 changes ``pnl_ready`` only in a cycle in which an index
 half-beat waits for its LOAD in the input register, that LOAD reaches the
@@ -343,8 +351,8 @@ before the LOAD and holds five entries or fewer. In the three runs, the
 Section 5.6 proves this argument on the RTL of the panel buffer. Line 181
 therefore changes no port of the partition in any sequence that
 *Interface*, section 9 allows, and no partition bench case can catch it.
-It stays a survivor, and ``make partition-mutants`` fails and stands on
-the pending list while it survives.
+It is caught only by the unit witness, at the panel buffer's own ports,
+and ``make partition-mutants`` passes with four of four caught.
 
 The sign-off mutant check does not run the partition bench, so the
 figures of section 5.1 are unchanged. A spine that decides headers

@@ -19,6 +19,7 @@ FUNCTION_LANE = [
     ("signoff-partition-function", "signoff run signoff/solve_partition.toml --only lock,design,bench"),
     ("arith-unit", "make unit"),
     ("partition-bench", "make partition-bench"),
+    ("partition-mutants", "make partition-mutants"),
     ("mbist-fault", "make mbist-fault"),
     ("xprop-reset", "make xprop"),
     ("loading-order-proof", "make proof"),

@@ -39,10 +39,11 @@ The skew is now judged on the arrivals without the OCV derates; with the
 late derate at the latest pin and the early one at the earliest it reads
 134.9 ps, which the limit no longer judges (see the targets table). The
 stream ports are clean against the chip's 600 ps clock (DR-14) for the
-first time. The one row left in `signoff/pending` is the partition mutant
-of line 181, which survives the partition bench because, as `make
+first time. `signoff/pending` is empty: the partition mutant of line
+181, which survives the partition bench because, as `make
 proof-held-index` and `make proof-finish-gap` prove, no sequence at the
-partition's ports reaches it.
+partition's ports reaches it, is caught by the panel buffer's unit
+witness, which `make partition-mutants` now runs on every mutant.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -356,10 +357,10 @@ Open, each with its figure in `signoff/pending` or above:
 * SDF runs: the failing-macro BIST case, the FF corner and wire delays
   were not simulated with SDF, and the netlists of R30 and R31 were not
   simulated with SDF.
-* `make partition-mutants` fails on line 181, which survives because
-  no sequence at the partition's ports reaches it (`make
-  proof-held-index`, on the 12-cycle gap that `make proof-finish-gap`
-  proves). The TAP departs from IEEE 1149.1 where the test access
+* Mutant line 181 survives the partition bench, because no sequence at
+  the partition's ports reaches it (`make proof-held-index`, on the
+  12-cycle gap that `make proof-finish-gap` proves); only the panel
+  buffer's unit witness catches it. The TAP departs from IEEE 1149.1 where the test access
   description says so.
 
 ## Layout of the repository
@@ -393,7 +394,9 @@ not run, and the three proofs SymbiYosys with ABC and Yices.
 The test command is `bash .ci/run`, which runs `make ci`. It runs the
 function checks of `signoff` at both levels (lock, design, bench, and
 mutants at the top), the arithmetic unit tests, the BIST fault script, the
-four-state reset run, the partition bench at its own ports, the three
+four-state reset run, the partition bench at its own ports, the
+loading-order mutants on that bench and the panel buffer's unit witness
+(`make partition-mutants`), the three
 proofs (`make proof`, `make proof-finish-gap` and `make
 proof-held-index`), the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` at both
@@ -404,8 +407,8 @@ place-partition`, `make place-top`, `make check-chains`, `make
 shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
 `model/workloads.py`), `make proof` (the inductive proof that the spine
 never reaches the conditions of the four loading-order mutants), `make
-partition-mutants` (the loading-order mutants on the partition bench,
-failing while line 181 survives), `make
+partition-mutants` (the loading-order mutants on the partition bench
+and on the panel buffer's unit witness), `make
 proof-held-index` (the inductive proof, under the partition's port
 rules, that line 181 of the panel buffer is never reached), `make
 proof-finish-gap` (the proof of the 12-cycle gap from a slot's last
