@@ -150,15 +150,17 @@ ci:
 # Both levels from a clean checkout to GDS and hand-off views, then the
 # sign-off command at each level and the project's own checks of the
 # final layouts. The partition is signed off first, because the top's
-# levels check reads its run. A release is made with
-# SIGNOFF_FLAGS=--release, which applies the release bars in the same runs.
+# levels check reads its run. The runs record their figures in
+# runs/signoff.csv; a release is made with SIGNOFF_FLAGS=--release, which
+# applies the release bars in the same runs and compares the figures with
+# the committed record instead (signoff does not record a release run).
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 13
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 
 signoff: finish-partition handoff-partition finish-top
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --record --out $(SIGNOFF_OUT)/$(PARTITION)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --record --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) --no-print-directory signoff-checks
 
 # The project's own checks of the final layouts and netlists
