@@ -165,10 +165,13 @@ signoff: finish-partition handoff-partition finish-top
 
 # The project's own checks of the final layouts and netlists
 FINAL_NETLISTS := build/$(TOP)/6_final.v build/$(PARTITION)/6_final.v
-SIGNOFF_CHECKS ?= chain-list shift-sim bist-gate timing-flat timing-clock ir-sum final-checks
+SIGNOFF_CHECKS ?= chain-list shift-sim bist-gate timing-flat timing-clock ir-sum final-checks ports-600ps-final
+# The checks are independent of each other and run side by side: timing
+# and IR at 4 threads each, the netlist simulations at 2 each.
+SIGNOFF_CHECK_JOBS ?= 3
 
 signoff-checks: check-out-gate check-chains
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS)
 	$(MAKE) --no-print-directory -o place-partition -o synth-top xprop-netlist XPROP_NETLISTS="$(FINAL_NETLISTS)"
 
 clean:

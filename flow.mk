@@ -44,7 +44,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition eco-ir-partition finish-partition
 .PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
-.PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps
+.PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps ports-600ps-final
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
 
 # ======================================================================
@@ -396,6 +396,11 @@ PORTS_DB ?= $(ENGINE_DIR)/4_cts.odb
 ports-600ps:
 	$(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(PORTS_DB) SDC=$(CURDIR)/constraints/sptrsv_engine/func.sdc \
 	    $(OPENROAD) scripts/flow/ports_600ps.tcl
+
+# The same on the final database with its extraction at both corners
+ports-600ps-final: finish-top
+	$(MAKE) --no-print-directory ports-600ps PORTS_DB=$(ENGINE_DIR)/6_final.odb \
+	    SPEF_SLOW=$(CURDIR)/$(ENGINE_DIR)/6_final.spef SPEF_FAST=$(CURDIR)/$(ENGINE_DIR)/6_final.spef
 
 # ======================================================================
 # Scan
