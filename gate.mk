@@ -25,6 +25,7 @@ TOP_CHAINS         ?= $(BUILD)/sptrsv_engine/scan_chains.rpt
 # Status bits of the macros given a stuck cell after the fault-free run:
 # the index map of partition 2, bank 2 and the descriptor table
 BIST_FAULTS        ?= 15 23 25
+SDF_BIST_FAULT     ?= 15
 
 GATE_LIMITS := --jobs $(GATE_JOBS) --build-timeout $(GATE_BUILD_TIMEOUT) --run-timeout $(GATE_RUN_TIMEOUT)
 SHIFT_SIM   := $(GATE_PIN) $(PYTHON) scripts/scan/shift_sim.py $(GATE_LIMITS)
@@ -37,7 +38,7 @@ CHAIN_LIST  ?= $(BUILD)/scan/chain_list.txt
 SELFTEST    := $(GATE_BUILD)/selftest
 
 .PHONY: shift-sim bist-gate shift-sim-selftest bist-gate-selftest chain-list chain-list-selftest
-.PHONY: sdf-shift sdf-bist
+.PHONY: sdf-shift sdf-bist sdf-bist-fault
 
 # ======================================================================
 # Netlist simulations
@@ -83,6 +84,12 @@ sdf-shift:
 sdf-bist:
 	$(SDF_SIM) --level top --bench bist --no-wires --partition-netlist $(PARTITION_NETLIST) \
 	    --top-netlist $(TOP_NETLIST) --work $(GATE_BUILD)/sdf_bist
+
+# The same with one stuck cell in the macro of status bit SDF_BIST_FAULT
+# (15: the index map of partition 2), which must be flagged
+sdf-bist-fault:
+	$(SDF_SIM) --level top --bench bist --no-wires --fault $(SDF_BIST_FAULT) --partition-netlist $(PARTITION_NETLIST) \
+	    --top-netlist $(TOP_NETLIST) --work $(GATE_BUILD)/sdf_bist_fault
 
 # ======================================================================
 # Self-tests

@@ -13,6 +13,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scan"))
+import bist_gate  # noqa: E402
 import chain_table  # noqa: E402
 import gatesim  # noqa: E402
 import shift_sim  # noqa: E402
@@ -345,6 +346,15 @@ def run(args):
         bench, top_module = os.path.join(gatesim.ROOT, "tests/gate/bist_tb.sv"), "bist_tb"
         defines, dut, parameters = [], "u_dut", []
         arguments = ["+expected_fail=0000000"]
+        if args.fault is not None:
+            # One stuck cell in the macro of this status bit, placed as bist_gate.py places it
+            table = bist_gate.macros()
+            if args.fault not in table:
+                raise gatesim.Failure(f"no macro at status bit {args.fault}")
+            path, words, bits = table[args.fault]
+            arguments = [f"+fault_macro=u_dut.{path}", f"+fault_word={(97 * args.fault + 13) % words}",
+                         f"+fault_bit={(7 * args.fault + 3) % bits}", f"+fault_value={args.fault % 2}",
+                         f"+expected_fail={1 << args.fault:07x}"]
 
     partition_keep = top_keep = None
     if args.scan_path:
@@ -383,6 +393,8 @@ def run(args):
             raise gatesim.Failure(f"{result.group(2)} chains do not shift")
     elif code != 0 or "BIST PASS" not in output:
         raise gatesim.Failure(f"the BIST run did not pass, log {work}/run.log")
+    elif args.fault is not None and output.count("stuck at") != 1:
+        raise gatesim.Failure(f"the fault was not injected, no macro at that path, log {work}/run.log")
     print(f"sdf_sim: PASS {args.level} {args.bench}")
     return 0
 
@@ -412,6 +424,8 @@ def main():
                         help="annotate only the scan cells, latches and the buffers and clock cells before them")
     parser.add_argument("--no-wires", dest="wires", action="store_false",
                         help="annotate cell delays only, without the INTERCONNECT entries")
+    parser.add_argument("--fault", type=int,
+                        help="BIST bench: status bit of a macro given one stuck cell, which must be flagged")
     parser.add_argument("--work", required=True)
     parser.add_argument("--build-timeout", type=float, default=3600)
     parser.add_argument("--run-timeout", type=float, default=3600)
