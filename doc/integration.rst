@@ -25,13 +25,16 @@ The hand-off abstract of the present top gives 406.944 by 261.36 um
 (106,359 um2, 1.0636e+05 um2 in the sign-off figures of runs R26 and R31), and
 the partition's 132.192 by 123.12 um.
 
-The block is not yet signed off. Both levels' sign-off runs pass on
-the present databases, which were built from a clean checkout by one
-``make signoff``, started in run R28 and resumed at a later commit in
-runs R30 and R31; it is signed off once one such build passes at every
-level together with the project's own checks in one go, and that has
-not been done. The figures below come from the present databases, both
-on the RTL of commit 2941335: the partition of run R30 (its own clock
+Release 1.0 is commit 89244c7 (tag ``v1.0``). On it, one ``make
+signoff`` with the release bars in a clean checkout gave SIGNOFF PASS
+at both levels and passed every project check it runs (run R33). That
+make kept the stages that runs R28, R30 and R31 had built in the same
+clone from the same inputs, so it did not start from an empty build
+folder; the block counts as signed off in the project's full sense only
+once such a make passes from an empty build folder, which has not been
+done (about 8.7 h on the build machine).
+
+The figures below come from the present databases, both on the RTL of commit 2941335: the partition of run R30 (its own clock
 tree routed from a clean clone, with one clock delay buffer moved by an
 ECO stage for IR drop) and the top of run R31 (built on that partition,
 with its tree timed against the chip spine's point). Each figure names
@@ -367,9 +370,11 @@ the chip should drive the engine's inputs with edges near a BUFx4's.
 ---------------------------------
 
 The runs on the partition of R30 and the top of R31 are listed below
-with their results. The two sign-off runs are those of ``make signoff``
-in the clean clone; the project's checks were run beside that make on
-the same databases, except where the table says the make ran them.
+with their results. Run R33 (``make signoff SIGNOFF_FLAGS=--release``
+on the release commit) repeated both sign-off runs with the release
+bars and every project check in the table but ``make handoff`` and the
+SDF runs on the same databases, with the same results: SIGNOFF PASS,
+28 checks for the partition and 30 for the top.
 
 =====================================  ==============================================================
 Run                                    Result
@@ -417,9 +422,9 @@ What was not run is listed below.
 =============================================  ============================================
 Not run                                        Reason
 =============================================  ============================================
-``make signoff`` in one go                     started in R28 and resumed in R30 and R31 in
-                                               the same clone; a full run needs about 8.7 h,
-                                               more than one session
+``make signoff`` from an empty build folder    R33 ran in one go on the release commit but
+                                               kept the stages of R28, R30 and R31; a full
+                                               run needs about 8.7 h, more than one session
 BIST with cell delays on R30 and R31           run on the netlists of R25 and R26 (R32,
                                                3 h 23 min); the failing-macro case, the FF
                                                corner and wire delays not simulated with SDF
