@@ -115,6 +115,26 @@ def plain(name):
     return text if re.match(r"[A-Za-z_]", text) else "n_" + text
 
 
+def plain_fault_path(path, netlists):
+    """A macro's path below the block as the plain netlists name it.
+
+    The final netlists flatten each level, so below a partition instance
+    (or at the top) the rest of the path is one escaped name, which
+    plain_netlist() rewrites. The memory models match +fault_macro
+    against the end of their instance path, so it must use that name.
+    """
+    parts = path.split(".")
+    head = parts[:1] if re.fullmatch(r"u_part\d+", parts[0]) else []
+    rest = parts[len(head):]
+    name = plain(".".join(rest)) if len(rest) > 1 else rest[0]
+    pattern = re.compile(r"^\s*\S+\s+\\?" + re.escape(".".join(rest) if len(rest) > 1 else name) + r"\s")
+    for netlist in netlists:
+        with open(netlist) as stream:
+            if any(pattern.match(line) for line in stream):
+                return ".".join(head + [name])
+    raise gatesim.Failure(f"no instance {'.'.join(rest)} in {', '.join(netlists)}")
+
+
 def plain_netlist(source, target):
     with open(source) as stream:
         text = stream.read()
@@ -352,6 +372,7 @@ def run(args):
             if args.fault not in table:
                 raise gatesim.Failure(f"no macro at status bit {args.fault}")
             path, words, bits = table[args.fault]
+            path = plain_fault_path(path, [args.top_netlist, args.partition_netlist])
             arguments = [f"+fault_macro=u_dut.{path}", f"+fault_word={(97 * args.fault + 13) % words}",
                          f"+fault_bit={(7 * args.fault + 3) % bits}", f"+fault_value={args.fault % 2}",
                          f"+expected_fail={1 << args.fault:07x}"]
@@ -391,10 +412,10 @@ def run(args):
             raise gatesim.Failure(f"the simulation did not finish, log {work}/run.log")
         if int(result.group(2)) != 0:
             raise gatesim.Failure(f"{result.group(2)} chains do not shift")
-    elif code != 0 or "BIST PASS" not in output:
-        raise gatesim.Failure(f"the BIST run did not pass, log {work}/run.log")
     elif args.fault is not None and output.count("stuck at") != 1:
         raise gatesim.Failure(f"the fault was not injected, no macro at that path, log {work}/run.log")
+    elif code != 0 or "BIST PASS" not in output:
+        raise gatesim.Failure(f"the BIST run did not pass, log {work}/run.log")
     print(f"sdf_sim: PASS {args.level} {args.bench}")
     return 0
 

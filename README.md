@@ -94,9 +94,9 @@ The table gives each target of the specification against what was measured.
 | Partition detailed routing | no violation | 0 after the route (6,500 s), the ECO rounds and the full reroute of the ECO placement (6,074 s) on 12 threads, and after the 29 nets of the IR round (R25: 0 after 7 passes) | `make reroute-partition` (R28), `make eco-ir-partition` (R30), sign-off routing check |
 | SLVT share of instances | at most 32% | 12.1% (partition), 12.4% (top), 12.1% (block), fill and taps left out (R26: 12.1%, 12.8%, 12.2%) | `make final-checks` on the final databases, R30 and R31 |
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R30 and R31 |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31); 40 of 40 on those of R25 and R26 at zero delay and with SS cell delays on the scan path from SDF of the final extraction (R29) | `make shift-sim` (R31, R26), `make sdf-shift` (R29) |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31, R33) and with SS and with FF cell delays on the scan path from SDF of the final extraction (R34); 40 of 40 on those of R25 and R26 with SS cell delays (R29) | `make shift-sim` (R31, R33), `make sdf-shift` (R34, R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R30 and R31 (R31) and of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R25 and R26 netlists, 29,409 cycles (R32, no fault case) | `make bist-gate` (R31, R26), `make mbist-fault`, R14, `make sdf-bist` (R32) |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R30 and R31 (R31) and of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R30 and R31 netlists, 29,409 cycles (R34, no fault case; R32 on R25 and R26); the SDF run with a stuck cell failed to inject its fault (script error, corrected, not rerun, R34) | `make bist-gate` (R31, R33), `make mbist-fault`, R14, `make sdf-bist` (R34, R32), `make sdf-bist-fault` (R34) |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R30 and R31 (R31) |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 270.6 ps (rise) and 282.0 ps (fall) at SS in the routed partition's view (R25: 294.4 ps; R09: 353 ps) | hand-off Liberty of R30 |
@@ -364,9 +364,14 @@ Open, each with its figure above:
   (a bank read register into a crossbar queue's scan input). The top
   still adds hold buffers at global route with an 18 ps margin (2,435
   in R31, 3,106 more at the tree stage).
-* SDF runs: the failing-macro BIST case, the FF corner and wire delays
-  were not simulated with SDF, and the netlists of R30 and R31 were not
-  simulated with SDF.
+* SDF runs on the release netlists (R34): scan shift passes 8 of 8 and
+  40 of 40 at SS and at FF, and the fault-free BIST passes with every
+  cell annotated (0 SDF messages). The failing-macro BIST with SDF
+  **failed**: the fault was never injected, because the script gave the
+  memory models the hierarchical path while the SDF runs simulate plain
+  copies of the netlists with renamed instances. The script is
+  corrected and the run (about 4 h) not repeated. Wire delays, the FF
+  BIST and the function bench were not simulated with SDF.
 * Mutant line 181 survives the partition bench, because no sequence at
   the partition's ports reaches it (`make proof-held-index`, on the
   12-cycle gap that `make proof-finish-gap` proves); only the panel
