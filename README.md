@@ -372,6 +372,13 @@ Open, each with its figure above:
   copies of the netlists with renamed instances. The script is
   corrected and the run (about 4 h) not repeated. Wire delays, the FF
   BIST and the function bench were not simulated with SDF.
+* Survivors of sign-off's mutant draw that change no port (top:
+  `supernode_sequencer.sv` line 149, `bank_arbiter.sv` line 41,
+  `sptrsv_engine.sv` line 517; partition: `clock_gate.sv` line 13,
+  `sram_256x64.sv` line 36, `supernode_sequencer.sv` line 472) have
+  their reasons in the test description, section 5.2, but no better
+  test: one would need bench checks of internal enables, kept out of
+  the netlist runs. Both levels pass the mutant bars (R33).
 * Mutant line 181 survives the partition bench, because no sequence at
   the partition's ports reaches it (`make proof-held-index`, on the
   12-cycle gap that `make proof-finish-gap` proves); only the panel
