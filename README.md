@@ -30,8 +30,10 @@ or its command changes, kept all 29 of them. A make from an empty build
 folder takes about 8.7 h on this machine and has not run in one go, so
 1.0 is **not signed off** in that full sense; the sign-off command
 itself passes it with nothing open. The other open items are listed
-under Closed and open, chiefly the thin hold margins at FF (+0.5 ps in
-the partition, +1.8 ps at the top).
+under Closed and open: the thin hold margins at FF (+0.5 ps in the
+partition, +1.8 ps at the top), the SDF BIST with a failing macro,
+which injected no fault (script error, corrected, not rerun, R34), and
+the mutants that change no port, which have no better test.
 
 The figures below come from runs R30 (partition) and R31 (top) on the
 RTL of the present freeze (commit 2941335), made with the flow of commit
