@@ -5,6 +5,72 @@
 
 `timescale 1ns / 1ps
 
+// ======================================================================
+// Idle checkers
+// ======================================================================
+
+// The checkers are bound to the clock gate cell and the SRAM macros by
+// module name. Both stay instances when the mutant check flattens the
+// design, so every mutant is checked as the RTL is. Gate-level runs turn
+// the kit's cells into logic, so there only the macros and the partitions
+// simulated as RTL are checked.
+package idle_check;
+
+  bit    window = 1'b0;
+  int    events = 0;
+  string first_event;
+
+  function automatic void report(input string what, input string path);
+    int cut;
+    cut = path.len();
+    for (int index = path.len() - 1; index > 0; index--) begin
+      if (path[index] == ".") begin
+        cut = index;
+        break;
+      end
+    end
+    if (events == 0) begin
+      first_event = {what, " at ", path.substr(0, cut - 1)};
+    end
+    events++;
+  endfunction
+
+endpackage
+
+module idle_gate_check (
+  input logic GCLK
+);
+
+  always @(posedge GCLK) begin
+    if (idle_check::window) begin
+      idle_check::report("gated clock edge", $sformatf("%m"));
+    end
+  end
+
+endmodule
+
+module idle_macro_check (
+  input logic clk,
+  input logic ce_in
+);
+
+  always @(posedge clk) begin
+    if (idle_check::window && ce_in !== 1'b0) begin
+      idle_check::report("macro enable", $sformatf("%m"));
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_L idle_gate_check u_idle_check (.GCLK(GCLK));
+bind fakeram_256x64 idle_macro_check u_idle_check (.clk(clk), .ce_in(ce_in));
+bind fakeram7_256x32 idle_macro_check u_idle_check (.clk(clk), .ce_in(ce_in));
+bind fakeram7_2048x39 idle_macro_check u_idle_check (.clk(clk), .ce_in(ce_in));
+
+// ======================================================================
+// Testbench
+// ======================================================================
+
 module sptrsv_tb;
 
   // ====================================================================
@@ -756,6 +822,31 @@ module sptrsv_tb;
   endtask
 
   // ====================================================================
+  // Idle check
+  // ====================================================================
+
+  localparam int IDLE_SETTLE_CYCLES = 16;
+  localparam int IDLE_WINDOW_CYCLES = 32;
+
+  // The engine must be idle in functional mode: every beat taken and
+  // sent, no BIST request and every WIR in WS_BYPASS
+  task automatic check_idle(input string when);
+    repeat (IDLE_SETTLE_CYCLES) @(posedge clk);
+    settle();
+    idle_check::events = 0;
+    idle_check::window = 1'b1;
+    repeat (IDLE_WINDOW_CYCLES) @(posedge clk);
+    settle();
+    idle_check::window = 1'b0;
+    if (idle_check::events > 0) begin
+      fail($sformatf("%s: %0d gated clock edges or macro enables in %0d idle cycles, the first a %s",
+                     when, idle_check::events, IDLE_WINDOW_CYCLES, idle_check::first_event));
+    end else begin
+      $display("%s: no gated clock edge and no macro enable in %0d idle cycles", when, IDLE_WINDOW_CYCLES);
+    end
+  endtask
+
+  // ====================================================================
   // Directed solves
   // ====================================================================
 
@@ -1086,6 +1177,7 @@ module sptrsv_tb;
     tap_idle(2);
     read_status(status);
     if (status !== 26'd0) mismatch($sformatf("MBIST status %07h after the request was cleared, expected 0", status));
+    check_idle("idle after the BIST");
 
     // solve after the BIST, whose runs leave the memories undefined
     play(3, 4);
@@ -1460,6 +1552,7 @@ module sptrsv_tb;
       end
       default: test_stream();
     endcase
+    check_idle("idle at the end of the test");
 
     $display("%0d ingress beats, %0d egress beats, %0d cycles", beats_in, beats_out, cycle);
     if (errors > 0) begin
