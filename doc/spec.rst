@@ -346,6 +346,42 @@ Mode         Setting
 ``mbist``    BIST engines drive the macros at 900 MHz, TAP access
 ===========  ==============================================================
 
+5.4 Clock gating and idle
+-------------------------
+
+Registers that load only now and then sit behind integrated clock gates
+(``ICGx1_ASAP7_75t_L``), and every SRAM macro is enabled only in a cycle
+in which it is read or written. The gated branches are listed below. Each
+gate's test enable is ``scan_en``.
+
+================================  =====  ==========================================
+Branch                            Gates  Open while
+================================  =====  ==========================================
+panel loader                      1      a half-beat, LOAD, index word or map
+                                         read is in the panel buffer
+row-index queue entry             8      the entry is written
+FMA lanes                         1      a lane holds a valid operation
+diagonal block word file          64     the word is written, by a bank response
+                                         or a lane result
+accumulator pair, per lane        16     a partial sum of the pair is written
+accumulate queue place, per lane  16     the place is written
+wrapper boundary cells            1      WS_INTEST or WS_EXTEST
+bank pipeline (spine)             1      an access is in one of its stages
+================================  =====  ==========================================
+
+Gate counts are per partition, except the bank pipeline's, which is one
+per bank, so the block holds 4 x 107 + 4 = 432 gates. The synchronous
+reset opens every gate, and the memory BIST every gate except the
+boundary cells' (section 5.2).
+
+The engine is idle before its first solve and from the cycle in which
+the last egress beat of a solve is taken (*Interface*, section 4.2). In
+the ``func`` mode, with the BIST run request clear and every WIR in
+WS_BYPASS, an idle engine stops every gated branch and every macro. From
+the 16th ``clk`` cycle after the end of a core reset and after the last
+beat taken on either stream, no gated branch has a rising clock edge and
+no macro has ``ce_in`` high, until the next ingress beat is taken.
+
 6 Floorplan and clocking
 ========================
 

@@ -197,39 +197,92 @@ coupling cell. The mutants that no run catches are
 listed below with the reason. None of them is removed by a change of the
 design.
 
-The figures below are from the partition's check, run as ``signoff run
-signoff/solve_partition.toml --only lock,design,bench,mutants --out
-build/signoff_mutants_partition -j2``. The top's check was not repeated,
-because no bench run changed.
+The figures below are from the checks of both levels, run as ``signoff
+run signoff/solve_partition.toml --only lock,design,bench,mutants --out
+build/so_mut_partition -j 4`` and the same with
+``signoff/sptrsv_engine.toml`` and ``--out build/so_mut_top``. At the top,
+three drawn mutants were proved to change no output and were replaced.
+Without the idle check of section 5.2, the same draws gave 26 of 30 at
+the partition and 27 of 30 at the top (R33).
 
-=======  ========  ===========================================================
-Draw     Caught    Survivors
-=======  ========  ===========================================================
-all      26 of 30  ``clock_gate.sv`` line 13, ``sram_256x64.sv`` line 36,
-                   ``panel_buffer.sv`` lines 181 and 182
-control  17 of 20  ``panel_buffer.sv`` lines 125 and 131,
-                   ``supernode_sequencer.sv`` line 472
-=======  ========  ===========================================================
+=========  =======  ========  ===================================================
+Level      Draw     Caught    Survivors
+=========  =======  ========  ===================================================
+partition  all      28 of 30  ``panel_buffer.sv`` lines 181 and 182
+partition  control  17 of 20  ``panel_buffer.sv`` lines 125 and 131,
+                              ``supernode_sequencer.sv`` line 472
+top        all      28 of 30  ``supernode_sequencer.sv`` line 149,
+                              ``bank_arbiter.sv`` line 41
+top        control  19 of 20  ``panel_buffer.sv`` line 125
+=========  =======  ========  ===================================================
+
+In both checks the design check fails one item. It reports the four
+``bind`` statements of the idle check as places where the bench reaches
+inside the design (bench/inside). The other 13 design items, the bench
+and the mutant check pass.
 
 5.2 Mutants that change no port
 -------------------------------
 
 The mutants below change nothing at the block ports that the interface
-defines, in functional use, in scan or through the TAP and BIST, so no
-test written from the specification can catch them. Each is given with
-the reason.
+defines, in functional use, in scan or through the TAP and BIST. Three of
+them leave a clock gate open or a macro enabled while the engine is idle,
+which the idle rule of *Specification*, section 5.4 forbids, and the idle
+check of the bench catches them.
+
+Every bench run ends with the idle check, and the tap run makes it once
+more after its BIST run has been cleared. The check waits 16 ``clk``
+cycles and then watches a window of 32 cycles, in which no
+``ICGx1_ASAP7_75t_L`` may give a rising edge on ``GCLK`` and no SRAM macro
+may have ``ce_in`` high. The engine is then idle in the ``func`` mode.
+Every test has taken its last egress beat at least 40 cycles before, no
+BIST request is set, and every WIR holds WS_BYPASS, which the tap run
+restores after its EXTEST solves. The checkers are bound by module name
+to the clock gate cell and to the three macro models. Both stay
+instances when the mutant check flattens the design, so every mutant is
+checked as the RTL is. A violation fails the run and names the first
+cell.
+
+A copy of the bench that noted the last gated edge or macro enable at
+any time, not kept, set the margin of the rule's 16 cycles. The last one
+came 2 or 3 cycles before the last egress beat in each of the twelve
+runs, 4 cycles after a RAW_WRITE beat sent to an idle engine, and on the
+6th ``clk`` edge after ``rst_n`` rose in a core reset with no traffic.
+
+The gate-level runs of the sign-off turn the kit's cells into logic, so
+there the checkers see only the macros and the partitions, which the
+top's gate-level runs simulate as RTL. The four bank gates of the top
+netlist are not checked in those runs. The top's gate-level check passed
+24 of 24 with the idle check, run as ``signoff run --only
+lock,design,gatesim --out build/so_gate_top -j 8`` with a copy of
+``signoff/sptrsv_engine.toml`` outside the repository whose files point
+at the netlists and databases of the release build (R33). The
+partition's gate-level check was not run.
+
+The mutant check caught them in the runs below. Each mutant reaches four
+cells, one in every partition or all four banks, so the window counted
+128 violations (4 cells in 32 cycles).
+
+==========================================  ========  ==================================================
+Mutant                                      Caught    First failure
+                                            by run
+==========================================  ========  ==================================================
+``clock_gate.sv`` line 13, test enable of   ecc       gated clock edge at
+the FMA lane gate inverted (partition,                ``u_part0.u_lane_clock_gate.u_icg``
+mutant 5)
+``sram_256x64.sv`` line 36, ``ce & rst_n``  ecc       macro enable at
+stuck at 1 in panel memory 3 (partition,              ``u_part0.u_panel_buffer.g_panel[3].u_memory.u_macro``
+mutant 10)
+``sptrsv_engine.sv`` line 517, bank clock   ecc       gated clock edge at
+gate force inverted (top, mutant 26)                  ``u_bank0.u_clock_gate.u_icg``
+==========================================  ========  ==================================================
+
+The other mutants below can be caught by no test written from the
+specification. Each is given with the reason.
 
 ==========================================  ==============================================================
 Mutant                                      Reason
 ==========================================  ==============================================================
-``clock_gate.sv`` line 13, test enable      The lane clock gate then stays open. Every lane result is used
-of the FMA lane gate inverted               only with its valid bit, which is reset and is zero whenever the
-                                            gate would be closed, so only power changes. In scan shift the
-                                            RTL has no chains, and the netlist is not mutated.
-``sram_256x64.sv`` line 36, ``ce & rst_n``  A panel macro then also reads while idle and may write one
-stuck at 1                                  half-beat in the first cycle of a core reset. A read is used
-                                            only in the cycle after it is made, and a reset empties every
-                                            slot, so each panel word is written again before it is read.
 ``supernode_sequencer.sv`` line 472,        The slot's off-diagonal flag is then set when its off-diagonal
 off-diagonal done set for every panel       work begins. A slot finishes only when all its accumulates are
                                             accepted, which is after that work has ended, so ``dsp_done``
@@ -237,13 +290,6 @@ off-diagonal done set for every panel       work begins. A slot finishes only wh
 ``supernode_sequencer.sv`` line 149,        A slot that is not busy has its write count and x count both at
 ``busy[1]`` stuck at 1 in the write         zero, cleared by reset and at the end of each supernode, so no
 pending term                                write is requested.
-``sptrsv_engine.sv`` line 517, bank clock   The bank pipeline gates are then open in use, and in reset and
-gate force inverted                         BIST they follow their own enables. Every stage register that a
-                                            port sees is qualified by a valid bit, and any set valid bit
-                                            opens the gate, so reset still clears them. Only the
-                                            last-written register can keep a stale word through a reset, and
-                                            it is read only for a word that the interface leaves undefined
-                                            (before the first write after power-up, or after a BIST run).
 ``bank_arbiter.sv`` line 41, bit 2 of the   The bank takes its requesters in another order. Every request is
 next pointer inverted                       still served, and the outcome of the requests of one bank does
                                             not depend on their order (*Interface*, section 7.2), except in
