@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants proof-held-index proof-finish-gap xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants arbiter-mutant proof-held-index proof-finish-gap xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -45,6 +45,13 @@ partition-bench:
 # The target fails while any of them survives.
 partition-mutants:
 	$(PYTHON) tests/partition/mutants.py --build build/partition_mutants
+
+# The bank arbiter's unit test must pass on the RTL and fail on a copy in
+# the build folder with bit 2 of the next pointer inverted (line 41). The
+# engine bench cannot see that mutant, because the service order of a bank
+# is free at the ports.
+arbiter-mutant:
+	$(PYTHON) tests/unit/arbiter/run.py --build build/arbiter_mutant
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench

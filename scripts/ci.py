@@ -20,6 +20,7 @@ FUNCTION_LANE = [
     ("arith-unit", "make unit"),
     ("partition-bench", "make partition-bench"),
     ("partition-mutants", "make partition-mutants"),
+    ("arbiter-mutant", "make arbiter-mutant"),
     ("mbist-fault", "make mbist-fault"),
     ("xprop-reset", "make xprop"),
     ("loading-order-proof", "make proof"),
