@@ -214,6 +214,28 @@ same-word spacing that follows is four cycles between accumulates. Reads,
 x write-backs, RHS and raw writes and egress reads take the port cycles
 that accumulates leave.
 
+A request reaches a bank through the bank's two-entry crossbar queue,
+which takes at most one request a cycle from the six requesters listed
+below. Every request to the bank is withdrawn while its queue is full.
+
+=========  ==========================================================
+Requester  Source
+=========  ==========================================================
+0 to 3     partition 0 to 3, its oldest request for the bank
+4          ingress write register (RHS and raw words)
+5          egress read register
+=========  ==========================================================
+
+The queue's arbiter (``bank_arbiter``) is round-robin. It grants the
+first request at or after its pointer, taking the requesters in the
+order pointer, pointer + 1 and so on, with 0 after 5. The pointer then
+moves one past the winner (to 0 after 5). It holds in a cycle with no
+request and is cleared by the core reset. A held request is therefore
+granted after at most 5 grants to other requesters. Cycles with a full
+queue grant nothing and leave the pointer, so they do not count. The
+order is free at the block ports (*Interface*, section 7.2), so this
+rule is verified at the arbiter's own ports.
+
 3.4 Size at synthesis
 ---------------------
 

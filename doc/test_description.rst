@@ -244,12 +244,21 @@ gate force inverted                         BIST they follow their own enables. 
                                             last-written register can keep a stale word through a reset, and
                                             it is read only for a word that the interface leaves undefined
                                             (before the first write after power-up, or after a BIST run).
-``bank_arbiter.sv`` line 41, bit 2 of the   The bank takes its requesters in another order. Every request is
-next pointer inverted                       still served, and the outcome of the requests of one bank does
-                                            not depend on their order (*Interface*, section 7.2), except in
-                                            the last bits of a row that several supernodes update, which
-                                            the order of section 7.1 leaves free.
 ==========================================  ==============================================================
+
+The mutant of ``bank_arbiter.sv`` line 41, bit 2 of the next pointer
+inverted, changes no block port either. The bank takes its requesters in
+another order, and the outcome of one bank's requests does not depend on
+their order (*Interface*, section 7.2), except in the last bits of a row
+that several supernodes update, which section 7.1 there leaves free. The
+mutant does break the arbiter's rule (*Specification*, section 3.3).
+After a grant to requester 0 the pointer moves to 5, so while requesters
+0 and 1 both request, 0 wins in every cycle and 1 waits for as long as 0
+requests. The arbiter's unit test of section 5.8 catches it (``make
+arbiter-mutant``). The sign-off mutant check does not run unit tests, so
+the mutant remains a survivor of the top's draw (mutant 18 of the
+release run R33, one of three survivors of the 30 drawn over all
+modules).
 
 5.3 Mutants that no run reaches
 -------------------------------
@@ -835,3 +844,89 @@ step was undecided after 20 minutes with the FMA datapath in the model
 and after 10 minutes with the datapath returning zero, and ABC PDR on it
 was stopped undecided after 4 minutes. Resets during traffic, the wrapper's test
 modes and the BIST are not covered.
+
+5.8 Bank arbiter unit test
+--------------------------
+
+``make arbiter-mutant`` checks the arbiter rule of *Specification*,
+section 3.3 at the ports of ``bank_arbiter``, with the six requesters of
+the crossbar. The testbench keeps its own pointer as a model and drives
+the request patterns listed below, in this order. A single request one
+place before a pointer value is used to set the pointer to that value.
+
+=======  ======  ================================================================
+Phase    Cycles  Requests
+=======  ======  ================================================================
+reset    3       none, reset asserted
+single   336     each requester alone for three cycles, upward and then
+                 downward, then one random requester or none in each cycle
+pairs    1,170   each of the 15 pairs held for 12 cycles from each pointer value
+all      150     all six held for 24 cycles from each pointer value
+random   20,000  random requests, each requester set with a probability of 1/8
+                 to 7/8 that changes every 100 cycles
+held     20,000  random arrivals held until granted, with every request
+                 withdrawn in one random cycle of 16, as a full queue does
+resets   1,190   random requests with a reset of 1 to 3 cycles after every 1 to
+                 40 cycles
+=======  ======  ================================================================
+
+The cycle counts are those of seed 1. The other seeds differ only in
+the resets phase. In every cycle the grant is read after the requests
+have settled and before the rising edge, and the checks below are made.
+
+====================  ==================================================================
+Check                 Rule
+====================  ==================================================================
+one grant             at most one grant bit is set
+grant to a requester  no grant bit is set without its request
+grant on request      a grant is given in every cycle with a request
+rotation order        the grant is the model's, which is the first request at or after
+                      the model's pointer. The model's pointer moves one past its winner
+                      and is cleared in reset.
+wait bound            a request held without a grant sees at most 5 grants to others. A
+                      withdrawal or a reset starts the count again.
+====================  ==================================================================
+
+The testbench prints the errors of each check and ends with a PASS or
+FAIL line, and it exits with an error after a FAIL. The target runs it
+with seeds 1, 2 and 3 on ``rtl/bank_arbiter.sv``, where each must pass.
+It then writes a copy of the arbiter into the build folder with the
+whole next pointer expression of line 41 exclusive-ORed with 3'b100,
+which is the mutant of section 5.2, and runs seed 1 on it, which must
+fail. The target stops if line 41 no longer holds the expected text, and
+it fails if a build fails, an unchanged run fails or the mutant run
+passes. CI runs it after ``make partition-mutants``. The results of one
+run of the target, which took 52 s on two cores, are listed below.
+
+===============  ====  ======  ===============================  ===========
+Arbiter          Seed  Result  Errors                           Longest
+                                                                held wait
+===============  ====  ======  ===============================  ===========
+unchanged        1     pass    none in 42,849 cycles            5 grants
+unchanged        2     pass    none in 42,653 cycles            5 grants
+unchanged        3     pass    none in 42,777 cycles            5 grants
+line 41 mutant   1     fail    18,724 rotation order and 1,959  69 grants
+                               wait bound, in 42,849 cycles
+===============  ====  ======  ===============================  ===========
+
+The unchanged arbiter reaches the bound of 5 grants exactly. The mutant
+passes the single phase and fails from the first pair on. At cycle 341,
+with the model's pointer at 1 and requesters 0 and 1 requesting, it
+grants 0 instead of 1, and at cycle 345 requester 1 has waited through
+six grants to requester 0. The script itself was seen to fail in two
+copies that were not kept. With the mutant written as an exclusive-OR
+with 3'b000, the copy passed all seeds and ended with "line 41 mutant
+survives the unit test". With the line 41 mutant as the unchanged
+arbiter, it ended at seed 1 with "the unchanged arbiter fails its unit
+test".
+
+The other three checks were seen to fail once each in copies of the
+arbiter edited by hand and not kept: grants to every requester in the
+loop (one grant), a second grant to the next requester (grant to a
+requester) and requester 3 never granted (grant on request). A copy
+with bit 2 of the wrap value inverted instead, so that the pointer moves
+from 5 to 4, failed the rotation order and wait bound checks as well.
+Verilator simulates two states, so unknowns on the grant are not
+checked here, and the crossbar around the arbiter is represented only
+by the cycles that withdraw every request. The sign-off mutant check
+does not run this test.

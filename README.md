@@ -375,12 +375,17 @@ Open, each with its figure above:
   corrected and the run (about 4 h) not repeated. Wire delays, the FF
   BIST and the function bench were not simulated with SDF.
 * Survivors of sign-off's mutant draw that change no port (top:
-  `supernode_sequencer.sv` line 149, `bank_arbiter.sv` line 41,
-  `sptrsv_engine.sv` line 517; partition: `clock_gate.sv` line 13,
-  `sram_256x64.sv` line 36, `supernode_sequencer.sv` line 472) have
-  their reasons in the test description, section 5.2, but no better
-  test: one would need bench checks of internal enables, kept out of
-  the netlist runs. Both levels pass the mutant bars (R33).
+  `supernode_sequencer.sv` line 149, `sptrsv_engine.sv` line 517;
+  partition: `clock_gate.sv` line 13, `sram_256x64.sv` line 36,
+  `supernode_sequencer.sv` line 472) have their reasons in the test
+  description, section 5.2, but no better test: one would need bench
+  checks of internal enables, kept out of the netlist runs. Both levels
+  pass the mutant bars (R33).
+* Mutant `bank_arbiter.sv` line 41 (bit 2 of the next pointer inverted)
+  also changes no port and survives sign-off's draw at the top (R33).
+  It breaks the arbiter's round-robin bound, and only the arbiter's unit
+  test catches it (`make arbiter-mutant`). Sign-off does not run that
+  test.
 * Mutant line 181 survives the partition bench, because no sequence at
   the partition's ports reaches it (`make proof-held-index`, on the
   12-cycle gap that `make proof-finish-gap` proves); only the panel
@@ -420,7 +425,8 @@ function checks of `signoff` at both levels (lock, design, bench, and
 mutants at the top), the arithmetic unit tests, the BIST fault script, the
 four-state reset run, the partition bench at its own ports, the
 loading-order mutants on that bench and the panel buffer's unit witness
-(`make partition-mutants`), the three
+(`make partition-mutants`), the bank arbiter's unit test with its line
+41 mutant (`make arbiter-mutant`), the three
 proofs (`make proof`, `make proof-finish-gap` and `make
 proof-held-index`), the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` at both
@@ -432,7 +438,9 @@ shift-sim-partition`, `make cases` (regenerates `tests/cases/` from
 `model/workloads.py`), `make proof` (the inductive proof that the spine
 never reaches the conditions of the four loading-order mutants), `make
 partition-mutants` (the loading-order mutants on the partition bench
-and on the panel buffer's unit witness), `make
+and on the panel buffer's unit witness), `make arbiter-mutant` (the bank
+arbiter's unit test, which must pass, and its line 41 mutant, which it
+must catch), `make
 proof-held-index` (the inductive proof, under the partition's port
 rules, that line 181 of the panel buffer is never reached), `make
 proof-finish-gap` (the proof of the 12-cycle gap from a slot's last
