@@ -111,3 +111,35 @@ signed off by the sign-off command at both levels with the release bars.
 What stays open is listed in the README: chiefly that the stages were
 not rebuilt from an empty build folder in this make, and the thin hold
 margins at FF (+0.5 ps in the partition, +1.8 ps at the top).
+
+5. Time of a make from an empty build folder
+--------------------------------------------
+
+The stage logs in the clone's build folder give the time of each stage
+at 12 threads, as R28 (partition to the reroute), R30 (partition IR
+round, finish and views) and R31 (top) built them. ``make signoff`` runs
+its prerequisites one after another, so a make from an empty folder adds
+them up.
+
+=====================================  ===========  ==============================
+Part                                   Time         Largest stages
+=====================================  ===========  ==============================
+partition, synthesis to views          17,155 s     route 6,500 s, reroute
+                                                    6,074 s, IR round 1,208 s,
+                                                    setup ECO 923 s
+top, synthesis to finish               9,215 s      route 6,984 s, tree 650 s,
+                                                    placement 610 s
+sign-off runs and project checks       7,356 s      top sign-off 3,647 s (R33)
+total                                  33,726 s     about 9.4 h
+=====================================  ===========  ==============================
+
+The three detailed routes take 19,558 s, 58% of the total; the
+partition's first route alone reports 11,587 violations after its first
+pass (24 minutes) and needs four more passes. A session on this machine
+lasts eight hours, so the make cannot run in one go from an empty folder
+as the flow stands. Running the partition's sign-off beside the top's
+stages, and the project checks beside the top's sign-off, would save
+about one hour. The rest needs a shorter route: fewer first-pass
+violations in the partition and top, or ECO rounds that close without
+the partition's full reroute. Either changes the layouts and so needs a
+new sign-off of both levels.
