@@ -197,92 +197,39 @@ coupling cell. The mutants that no run catches are
 listed below with the reason. None of them is removed by a change of the
 design.
 
-The figures below are from the checks of both levels, run as ``signoff
-run signoff/solve_partition.toml --only lock,design,bench,mutants --out
-build/so_mut_partition -j 4`` and the same with
-``signoff/sptrsv_engine.toml`` and ``--out build/so_mut_top``. At the top,
-three drawn mutants were proved to change no output and were replaced.
-Without the idle check of section 5.2, the same draws gave 26 of 30 at
-the partition and 27 of 30 at the top (R33).
+The figures below are from the partition's check, run as ``signoff run
+signoff/solve_partition.toml --only lock,design,bench,mutants --out
+build/signoff_mutants_partition -j2``. The top's check was not repeated,
+because no bench run changed.
 
-=========  =======  ========  ===================================================
-Level      Draw     Caught    Survivors
-=========  =======  ========  ===================================================
-partition  all      28 of 30  ``panel_buffer.sv`` lines 181 and 182
-partition  control  17 of 20  ``panel_buffer.sv`` lines 125 and 131,
-                              ``supernode_sequencer.sv`` line 472
-top        all      28 of 30  ``supernode_sequencer.sv`` line 149,
-                              ``bank_arbiter.sv`` line 41
-top        control  19 of 20  ``panel_buffer.sv`` line 125
-=========  =======  ========  ===================================================
-
-In both checks the design check fails one item. It reports the four
-``bind`` statements of the idle check as places where the bench reaches
-inside the design (bench/inside). The other 13 design items, the bench
-and the mutant check pass.
+=======  ========  ===========================================================
+Draw     Caught    Survivors
+=======  ========  ===========================================================
+all      26 of 30  ``clock_gate.sv`` line 13, ``sram_256x64.sv`` line 36,
+                   ``panel_buffer.sv`` lines 181 and 182
+control  17 of 20  ``panel_buffer.sv`` lines 125 and 131,
+                   ``supernode_sequencer.sv`` line 472
+=======  ========  ===========================================================
 
 5.2 Mutants that change no port
 -------------------------------
 
 The mutants below change nothing at the block ports that the interface
-defines, in functional use, in scan or through the TAP and BIST. Three of
-them leave a clock gate open or a macro enabled while the engine is idle,
-which the idle rule of *Specification*, section 5.4 forbids, and the idle
-check of the bench catches them.
-
-Every bench run ends with the idle check, and the tap run makes it once
-more after its BIST run has been cleared. The check waits 16 ``clk``
-cycles and then watches a window of 32 cycles, in which no
-``ICGx1_ASAP7_75t_L`` may give a rising edge on ``GCLK`` and no SRAM macro
-may have ``ce_in`` high. The engine is then idle in the ``func`` mode.
-Every test has taken its last egress beat at least 40 cycles before, no
-BIST request is set, and every WIR holds WS_BYPASS, which the tap run
-restores after its EXTEST solves. The checkers are bound by module name
-to the clock gate cell and to the three macro models. Both stay
-instances when the mutant check flattens the design, so every mutant is
-checked as the RTL is. A violation fails the run and names the first
-cell.
-
-A copy of the bench that noted the last gated edge or macro enable at
-any time, not kept, set the margin of the rule's 16 cycles. The last one
-came 2 or 3 cycles before the last egress beat in each of the twelve
-runs, 4 cycles after a RAW_WRITE beat sent to an idle engine, and on the
-6th ``clk`` edge after ``rst_n`` rose in a core reset with no traffic.
-
-The gate-level runs of the sign-off turn the kit's cells into logic, so
-there the checkers see only the macros and the partitions, which the
-top's gate-level runs simulate as RTL. The four bank gates of the top
-netlist are not checked in those runs. The top's gate-level check passed
-24 of 24 with the idle check, run as ``signoff run --only
-lock,design,gatesim --out build/so_gate_top -j 8`` with a copy of
-``signoff/sptrsv_engine.toml`` outside the repository whose files point
-at the netlists and databases of the release build (R33). The
-partition's gate-level check was not run.
-
-The mutant check caught them in the runs below. Each mutant reaches four
-cells, one in every partition or all four banks, so the window counted
-128 violations (4 cells in 32 cycles).
-
-==========================================  ========  ==================================================
-Mutant                                      Caught    First failure
-                                            by run
-==========================================  ========  ==================================================
-``clock_gate.sv`` line 13, test enable of   ecc       gated clock edge at
-the FMA lane gate inverted (partition,                ``u_part0.u_lane_clock_gate.u_icg``
-mutant 5)
-``sram_256x64.sv`` line 36, ``ce & rst_n``  ecc       macro enable at
-stuck at 1 in panel memory 3 (partition,              ``u_part0.u_panel_buffer.g_panel[3].u_memory.u_macro``
-mutant 10)
-``sptrsv_engine.sv`` line 517, bank clock   ecc       gated clock edge at
-gate force inverted (top, mutant 26)                  ``u_bank0.u_clock_gate.u_icg``
-==========================================  ========  ==================================================
-
-The other mutants below can be caught by no test written from the
-specification. Each is given with the reason.
+defines, in functional use, in scan or through the TAP and BIST, so no
+test written from the specification can catch them. Each is given with
+the reason.
 
 ==========================================  ==============================================================
 Mutant                                      Reason
 ==========================================  ==============================================================
+``clock_gate.sv`` line 13, test enable      The lane clock gate then stays open. Every lane result is used
+of the FMA lane gate inverted               only with its valid bit, which is reset and is zero whenever the
+                                            gate would be closed, so only power changes. In scan shift the
+                                            RTL has no chains, and the netlist is not mutated.
+``sram_256x64.sv`` line 36, ``ce & rst_n``  A panel macro then also reads while idle and may write one
+stuck at 1                                  half-beat in the first cycle of a core reset. A read is used
+                                            only in the cycle after it is made, and a reset empties every
+                                            slot, so each panel word is written again before it is read.
 ``supernode_sequencer.sv`` line 472,        The slot's off-diagonal flag is then set when its off-diagonal
 off-diagonal done set for every panel       work begins. A slot finishes only when all its accumulates are
                                             accepted, which is after that work has ended, so ``dsp_done``
@@ -290,12 +237,28 @@ off-diagonal done set for every panel       work begins. A slot finishes only wh
 ``supernode_sequencer.sv`` line 149,        A slot that is not busy has its write count and x count both at
 ``busy[1]`` stuck at 1 in the write         zero, cleared by reset and at the end of each supernode, so no
 pending term                                write is requested.
-``bank_arbiter.sv`` line 41, bit 2 of the   The bank takes its requesters in another order. Every request is
-next pointer inverted                       still served, and the outcome of the requests of one bank does
-                                            not depend on their order (*Interface*, section 7.2), except in
-                                            the last bits of a row that several supernodes update, which
-                                            the order of section 7.1 leaves free.
+``sptrsv_engine.sv`` line 517, bank clock   The bank pipeline gates are then open in use, and in reset and
+gate force inverted                         BIST they follow their own enables. Every stage register that a
+                                            port sees is qualified by a valid bit, and any set valid bit
+                                            opens the gate, so reset still clears them. Only the
+                                            last-written register can keep a stale word through a reset, and
+                                            it is read only for a word that the interface leaves undefined
+                                            (before the first write after power-up, or after a BIST run).
 ==========================================  ==============================================================
+
+The mutant of ``bank_arbiter.sv`` line 41, bit 2 of the next pointer
+inverted, changes no block port either. The bank takes its requesters in
+another order, and the outcome of one bank's requests does not depend on
+their order (*Interface*, section 7.2), except in the last bits of a row
+that several supernodes update, which section 7.1 there leaves free. The
+mutant does break the arbiter's rule (*Specification*, section 3.3).
+After a grant to requester 0 the pointer moves to 5, so while requesters
+0 and 1 both request, 0 wins in every cycle and 1 waits for as long as 0
+requests. The arbiter's unit test of section 5.8 catches it (``make
+arbiter-mutant``). The sign-off mutant check does not run unit tests, so
+the mutant remains a survivor of the top's draw (mutant 18 of the
+release run R33, one of three survivors of the 30 drawn over all
+modules).
 
 5.3 Mutants that no run reaches
 -------------------------------
@@ -881,3 +844,89 @@ step was undecided after 20 minutes with the FMA datapath in the model
 and after 10 minutes with the datapath returning zero, and ABC PDR on it
 was stopped undecided after 4 minutes. Resets during traffic, the wrapper's test
 modes and the BIST are not covered.
+
+5.8 Bank arbiter unit test
+--------------------------
+
+``make arbiter-mutant`` checks the arbiter rule of *Specification*,
+section 3.3 at the ports of ``bank_arbiter``, with the six requesters of
+the crossbar. The testbench keeps its own pointer as a model and drives
+the request patterns listed below, in this order. A single request one
+place before a pointer value is used to set the pointer to that value.
+
+=======  ======  ================================================================
+Phase    Cycles  Requests
+=======  ======  ================================================================
+reset    3       none, reset asserted
+single   336     each requester alone for three cycles, upward and then
+                 downward, then one random requester or none in each cycle
+pairs    1,170   each of the 15 pairs held for 12 cycles from each pointer value
+all      150     all six held for 24 cycles from each pointer value
+random   20,000  random requests, each requester set with a probability of 1/8
+                 to 7/8 that changes every 100 cycles
+held     20,000  random arrivals held until granted, with every request
+                 withdrawn in one random cycle of 16, as a full queue does
+resets   1,190   random requests with a reset of 1 to 3 cycles after every 1 to
+                 40 cycles
+=======  ======  ================================================================
+
+The cycle counts are those of seed 1. The other seeds differ only in
+the resets phase. In every cycle the grant is read after the requests
+have settled and before the rising edge, and the checks below are made.
+
+====================  ==================================================================
+Check                 Rule
+====================  ==================================================================
+one grant             at most one grant bit is set
+grant to a requester  no grant bit is set without its request
+grant on request      a grant is given in every cycle with a request
+rotation order        the grant is the model's, which is the first request at or after
+                      the model's pointer. The model's pointer moves one past its winner
+                      and is cleared in reset.
+wait bound            a request held without a grant sees at most 5 grants to others. A
+                      withdrawal or a reset starts the count again.
+====================  ==================================================================
+
+The testbench prints the errors of each check and ends with a PASS or
+FAIL line, and it exits with an error after a FAIL. The target runs it
+with seeds 1, 2 and 3 on ``rtl/bank_arbiter.sv``, where each must pass.
+It then writes a copy of the arbiter into the build folder with the
+whole next pointer expression of line 41 exclusive-ORed with 3'b100,
+which is the mutant of section 5.2, and runs seed 1 on it, which must
+fail. The target stops if line 41 no longer holds the expected text, and
+it fails if a build fails, an unchanged run fails or the mutant run
+passes. CI runs it after ``make partition-mutants``. The results of one
+run of the target, which took 52 s on two cores, are listed below.
+
+===============  ====  ======  ===============================  ===========
+Arbiter          Seed  Result  Errors                           Longest
+                                                                held wait
+===============  ====  ======  ===============================  ===========
+unchanged        1     pass    none in 42,849 cycles            5 grants
+unchanged        2     pass    none in 42,653 cycles            5 grants
+unchanged        3     pass    none in 42,777 cycles            5 grants
+line 41 mutant   1     fail    18,724 rotation order and 1,959  69 grants
+                               wait bound, in 42,849 cycles
+===============  ====  ======  ===============================  ===========
+
+The unchanged arbiter reaches the bound of 5 grants exactly. The mutant
+passes the single phase and fails from the first pair on. At cycle 341,
+with the model's pointer at 1 and requesters 0 and 1 requesting, it
+grants 0 instead of 1, and at cycle 345 requester 1 has waited through
+six grants to requester 0. The script itself was seen to fail in two
+copies that were not kept. With the mutant written as an exclusive-OR
+with 3'b000, the copy passed all seeds and ended with "line 41 mutant
+survives the unit test". With the line 41 mutant as the unchanged
+arbiter, it ended at seed 1 with "the unchanged arbiter fails its unit
+test".
+
+The other three checks were seen to fail once each in copies of the
+arbiter edited by hand and not kept: grants to every requester in the
+loop (one grant), a second grant to the next requester (grant to a
+requester) and requester 3 never granted (grant on request). A copy
+with bit 2 of the wrap value inverted instead, so that the pointer moves
+from 5 to 4, failed the rotation order and wait bound checks as well.
+Verilator simulates two states, so unknowns on the grant are not
+checked here, and the crossbar around the arbiter is represented only
+by the cycles that withdraw every request. The sign-off mutant check
+does not run this test.
