@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants arbiter-mutant proof-held-index proof-finish-gap xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants arbiter-mutant idle-mutants proof-held-index proof-finish-gap xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -52,6 +52,16 @@ partition-mutants:
 # is free at the ports.
 arbiter-mutant:
 	$(PYTHON) tests/unit/arbiter/run.py --build build/arbiter_mutant
+
+# The engine bench with checkers bound to every clock gate and SRAM macro,
+# which sign-off's bench may not hold because they reach inside the
+# design. Every bench run must pass with no gated clock edge and no macro
+# enable in its idle windows, and three mutants that change only power,
+# each on a copy of the RTL in the build folder, must fail test=ecc there.
+IDLE_JOBS ?= 4
+
+idle-mutants:
+	$(PYTHON) tests/idle/run.py --build build/idle_mutants --jobs $(IDLE_JOBS)
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench

@@ -21,6 +21,7 @@ FUNCTION_LANE = [
     ("partition-bench", "make partition-bench"),
     ("partition-mutants", "make partition-mutants"),
     ("arbiter-mutant", "make arbiter-mutant"),
+    ("idle-mutants", "make idle-mutants"),
     ("mbist-fault", "make mbist-fault"),
     ("xprop-reset", "make xprop"),
     ("loading-order-proof", "make proof"),
