@@ -197,27 +197,42 @@ coupling cell. The mutants that no run catches are
 listed below with the reason. None of them is removed by a change of the
 design.
 
-The figures below are from the partition's check, run as ``signoff run
-signoff/solve_partition.toml --only lock,design,bench,mutants --out
-build/signoff_mutants_partition -j2``. The top's check was not repeated,
-because no bench run changed.
+The figures below are from the checks of both levels in the release run
+R33. At the top, one drawn mutant over all modules and two in control
+logic were proved to change no output and were replaced.
 
-=======  ========  ===========================================================
-Draw     Caught    Survivors
-=======  ========  ===========================================================
-all      26 of 30  ``clock_gate.sv`` line 13, ``sram_256x64.sv`` line 36,
-                   ``panel_buffer.sv`` lines 181 and 182
-control  17 of 20  ``panel_buffer.sv`` lines 125 and 131,
-                   ``supernode_sequencer.sv`` line 472
-=======  ========  ===========================================================
+=========  =======  ========  ====================================================
+Level      Draw     Caught    Survivors
+=========  =======  ========  ====================================================
+partition  all      26 of 30  ``clock_gate.sv`` line 13, ``sram_256x64.sv`` line 36,
+                              ``panel_buffer.sv`` lines 181 and 182
+partition  control  17 of 20  ``panel_buffer.sv`` lines 125 and 131,
+                              ``supernode_sequencer.sv`` line 472
+top        all      27 of 30  ``supernode_sequencer.sv`` line 149,
+                              ``bank_arbiter.sv`` line 41, ``sptrsv_engine.sv``
+                              line 517
+top        control  19 of 20  ``panel_buffer.sv`` line 125
+=========  =======  ========  ====================================================
+
+Three of these survivors change only power: ``clock_gate.sv`` line 13
+(partition mutant 5), ``sram_256x64.sv`` line 36 (partition mutant 10)
+and ``sptrsv_engine.sv`` line 517 (top mutant 26). The testbench that
+the sign-off runs stays at the block ports, so they remain survivors of
+its draw. The project's idle check of section 5.9 (``make
+idle-mutants``) catches all three. A first form of that check bound its
+checkers to the clock gates and macros from within this testbench. The
+same draws then gave 28 of 30 at both levels, but the sign-off's design
+check failed its bench/inside item on the four ``bind`` statements, so
+that form was withdrawn. The idle window that the testbench keeps at
+its ports (section 5.9) was added after R33, and the mutant checks have
+not been run again since.
 
 5.2 Mutants that change no port
 -------------------------------
 
 The mutants below change nothing at the block ports that the interface
 defines, in functional use, in scan or through the TAP and BIST, so no
-test written from the specification can catch them. Each is given with
-the reason.
+test at the ports can catch them. Each is given with the reason.
 
 ==========================================  ==============================================================
 Mutant                                      Reason
@@ -245,6 +260,14 @@ gate force inverted                         BIST they follow their own enables. 
                                             it is read only for a word that the interface leaves undefined
                                             (before the first write after power-up, or after a BIST run).
 ==========================================  ==============================================================
+
+The mutants of ``clock_gate.sv`` line 13, ``sram_256x64.sv`` line 36
+and ``sptrsv_engine.sv`` line 517 break the idle rule of
+*Specification*, section 5.4. Each leaves a clock gate open or a macro
+enabled while the engine is idle, in all four partitions or all four
+banks. The idle check of section 5.9 catches them (``make
+idle-mutants``). The sign-off mutant check runs only the testbench at
+the ports, so they remain survivors of the draws of section 5.1.
 
 The mutant of ``bank_arbiter.sv`` line 41, bit 2 of the next pointer
 inverted, changes no block port either. The bank takes its requesters in
@@ -930,3 +953,96 @@ Verilator simulates two states, so unknowns on the grant are not
 checked here, and the crossbar around the arbiter is represented only
 by the cycles that withdraw every request. The sign-off mutant check
 does not run this test.
+
+5.9 Idle check
+--------------
+
+The engine testbench ends every run with an idle window, and the tap
+run opens one more after its BIST run has been cleared. The testbench
+waits 16 ``clk`` cycles and then marks a window of 32 cycles in its
+variable ``idle_window``. The engine is then idle in the ``func`` mode.
+Every test has taken its last egress beat, no BIST request is set, and
+every WIR holds WS_BYPASS, which the tap run restores after its EXTEST
+solves. At the ports the testbench checks only that no egress beat is
+offered in the window (``m_axis_tvalid`` low), because the interface
+gives nothing more for an idle engine. With the window in place, ``signoff
+run --only lock,design,bench`` passes at both levels (design 14 of 14,
+bench 16 of 16).
+
+``make idle-mutants`` compiles the testbench and the RTL with the file
+``tests/idle/idle_checks.sv``, which the design description does not
+list, so the sign-off never compiles it. The file binds a checker by
+module name to every ``ICGx1_ASAP7_75t_L`` and to every instance of
+the three macro models. A checker reads ``sptrsv_tb.idle_window``. A
+rising ``GCLK``, or a ``clk`` edge with ``ce_in`` high, inside a window
+ends the run with a BENCH FAIL line that names the cell, and every
+other cell that does the same at that edge is listed. Each checker
+counts itself when it starts, the windows are counted as they open, and
+a final line gives both counts.
+
+The target runs in two steps. It first runs the twelve bench runs of
+the design description on the RTL. Each must end in BENCH PASS with
+432 clock gates (*Specification*, section 5.4) and 25 macros attached,
+and the checkers must have seen as many windows as the testbench
+marked, at least one. It then builds three copies of the RTL in the
+build folder, each with one mutant, and runs ``+test=ecc`` on each. That
+run must fail by the idle check, and the cells named at the failing edge
+must be exactly the mutated ones. An edit is made only where its
+expected text stands on its line, so a moved line stops the target. The
+mutants are listed below.
+
+=================================================  ==============================================  =====
+Mutant                                             Edit in the copy                                Cells
+=================================================  ==============================================  =====
+``clock_gate.sv`` line 13, test enable of the FMA  ``solve_partition.sv`` line 398, in             4
+lane gate inverted (partition mutant 5)            ``u_lane_clock_gate``: ``!scan_en`` on
+                                                   ``test_enable``
+``sram_256x64.sv`` line 36, ``ce & rst_n`` stuck   the same line: ``1'b1`` in place of             17
+at 1 (partition mutant 10)                         ``(ce & rst_n)``
+``sptrsv_engine.sv`` line 517, bank clock gate     the same line: the expression inverted          4
+force inverted (top mutant 26)
+=================================================  ==============================================  =====
+
+Line 13 of ``clock_gate.sv`` serves every gate, so the first copy
+inverts the pin at the lane gate's instance alone. The second copy
+enables every ``sram_256x64``, which is each partition's four panel
+memories and the descriptor table, where the sign-off's draw took panel
+memory 3 of each partition. The results of one run of the target with
+``IDLE_JOBS=6``, which took 5 min 3 s, are listed below.
+
+=========  ========  =======================================================  =====
+Build      Runs      Result                                                   Time
+=========  ========  =======================================================  =====
+RTL        all 12    all pass, 432 clock gates and 25 macros checked in 13    87 s
+                     windows
+line 13    ecc       fails at a gated clock edge of                           72 s
+                     ``u_part0.u_lane_clock_gate.u_icg`` in window 1, with
+                     the lane gates of all four partitions
+line 36    ecc       fails at a macro enable of ``u_dispatcher.u_table``      83 s
+                     in window 1, with the 16 panel memories
+line 517   ecc       fails at a gated clock edge of                           63 s
+                     ``u_bank0.u_clock_gate.u_icg`` in window 1, with the
+                     gates of all four banks
+=========  ========  =======================================================  =====
+
+A copy of the testbench that noted the last gated edge or macro enable
+at any time, not kept, set the margin of the rule's 16 cycles. The last
+one came 2 or 3 cycles before the last egress beat in each of the twelve
+runs, 4 cycles after a RAW_WRITE beat sent to an idle engine, and on the
+6th ``clk`` edge after ``rst_n`` rose in a core reset with no traffic.
+
+The target was seen to fail. A first form of the checkers gave their
+verdict when the window closed. The testbench went on in that time step
+and printed BENCH PASS first, so the line 13 copy passed and the target
+failed with "survives". The checkers now end the run at the event
+itself. A copy of the checks without the clock gate binds failed with
+"0 clock gates and 25 macros attached, expected 432 and 25", and an
+edit expected on line 518 of ``sptrsv_engine.sv`` stopped the target
+with "line 518 of sptrsv_engine.sv no longer holds".
+
+The target runs on the RTL alone and in two-state simulation, so an
+unknown enable is not seen. The windows come only at the end of each
+run and after the tap run's BIST, and idle periods within a test, after
+a core reset with no traffic and in the scan and BIST modes are not
+checked. CI runs the target after ``make arbiter-mutant``. The sign-off
+mutant check does not run it.

@@ -33,7 +33,9 @@ itself passes it with nothing open. The other open items are listed
 under Closed and open: the thin hold margins at FF (+0.5 ps in the
 partition, +1.8 ps at the top), the SDF BIST with a failing macro,
 which injected no fault (script error, corrected, not rerun, R34), and
-the mutants that change no port, which have no better test.
+the survivors of sign-off's mutant draw that change no port: three of
+them are caught by the project's idle check (`make idle-mutants`), one
+by the arbiter's unit test, and two have no better test.
 
 The figures below come from runs R30 (partition) and R31 (top) on the
 RTL of the present freeze (commit 2941335), made with the flow of commit
@@ -378,9 +380,17 @@ Open, each with its figure above:
   `supernode_sequencer.sv` line 149, `sptrsv_engine.sv` line 517;
   partition: `clock_gate.sv` line 13, `sram_256x64.sv` line 36,
   `supernode_sequencer.sv` line 472) have their reasons in the test
-  description, section 5.2, but no better test: one would need bench
-  checks of internal enables, kept out of the netlist runs. Both levels
-  pass the mutant bars (R33).
+  description, section 5.2. Both levels pass the mutant bars (R33).
+* Mutants `clock_gate.sv` line 13, `sram_256x64.sv` line 36 and
+  `sptrsv_engine.sv` line 517 change only power: they leave a clock
+  gate open or a macro enabled while the engine is idle. The project's
+  idle check catches all three (`make idle-mutants`, 3 of 3, and the
+  12 bench runs pass with 432 gates and 25 macros checked, 5 min 3 s).
+  Sign-off does not run that check, because its checkers are bound
+  inside the design and sign-off's bench stays at the ports, so the
+  three stay survivors of its draw (R33: partition 26 of 30, top 27 of
+  30). Checkers bound in sign-off's bench caught them too but failed
+  its design check (bench/inside) and were withdrawn.
 * Mutant `bank_arbiter.sv` line 41 (bit 2 of the next pointer inverted)
   also changes no port and survives sign-off's draw at the top (R33).
   It breaks the arbiter's round-robin bound, and only the arbiter's unit
@@ -426,7 +436,9 @@ mutants at the top), the arithmetic unit tests, the BIST fault script, the
 four-state reset run, the partition bench at its own ports, the
 loading-order mutants on that bench and the panel buffer's unit witness
 (`make partition-mutants`), the bank arbiter's unit test with its line
-41 mutant (`make arbiter-mutant`), the three
+41 mutant (`make arbiter-mutant`), the idle check of the clock gates
+and macros with its three power-only mutants (`make idle-mutants`), the
+three
 proofs (`make proof`, `make proof-finish-gap` and `make
 proof-held-index`), the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` at both
@@ -440,7 +452,9 @@ never reaches the conditions of the four loading-order mutants), `make
 partition-mutants` (the loading-order mutants on the partition bench
 and on the panel buffer's unit witness), `make arbiter-mutant` (the bank
 arbiter's unit test, which must pass, and its line 41 mutant, which it
-must catch), `make
+must catch), `make idle-mutants` (the 12 bench runs with checkers bound
+to every clock gate and macro, which must pass, and three power-only
+mutants, which they must catch), `make
 proof-held-index` (the inductive proof, under the partition's port
 rules, that line 181 of the panel buffer is never reached), `make
 proof-finish-gap` (the proof of the 12-cycle gap from a slot's last
