@@ -1008,7 +1008,8 @@ inverts the pin at the lane gate's instance alone. The second copy
 enables every ``sram_256x64``, which is each partition's four panel
 memories and the descriptor table, where the sign-off's draw took panel
 memory 3 of each partition. The results of one run of the target with
-``IDLE_JOBS=6``, which took 5 min 3 s, are listed below.
+``IDLE_JOBS=6``, which took 5 min 3 s, are listed below. A second run
+with the default of four jobs gave the same results in 6 min 7 s.
 
 =========  ========  =======================================================  =====
 Build      Runs      Result                                                   Time
