@@ -269,15 +269,16 @@ banks. The idle check of section 5.9 catches them (``make
 idle-mutants``). The sign-off mutant check runs only the testbench at
 the ports, so they remain survivors of the draws of section 5.1.
 
-The mutant of ``bank_arbiter.sv`` line 41, bit 2 of the next pointer
-inverted, changes no block port either. The bank takes its requesters in
+The mutant of ``bank_arbiter.sv`` line 41, bit 2 of the wrap value
+inverted (pin B of the pointer's multiplexer, the ``'0`` taken after a
+grant to requester 5), changes no block port either. The bank takes its requesters in
 another order, and the outcome of one bank's requests does not depend on
 their order (*Interface*, section 7.2), except in the last bits of a row
 that several supernodes update, which section 7.1 there leaves free. The
 mutant does break the arbiter's rule (*Specification*, section 3.3).
-After a grant to requester 0 the pointer moves to 5, so while requesters
-0 and 1 both request, 0 wins in every cycle and 1 waits for as long as 0
-requests. The arbiter's unit test of section 5.8 catches it (``make
+After a grant to requester 5 the pointer moves to 4 instead of 0, so
+while requesters 0 and 5 both request, 5 wins in every cycle and 0 waits
+for as long as 5 requests. The arbiter's unit test of section 5.8 catches it (``make
 arbiter-mutant``). The sign-off mutant check does not run unit tests, so
 the mutant remains a survivor of the top's draw (mutant 18 of the
 release run R33, one of three survivors of the 30 drawn over all
@@ -914,12 +915,11 @@ The testbench prints the errors of each check and ends with a PASS or
 FAIL line, and it exits with an error after a FAIL. The target runs it
 with seeds 1, 2 and 3 on ``rtl/bank_arbiter.sv``, where each must pass.
 It then writes a copy of the arbiter into the build folder with the
-whole next pointer expression of line 41 exclusive-ORed with 3'b100,
-which is the mutant of section 5.2, and runs seed 1 on it, which must
-fail. The target stops if line 41 no longer holds the expected text, and
+wrap value ``'0`` of line 41 replaced by 3'b100, which is the mutant of
+section 5.2, and runs seed 1 on it, which must fail. The target stops if line 41 no longer holds the expected text, and
 it fails if a build fails, an unchanged run fails or the mutant run
 passes. CI runs it after ``make partition-mutants``. The results of one
-run of the target, which took 52 s on two cores, are listed below.
+run of the target, which took 37 s on two cores, are listed below.
 
 ===============  ====  ======  ===============================  ===========
 Arbiter          Seed  Result  Errors                           Longest
@@ -928,27 +928,28 @@ Arbiter          Seed  Result  Errors                           Longest
 unchanged        1     pass    none in 42,849 cycles            5 grants
 unchanged        2     pass    none in 42,653 cycles            5 grants
 unchanged        3     pass    none in 42,777 cycles            5 grants
-line 41 mutant   1     fail    18,724 rotation order and 1,959  69 grants
+line 41 mutant   1     fail    12,124 rotation order and 2,070  30 grants
                                wait bound, in 42,849 cycles
 ===============  ====  ======  ===============================  ===========
 
 The unchanged arbiter reaches the bound of 5 grants exactly. The mutant
-passes the single phase and fails from the first pair on. At cycle 341,
-with the model's pointer at 1 and requesters 0 and 1 requesting, it
-grants 0 instead of 1, and at cycle 345 requester 1 has waited through
-six grants to requester 0. The script itself was seen to fail in two
+passes the single phase, in which no two requests meet, and fails from
+the pairs phase on. At cycle 574, with the model's pointer at 0 and
+requesters 0 and 4 requesting, it grants 4 instead of 0, since its
+pointer stands at 4 after a grant to requester 5, and the two pointers
+differ from then on. The script itself was seen to fail in two
 copies that were not kept. With the mutant written as an exclusive-OR
 with 3'b000, the copy passed all seeds and ended with "line 41 mutant
 survives the unit test". With the line 41 mutant as the unchanged
 arbiter, it ended at seed 1 with "the unchanged arbiter fails its unit
-test".
+test". These two were run with an earlier form of the mutant, in which
+bit 2 of the whole next pointer was inverted. That form also fails the
+test (18,724 rotation order and 1,959 wait bound errors).
 
 The other three checks were seen to fail once each in copies of the
 arbiter edited by hand and not kept: grants to every requester in the
 loop (one grant), a second grant to the next requester (grant to a
-requester) and requester 3 never granted (grant on request). A copy
-with bit 2 of the wrap value inverted instead, so that the pointer moves
-from 5 to 4, failed the rotation order and wait bound checks as well.
+requester) and requester 3 never granted (grant on request).
 Verilator simulates two states, so unknowns on the grant are not
 checked here, and the crossbar around the arbiter is represented only
 by the cycles that withdraw every request. The sign-off mutant check

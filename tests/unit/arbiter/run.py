@@ -14,12 +14,12 @@ ROOT = HERE.parents[2]
 BENCH = HERE / "bank_arbiter_tb.sv"
 ARBITER = ROOT / "rtl" / "bank_arbiter.sv"
 
-# Bit 2 of the next pointer inverted, as the sign-off mutant check inverts
-# the pointer's data input. The text must match, so a moved line stops
-# the script.
+# Bit 2 of the wrap value inverted, the sign-off mutant (pin B of the
+# pointer's multiplexer, the '0 taken after requester 5). The text must
+# match, so a moved line stops the script.
 LINE = 41
 ORIGINAL = "pointer <= (winner == INDEX_W'(REQUESTERS - 1)) ? '0 : winner + 1'b1;"
-MUTANT = "pointer <= ((winner == INDEX_W'(REQUESTERS - 1)) ? '0 : winner + 1'b1) ^ 3'b100;"
+MUTANT = "pointer <= (winner == INDEX_W'(REQUESTERS - 1)) ? 3'b100 : winner + 1'b1;"
 
 SEEDS = [1, 2, 3]
 

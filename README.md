@@ -391,7 +391,7 @@ Open, each with its figure above:
   three stay survivors of its draw (R33: partition 26 of 30, top 27 of
   30). Checkers bound in sign-off's bench caught them too but failed
   its design check (bench/inside) and were withdrawn.
-* Mutant `bank_arbiter.sv` line 41 (bit 2 of the next pointer inverted)
+* Mutant `bank_arbiter.sv` line 41 (bit 2 of the wrap value inverted)
   also changes no port and survives sign-off's draw at the top (R33).
   It breaks the arbiter's round-robin bound, and only the arbiter's unit
   test catches it (`make arbiter-mutant`). Sign-off does not run that
