@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants proof-held-index proof-finish-gap xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants proof-held-index proof-finish-gap proof-sequencer-mutants xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -141,6 +141,29 @@ proof-finish-gap:
 	grep "failed assertion" $(PROOF_BUILD)/finish_gap_gap13.log; \
 	echo "proof-finish-gap: a finish 12 cycles after the last map read is reached, as expected"
 	sby -f --prefix $(PROOF_BUILD)/finish_gap tests/formal/finish_gap.sby prove
+
+# The sequencer mutants of lines 149 and 472, each proved against the
+# original under the update unit's rules, and the rules proved on the
+# sequencer, the update unit and the lanes. The two checks give each line
+# another mutant that does change an output, and each must end in a
+# counterexample (sby status 2) at an output assertion. Every task stops
+# after 30 minutes, and an undecided proof fails the target.
+SEQUENCER_SBY  = tests/formal/sequencer_mutants.sby
+PROOF_JOBS    ?= 4
+
+proof-sequencer-mutants:
+	@mkdir -p $(PROOF_BUILD)
+	@for task in write_pending_bad off_done_bad; do \
+	    log=$(PROOF_BUILD)/sequencer_$$task.log; \
+	    sby -f --prefix $(PROOF_BUILD)/sequencer $(SEQUENCER_SBY) $$task > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 2 ] || ! grep -q "failed assertion sequencer_miter.output_" $$log; then \
+	        tail -n 5 $$log; \
+	        echo "proof-sequencer-mutants: $$task ended with status $$status, not a counterexample at an output"; exit 1; \
+	    fi; \
+	    grep "failed assertion" $$log; \
+	done; \
+	echo "proof-sequencer-mutants: both output-changing mutants give a counterexample, as expected"
+	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_BUILD)/sequencer $(SEQUENCER_SBY) write_pending write_pending0 off_done rules accum_rule
 
 # ---------------------------------------------------------------- CI
 ci:

@@ -233,10 +233,16 @@ stuck at 1                                  half-beat in the first cycle of a co
 ``supernode_sequencer.sv`` line 472,        The slot's off-diagonal flag is then set when its off-diagonal
 off-diagonal done set for every panel       work begins. A slot finishes only when all its accumulates are
                                             accepted, which is after that work has ended, so ``dsp_done``
-                                            comes in the same cycle.
+                                            comes in the same cycle. Proved equivalent under the
+                                            partition's rules by ``make proof-sequencer-mutants`` (section
+                                            5.8), k-induction of depth 2 in 31 s.
 ``supernode_sequencer.sv`` line 149,        A slot that is not busy has its write count and x count both at
 ``busy[1]`` stuck at 1 in the write         zero, cleared by reset and at the end of each supernode, so no
-pending term                                write is requested.
+pending term                                write is requested. Proved equivalent under the partition's
+                                            rules by ``make proof-sequencer-mutants`` (section 5.8),
+                                            k-induction of depth 2 in 25 s. The rules include the
+                                            dispatcher's descriptor sizes, and a LOAD of w = 0 at the
+                                            partition's own port does change an output.
 ``sptrsv_engine.sv`` line 517, bank clock   The bank pipeline gates are then open in use, and in reset and
 gate force inverted                         BIST they follow their own enables. Every stage register that a
                                             port sees is qualified by a valid bit, and any set valid bit
@@ -835,3 +841,184 @@ step was undecided after 20 minutes with the FMA datapath in the model
 and after 10 minutes with the datapath returning zero, and ABC PDR on it
 was stopped undecided after 4 minutes. Resets during traffic, the wrapper's test
 modes and the BIST are not covered.
+
+5.8 Sequencer mutant proofs
+---------------------------
+
+``make proof-sequencer-mutants`` proves with SymbiYosys that the two
+sequencer mutants of section 5.2 change no output of the supernode
+sequencer under the partition's rules. Its miter holds two copies of the
+sequencer RTL, the original and a copy with the mutant's edit, which the
+run makes from the checked-out file with sed. Both copies take the same
+inputs, and every output of the two is compared in every cycle after the
+first. In the first cycle both copies hold one arbitrary state with the
+reset asserted, and the reset is free in every later cycle. The miter
+tasks are listed below.
+
+=====================  ==============================  ================================  ==============
+Task                   Mutant                          Edit of the copy                  Expected
+=====================  ==============================  ================================  ==============
+``write_pending``      line 149, ``busy[1]`` stuck     ``(busy[s] | (s == 1))``          proved
+                       at 1
+``write_pending0``     line 149, ``busy[0]`` stuck     ``(busy[s] | (s == 0))``          proved
+                       at 1
+``write_pending_bad``  line 149, ``busy[1]`` stuck     ``(busy[s] & (s != 1))``          counterexample
+                       at 0
+``off_done``           line 472, the condition stuck   ``off_done[off_begin_slot]`` set  proved
+                       at 1 for ``off_done`` alone     in the else branch as well
+``off_done_bad``       line 472, the same for the      ``off_done[~off_begin_slot]``     counterexample
+                       other slot's flag               set in the else branch
+=====================  ==============================  ================================  ==============
+
+The sequencer's inputs are free except for the rules below, which the
+dispatcher, the update unit and the FMA lanes keep. Each rule restricts
+only the inputs of the current cycle and can always be met, so no rule
+cuts a run short.
+
+==================================================  ==================================================
+Rule                                                Where it is proved
+==================================================  ==================================================
+A LOAD descriptor has 1 <= w <= 32 and              Not proved. The dispatcher drops every other
+w <= h <= 256.                                      descriptor (*Interface*, sections 4.4 and 9.1).
+``x_broadcast`` is asserted exactly eight cycles    ``rules`` task, assertions ``broadcast_time`` and
+after a pivot in the issue register, for the        ``broadcast_slot``
+pivot's slot.
+A write-back of a slot is accepted only while its   ``rules`` task, ``write_accept``
+accepted write-backs are fewer than those taken.
+An accumulate of a slot is accepted only while its  ``accum_rule`` task, ``accum_accept``
+accepted accumulates are fewer than the rows
+issued in its final steps since its last finish.
+==================================================  ==================================================
+
+The miter tasks prove their assertions by induction, together with the
+invariants listed below, which are asserted on the original copy.
+
+=========================  ===============================================================
+Group                      Invariants
+=========================  ===============================================================
+Registers                  Every register of the mutant equals that of the original. For
+                           line 472 the mutant's ``off_done`` is also set for the slot
+                           whose off-diagonal context is active.
+Slot flags                 Diagonal begun implies busy, and each done flag and
+                           off-diagonal begun imply diagonal begun. Begun and not done
+                           holds exactly for the active context's slot, in each context.
+Panel sizes                A busy slot and a LOAD in the message register keep the
+                           descriptor rule, and ``slot_rows`` is h - w.
+x values and write-backs   With X the slot's x values plus its pivots in the issue
+                           register and the eight broadcast delay stages, X and
+                           ``write_count`` are zero until the diagonal begins, and
+                           ``write_accepted`` <= ``write_count`` <= ``x_final``. While
+                           the diagonal is active, X is the column plus one, or plus two
+                           once the column's pivot is issued. Once it is done, X = w. A
+                           slot that is not busy has ``x_final`` and ``write_count`` at
+                           zero.
+Diagonal context           While it is active, its width is its slot's and at least 2, its
+                           column is at most w - 2, and its row lies from the column plus
+                           one to w - 1.
+Rows                       The rows of the off-diagonal context as in section 5.7, and the
+                           rows accepted are at most the rows issued.
+=========================  ===============================================================
+
+Line 149 makes the two copies differ only for a slot that is not busy
+and whose write count differs from its x count. A slot finishes only
+with w write-backs accepted, so it then has ``x_final`` = w and no pivot
+on its way. No x broadcast reaches the slot after its finish, and both
+counts stay at zero until its next diagonal begins. The same holds for
+slot 0, so ``busy[0]`` stuck at 1, which the draw can also pick, changes
+no output either.
+
+Line 472 makes the copies differ only while the slot's off-diagonal
+context is active. The rows accepted are then at most the rows issued,
+the group's first row plus two for each pair issued in the final column,
+which stays below the slot's rows. Neither copy can finish the slot in
+that time, and the flags agree again when the context ends.
+
+The ``rules`` task proves the broadcast and write-back rules on the model
+of section 5.7 (the sequencer, the update unit and both FMA lanes), with
+the descriptor rule and without the finish gap. The invariants above,
+apart from the rows, are asserted there as well, together with the
+following. A pivot in stage D, stage E or lane 0 stage 1 to 5 is present
+exactly when the matching broadcast delay stage holds a pivot, and for
+the same slot. A lane stage holds an operation only while its shadow bit
+keeps the lane clock running. The write-backs in the request queue and
+the acceptance register, plus the slot's accepted ones, equal its
+``write_count``. The ``accum_rule`` task proves the accumulate rule on
+the finish gap model with its own invariants, for any descriptor, but
+without those of the last map read. It adds that the rows accepted are
+at most the rows issued. Its count of rows issued is written in the same
+way as the miter's.
+
+The check is seen to fail on a bad input. ``make
+proof-sequencer-mutants`` first runs ``write_pending_bad`` and
+``off_done_bad`` by bounded check and fails unless each ends in a
+counterexample at an output assertion. It then runs the proof tasks,
+four at a time, each with a limit of 30 minutes. The results of one run
+of the target are listed below.
+
+=====================  ================================  ===================================  ==========
+Task                   Tool                              Result                               Time
+=====================  ================================  ===================================  ==========
+``write_pending_bad``  yosys-smtbmc with Yices, BMC      counterexample at step 7,            6 s
+                       to 24 steps                       ``write_valid``
+``off_done_bad``       yosys-smtbmc with Yices, BMC      counterexample at step 11,           51 s
+                       to 24 steps                       ``dsp_done``
+``write_pending``      yosys-smtbmc with Yices,          proved by induction                  25 s
+                       k-induction of depth 2
+``write_pending0``     the same                          proved by induction                  28 s
+``off_done``           the same                          proved by induction                  31 s
+``rules``              the same                          proved by induction                  22 s
+``accum_rule``         the same                          proved by induction                  3 min 26 s
+=====================  ================================  ===================================  ==========
+
+The whole target took 4 min 24 s, with the proof tasks on four cores.
+In ``write_pending_bad`` both slots are loaded and slot 1 is started.
+Its diagonal begins in step 6 with x(0) known, and in step 7 the
+original requests the write-back of x(0) while the mutant does not. In
+``off_done_bad`` both slots hold one-column panels, slot 1 with four
+off-diagonal rows and slot 0 with none. Slot 1's off-diagonal context
+begins first, and the mutant then sets the flag of slot 0, which
+finishes one cycle before it does in the original, where its own
+context begins only after slot 1's has ended. ``dsp_done`` differs in
+step 11.
+
+Each rule is needed. Runs by hand, on copies of the files that were not
+kept, removed one rule at a time and searched for a difference by
+bounded check. The results are listed below.
+
+=========================  =====================================================  =================================
+Rule removed               Difference found                                       Run
+=========================  =====================================================  =================================
+x broadcast                Line 149, step 2. A broadcast for idle slot 1 in the   ABC bmc3, 8 s
+                           cycle after reset raises its x count, and the mutant
+                           requests a write-back.
+Accumulate acceptance      Line 472, step 9. Accepts that the update unit never   yosys-smtbmc with Yices, 12 s
+                           sends finish a slot during its off-diagonal work.
+Descriptor sizes           Line 149, step 17, with every LOAD held to w = h = 0   yosys-smtbmc with Yices, 3 min
+                           to shorten the search. See below.                      45 s
+Write-back acceptance      None in steps 0 to 14, where the run was stopped.      ABC bmc3, 13 min
+=========================  =====================================================  =================================
+
+A LOAD of w = 0 and h = 0 gives the slot one pivot and no write-back or
+row to wait for, so the slot finishes in the cycle in which the pivot is
+issued. The pivot's broadcast reaches the idle slot eight cycles later
+and raises its x count, and the line 149 mutant then requests a
+write-back that the original does not. The same run with ``busy[0]``
+stuck at 1 ends at step 16. Without the restriction to w = h = 0, the
+search found no difference up to step 14 in 26 minutes and was stopped.
+Line 149 is
+therefore equivalent only under the descriptor rule. The rule holds at
+the engine's ports, because the dispatcher drops every other descriptor,
+but not at the partition's own ``dsp_desc`` port, which sign-off's
+proof of a mutant leaves free. No bench run
+sends such a LOAD, and the descriptor rule itself is not proved on the
+dispatcher RTL.
+
+A first form of the rules proof, with the finish gap invariants and all
+three rules in one task, was proved at depth 2 in 25 minutes and was not
+kept. At depth 1 its induction failed at an invariant of the last map
+read. The rules tasks start from a reset in the first cycles alone, as in
+section 5.7, while the miter takes a reset in any cycle, so the rules are
+not proved across a reset during traffic. The wrapper's test modes, scan
+and the BIST are not covered. The sign-off mutant check does not see
+these proofs, so both mutants stay survivors in the figures of section
+5.1.

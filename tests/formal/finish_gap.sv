@@ -29,6 +29,12 @@ module finish_gap
   localparam int ACCUM_DEPTH = 16;
   localparam int TAG_WIDTH   = 26;
 
+  // lane tag fields
+  localparam int TAG_DIAGONAL = 0;
+  localparam int TAG_SLOT     = 1;
+  localparam int TAG_PIVOT    = 2;
+  localparam int TAG_FINAL    = 3;
+
   // ====================================================================
   // Reset
   // ====================================================================
@@ -291,12 +297,14 @@ module finish_gap
 
   assign done_age = read_age[dsp_done_slot];
 
+`ifndef NO_GAP
   always_comb begin
     if (rst_n && dsp_done) begin
       gap: assert (done_age >= 5'(FINISH_GAP));
       same_cycle: assert (!(map_read && map_slot == dsp_done_slot));
     end
   end
+`endif
 
 `ifdef LEGAL_DESCRIPTORS
   // descriptors as the dispatcher's table holds them, for a counterexample of real panels
@@ -319,9 +327,6 @@ module finish_gap
   // Invariants for induction
   // ====================================================================
 
-  localparam int TAG_DIAGONAL = 0;
-  localparam int TAG_SLOT     = 1;
-  localparam int TAG_FINAL    = 3;
   localparam int ACCUM_W      = ROW_W + 32 + 3;
 
   // lane stages and accumulate queue places
@@ -542,7 +547,11 @@ module finish_gap
         assert (u_sequencer.busy[s] || u_sequencer.accum_accepted[s] == 9'd0);
         assert (issued[s] <= 9'(u_sequencer.slot_rows[s]));
         assert (path[s] + u_sequencer.accum_accepted[s] == issued[s]);
+`ifdef ACCUM_RULE
+        assert (u_sequencer.accum_accepted[s] <= issued[s]);
+`endif
 
+`ifndef NO_GAP
         // the accumulate of the last map read on its way
         case (read_age[s])
           5'd1:    assert (d_accum && u_update.d_slot == s[0]);
@@ -555,6 +564,71 @@ module finish_gap
           5'd10:   assert (queued[s] + 5'(late[s]) + 5'(accept_accum && accept_slot == s[0]) != 5'd0);
           default: ;
         endcase
+`endif
+      end
+
+`ifdef ACCUM_RULE
+      // the accumulate rule of the sequencer mutant miters
+      accum_accept: assert (!accept_accum
+                            || (u_sequencer.accum_accepted[accept_slot] < issued[accept_slot]));
+`endif
+    end
+  end
+`endif
+
+`ifdef SEQUENCER_RULES
+  // ====================================================================
+  // Sequencer rules of the mutant miters
+  // ====================================================================
+
+  // The rules themselves are asserted by the sequencer's bound invariants. The pipeline
+  // and write counts below carry them through the update unit and the lanes.
+
+  logic [1:0] pivot_stage  [FMA_STAGES];
+  logic [2:0] writes_going [2];
+
+  for (genvar j = 0; j < FMA_STAGES; j++) begin : g_pivot_stage
+    assign pivot_stage[j][0] = u_lane0.valid_pipe[j] & u_lane0.tag_pipe[j][TAG_PIVOT];
+    assign pivot_stage[j][1] = u_lane0.tag_pipe[j][TAG_SLOT];
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      writes_going[s] = 3'(accept_valid && accept_op == REQ_WRITE && accept_slot == s[0]);
+      for (int k = 0; k < 2; k++) begin
+        writes_going[s] = writes_going[s]
+                        + 3'(2'(k) < u_update.out_count && u_update.out_op[k] == REQ_WRITE
+                             && u_update.out_tag[k][5] == s[0]);
+      end
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      assert (u_sequencer.checks_armed);
+
+      // lanes run while they hold an operation
+      for (int j = 0; j < FMA_STAGES; j++) begin
+        assert (!(u_lane0.valid_pipe[j] || u_lane1.valid_pipe[j]) || u_update.lane_shadow[j]);
+      end
+
+      // pivot in stage D, stage E and the lane 0 stages
+      assert (u_sequencer.pivot_pipe[1] == (u_update.d_valid && u_update.d_pivot));
+      assert (!(u_update.d_valid && u_update.d_pivot)
+              || (u_update.d_diagonal && u_sequencer.pivot_pipe_slot[1] == u_update.d_slot));
+      assert (u_sequencer.pivot_pipe[2] == (lane_valid[0] && lane_tag[0][TAG_PIVOT]));
+      assert (!(lane_valid[0] && lane_tag[0][TAG_PIVOT])
+              || (lane_tag[0][TAG_DIAGONAL] && u_sequencer.pivot_pipe_slot[2] == lane_tag[0][TAG_SLOT]));
+      for (int j = 0; j < FMA_STAGES; j++) begin
+        assert (u_sequencer.pivot_pipe[j + 3] == pivot_stage[j][0]);
+        assert (!pivot_stage[j][0]
+                || (u_lane0.tag_pipe[j][TAG_DIAGONAL] && u_sequencer.pivot_pipe_slot[j + 3] == pivot_stage[j][1]));
+      end
+
+      // write-backs taken and not yet accepted
+      assert (u_update.out_count <= 2'd2);
+      for (int s = 0; s < 2; s++) begin
+        assert (6'(u_sequencer.write_accepted[s]) + 6'(writes_going[s]) == u_sequencer.write_count[s]);
       end
     end
   end
