@@ -144,25 +144,32 @@ proof-finish-gap:
 
 # The sequencer mutants of lines 149 and 472, each proved against the
 # original under the update unit's rules, and the rules proved on the
-# sequencer, the update unit and the lanes. The two checks give each line
-# another mutant that does change an output, and each must end in a
-# counterexample (sby status 2) at an output assertion. Every task stops
-# after 30 minutes, and an undecided proof fails the target.
-SEQUENCER_SBY  = tests/formal/sequencer_mutants.sby
-PROOF_JOBS    ?= 4
+# sequencer, the update unit and the lanes. Each proof has a failing check:
+# another mutant of the line that does change an output, or a rule claimed
+# one cycle or one accumulate tighter. Every check must end in a
+# counterexample (sby status FAIL) at its own assertion, and then the
+# proofs must pass. Every task stops after 30 minutes, and an undecided
+# proof fails the target.
+SEQUENCER_SBY    = tests/formal/sequencer_mutants.sby
+SEQUENCER_CHECKS = write_pending_bad:sequencer_miter.output_ off_done_bad:sequencer_miter.output_ \
+                   rules_bad:g_proved.broadcast_time accum_rule_bad:finish_gap.accum_accept
+PROOF_JOBS      ?= 4
 
 proof-sequencer-mutants:
 	@mkdir -p $(PROOF_BUILD)
-	@for task in write_pending_bad off_done_bad; do \
-	    log=$(PROOF_BUILD)/sequencer_$$task.log; \
-	    sby -f --prefix $(PROOF_BUILD)/sequencer $(SEQUENCER_SBY) $$task > $$log 2>&1; status=$$?; \
-	    if [ $$status -ne 2 ] || ! grep -q "failed assertion sequencer_miter.output_" $$log; then \
+	@sby -f -j $(PROOF_JOBS) --prefix $(PROOF_BUILD)/sequencer $(SEQUENCER_SBY) \
+	    $(foreach check,$(SEQUENCER_CHECKS),$(firstword $(subst :, ,$(check)))) \
+	    > $(PROOF_BUILD)/sequencer_checks.log 2>&1; \
+	for check in $(SEQUENCER_CHECKS); do \
+	    task=$${check%%:*}; assertion=$${check#*:}; log=$(PROOF_BUILD)/sequencer_$$task/logfile.txt; \
+	    if ! grep -q "^FAIL" $(PROOF_BUILD)/sequencer_$$task/status 2>/dev/null \
+	       || ! grep -q "failed assertion .*$$assertion" $$log; then \
 	        tail -n 5 $$log; \
-	        echo "proof-sequencer-mutants: $$task ended with status $$status, not a counterexample at an output"; exit 1; \
+	        echo "proof-sequencer-mutants: $$task did not end in a counterexample at $$assertion"; exit 1; \
 	    fi; \
-	    grep "failed assertion" $$log; \
+	    grep "failed assertion" $$log | head -n 1; \
 	done; \
-	echo "proof-sequencer-mutants: both output-changing mutants give a counterexample, as expected"
+	echo "proof-sequencer-mutants: every failing check gives its counterexample, as expected"
 	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_BUILD)/sequencer $(SEQUENCER_SBY) write_pending write_pending0 off_done rules accum_rule
 
 # ---------------------------------------------------------------- CI

@@ -235,12 +235,12 @@ off-diagonal done set for every panel       work begins. A slot finishes only wh
                                             accepted, which is after that work has ended, so ``dsp_done``
                                             comes in the same cycle. Proved equivalent under the
                                             partition's rules by ``make proof-sequencer-mutants`` (section
-                                            5.8), k-induction of depth 2 in 31 s.
+                                            5.8), k-induction of depth 2 in 20 s.
 ``supernode_sequencer.sv`` line 149,        A slot that is not busy has its write count and x count both at
 ``busy[1]`` stuck at 1 in the write         zero, cleared by reset and at the end of each supernode, so no
 pending term                                write is requested. Proved equivalent under the partition's
                                             rules by ``make proof-sequencer-mutants`` (section 5.8),
-                                            k-induction of depth 2 in 25 s. The rules include the
+                                            k-induction of depth 2 in 22 s. The rules include the
                                             dispatcher's descriptor sizes, and a LOAD of w = 0 at the
                                             partition's own port does change an output.
 ``sptrsv_engine.sv`` line 517, bank clock   The bank pipeline gates are then open in use, and in reset and
@@ -948,29 +948,39 @@ without those of the last map read. It adds that the rows accepted are
 at most the rows issued. Its count of rows issued is written in the same
 way as the miter's.
 
-The check is seen to fail on a bad input. ``make
-proof-sequencer-mutants`` first runs ``write_pending_bad`` and
-``off_done_bad`` by bounded check and fails unless each ends in a
-counterexample at an output assertion. It then runs the proof tasks,
-four at a time, each with a limit of 30 minutes. The results of one run
-of the target are listed below.
+Each proof is seen to fail on a bad input. ``write_pending_bad`` and
+``off_done_bad`` apply mutants of the same lines that do change an
+output. ``rules_bad`` claims the broadcast one cycle early, and
+``accum_rule_bad`` claims one accumulate more in hand than the rule.
+``make proof-sequencer-mutants`` first runs these four by bounded check
+and fails unless each ends in a counterexample at its own assertion (an
+output of the miter, ``broadcast_time`` and ``accum_accept``). It then
+runs the five proofs. Both steps run four tasks at a time, each with a
+limit of 30 minutes. The results of one run of the target are listed
+below.
 
 =====================  ================================  ===================================  ==========
 Task                   Tool                              Result                               Time
 =====================  ================================  ===================================  ==========
-``write_pending_bad``  yosys-smtbmc with Yices, BMC      counterexample at step 7,            6 s
+``write_pending_bad``  yosys-smtbmc with Yices, BMC      counterexample at step 7,            4 s
                        to 24 steps                       ``write_valid``
-``off_done_bad``       yosys-smtbmc with Yices, BMC      counterexample at step 11,           51 s
-                       to 24 steps                       ``dsp_done``
-``write_pending``      yosys-smtbmc with Yices,          proved by induction                  25 s
+``off_done_bad``       the same                          counterexample at step 11,           39 s
+                                                         ``dsp_done``
+``rules_bad``          the same                          counterexample at step 16,           9 s
+                                                         ``broadcast_time``
+``accum_rule_bad``     the same                          counterexample at step 20,           61 s
+                                                         ``accum_accept``
+``write_pending``      yosys-smtbmc with Yices,          proved by induction                  22 s
                        k-induction of depth 2
-``write_pending0``     the same                          proved by induction                  28 s
-``off_done``           the same                          proved by induction                  31 s
-``rules``              the same                          proved by induction                  22 s
-``accum_rule``         the same                          proved by induction                  3 min 26 s
+``write_pending0``     the same                          proved by induction                  19 s
+``off_done``           the same                          proved by induction                  20 s
+``rules``              the same                          proved by induction                  16 s
+``accum_rule``         the same                          proved by induction                  2 min 16 s
 =====================  ================================  ===================================  ==========
 
-The whole target took 4 min 24 s, with the proof tasks on four cores.
+The whole target took 3 min 18 s on four cores. The time of a task
+varies with the load of the machine, and ``accum_rule`` took 3 min 26 s
+in an earlier run of the same proof.
 In ``write_pending_bad`` both slots are loaded and slot 1 is started.
 Its diagonal begins in step 6 with x(0) known, and in step 7 the
 original requests the write-back of x(0) while the mutant does not. In
@@ -995,23 +1005,27 @@ Accumulate acceptance      Line 472, step 9. Accepts that the update unit never 
                            sends finish a slot during its off-diagonal work.
 Descriptor sizes           Line 149, step 17, with every LOAD held to w = h = 0   yosys-smtbmc with Yices, 3 min
                            to shorten the search. See below.                      45 s
-Write-back acceptance      None in steps 0 to 14, where the run was stopped.      ABC bmc3, 13 min
+Write-back acceptance      Line 149, step 17, with every LOAD held to w = h = 2.  yosys-smtbmc with Yices, 10 min
+                           Accepts of write-backs never taken finish a slot       33 s
+                           while its pivot is on its way.
 =========================  =====================================================  =================================
+
+Without the restriction to one panel size, ABC found no difference up
+to step 14 in 13 minutes for the write-back rule, and yosys-smtbmc none
+up to step 14 in 26 minutes for the descriptor sizes, and both runs were
+stopped.
 
 A LOAD of w = 0 and h = 0 gives the slot one pivot and no write-back or
 row to wait for, so the slot finishes in the cycle in which the pivot is
 issued. The pivot's broadcast reaches the idle slot eight cycles later
 and raises its x count, and the line 149 mutant then requests a
 write-back that the original does not. The same run with ``busy[0]``
-stuck at 1 ends at step 16. Without the restriction to w = h = 0, the
-search found no difference up to step 14 in 26 minutes and was stopped.
-Line 149 is
-therefore equivalent only under the descriptor rule. The rule holds at
-the engine's ports, because the dispatcher drops every other descriptor,
-but not at the partition's own ``dsp_desc`` port, which sign-off's
-proof of a mutant leaves free. No bench run
-sends such a LOAD, and the descriptor rule itself is not proved on the
-dispatcher RTL.
+stuck at 1 ends at step 16. Line 149 is therefore equivalent only under
+the descriptor rule. The rule holds at the engine's ports, because the
+dispatcher drops every other descriptor, but not at the partition's own
+``dsp_desc`` port, which sign-off's proof of a mutant leaves free. No
+bench run sends such a LOAD, and the descriptor rule itself is not
+proved on the dispatcher RTL.
 
 A first form of the rules proof, with the finish gap invariants and all
 three rules in one task, was proved at depth 2 in 25 minutes and was not

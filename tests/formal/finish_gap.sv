@@ -6,7 +6,8 @@
 module finish_gap
   import sptrsv_pkg::*;
 #(
-  parameter int FINISH_GAP = 12
+  parameter int FINISH_GAP    = 12,
+  parameter int ACCEPT_MARGIN = 0
 ) (
   input logic        clk,
 
@@ -570,7 +571,8 @@ module finish_gap
 `ifdef ACCUM_RULE
       // the accumulate rule of the sequencer mutant miters
       accum_accept: assert (!accept_accum
-                            || (u_sequencer.accum_accepted[accept_slot] < issued[accept_slot]));
+                            || (u_sequencer.accum_accepted[accept_slot] + 9'(ACCEPT_MARGIN)
+                                < issued[accept_slot]));
 `endif
     end
   end

@@ -129,7 +129,12 @@ module sequencer_invariants
   logic rule_write_accept;
   logic rule_accum_accept;
 
+`ifdef BROADCAST_EARLY
+  // one cycle earlier than the lanes give it, for the failing check
+  assign rule_broadcast      = (x_broadcast == pivot_pipe[7]);
+`else
   assign rule_broadcast      = (x_broadcast == pivot_pipe[8]);
+`endif
   assign rule_broadcast_slot = !x_broadcast || (x_broadcast_slot == pivot_pipe_slot[8]);
   assign rule_write_accept   = !(accept_valid && accept_op == REQ_WRITE)
                              || (write_accepted[accept_slot] < write_count[accept_slot]);
