@@ -33,7 +33,12 @@ itself passes it with nothing open. The other open items are listed
 under Closed and open: the thin hold margins at FF (+0.5 ps in the
 partition, +1.8 ps at the top), the SDF BIST with a failing macro,
 which injected no fault (script error, corrected, not rerun, R34), and
-the mutants that change no port, which have no better test.
+the mutants that change no port, which have no better test. Two of
+them, sequencer lines 149 and 472, are proved to change no output of
+the sequencer under the partition's rules (`make
+proof-sequencer-mutants`, 3 min 18 s). Line 149 holds only for the
+descriptor sizes that the dispatcher passes, and sign-off still counts
+both as survivors.
 
 The figures below come from runs R30 (partition) and R31 (top) on the
 RTL of the present freeze (commit 2941335), made with the flow of commit
