@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants arbiter-mutant idle-mutants proof-held-index proof-finish-gap xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants arbiter-mutant idle-mutants proof-held-index proof-finish-gap proof-sequencer-mutants xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -158,6 +158,36 @@ proof-finish-gap:
 	grep "failed assertion" $(PROOF_BUILD)/finish_gap_gap13.log; \
 	echo "proof-finish-gap: a finish 12 cycles after the last map read is reached, as expected"
 	sby -f --prefix $(PROOF_BUILD)/finish_gap tests/formal/finish_gap.sby prove
+
+# The sequencer mutants of lines 149 and 472, each proved against the
+# original under the update unit's rules, and the rules proved on the
+# sequencer, the update unit and the lanes. Each proof has a failing check:
+# another mutant of the line that does change an output, or a rule claimed
+# one cycle or one accumulate tighter. Every check must end in a
+# counterexample (sby status FAIL) at its own assertion, and then the
+# proofs must pass. Every task stops after 30 minutes, and an undecided
+# proof fails the target.
+SEQUENCER_SBY    = tests/formal/sequencer_mutants.sby
+SEQUENCER_CHECKS = write_pending_bad:sequencer_miter.output_ off_done_bad:sequencer_miter.output_ \
+                   rules_bad:g_proved.broadcast_time accum_rule_bad:finish_gap.accum_accept
+PROOF_JOBS      ?= 4
+
+proof-sequencer-mutants:
+	@mkdir -p $(PROOF_BUILD)
+	@sby -f -j $(PROOF_JOBS) --prefix $(PROOF_BUILD)/sequencer $(SEQUENCER_SBY) \
+	    $(foreach check,$(SEQUENCER_CHECKS),$(firstword $(subst :, ,$(check)))) \
+	    > $(PROOF_BUILD)/sequencer_checks.log 2>&1; \
+	for check in $(SEQUENCER_CHECKS); do \
+	    task=$${check%%:*}; assertion=$${check#*:}; log=$(PROOF_BUILD)/sequencer_$$task/logfile.txt; \
+	    if ! grep -q "^FAIL" $(PROOF_BUILD)/sequencer_$$task/status 2>/dev/null \
+	       || ! grep -q "failed assertion .*$$assertion" $$log; then \
+	        tail -n 5 $$log; \
+	        echo "proof-sequencer-mutants: $$task did not end in a counterexample at $$assertion"; exit 1; \
+	    fi; \
+	    grep "failed assertion" $$log | head -n 1; \
+	done; \
+	echo "proof-sequencer-mutants: every failing check gives its counterexample, as expected"
+	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_BUILD)/sequencer $(SEQUENCER_SBY) write_pending write_pending0 off_done rules accum_rule
 
 # ---------------------------------------------------------------- CI
 ci:

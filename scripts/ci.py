@@ -27,6 +27,7 @@ FUNCTION_LANE = [
     ("loading-order-proof", "make proof"),
     ("finish-gap-proof", "make proof-finish-gap"),
     ("held-index-proof", "make proof-held-index"),
+    ("sequencer-mutant-proofs", "make proof-sequencer-mutants"),
     ("signoff-top-coverage", "signoff run signoff/sptrsv_engine.toml --only lock,design,coverage"),
 ]
 FLOW_LANE = [

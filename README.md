@@ -35,7 +35,11 @@ partition, +1.8 ps at the top), the SDF BIST with a failing macro,
 which injected no fault (script error, corrected, not rerun, R34), and
 the survivors of sign-off's mutant draw that change no port: three of
 them are caught by the project's idle check (`make idle-mutants`), one
-by the arbiter's unit test, and two have no better test.
+by the arbiter's unit test, and two (sequencer lines 149 and 472) are
+proved to change no output of the sequencer under the partition's rules
+(`make proof-sequencer-mutants`). Line 149 holds only for the
+descriptor sizes that the dispatcher passes, and sign-off still counts
+all six as survivors.
 
 The figures below come from runs R30 (partition) and R31 (top) on the
 RTL of the present freeze (commit 2941335), made with the flow of commit
@@ -377,10 +381,21 @@ Open, each with its figure above:
   corrected and the run (about 4 h) not repeated. Wire delays, the FF
   BIST and the function bench were not simulated with SDF.
 * Survivors of sign-off's mutant draw that change no port (top:
-  `supernode_sequencer.sv` line 149, `sptrsv_engine.sv` line 517;
-  partition: `clock_gate.sv` line 13, `sram_256x64.sv` line 36,
-  `supernode_sequencer.sv` line 472) have their reasons in the test
-  description, section 5.2. Both levels pass the mutant bars (R33).
+  `supernode_sequencer.sv` line 149, `sptrsv_engine.sv` line 517,
+  `bank_arbiter.sv` line 41; partition: `clock_gate.sv` line 13,
+  `sram_256x64.sv` line 36, `supernode_sequencer.sv` line 472) have
+  their reasons in the test description, section 5.2. Both levels pass
+  the mutant bars (R33). Sign-off counts all six as survivors, since
+  what answers them below is not in its bench.
+* Sequencer lines 149 and 472 are proved to change no output of the
+  sequencer (`make proof-sequencer-mutants`, k-induction of depth 2,
+  3 min 18 s on four cores), under four rules on the sequencer's inputs.
+  Three of the rules are proved on the finish-gap model from reset; the
+  fourth, the descriptor sizes that the dispatcher passes (1 to 32
+  columns, at least as many rows), is taken from the RTL and not
+  proved. A LOAD of width 0 at the partition's own port makes line 149
+  visible (bounded counterexample at step 17), so that mutant is
+  equivalent only behind the engine's dispatcher.
 * Mutants `clock_gate.sv` line 13, `sram_256x64.sv` line 36 and
   `sptrsv_engine.sv` line 517 change only power: they leave a clock
   gate open or a macro enabled while the engine is idle. The project's
@@ -426,7 +441,7 @@ only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 KLayout, Verilator 5, Icarus Verilog 13, Python 3 and GNU Make.
 `make model` also needs Rumur (Debian package `rumur`), which CI does
-not run, and the three proofs SymbiYosys with ABC and Yices.
+not run, and the four proofs SymbiYosys with ABC and Yices.
 
 ## Tests
 
@@ -438,9 +453,9 @@ loading-order mutants on that bench and the panel buffer's unit witness
 (`make partition-mutants`), the bank arbiter's unit test with its line
 41 mutant (`make arbiter-mutant`), the idle check of the clock gates
 and macros with its three power-only mutants (`make idle-mutants`), the
-three
-proofs (`make proof`, `make proof-finish-gap` and `make
-proof-held-index`), the partition's flow through global placement with
+four
+proofs (`make proof`, `make proof-finish-gap`, `make
+proof-held-index` and `make proof-sequencer-mutants`), the partition's flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` at both
 levels. It ends with a line `N passed, N failed`.
 
