@@ -224,8 +224,11 @@ checkers to the clock gates and macros from within this testbench. The
 same draws then gave 28 of 30 at both levels, but the sign-off's design
 check failed its bench/inside item on the four ``bind`` statements, so
 that form was withdrawn. The idle window that the testbench keeps at
-its ports (section 5.9) was added after R33, and the mutant checks have
-not been run again since.
+its ports (section 5.9) was added after R33. With it, ``signoff run
+--only lock,design,bench,mutants,coverage`` at both levels, at commit
+862efcc, gave the same caught counts and the same survivors as R33, and
+coverage passed at both levels (top mutants 694 s, partition mutants
+355 s).
 
 5.2 Mutants that change no port
 -------------------------------
