@@ -1238,8 +1238,10 @@ and raises its x count, and the line 149 mutant then requests a
 write-back that the original does not. The same run with ``busy[0]``
 stuck at 1 ends at step 16. Line 149 is therefore equivalent only under
 the descriptor rule. The rule holds at the engine's ports, because the
-dispatcher drops every other descriptor, but not at the partition's own
-``dsp_desc`` port, which sign-off's proof of a mutant leaves free. No
+dispatcher drops every other descriptor. At the partition's own
+``dsp_desc`` port it is the interface's rule for a LOAD, whose fields
+take the ranges of a descriptor (*Interface*, sections 4.4 and 9.1),
+but sign-off's proof of a mutant leaves that port free. No
 bench run sends such a LOAD, and the descriptor rule itself is not
 proved on the dispatcher RTL.
 

@@ -394,8 +394,10 @@ Open, each with its figure above:
   fourth, the descriptor sizes that the dispatcher passes (1 to 32
   columns, at least as many rows), is taken from the RTL and not
   proved. A LOAD of width 0 at the partition's own port makes line 149
-  visible (bounded counterexample at step 17), so that mutant is
-  equivalent only behind the engine's dispatcher.
+  visible (bounded counterexample at step 17). The partition's
+  interface excludes such a LOAD (*Interface*, sections 4.4 and 9.1),
+  so the mutant changes nothing for any input that the interface
+  allows, but sign-off's own proof leaves the port free.
 * Mutants `clock_gate.sv` line 13, `sram_256x64.sv` line 36 and
   `sptrsv_engine.sv` line 517 change only power: they leave a clock
   gate open or a macro enabled while the engine is idle. The project's
