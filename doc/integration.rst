@@ -32,7 +32,7 @@ make kept the stages that runs R28, R30 and R31 had built in the same
 clone from the same inputs, so it did not start from an empty build
 folder; the block counts as signed off in the project's full sense only
 once such a make passes from an empty build folder, which has not been
-done (about 8.7 h on the build machine).
+done (about 9.4 h on the build machine).
 
 The figures below come from the present databases, both on the RTL of commit 2941335: the partition of run R30 (its own clock
 tree routed from a clean clone, with one clock delay buffer moved by an
@@ -426,7 +426,7 @@ Not run                                        Reason
 =============================================  ============================================
 ``make signoff`` from an empty build folder    R33 ran in one go on the release commit but
                                                kept the stages of R28, R30 and R31; a full
-                                               run needs about 8.7 h, more than one session
+                                               run needs about 9.4 h, more than one session
 BIST with cell delays, failing macro           the R34 run injected no fault (script
                                                error, corrected, not rerun); the fault-free
                                                run passes on R30 and R31 (R34); the FF

@@ -26,7 +26,7 @@ placement, scan stitch, tree, route, ECO rounds, reroute, the IR round,
 finish and the partition's views) as up to date.
 So this make ran the two sign-off runs and the project checks; the
 stages themselves were built by the runs named above, over several
-sessions. A make from an empty build folder, about 8.7 h on this
+sessions. A make from an empty build folder, about 9.4 h on this
 machine, has not run in one go.
 
 2. Sign-off with the release bars

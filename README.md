@@ -27,8 +27,8 @@ that make did not start from an empty build folder. Its clone held the
 stages built by R28, R30 and R31 from the same inputs, and the flow's
 stage script, which redoes a stage whenever the content of its inputs
 or its command changes, kept all 29 of them. A make from an empty build
-folder takes about 8.7 h on this machine and has not run in one go, so
-1.0 is **not signed off** in that full sense; the sign-off command
+folder takes about 9.4 h on this machine (R33 record, section 5) and
+has not run in one go, so 1.0 is **not signed off** in that full sense; the sign-off command
 itself passes it with nothing open. The other open items are listed
 under Closed and open: the thin hold margins at FF (+0.5 ps in the
 partition, +1.8 ps at the top), the SDF BIST with a failing macro,
@@ -358,8 +358,9 @@ Open, each with its figure above:
 * `make signoff` from an empty build folder has not run in one go.
   Release 1.0's make (R33) ran in a clean checkout of the release commit
   and kept the 29 stages that R28, R30 and R31 had built in the same
-  clone from the same inputs; a full make needs about 8.7 h, more than
-  one session.
+  clone from the same inputs. A full make needs about 9.4 h (R33
+  record, section 5), 58% of it in the three detailed routes, more
+  than one session.
 * The partition's tree stage still inserts each delay buffer at its
   loads' centroid; the ECO stage `eco-ir-partition` moves the one that
   lands beside a memory (R30). The tree stage was not changed, since
