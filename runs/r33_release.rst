@@ -133,9 +133,13 @@ sign-off runs and project checks       7,356 s      top sign-off 3,647 s (R33)
 total                                  33,726 s     about 9.4 h
 =====================================  ===========  ==============================
 
-The three detailed routes take 19,558 s, 58% of the total; the
-partition's first route alone reports 11,587 violations after its first
-pass (24 minutes) and needs four more passes. A session on this machine
+The three route stages take 19,558 s, 58% of the total. In the
+partition both are mostly the detailed router: 1 h 43 min in the route
+stage and 1 h 37 min in the reroute, each starting from about 11,500
+violations after its first pass (11,587 and 11,305, most of them on M2)
+and needing four more passes. The top's route stage spends 1 h 4 min in
+the detailed router and most of the rest in repair at global route,
+which inserts 2,435 hold buffers. A session on this machine
 lasts eight hours, so the make cannot run in one go from an empty folder
 as the flow stands. Running the partition's sign-off beside the top's
 stages, and the project checks beside the top's sign-off, would save
