@@ -400,8 +400,11 @@ top sign-off, R31                      SIGNOFF PASS, 29 checks in one run. Setup
 ``make xprop-netlist``, R31            pass, 11 of 11 on both final netlists
 ``make final-checks``, R31             pass, SLVT 12.1% of the block, channels 11.83 um
 ``make handoff``, R31                  every view of both levels written
-``make sdf-bist``, R34                 pass with SS cell delays on every cell, 29,409 cycles, on the
-                                       final netlists of R30 and R31 (R32: on those of R25 and R26)
+``make sdf-bist``, R34 and R35         pass with SS (R34) and with FF (R35) cell delays on every
+                                       cell, 29,409 cycles, on the final netlists of R30 and R31
+                                       (R32: SS, on those of R25 and R26)
+``make sdf-bist-fault``, R35           a stuck cell in status bit 15 flagged with SS cell delays on
+                                       every cell (0008001)
 ``make sdf-shift``, R34                8 of 8 and 40 of 40 chains shift with SS and with FF cell
                                        delays on the scan path
 =====================================  ==============================================================
@@ -427,10 +430,9 @@ Not run                                        Reason
 ``make signoff`` from an empty build folder    R33 ran in one go on the release commit but
                                                kept the stages of R28, R30 and R31; a full
                                                run needs about 9.4 h, more than one session
-BIST with cell delays, failing macro           the R34 run injected no fault (script
-                                               error, corrected, not rerun); the fault-free
-                                               run passes on R30 and R31 (R34); the FF
-                                               corner and wire delays not simulated with SDF
+BIST with SDF wire delays, or failing at FF    Icarus annotates about 30 cells a second,
+                                               and the interconnect entries multiply that;
+                                               the failing macro was run at SS alone (R35)
 the top's Liberty against flat timing          compared for the clock latency alone
                                                (section 2.2), not for the port arcs
 the hand-off SDC files of the other modes      only the partition's func file was read back,

@@ -13,7 +13,7 @@ after detailed routing and extraction, with hold at the fast corner, in
 the implementation constraints. R11, R12, R15, R16, R18 to R26, R28 and R30 to R33 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners;
 R33 gives the worst of both levels.
-R14, R29, R32 and R34 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28 and R30 to R33 the sign-off
+R14, R29, R32, R34 and R35 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28 and R30 to R33 the sign-off
 routing check's markers;
 "stop" marks a run that the router ended with an error.
 
@@ -54,6 +54,7 @@ R31  top, rebuilt, PASS              2941335      +26.4     0         +1.8      
 R32  both, SDF BIST, final nets      2941335      n/a       n/a       n/a        n/a       n/a   n/a
 R33  both, release, PASS             2941335      +26.4     0         +0.5       n/a       0     n/a
 R34  both, SDF runs, R30/R31 nets    2941335      n/a       n/a       n/a        n/a       n/a   n/a
+R35  both, SDF BIST, fault and FF    2941335      n/a       n/a       n/a        n/a       n/a   n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The

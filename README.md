@@ -31,15 +31,14 @@ folder takes about 9.4 h on this machine (R33 record, section 5) and
 has not run in one go, so 1.0 is **not signed off** in that full sense; the sign-off command
 itself passes it with nothing open. The other open items are listed
 under Closed and open: the thin hold margins at FF (+0.5 ps in the
-partition, +1.8 ps at the top), the SDF BIST with a failing macro,
-which injected no fault (script error, corrected, not rerun, R34), and
-the survivors of sign-off's mutant draw that change no port: three of
-them are caught by the project's idle check (`make idle-mutants`), one
-by the arbiter's unit test, and two (sequencer lines 149 and 472) are
-proved to change no output of the sequencer under the partition's rules
-(`make proof-sequencer-mutants`). Line 149 holds only for the
-descriptor sizes that the dispatcher passes, and sign-off still counts
-all six as survivors.
+partition, +1.8 ps at the top), SDF runs without wire delays, and
+six survivors of sign-off's mutant draw that change no port. After the
+release, three of them are caught by the project's idle check (`make
+idle-mutants`), one by the arbiter's unit test, and two (sequencer
+lines 149 and 472) are proved to change no output of the sequencer
+under the rules of its inputs (`make proof-sequencer-mutants`), but
+sign-off still counts all six as survivors. The BIST with SDF delays
+now flags a failing macro (R35).
 
 The figures below come from runs R30 (partition) and R31 (top) on the
 RTL of the present freeze (commit 2941335), made with the flow of commit
@@ -104,7 +103,7 @@ The table gives each target of the specification against what was measured.
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R30 and R31 |
 | Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31, R33) and with SS and with FF cell delays on the scan path from SDF of the final extraction (R34); 40 of 40 on those of R25 and R26 with SS cell delays (R29) | `make shift-sim` (R31, R33), `make sdf-shift` (R34, R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R30 and R31 (R31) and of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS cell delays from SDF on every cell of the R30 and R31 netlists, 29,409 cycles (R34, no fault case; R32 on R25 and R26); the SDF run with a stuck cell failed to inject its fault (script error, corrected, not rerun, R34) | `make bist-gate` (R31, R33), `make mbist-fault`, R14, `make sdf-bist` (R34, R32), `make sdf-bist-fault` (R34) |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R30 and R31 (R31) and of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS and with FF cell delays from SDF on every cell of the R30 and R31 netlists, 29,409 cycles (R34 at SS, R35 at FF; R32 on R25 and R26), and with SS delays a stuck cell in bit 15 flagged, 0008001 (R35) | `make bist-gate` (R31, R33), `make mbist-fault`, R14, `make sdf-bist` (R34, R35, R32), `make sdf-bist-fault` (R35) |
 | No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R30 and R31 (R31) |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 270.6 ps (rise) and 282.0 ps (fall) at SS in the routed partition's view (R25: 294.4 ps; R09: 353 ps) | hand-off Liberty of R30 |
@@ -353,6 +352,32 @@ Also closed, in run R33 (commit 89244c7, release 1.0):
   catches it; 4 of 4 loading-order mutants are caught, and the pending
   row is gone.
 
+Also closed, after release 1.0 (commits 0fa0556 to dd1d1e1 and run
+R35, on the RTL and netlists of the release):
+
+* Memory BIST with SDF cell delays on every cell: a stuck cell in
+  status bit 15 is flagged at SS (0008001, `make sdf-bist-fault`,
+  11,837 s), and the fault-free run passes at FF (12,156 s), both with
+  0 SDF messages (R35). R34's failing-macro run had injected no fault.
+* `bank_arbiter.sv` line 41 (bit 2 of the wrap value inverted): the
+  arbiter's unit test checks the round-robin rule of the specification
+  (section 3.3) and catches the mutant (`make arbiter-mutant`, 12,124
+  rotation order and 2,070 wait bound errors; 3 seeds pass unmutated).
+* `clock_gate.sv` line 13, `sram_256x64.sv` line 36 and
+  `sptrsv_engine.sv` line 517, which change only power: the idle check
+  (`make idle-mutants`) binds checkers to every clock gate and macro
+  and finds that none toggles or is enabled in the idle windows of the
+  12 bench runs (432 gates, 25 macros), and catches all three mutants.
+  Checkers bound in sign-off's bench caught them too but failed its
+  design check (bench/inside) and were withdrawn.
+* `supernode_sequencer.sv` lines 149 and 472: proved to change no
+  output of the sequencer under four rules on its inputs, three of them
+  proved on the finish-gap model (`make proof-sequencer-mutants`,
+  k-induction of depth 2, 3 min 30 s), and each failing check gives its
+  counterexample.
+* CI runs the three new targets: 19 passed, 0 failed in a clean clone
+  of 59c4962.
+
 Open, each with its figure above:
 
 * `make signoff` from an empty build folder has not run in one go.
@@ -373,47 +398,22 @@ Open, each with its figure above:
   (a bank read register into a crossbar queue's scan input). The top
   still adds hold buffers at global route with an 18 ps margin (2,435
   in R31, 3,106 more at the tree stage).
-* SDF runs on the release netlists (R34): scan shift passes 8 of 8 and
-  40 of 40 at SS and at FF, and the fault-free BIST passes with every
-  cell annotated (0 SDF messages). The failing-macro BIST with SDF
-  **failed**: the fault was never injected, because the script gave the
-  memory models the hierarchical path while the SDF runs simulate plain
-  copies of the netlists with renamed instances. The script is
-  corrected and the run (about 4 h) not repeated. Wire delays, the FF
-  BIST and the function bench were not simulated with SDF.
-* Survivors of sign-off's mutant draw that change no port (top:
+* SDF runs leave out wire delays, the failing macro was simulated with
+  SDF at SS alone, and the function bench was not run with SDF (R34,
+  R35).
+* Six survivors of sign-off's mutant draw change no port (top:
   `supernode_sequencer.sv` line 149, `sptrsv_engine.sv` line 517,
   `bank_arbiter.sv` line 41; partition: `clock_gate.sv` line 13,
-  `sram_256x64.sv` line 36, `supernode_sequencer.sv` line 472) have
-  their reasons in the test description, section 5.2. Both levels pass
-  the mutant bars (R33). Sign-off counts all six as survivors, since
-  what answers them below is not in its bench.
-* Sequencer lines 149 and 472 are proved to change no output of the
-  sequencer (`make proof-sequencer-mutants`, k-induction of depth 2,
-  3 min 18 s on four cores), under four rules on the sequencer's inputs.
-  Three of the rules are proved on the finish-gap model from reset; the
-  fourth, the descriptor sizes that the dispatcher passes (1 to 32
-  columns, at least as many rows), is taken from the RTL and not
-  proved. A LOAD of width 0 at the partition's own port makes line 149
-  visible (bounded counterexample at step 17). The partition's
-  interface excludes such a LOAD (*Interface*, sections 4.4 and 9.1),
-  so the mutant changes nothing for any input that the interface
-  allows, but sign-off's own proof leaves the port free.
-* Mutants `clock_gate.sv` line 13, `sram_256x64.sv` line 36 and
-  `sptrsv_engine.sv` line 517 change only power: they leave a clock
-  gate open or a macro enabled while the engine is idle. The project's
-  idle check catches all three (`make idle-mutants`, 3 of 3, and the
-  12 bench runs pass with 432 gates and 25 macros checked, 5 min 3 s).
-  Sign-off does not run that check, because its checkers are bound
-  inside the design and sign-off's bench stays at the ports, so the
-  three stay survivors of its draw (R33: partition 26 of 30, top 27 of
-  30). Checkers bound in sign-off's bench caught them too but failed
-  its design check (bench/inside) and were withdrawn.
-* Mutant `bank_arbiter.sv` line 41 (bit 2 of the wrap value inverted)
-  also changes no port and survives sign-off's draw at the top (R33).
-  It breaks the arbiter's round-robin bound, and only the arbiter's unit
-  test catches it (`make arbiter-mutant`). Sign-off does not run that
-  test.
+  `sram_256x64.sv` line 36, `supernode_sequencer.sv` line 472). Each
+  now has a project test or proof (above), but sign-off's bench stays
+  at the block ports, so its draw still counts all six (R33: partition
+  26 of 30 and 17 of 20, top 27 of 30 and 19 of 20, the same with the
+  present bench). The sequencer proofs take the descriptor sizes of a
+  LOAD (1 to 32 columns, at least as many rows) as a rule; the
+  partition's interface states it (*Interface*, sections 4.4 and 9.1)
+  and the dispatcher drops other descriptors, but the rule is not
+  proved on the dispatcher's RTL, and a LOAD of width 0 at the
+  partition's own port makes line 149 visible.
 * Mutant line 181 survives the partition bench, because no sequence at
   the partition's ports reaches it (`make proof-held-index`, on the
   12-cycle gap that `make proof-finish-gap` proves); only the panel
