@@ -95,8 +95,9 @@ mapped to the plain name, found in the netlists or the run stops, and a
 missing injection is reported first. The mapping gives
 ``u_part2.u_panel_buffer_2e_u_index_map_2e_u_macro``,
 ``u_bank2_2e_u_sram_2e_u_macro`` and ``u_dispatcher_2e_u_table_2e_u_macro``
-for bits 15, 23 and 25, each found in the final netlists. The run (about
-4 h) was not repeated in this run, so the failing-macro case with SDF stayed open; the
+for bits 15, 23 and 25, each found in the final netlists. The corrected
+run (about 4 h) was not made within R34, so the failing-macro case with
+SDF stayed open there; the
 zero-delay runs of R31 and R33 flag the same fault. The corrected run
 is R35, where the fault is injected and flagged.
 
