@@ -94,8 +94,8 @@ runs are named as ``bench test=NAME``.
        is 3% at 1.25 times. Bumps feed the straps over their pads, and the
        M8 and M9 straps are sized for partition density.
      - ``signoff`` IR check at both levels, and ``make ir-sum``, which
-       adds the two drops: 2.17% against 2.4% on the database of run R12,
-       still listed as pending while the top is rebuilt.
+       adds the two drops: 2.243% against 2.4%, and 2.804% against 3.0%
+       at 1.25 times the power, on the release databases (run R33).
    * - DR-08
      - The two 8-cycle loops sit inside a partition and a bank, out of the
        bench's sight, so a 9-cycle bank passed every run.
