@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP       := sptrsv_engine
 PARTITION := solve_partition
 
-.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants arbiter-mutant idle-mutants proof-held-index proof-finish-gap proof-sequencer-mutants xprop xprop-netlist xprop-netlist-selftest \
+.PHONY: all ci bench mutants coverage early unit mbist-fault cases partition-bench partition-mutants arbiter-mutant loop-assertions idle-mutants proof-held-index proof-finish-gap proof-sequencer-mutants xprop xprop-netlist xprop-netlist-selftest \
         proof signoff signoff-checks clean
 
 all: place-partition
@@ -52,6 +52,13 @@ partition-mutants:
 # is free at the ports.
 arbiter-mutant:
 	$(PYTHON) tests/unit/arbiter/run.py --build build/arbiter_mutant
+
+# The engine bench on two copies of the RTL in the build folder, one with
+# a register more between lane 0 and the pivot broadcast and one with a
+# stage more before the bank's accumulate write. Each must end test=narrow
+# at its own loop assertion, and the RTL must pass the same test. Not in CI.
+loop-assertions:
+	$(PYTHON) tests/loops/run.py --build build/loop_assertions --jobs 4
 
 # The engine bench with checkers bound to every clock gate and SRAM macro,
 # which sign-off's bench may not hold because they reach inside the

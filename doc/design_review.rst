@@ -102,9 +102,14 @@ runs are named as ``bench test=NAME``.
      - medium
      - Both limits are RTL assertions, in ``supernode_sequencer`` and
        ``xb_bank``, active in RTL and netlist runs.
-     - The assertions, in every bench run. No run yet shows them failing
-       on a loop made one stage longer: mutants are drawn and simulated
-       without assertions, and change one bit rather than a stage.
+     - The assertions, in every bench run, and ``make loop-assertions``
+       (*Test Description*, section 5.11). On copies of the RTL with one
+       stage more in either loop, ``bench test=narrow`` ends at "x
+       broadcast not exactly FMA_STAGES + 1 cycles after the FMA issue
+       of its pivot" and at "accumulate to word 24 not written 8 cycles
+       after acceptance", and it passes on the RTL. The target took 4 min
+       48 s on four cores. Sign-off's mutants are still simulated without
+       assertions and change one bit rather than a stage.
    * - DR-09
      - Clock gates had no override. In MBIST mode without traffic the
        macros got no clock, and from a random start a closed gate kept a

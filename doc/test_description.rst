@@ -1254,3 +1254,68 @@ not proved across a reset during traffic. The wrapper's test modes, scan
 and the BIST are not covered. The sign-off mutant check does not see
 these proofs, so both mutants stay survivors in the figures of section
 5.1.
+
+5.11 Loop assertions
+--------------------
+
+Two loops of eight cycles are held by assertions in the RTL, which are
+active in every bench run. In ``supernode_sequencer`` the x broadcast of
+a pivot must come exactly FMA_STAGES + 1 cycles after the pivot's FMA
+issue, and the next column of a diagonal must not wait longer than
+eight cycles for it. In ``xb_bank`` every accepted accumulate must be
+written to the SRAM 8 cycles after acceptance. The bench cannot see
+either loop at its ports, and sign-off's mutants are simulated without
+assertions and change one bit rather than a stage.
+
+``make loop-assertions`` builds the engine testbench with Verilator and
+``--assert`` on the RTL and on two copies of it in the build folder,
+each with one loop made one stage longer, and runs ``+test=narrow`` on
+each build. The RTL must end in BENCH PASS. Each copy must fail, and its
+first error must be the message of its own assertion, so a pass or a
+failure of any other kind fails the target. An edit is made only where
+its expected text stands on its line, so a moved line stops the target.
+The copies are listed below.
+
+=========  ================================================  =========================================
+Copy       Edit in the copy                                  Expected message
+=========  ================================================  =========================================
+sequencer  ``update_unit.sv`` lines 259, 263, 264 and 277:   "x broadcast not exactly FMA_STAGES + 1
+           lane 0's pivot result, value, poison and tag      cycles"
+           pass one more register before the broadcast
+bank       ``xb_bank.sv`` lines 137, 199, 408, 410 and 415   "not written 8 cycles after acceptance"
+           to 417: one more register between the encode
+           and write stages, included in the pipeline
+           clock gate's enable
+=========  ================================================  =========================================
+
+The sequencer copy keeps its wait of FMA_STAGES + 2 cycles, so its next
+column reads an x that has not yet arrived, but the run ends at the
+first late broadcast. The results of one run of ``make
+loop-assertions`` on four cores, which took 4 min 48 s, are listed
+below. An earlier run of the same script took 5 min 15 s. Almost all of
+the time is spent in the three builds, and each simulation takes less
+than a second.
+
+=========  ====================================================================  =====
+Build      Result of ``+test=narrow``                                            Time
+=========  ====================================================================  =====
+RTL        BENCH PASS, 3,343 cycles                                              82 s
+sequencer  fails at 442 ns, ``supernode_sequencer.sv`` line 573 in               109 s
+           ``u_part0.u_sequencer``: "x broadcast not exactly FMA_STAGES + 1
+           cycles after the FMA issue of its pivot"
+bank       fails at 484 ns, ``xb_bank.sv`` line 491 in ``u_bank1``:              98 s
+           "accumulate to word 24 not written 8 cycles after acceptance"
+=========  ====================================================================  =====
+
+The target was seen to fail, in a run of its script with the list of
+copies changed, not kept. The sequencer copy without edits passed and
+was reported as "passes", the bank copy checked against the sequencer's
+message was reported as "fails otherwise", and the target ended in
+FAIL. An edit expected on line 138 of ``xb_bank.sv`` stopped it with
+"line 138 of xb_bank.sv no longer holds".
+
+Only the first error of each copy is checked, so the sequencer's
+recurrence assertion ("column recurrence above eight cycles") is not
+shown failing on its own. A stage added elsewhere in either loop and
+the netlists are not tried. CI does not run the target, and the
+sign-off mutant check does not see it.

@@ -470,8 +470,10 @@ never reaches the conditions of the four loading-order mutants), `make
 partition-mutants` (the loading-order mutants on the partition bench
 and on the panel buffer's unit witness), `make arbiter-mutant` (the bank
 arbiter's unit test, which must pass, and its line 41 mutant, which it
-must catch), `make idle-mutants` (the 12 bench runs with checkers bound
-to every clock gate and macro, which must pass, and three power-only
+must catch), `make loop-assertions` (the sequencer's and the bank's
+loop assertions, each of which must end a bench run on a copy of the RTL
+with its loop one stage longer), `make idle-mutants` (the 12 bench
+runs with checkers bound to every clock gate and macro, which must pass, and three power-only
 mutants, which they must catch), `make
 proof-held-index` (the inductive proof, under the partition's port
 rules, that line 181 of the panel buffer is never reached), `make
