@@ -375,8 +375,11 @@ R35, on the RTL and netlists of the release):
   proved on the finish-gap model (`make proof-sequencer-mutants`,
   k-induction of depth 2, 3 min 30 s), and each failing check gives its
   counterexample.
-* CI runs the three new targets: 19 passed, 0 failed in a clean clone
-  of 59c4962.
+* CI runs the three new targets: 19 passed, 0 failed in clean clones
+  of 59c4962 and 0dacd81 (`bash .ci/run` with no HOME, about 40 min).
+* The loop assertions of design review DR-08 are seen to fail on copies
+  of the RTL with either loop one stage longer (`make loop-assertions`,
+  4 min 48 s, not in CI).
 
 Open, each with its figure above:
 
