@@ -203,19 +203,34 @@ ci:
 # ---------------------------------------------------------------- sign-off
 # Both levels from a clean checkout to GDS and hand-off views, then the
 # sign-off command at each level and the project's own checks of the
-# final layouts. The partition is signed off first, because the top's
-# levels check reads its run. The runs record their figures in
-# runs/signoff.csv; a release is made with SIGNOFF_FLAGS=--release, which
-# applies the release bars in the same runs and compares the figures with
-# the committed record instead (signoff does not record a release run).
+# final layouts. The top's levels check reads the partition's run, so
+# the partition is signed off first; that run goes beside the top's
+# stages, on the cores that they leave, and the project's checks go
+# beside the top's sign-off run. The flow stages keep their own thread
+# count (FLOW_CORES), so the layouts are those of a make in sequence.
+# The runs record their figures in runs/signoff.csv; a release is made
+# with SIGNOFF_FLAGS=--release, which applies the release bars in the
+# same runs and compares the figures with the committed record instead
+# (signoff does not record a release run).
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 13
+SIGNOFF_PARTITION_CORES ?= 3
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 4
 
-signoff: finish-partition handoff-partition finish-top
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PARTITION)
+.PHONY: signoff-partition signoff-top
+
+# The IR sum reads both sign-off runs' reports, so it comes last.
+signoff:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-top signoff-checks \
+	    SIGNOFF_CHECKS="$(filter-out ir-sum,$(SIGNOFF_CHECKS))"
+	$(MAKE) --no-print-directory ir-sum
+
+signoff-partition: handoff-partition
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_PARTITION_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PARTITION)
+
+signoff-top: finish-top signoff-partition
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
-	$(MAKE) --no-print-directory signoff-checks
 
 # The project's own checks of the final layouts and netlists
 FINAL_NETLISTS := build/$(TOP)/6_final.v build/$(PARTITION)/6_final.v
@@ -224,7 +239,7 @@ SIGNOFF_CHECKS ?= chain-list shift-sim bist-gate timing-flat timing-clock ir-sum
 # and IR at 4 threads each, the netlist simulations at 2 each.
 SIGNOFF_CHECK_JOBS ?= 3
 
-signoff-checks: check-out-gate check-chains
+signoff-checks: finish-top handoff-partition check-out-gate check-chains
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS)
 	$(MAKE) --no-print-directory -o place-partition -o synth-top xprop-netlist XPROP_NETLISTS="$(FINAL_NETLISTS)"
 

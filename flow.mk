@@ -147,8 +147,13 @@ eco-drc-partition: eco-setup-partition
 	    ECO_LOG=$(PARTITION_DIR)/eco_drc.log $(OPENROAD) flow/scripts/eco_drc.tcl
 
 # The ECO rounds' placement routed again in full, every wire checked
-# against every other (reroute.tcl says why). eco-drc-partition above
-# stays for its record (run R22) and is not on the way to the finish.
+# against every other (reroute.tcl says why). It stays for its record
+# (runs R25 to R33) and is no longer on the way to the finish: since
+# the ECO rounds check the held wires beside each rerouted one and route
+# those again (eco_procs.tcl), their in-place routes passed sign-off's
+# routing and drc checks (run R30), and the full route took 6,074 s of
+# a make from an empty build folder. eco-drc-partition above also stays
+# for its record (run R22) and is not on the way to the finish.
 reroute-partition: eco-setup-partition
 	$(STAGE) --name reroute-partition --log $(PARTITION_DIR)/reroute.log \
 	    --output $(PARTITION_DIR)/5_reroute.odb --output $(PARTITION_DIR)/5_reroute.spef --output $(PARTITION_DIR)/reroute.rpt \
@@ -160,12 +165,12 @@ reroute-partition: eco-setup-partition
 # Clock delay buffers that legalization put beside a memory's edge, on
 # the ends of rows that the grid feeds from one side, move beside their
 # drivers (eco_ir.tcl says why), rerouted in place
-eco-ir-partition: reroute-partition
+eco-ir-partition: eco-setup-partition
 	$(STAGE) --name eco-ir-partition --log $(PARTITION_DIR)/eco_ir.log \
 	    --output $(PARTITION_DIR)/5_eco_ir.odb --output $(PARTITION_DIR)/5_eco_ir.spef --output $(PARTITION_DIR)/eco_ir.rpt \
 	    --output $(PARTITION_DIR)/eco_ir_rerouted.txt \
-	    $(foreach file,$(PARTITION_DIR)/5_reroute.odb $(PARTITION_DIR)/5_reroute.spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ir.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_reroute.odb INPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
+	    $(foreach file,$(PARTITION_DIR)/5_eco_setup.odb $(PARTITION_DIR)/5_eco_setup.spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ir.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco_setup.spef \
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_ir.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_ir.spef \
 	    ECO_LOG=$(PARTITION_DIR)/eco_ir.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco_ir.tcl
 
