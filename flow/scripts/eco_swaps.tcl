@@ -38,14 +38,29 @@ proc try_swap {inst vt accept} {
     return 0
 }
 
-# Slower Vt on the cells of each failing hold path, from the endpoint back
+# A cell that drives a clock net is a clock tree cell: a slower one
+# would move every register on its branch
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Slower Vt on the cells of each failing hold path, from the endpoint back.
+# The paths are read into names before the first swap: a swap rebuilds
+# the timing graph, and the path objects found before it then point at
+# freed memory (the top's round of run R36 stopped on signal 11 in
+# sta::Path::vertex right after its first hold swap).
 proc hold_swaps {setup_floor} {
     set swaps 0
     set slower {SL L L R}
+    set path_cells {}
     foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        set endpoint [get_full_name [$path_end pin]]
-        # Data path only, from the launching register on: a slower clock
-        # buffer would move every register on its branch
+        # Data path only, from the launching register on
         set cells {}
         set data 0
         foreach pin [[$path_end path] pins] {
@@ -60,9 +75,12 @@ proc hold_swaps {setup_floor} {
                 lappend cells [get_full_name $cell]
             }
         }
+        lappend path_cells $cells
+    }
+    foreach cells $path_cells {
         foreach name [lreverse $cells] {
             set inst [$::block findInst $name]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [drives_clock $inst]} {
                 continue
             }
             set vt [vt_of $inst]
@@ -79,6 +97,9 @@ proc hold_swaps {setup_floor} {
             if {[sta::worst_slack -min] >= 0} {
                 break
             }
+        }
+        if {[sta::worst_slack -min] >= 0} {
+            break
         }
     }
     return $swaps
