@@ -43,7 +43,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition eco-ir-partition finish-partition
-.PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
+.PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top eco-hold-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps ports-600ps-final
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
 
@@ -298,13 +298,28 @@ eco-setup-top: route-top
 	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_SWAP_ONLY=1 ECO_PIN_SLEW=120 ECO_SWAPS=$(ENGINE_DIR)/eco_swaps.txt \
 	    sh -c '$(OPENROAD) flow/scripts/eco_setup.tcl && $(OPENROAD) flow/scripts/eco_apply_swaps.tcl'
 
-# The supply mesh reads the setup round's database; a run ahead of that
-# round names the routed database here, with make's -o for the round.
-TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_setup.odb
+# Hold repair with buffers of what the swaps left, each new buffer's
+# nets and those of its row neighbours rerouted in place with every
+# other wire held (eco_procs.tcl). A database with no hold miss passes
+# through. Run R36's swaps left -11.9 ps at FF, on a scan path between
+# two dispatcher flops and on a stream output port.
+eco-hold-top: eco-setup-top
+	$(STAGE) --name eco-hold-top --log $(ENGINE_DIR)/eco_hold.log \
+	    --output $(ENGINE_DIR)/5_eco_hold.odb --output $(ENGINE_DIR)/5_eco_hold.spef --output $(ENGINE_DIR)/eco_hold.rpt \
+	    --output $(ENGINE_DIR)/eco_hold_rerouted.txt \
+	    $(foreach file,$(ENGINE_DIR)/5_eco_setup.odb $(ENGINE_DIR)/5_eco_setup.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_setup.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb INPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
+	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_hold.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_hold.spef \
+	    ECO_LOG=$(ENGINE_DIR)/eco_hold.log ECO_NAME=eco_hold ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=4 ROUTE_TOP_LAYER=M7 \
+	    $(OPENROAD) flow/scripts/eco_setup.tcl
+
+# The supply mesh reads the hold round's database; a run ahead of that
+# round names the routed database here, with make's -o for the rounds.
+TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_hold.odb
 
 # The supply mesh is laid again on the routed database: M8 and M9 carry
 # no signals, and the M1 to M7 shapes repeat the floorplan's.
-grid-top: eco-setup-top
+grid-top: eco-hold-top
 	$(STAGE) --name grid-top --log $(ENGINE_DIR)/grid.log \
 	    --output $(ENGINE_DIR)/5_grid.odb \
 	    $(foreach file,$(TOP_ROUTED) $(VIEW_FILES) $(STAGE_TCL) flow/scripts/power_grid_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl,--input $(file)) -- \
