@@ -15,9 +15,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block  [ord::get_db_block]
-# ECO_NAME names the round's reports (eco_setup by default)
-set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco_setup"}]
-set report $::env(REPORT_DIR)/$eco_name.rpt
+set report $::env(REPORT_DIR)/eco_setup.rpt
 
 proc report_slack {title} {
     set stream [open $::report a]
@@ -80,20 +78,14 @@ if {$swap_only} {
         puts "partition pin slew swaps: [pin_slew_swaps $setup_floor $::env(ECO_PIN_SLEW)]"
     }
 } else {
-    # ECO_HOLD_ONLY=1 repairs hold alone, with buffers, after a round of
-    # swaps that cannot: the top's hold misses of run R36 ran from
-    # scan flops, which have no other threshold voltage in the cells that
-    # the flow may use, and from a stream output port.
-    set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-    set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-    if {!$hold_only && [info exists ::env(ECO_REPAIR_SLEW)] && [sta::max_slew_violation_count] > 0} {
+    if {[info exists ::env(ECO_REPAIR_SLEW)] && [sta::max_slew_violation_count] > 0} {
         repair_design -slew_margin 5
     }
-    if {!$hold_only && [sta::worst_slack -max] < 15.0} {
+    if {[sta::worst_slack -max] < 15.0} {
         repair_timing -setup -setup_margin 25 -skip_gate_cloning
     }
-    if {[sta::worst_slack -min] < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin
+    if {[sta::worst_slack -min] < 0.0} {
+        repair_timing -hold -hold_margin 0
     }
 }
 
@@ -131,11 +123,11 @@ if {[dict size $::rerouted] == 0} {
     puts "no net changed: the routed database passes through"
 } else {
     global_route -end_incremental \
-        -congestion_report_file $::env(REPORT_DIR)/congestion_$eco_name.rpt
+        -congestion_report_file $::env(REPORT_DIR)/congestion_eco_setup.rpt
     # ECO_STRICT=0 keeps the violations left after the last attempt,
     # listed in the report, for the sign-off checks to judge
     set strict [expr {[info exists ::env(ECO_STRICT)] ? $::env(ECO_STRICT) : 1}]
-    route_changes $::env(REPORT_DIR)/${eco_name}_drc.rpt $::env(ECO_LOG) $strict
+    route_changes $::env(REPORT_DIR)/eco_setup_drc.rpt $::env(ECO_LOG) $strict
     if {[dict size $::left] > 0} {
         set stream [open $::report a]
         puts $stream "router check after the last attempt: violations left on [dict size $::left] nets,            not repaired: [join [dict keys $::left]]"
@@ -143,7 +135,7 @@ if {[dict size $::rerouted] == 0} {
     }
 }
 
-write_rerouted $::env(REPORT_DIR)/${eco_name}_rerouted.txt
+write_rerouted $::env(REPORT_DIR)/eco_setup_rerouted.txt
 write_db $::env(OUTPUT_DB)
 
 # ======================================================================

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------
+# eco_hold.tcl
+# Hold repair round with buffers on the routed database
+# ----------------------------------------------------------------------
+
+# The top's swap round (eco_setup.tcl with ECO_SWAP_ONLY=1) slows cells
+# by their threshold voltage alone. In run R36 it left -11.8 ps at FF,
+# on a scan path between two dispatcher flops, whose scan cells have no
+# other Vt that the flow may use, and on a stream output port. This
+# round adds hold buffers where hold still misses, legalizes them with
+# every other cell locked, and routes their nets and those of their row
+# neighbours in place with every other wire held (eco_procs.tcl). A
+# database with no hold miss passes through.
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(INPUT_SPEF)
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block  [ord::get_db_block]
+set report $::env(REPORT_DIR)/eco_hold.rpt
+# The stage's session read hold about 1.6 ps under sign-off on the top
+# of run R31 (+0.2 against +1.8 ps), so a small margin is kept
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+proc report_slack {title} {
+    set stream [open $::report a]
+    puts $stream "---------------------------------------------------------------- $title"
+    puts $stream "setup slack   [format %.1f [sta::worst_slack -max]] ps"
+    puts $stream "hold slack    [format %.1f [sta::worst_slack -min]] ps"
+    puts $stream "max slew violations [sta::max_slew_violation_count]"
+    close $stream
+    report_tns >> $::report
+    report_checks -path_delay min -corner fast -group_path_count 5 >> $::report
+}
+
+close [open $report w]
+report_slack "routed database, extracted"
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+record_layout
+set ::rerouted {}
+
+if {[sta::worst_slack -min] < $hold_margin} {
+    set top_layer $::env(ROUTE_TOP_LAYER)
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set_global_routing_layer_adjustment M2    0.45
+    set_global_routing_layer_adjustment M3    0.35
+    set_global_routing_layer_adjustment M4-$top_layer 0.15
+    global_route -start_incremental
+
+    repair_timing -hold -hold_margin $hold_margin
+
+    set changed [place_changes]
+    puts "changed instances: [llength $changed]"
+    release_wires $changed
+
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORT_DIR)/congestion_eco_hold.rpt
+    route_changes $::env(REPORT_DIR)/eco_hold_drc.rpt $::env(ECO_LOG) 1
+} else {
+    puts "no hold miss: the routed database passes through"
+}
+
+write_rerouted $::env(REPORT_DIR)/eco_hold_rerouted.txt
+write_db $::env(OUTPUT_DB)
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUTPUT_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUTPUT_SPEF)
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+report_slack "after the hold round, extracted"
