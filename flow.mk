@@ -147,13 +147,8 @@ eco-drc-partition: eco-setup-partition
 	    ECO_LOG=$(PARTITION_DIR)/eco_drc.log $(OPENROAD) flow/scripts/eco_drc.tcl
 
 # The ECO rounds' placement routed again in full, every wire checked
-# against every other (reroute.tcl says why). It stays for its record
-# (runs R25 to R33) and is no longer on the way to the finish: since
-# the ECO rounds check the held wires beside each rerouted one and route
-# those again (eco_procs.tcl), their in-place routes passed sign-off's
-# routing and drc checks (run R30), and the full route took 6,074 s of
-# a make from an empty build folder. eco-drc-partition above also stays
-# for its record (run R22) and is not on the way to the finish.
+# against every other (reroute.tcl says why). eco-drc-partition above
+# stays for its record (run R22) and is not on the way to the finish.
 reroute-partition: eco-setup-partition
 	$(STAGE) --name reroute-partition --log $(PARTITION_DIR)/reroute.log \
 	    --output $(PARTITION_DIR)/5_reroute.odb --output $(PARTITION_DIR)/5_reroute.spef --output $(PARTITION_DIR)/reroute.rpt \
@@ -162,15 +157,31 @@ reroute-partition: eco-setup-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_reroute.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
 	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/reroute.tcl
 
+# PARTITION_REROUTE=0 leaves the full reroute out: the IR round then
+# reads the setup round's database. Since the ECO rounds check the held
+# wires beside each rerouted one and route those again (eco_procs.tcl),
+# the partition so made passed its sign-off, routing and drc included
+# (run R36), and the reroute is 6,074 s of a make from an empty build
+# folder. The top rebuilt on that partition missed hold by 11.8 ps after
+# its swap round (R36), so the signed-off flow keeps the reroute.
+PARTITION_REROUTE ?= 1
+ifeq ($(PARTITION_REROUTE),1)
+IR_INPUT := $(PARTITION_DIR)/5_reroute
+IR_AFTER := reroute-partition
+else
+IR_INPUT := $(PARTITION_DIR)/5_eco_setup
+IR_AFTER := eco-setup-partition
+endif
+
 # Clock delay buffers that legalization put beside a memory's edge, on
 # the ends of rows that the grid feeds from one side, move beside their
 # drivers (eco_ir.tcl says why), rerouted in place
-eco-ir-partition: eco-setup-partition
+eco-ir-partition: $(IR_AFTER)
 	$(STAGE) --name eco-ir-partition --log $(PARTITION_DIR)/eco_ir.log \
 	    --output $(PARTITION_DIR)/5_eco_ir.odb --output $(PARTITION_DIR)/5_eco_ir.spef --output $(PARTITION_DIR)/eco_ir.rpt \
 	    --output $(PARTITION_DIR)/eco_ir_rerouted.txt \
-	    $(foreach file,$(PARTITION_DIR)/5_eco_setup.odb $(PARTITION_DIR)/5_eco_setup.spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ir.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_eco_setup.odb INPUT_SPEF=$(PARTITION_DIR)/5_eco_setup.spef \
+	    $(foreach file,$(IR_INPUT).odb $(IR_INPUT).spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ir.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(IR_INPUT).odb INPUT_SPEF=$(IR_INPUT).spef \
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_ir.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_ir.spef \
 	    ECO_LOG=$(PARTITION_DIR)/eco_ir.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco_ir.tcl
 
@@ -301,8 +312,11 @@ eco-setup-top: route-top
 # Hold repair with buffers of what the swaps left, each new buffer's
 # nets and those of its row neighbours rerouted in place with every
 # other wire held (eco_procs.tcl). A database with no hold miss passes
-# through. Run R36's swaps left -11.9 ps at FF, on a scan path between
-# two dispatcher flops and on a stream output port.
+# through. Run R36's swaps left -11.8 ps at FF, on a scan path between
+# two dispatcher flops and on a stream output port; this round added
+# 216 buffers, and its in-place route of 1,830 nets did not converge in
+# the session (R36). It is not on the way to the finish: a run that
+# takes it names its database in TOP_ROUTED below.
 eco-hold-top: eco-setup-top
 	$(STAGE) --name eco-hold-top --log $(ENGINE_DIR)/eco_hold.log \
 	    --output $(ENGINE_DIR)/5_eco_hold.odb --output $(ENGINE_DIR)/5_eco_hold.spef --output $(ENGINE_DIR)/eco_hold.rpt \
@@ -313,13 +327,13 @@ eco-hold-top: eco-setup-top
 	    ECO_LOG=$(ENGINE_DIR)/eco_hold.log ECO_HOLD_MARGIN=4 ROUTE_TOP_LAYER=M7 \
 	    $(OPENROAD) flow/scripts/eco_hold.tcl
 
-# The supply mesh reads the hold round's database; a run ahead of that
-# round names the routed database here, with make's -o for the rounds.
-TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_hold.odb
+# The supply mesh reads the setup round's database; a run ahead of that
+# round names the routed database here, with make's -o for the round.
+TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_setup.odb
 
 # The supply mesh is laid again on the routed database: M8 and M9 carry
 # no signals, and the M1 to M7 shapes repeat the floorplan's.
-grid-top: eco-hold-top
+grid-top: eco-setup-top
 	$(STAGE) --name grid-top --log $(ENGINE_DIR)/grid.log \
 	    --output $(ENGINE_DIR)/5_grid.odb \
 	    $(foreach file,$(TOP_ROUTED) $(VIEW_FILES) $(STAGE_TCL) flow/scripts/power_grid_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl,--input $(file)) -- \

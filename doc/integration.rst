@@ -32,7 +32,8 @@ make kept the stages that runs R28, R30 and R31 had built in the same
 clone from the same inputs, so it did not start from an empty build
 folder; the block counts as signed off in the project's full sense only
 once such a make passes from an empty build folder, which has not been
-done (about 9.4 h on the build machine).
+done (about 8.3 h on the build machine with the present schedule, run
+R36 record, section 3).
 
 The figures below come from the present databases, both on the RTL of commit 2941335: the partition of run R30 (its own clock
 tree routed from a clean clone, with one clock delay buffer moved by an
@@ -429,7 +430,10 @@ Not run                                        Reason
 =============================================  ============================================
 ``make signoff`` from an empty build folder    R33 ran in one go on the release commit but
                                                kept the stages of R28, R30 and R31; a full
-                                               run needs about 9.4 h, more than one session
+                                               run adds up to about 8.3 h, more than one
+                                               session. Without the partition's reroute,
+                                               about 5.8 h, but the top then missed hold
+                                               (R36)
 BIST with SDF wire delays, or failing at FF    Icarus annotates about 30 cells a second,
                                                and the interconnect entries multiply that;
                                                the failing macro was run at SS alone (R35)

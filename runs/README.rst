@@ -10,10 +10,11 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13, R17 and R27 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15, R16, R18 to R26, R28 and R30 to R33 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16, R18 to R26, R28, R30 to R33 and R36 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners;
-R33 gives the worst of both levels.
-R14, R29, R32, R34 and R35 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28 and R30 to R33 the sign-off
+R33 gives the worst of both levels, and R36 the partition's alone (its top
+was rebuilt only to the swap round, hold -11.8 ps in that stage).
+R14, R29, R32, R34 and R35 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28, R30 to R33 and R36 the sign-off
 routing check's markers;
 "stop" marks a run that the router ended with an error.
 
@@ -55,6 +56,7 @@ R32  both, SDF BIST, final nets      2941335      n/a       n/a       n/a       
 R33  both, release, PASS             2941335      +26.4     0         +0.5       n/a       0     n/a
 R34  both, SDF runs, R30/R31 nets    2941335      n/a       n/a       n/a        n/a       n/a   n/a
 R35  both, SDF BIST, fault and FF    2941335      n/a       n/a       n/a        n/a       n/a   n/a
+R36  partition no reroute, PASS     2941335      +38.0     0         +2.0       n/a       0     n/a
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The

@@ -27,9 +27,13 @@ that make did not start from an empty build folder. Its clone held the
 stages built by R28, R30 and R31 from the same inputs, and the flow's
 stage script, which redoes a stage whenever the content of its inputs
 or its command changes, kept all 29 of them. A make from an empty build
-folder takes about 9.4 h on this machine (R33 record, section 5) and
+folder took about 9.4 h on this machine as the make stood at release
+(R33 record, section 5), about 8.3 h with the present schedule, and
 has not run in one go, so 1.0 is **not signed off** in that full sense; the sign-off command
-itself passes it with nothing open. The other open items are listed
+itself passes it with nothing open. Run R36 (after the release) signed
+the partition off without its full reroute, which would bring the make
+to about 5.8 h, but the top rebuilt on that partition missed hold by
+11.8 ps at FF, so the flow keeps the reroute by default (see Open). The other open items are listed
 under Closed and open: the thin hold margins at FF (+0.5 ps in the
 partition, +1.8 ps at the top), SDF runs without wire delays, and
 six survivors of sign-off's mutant draw that change no port. After the
@@ -381,21 +385,50 @@ R35, on the RTL and netlists of the release):
   of the RTL with either loop one stage longer (`make loop-assertions`,
   4 min 48 s, not in CI).
 
+Also closed, after release 1.0 (commits 67503af to fecd596 and run R36):
+
+* `make signoff` runs the partition's `signoff run` beside the top's
+  stages (on 3 cores), and the project checks beside the top's
+  `signoff run`, with the IR sum last. The flow stages keep their thread
+  count, so the layouts are those of a make in sequence. In R36 the
+  partition's run took 2,977 s beside the top's stages and passed.
+* The partition without its full reroute (`PARTITION_REROUTE=0`): the
+  IR round reads the setup round's database and routes its 19 nets in
+  place; the partition's `signoff run` gives **SIGNOFF PASS**, 27
+  checks, routing and drc included, setup +38.0 ps and hold +2.0 ps
+  (R30: +41.9 and +0.5 ps), IR 0.329% (R36). This saves 6,074 s of a
+  make from an empty build folder.
+* The top's swap round stopped on signal 11 once it first swapped a
+  cell for hold: it walked path objects that the swap had freed, and
+  it swapped a clock tree buffer. It now reads the paths into names
+  first and never swaps a cell that drives a clock net (R36).
+
 Open, each with its figure above:
 
 * `make signoff` from an empty build folder has not run in one go.
   Release 1.0's make (R33) ran in a clean checkout of the release commit
   and kept the 29 stages that R28, R30 and R31 had built in the same
-  clone from the same inputs. A full make needs about 9.4 h (R33
-  record, section 5), 58% of it in the three detailed routes, more
-  than one session.
+  clone from the same inputs. The default flow adds up to about 8.3 h
+  with the present schedule (R33 record, section 5, less the
+  partition's sign-off and the project checks that now run beside
+  other work), more than one session. Without the partition's reroute
+  it adds up to about 5.8 h (R36 record, section 3), but the top then
+  misses hold (next item).
+* The top's hold closure rests on its repair at global route: rebuilt
+  on the partition of R36, the top read -11.8 ps of hold at FF after
+  its swap round, on a scan path between two dispatcher flops (80 ps
+  of clock skew between them) and on a stream output port, where R31
+  read +0.2 ps. Scan flops have no other threshold voltage that the
+  flow may use, so swaps cannot mend it. The new hold round with
+  buffers (`make eco-hold-top`, not on the way to the finish) added
+  216 buffers, and its in-place route of 1,830 nets left wires too
+  close to held ones on 253, 139 and 90 nets after its first three
+  attempts and did not converge in the session (R36). The top was not
+  signed off on the partition of R36.
 * The partition's tree stage still inserts each delay buffer at its
   loads' centroid; the ECO stage `eco-ir-partition` moves the one that
   lands beside a memory (R30). The tree stage was not changed, since
   that means the partition's route, ECO rounds and reroute again.
-* The ECO rounds `eco-partition` and `eco-setup-partition` still reroute
-  with held wires, which leaves corner-spacing markers; the partition
-  reaches the finish only through the full reroute after them.
 * Hold margins are thin at FF: +0.5 ps in the partition (a scan input
   port into an index-entry register) and +1.8 ps at the top and flat
   (a bank read register into a crossbar queue's scan input). The top
@@ -482,3 +515,11 @@ proof-held-index` (the inductive proof, under the partition's port
 rules, that line 181 of the panel buffer is never reached), `make
 proof-finish-gap` (the proof of the 12-cycle gap from a slot's last
 map read to its `dsp_done`, which the former takes as a rule).
+
+`make signoff FLOW_CORES=12` builds both levels from the checkout to GDS
+and hand-off views, runs each level's `signoff run` (the partition's
+beside the top's stages) and the project checks (beside the top's run),
+and the IR sum last. `PARTITION_REROUTE=0` leaves the partition's full
+reroute out (run R36: the partition passes, the top then misses hold).
+`make eco-hold-top` is the top's hold round with buffers, not on the
+way to the finish (R36).
