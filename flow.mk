@@ -43,7 +43,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition eco-ir-partition finish-partition
-.PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top grid-top finish-top
+.PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top eco-hold-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps ports-600ps-final
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
 
@@ -157,15 +157,31 @@ reroute-partition: eco-setup-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_reroute.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
 	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/reroute.tcl
 
+# PARTITION_REROUTE=0 leaves the full reroute out: the IR round then
+# reads the setup round's database. Since the ECO rounds check the held
+# wires beside each rerouted one and route those again (eco_procs.tcl),
+# the partition so made passed its sign-off, routing and drc included
+# (run R36), and the reroute is 6,074 s of a make from an empty build
+# folder. The top rebuilt on that partition missed hold by 11.8 ps after
+# its swap round (R36), so the signed-off flow keeps the reroute.
+PARTITION_REROUTE ?= 1
+ifeq ($(PARTITION_REROUTE),1)
+IR_INPUT := $(PARTITION_DIR)/5_reroute
+IR_AFTER := reroute-partition
+else
+IR_INPUT := $(PARTITION_DIR)/5_eco_setup
+IR_AFTER := eco-setup-partition
+endif
+
 # Clock delay buffers that legalization put beside a memory's edge, on
 # the ends of rows that the grid feeds from one side, move beside their
 # drivers (eco_ir.tcl says why), rerouted in place
-eco-ir-partition: reroute-partition
+eco-ir-partition: $(IR_AFTER)
 	$(STAGE) --name eco-ir-partition --log $(PARTITION_DIR)/eco_ir.log \
 	    --output $(PARTITION_DIR)/5_eco_ir.odb --output $(PARTITION_DIR)/5_eco_ir.spef --output $(PARTITION_DIR)/eco_ir.rpt \
 	    --output $(PARTITION_DIR)/eco_ir_rerouted.txt \
-	    $(foreach file,$(PARTITION_DIR)/5_reroute.odb $(PARTITION_DIR)/5_reroute.spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ir.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
-	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/5_reroute.odb INPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
+	    $(foreach file,$(IR_INPUT).odb $(IR_INPUT).spef $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ir.tcl constraints/solve_partition/solve_partition.sdc,--input $(file)) -- \
+	    $(call stage_env,solve_partition) INPUT_DB=$(IR_INPUT).odb INPUT_SPEF=$(IR_INPUT).spef \
 	    OUTPUT_DB=$(PARTITION_DIR)/5_eco_ir.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_eco_ir.spef \
 	    ECO_LOG=$(PARTITION_DIR)/eco_ir.log ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/eco_ir.tcl
 
@@ -292,6 +308,24 @@ eco-setup-top: route-top
 	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
 	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_SWAP_ONLY=1 ECO_PIN_SLEW=120 ECO_SWAPS=$(ENGINE_DIR)/eco_swaps.txt \
 	    sh -c '$(OPENROAD) flow/scripts/eco_setup.tcl && $(OPENROAD) flow/scripts/eco_apply_swaps.tcl'
+
+# Hold repair with buffers of what the swaps left, each new buffer's
+# nets and those of its row neighbours rerouted in place with every
+# other wire held (eco_procs.tcl). A database with no hold miss passes
+# through. Run R36's swaps left -11.8 ps at FF, on a scan path between
+# two dispatcher flops and on a stream output port; this round added
+# 216 buffers, and its in-place route of 1,830 nets did not converge in
+# the session (R36). It is not on the way to the finish: a run that
+# takes it names its database in TOP_ROUTED below.
+eco-hold-top: eco-setup-top
+	$(STAGE) --name eco-hold-top --log $(ENGINE_DIR)/eco_hold.log \
+	    --output $(ENGINE_DIR)/5_eco_hold.odb --output $(ENGINE_DIR)/5_eco_hold.spef --output $(ENGINE_DIR)/eco_hold.rpt \
+	    --output $(ENGINE_DIR)/eco_hold_rerouted.txt \
+	    $(foreach file,$(ENGINE_DIR)/5_eco_setup.odb $(ENGINE_DIR)/5_eco_setup.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_hold.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb INPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
+	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_hold.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_hold.spef \
+	    ECO_LOG=$(ENGINE_DIR)/eco_hold.log ECO_HOLD_MARGIN=4 ROUTE_TOP_LAYER=M7 \
+	    $(OPENROAD) flow/scripts/eco_hold.tcl
 
 # The supply mesh reads the setup round's database; a run ahead of that
 # round names the routed database here, with make's -o for the round.
