@@ -90,6 +90,16 @@ the flow may use) and an RVT hold buffer; and the stream output
 In R31 the same round began with hold at +0.2 ps and never swapped for
 hold.
 
+The skew of the scan path comes from the top's own tree. Both flops
+hang on leaves of one parent, ``clkbuf_4_4_0_clknet_registers_south``,
+a BUFx8 that drives 19 leaf buffers (BUFx12f) over 29 by 18 um, 58 to
+68 fF. The slew at leaf 38's input reads 151 ps against 107 ps at leaf
+42's (``slew_max``), and the late stage through leaf 38 takes 64.3 ps at
+FF against 20.9 ps through leaf 42, while both leaves' own nets are
+alike (19 and 20 flops, 13.6 and 13.4 fF). Read with ``report_checks
+-format full_clock_expanded`` and ``report_net`` on the swap round's
+database, outside the make.
+
 A hold round with buffers was added (``make eco-hold-top``,
 ``eco_hold.tcl``, commit fecd596): ``repair_timing -hold`` with a 4 ps
 margin on the extracted database, then the in-place route of
@@ -150,10 +160,11 @@ an empty build folder was tested for the partition up to placement
 (R28) and not beyond. ``make eco-hold-top`` stays off the way to the
 finish. The schedule of ``make signoff`` is in the default flow.
 
-Next steps that the run points to: close the top's hold at global
-route with a margin that covers the 30 ps that the dispatcher's scan
-path lost from global route to extraction (the repair there ended with
-every endpoint at +18.0 ps or more, estimated), or balance the dispatcher's registers in the top's tree, so
-that no post-route hold round is needed; then take the top through its
+Next steps that the run points to: a stronger driver or smaller
+clusters at the level above the top's leaves, where a BUFx8 drives 19
+leaf buffers, and a hold margin at global route that covers the 30 ps
+that the dispatcher's scan path lost from global route to extraction
+(the repair there ended with every endpoint at +18.0 ps or more,
+estimated), so that no post-route hold round is needed; then take the top through its
 sign-off on the partition of this run, and make the reroute-free path
 the default.

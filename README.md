@@ -417,7 +417,8 @@ Open, each with its figure above:
 * The top's hold closure rests on its repair at global route: rebuilt
   on the partition of R36, the top read -11.8 ps of hold at FF after
   its swap round, on a scan path between two dispatcher flops (80 ps
-  of clock skew between them) and on a stream output port, where R31
+  of clock skew between them, from a BUFx8 in the top's tree that
+  drives 19 leaf buffers) and on a stream output port, where R31
   read +0.2 ps. Scan flops have no other threshold voltage that the
   flow may use, so swaps cannot mend it. The new hold round with
   buffers (`make eco-hold-top`, not on the way to the finish) added
