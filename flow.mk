@@ -314,8 +314,8 @@ eco-setup-top: route-top
 # other wire held (eco_procs.tcl). A database with no hold miss passes
 # through. Run R36's swaps left -11.8 ps at FF, on a scan path between
 # two dispatcher flops and on a stream output port; this round added
-# 216 buffers, and its in-place route of 1,830 nets did not converge in
-# the session (R36). It is not on the way to the finish: a run that
+# 216 buffers, and its in-place route of 1,830 nets still left 90 nets
+# to route again after three attempts, when it was stopped (R36). It is not on the way to the finish: a run that
 # takes it names its database in TOP_ROUTED below.
 eco-hold-top: eco-setup-top
 	$(STAGE) --name eco-hold-top --log $(ENGINE_DIR)/eco_hold.log \

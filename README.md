@@ -390,8 +390,9 @@ Also closed, after release 1.0 (commits 67503af to fecd596 and run R36):
 * `make signoff` runs the partition's `signoff run` beside the top's
   stages (on 3 cores), and the project checks beside the top's
   `signoff run`, with the IR sum last. The flow stages keep their thread
-  count, so the layouts are those of a make in sequence. In R36 the
-  partition's run took 2,977 s beside the top's stages and passed.
+  count (`FLOW_CORES`). In R36 the partition's run took 2,977 s beside
+  the top's stages and passed; the top's run and the checks beside it
+  were not reached in R36.
 * The partition without its full reroute (`PARTITION_REROUTE=0`): the
   IR round reads the setup round's database and routes its 19 nets in
   place; the partition's `signoff run` gives **SIGNOFF PASS**, 27
@@ -424,7 +425,8 @@ Open, each with its figure above:
   buffers (`make eco-hold-top`, not on the way to the finish) added
   216 buffers, and its in-place route of 1,830 nets left wires too
   close to held ones on 253, 139 and 90 nets after its first three
-  attempts and did not converge in the session (R36). The top was not
+  attempts; it was stopped in the fourth, and at that rate its ten
+  attempts do not converge (R36). The top was not
   signed off on the partition of R36.
 * The partition's tree stage still inserts each delay buffer at its
   loads' centroid; the ECO stage `eco-ir-partition` moves the one that
