@@ -403,6 +403,8 @@ Also closed, after release 1.0 (commits 67503af to fecd596 and run R36):
   cell for hold: it walked path objects that the swap had freed, and
   it swapped a clock tree buffer. It now reads the paths into names
   first and never swaps a cell that drives a clock net (R36).
+* CI with these changes: 19 passed, 0 failed in a clean clone of
+  31c0dc4 (`bash .ci/run` with no HOME, 34 min).
 
 Open, each with its figure above:
 
