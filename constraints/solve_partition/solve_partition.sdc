@@ -43,8 +43,9 @@ switch $sdc_mode {
         set_case_analysis 0 [get_ports scan_en]
     }
     shift {
-        # Scan shift at 100 MHz with the chains enabled
-        set_case_analysis 1 [get_ports scan_en]
+        # Scan shift at 100 MHz. scan_en is left free, so that its setup
+        # and hold to every SE pin and clock gate test enable are timed
+        # against its budget at the shift period (port budgets below).
     }
     capture {
         # At-speed capture, chains closed
@@ -57,8 +58,9 @@ switch $sdc_mode {
     implementation {
         # The implementation stages time scan_en as a free input at the
         # core period, so that placement, tree and repair treat its buffer
-        # tree as data and shift paths get hold repair, while the sign-off
-        # modes above hold it by case analysis.
+        # tree as data and shift paths get hold repair. The shift mode
+        # times it too, at the shift period; func, capture and mbist hold
+        # it low by case analysis.
     }
 }
 

@@ -61,8 +61,9 @@ switch $sdc_mode {
         set_case_analysis 0 [get_ports test_mode]
     }
     shift {
-        # Scan shift at 100 MHz with the chains enabled
-        set_case_analysis 1 [get_ports scan_en]
+        # Scan shift at 100 MHz. scan_en is left free, so that its setup
+        # and hold to every SE pin and clock gate test enable are timed
+        # against its budget at the shift period (port delays below).
         set_case_analysis 1 [get_ports test_mode]
     }
     capture {
@@ -168,11 +169,15 @@ set_input_delay  {*}$core_clock -min 0                  $scan_inputs
 set_output_delay {*}$core_clock -max $scan_output_delay $scan_outputs
 set_output_delay {*}$core_clock -min 0                  $scan_outputs
 
-# scan_en is held by case analysis in every sign-off mode but shift, where
-# it moves at the 10 ns shift clock. The implementation stages leave it
-# free for hold repair, and give its 7,000-load tree nine core periods,
-# one less than the shift period, so that repair does not chase it.
+# scan_en is timed in shift mode only: it may change up to 4000 ps after
+# a rising edge and is then stable until the next, so its tree has the
+# rest of the 10000 ps shift period, and its hold is checked from 0 ps.
+# The other sign-off modes hold it low by case analysis. The implementation
+# stages run at the core period with scan_en free for hold repair, and
+# give it the same budget: nine core periods (9999 ps) from an input
+# delay of 4000 ps.
 if {$sdc_mode eq "implementation"} {
+    set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
     set_multicycle_path -setup 9 -from [get_ports scan_en]
     set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
