@@ -76,12 +76,15 @@ module sptrsv_tb;
     clk = ~clk;
   end
 
-  // tck runs free of clk, from an offset that is no multiple of its period
+  // tck runs free of clk, from an offset that is no multiple of its period.
+  // While tck_stopped is set it stays low and keeps its phase.
+  bit tck_stopped = 1'b0;
+
   initial begin
     #(TCK_OFFSET_NS);
     forever begin
       #(TCK_PERIOD_NS / 2.0);
-      tck = ~tck;
+      tck = !tck && !tck_stopped;
     end
   end
 
@@ -1151,6 +1154,87 @@ module sptrsv_tb;
     if (out[31:0] !== IDCODE_VALUE) mismatch($sformatf("IDCODE after a paused IR scan %08h, expected %08h", out[31:0], IDCODE_VALUE));
   endtask
 
+  // ====================================================================
+  // Test-Logic-Reset by TMS with the BIST request set
+  // ====================================================================
+
+  localparam int TAP_RELEASE_CYCLES = 5;
+
+  // The BIST request is set, a scan is left in one of four states, and
+  // five cycles with tms high reach Test-Logic-Reset. tck stops low after
+  // that edge, so the request can only clear on the edge itself. tdi is
+  // held high, so the Update-DR passed on the way from a DR scan writes
+  // the request with 1 again and leaves it set.
+  task automatic tap_reset_stop(input string name, input bit instruction, input bit paused);
+    logic [3:0]  captured;
+    logic [63:0] out;
+    logic        unused;
+    int          released;
+
+    // request set as in the BIST procedure
+    tap_logic_reset();
+    tap_instruction(IR_MBIST_CTRL, captured);
+    tap_data(1, 64'd1, out);
+
+    // scan started, one bit shifted, then left in Shift or Pause
+    tap_step(1'b1, 1'b1, unused);
+    if (instruction) begin
+      tap_step(1'b1, 1'b1, unused);
+    end
+    tap_step(1'b0, 1'b1, unused);
+    tap_step(1'b0, 1'b1, unused);
+    tap_step(paused, 1'b1, unused);
+    if (paused) begin
+      tap_step(1'b0, 1'b1, unused);
+      tap_step(1'b0, 1'b1, unused);
+    end
+
+    // five cycles with tms high, tck stopped after the fifth edge
+    repeat (4) tap_step(1'b1, 1'b1, unused);
+    if (s_axis_tready !== 1'b0) begin
+      mismatch($sformatf("%s, one tck edge before Test-Logic-Reset: s_axis_tready %b, expected 0 with the BIST request set",
+                         name, s_axis_tready));
+    end
+    tap_step(1'b1, 1'b1, unused);
+    tck_stopped = 1'b1;
+
+    released = 0;
+    for (int count = 1; count <= TAP_RELEASE_CYCLES && released == 0; count++) begin
+      @(posedge clk);
+      settle();
+      if (s_axis_tready === 1'b1) begin
+        released = count;
+      end
+    end
+    if (released == 0) begin
+      mismatch($sformatf("%s, Test-Logic-Reset by tms with tck stopped: s_axis_tready still low %0d clk cycles after the entering tck edge",
+                         name, TAP_RELEASE_CYCLES));
+    end else begin
+      $display("%s, Test-Logic-Reset by tms: s_axis_tready high at clk edge %0d after the entering tck edge",
+               name, released);
+    end
+
+    // two tck rising edges left out, then IDCODE read from
+    // Test-Logic-Reset without an IR scan
+    #(2 * TCK_PERIOD_NS);
+    tck_stopped = 1'b0;
+    tap_idle(1);
+    tap_data(32, 64'd0, out);
+    if (out[31:0] !== IDCODE_VALUE) begin
+      mismatch($sformatf("%s, after Test-Logic-Reset by tms: data register %08h, expected IDCODE %08h",
+                         name, out[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  task automatic test_tap_reset();
+    string names [4] = '{"Shift-DR", "Pause-DR", "Shift-IR", "Pause-IR"};
+    power_up();
+    foreach (names[stop]) begin
+      tap_reset_stop(names[stop], stop >= 2, stop % 2 == 1);
+      play(5, 6);
+    end
+  endtask
+
   // A rounding that rests on the lowest bit of the addend. For
   // a = 0x3FC00400, b = 0x3F800001 and c = 0x2D801000, the exact c - a b
   // lies 2^-47 short of the midpoint between 0xBFC00401 and 0xBFC00402,
@@ -1470,6 +1554,7 @@ module sptrsv_tb;
         ready_percent = 60;
       end
       "tap": case_name = "reset";
+      "tap_reset": case_name = "reset";
       "mbist_reset": case_name = "reset";
       default: ;
     endcase
@@ -1483,6 +1568,7 @@ module sptrsv_tb;
       "workload": test_workload();
       "reset": test_reset();
       "tap": test_tap();
+      "tap_reset": test_tap_reset();
       "mbist_reset": test_mbist_reset();
       "special": begin
         test_stream();
