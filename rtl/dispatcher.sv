@@ -644,6 +644,8 @@ module dispatcher
   logic [PARTITIONS-1:0][1:0] level_equal;
   logic                       level_valid;
   logic [15:0]                current_level;
+  logic [15:0]                current_level_next;
+  logic                       level_opening;
 
   // partition results are registered first, the partitions are far away
   always_ff @(posedge clk) begin
@@ -769,12 +771,17 @@ module dispatcher
       end
     end
 
+    // level_equal is registered from the values that the slot's level and
+    // the current level take at the same edge, so that it never lags an
+    // opening of the barrier or a LOAD.
     always_ff @(posedge clk) begin
       for (int s = 0; s < 2; s++) begin
         if (load_resolve[p] && load_slot[p] == s[0]) begin
-          slot_level[p][s] <= load_level[p];
+          slot_level[p][s]  <= load_level[p];
+          level_equal[p][s] <= (load_level[p] == current_level_next);
+        end else begin
+          level_equal[p][s] <= (slot_level[p][s] == current_level_next);
         end
-        level_equal[p][s] <= (slot_level[p][s] == current_level);
       end
     end
   end
@@ -830,10 +837,12 @@ module dispatcher
                      && !(|slot_fresh)
                      && quiet;
 
+  assign level_opening      = !(solve_idle && config_valid) && barrier_open && barrier_count == 2'd3;
+  assign current_level_next = !rst_n ? 16'd0 : level_opening ? lowest_level : current_level;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       level_valid   <= 1'b0;
-      current_level <= 16'd0;
       barrier_count <= 2'd0;
     end else if (solve_idle && config_valid) begin
       level_valid   <= 1'b0;
@@ -844,9 +853,12 @@ module dispatcher
       barrier_count <= barrier_count + 2'd1;
     end else begin
       level_valid   <= 1'b1;
-      current_level <= lowest_level;
       barrier_count <= 2'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    current_level <= current_level_next;
   end
 
   // ====================================================================
