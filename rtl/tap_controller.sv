@@ -119,7 +119,7 @@ module tap_controller (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IDCODE;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (next_state == TEST_LOGIC_RESET) begin
       ir <= IDCODE;
     end else if (state == UPDATE_IR) begin
       ir <= ir_shift;
@@ -165,10 +165,12 @@ module tap_controller (
   end
 
   // BIST run request
+  // Cleared at the edge that enters Test-Logic-Reset, like the instruction, so
+  // that it is released with TCK stopped there.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (next_state == TEST_LOGIC_RESET) begin
       mbist_run <= 1'b0;
     end else if (state == UPDATE_DR && ir == MBIST_CTRL) begin
       mbist_run <= dr_shift[0];
