@@ -125,8 +125,8 @@ runs are named as ``bench test=NAME``.
      - The next solve's right-hand side reached the banks and overwrote x
        before egress had read it.
      - high
-     - ``s_axis_tready`` stays low from the last panel of the solve to the
-       last egress beat (Interface, section 7.4).
+     - ``s_axis_tready`` is held low until the last egress beat
+       (Interface, section 7.4).
      - ``bench test=ahead`` and ``bench test=random`` with a stalled egress,
        where the next solve is offered right behind the last panel and
        every run checks the hold; ``make model`` (message model).

@@ -116,8 +116,8 @@ Type   Name         Payload
 5      PANELS       two panels, one in each 128-bit half
 =====  ===========  ===========================================
 
-A packet of any other type is a stream error and is discarded up to its
-``tlast``.
+A packet of any other type is discarded up to its ``tlast``
+(section 7.5).
 
 4.2 CONFIG
 ----------
@@ -245,9 +245,10 @@ extra beats are discarded and the packet is a stream error.
 
 Panels and descriptors come in the same order, and the levels of the
 panels never decrease in the stream (the low half counts as ahead of the
-high half). A panel whose level is below that of the previous accepted
-panel, and a panel whose descriptor was dropped, are dropped: they are
-counted as finished supernodes and reported as stream errors.
+high half). A panel whose level is below that of the previous panel
+that was not dropped, and a panel whose descriptor was dropped, are
+dropped: they are counted as finished supernodes and reported as stream
+errors.
 
 5 Arithmetic
 ============
@@ -256,9 +257,10 @@ counted as finished supernodes and reported as stream errors.
 ----------
 
 Values are IEEE 754 binary32. Every operation rounds to nearest, ties to
-even, and flushes subnormals: a subnormal input is taken as a zero of
-its sign, and a result whose magnitude after rounding is below 2^-126 is
-returned as a zero of the result's sign. An overflow gives an infinity.
+even, and flushes subnormals. A subnormal input is taken as a zero of its
+sign. A result whose magnitude, rounded to 24 significant bits with an
+unbounded exponent range, is below 2^-126 is returned as a zero of the
+result's sign. An overflow gives an infinity.
 An invalid operation (infinity minus infinity, zero times infinity) and
 any NaN input give the quiet NaN 0x7FC00000. The sign of an exact zero
 sum is positive, unless both addends are negative zeros.
@@ -324,8 +326,9 @@ follows.
   poisoned word.
 
 Egress sets the ``m_axis_tuser`` bit of every value whose word is
-uncorrectable, poisoned words included. A single-bit error is corrected
-on every read, and an accumulate writes the corrected, re-encoded sum.
+uncorrectable, poisoned words included. Such a value carries its stored
+data bits [31:0], uncorrected. A single-bit error is corrected on every
+read, and an accumulate writes the corrected, re-encoded sum.
 
 7 Ordering and contention
 =========================
@@ -365,13 +368,16 @@ are solved in any order and on any partition.
 A solve is finished when every supernode has been solved or dropped and
 the banks have written every request. Egress then sends ceil(n / 8)
 beats. Beat j carries x(8j) to x(8j + 7), value m in bits [32m+31 : 32m]
-and its error flag in ``m_axis_tuser[m]``. Values past n are zero with a
-clear flag. ``m_axis_tlast`` marks the last beat.
+and its error flag in ``m_axis_tuser[m]``. Values past n are zero, with a
+clear flag unless the solve had a stream error (section 7.5).
+``m_axis_tlast`` marks the last beat.
 
-Once the engine has received the panels of every supernode that the
+After the ``tlast`` of the packet that carries the last panel that the
 configuration announced, ``s_axis_tready`` stays low until the last
 egress beat has been taken. The next solve's packets therefore never
-reach the banks before the previous solve's x has left.
+reach the banks before the previous solve's x has left. After a CONFIG
+with no supernodes, at most one further beat is taken, and it takes
+effect only after the last egress beat.
 
 7.5 Stream errors
 -----------------
@@ -380,7 +386,8 @@ A solve in which any stream error occurred still finishes, and egress
 then sets every ``m_axis_tuser`` bit of every beat. The stream errors are
 an unknown packet type, a CONFIG packet during a solve, an invalid
 descriptor, a table overflow, a decreasing level, a panel of a dropped
-descriptor, and a panel packet whose ``tlast`` is misplaced.
+descriptor, and a panel packet whose ``tlast`` is misplaced. A packet of
+an unknown type while the engine is idle flags no solve.
 
 8 Throughput
 ============

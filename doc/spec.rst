@@ -71,8 +71,8 @@ is ahead of the first level-(L + 1) panel, so the barrier always opens.
 
 The solve ends when every supernode announced by the configuration has
 been solved or dropped and the crossbar is idle. Egress then streams x on
-its own (*Interface*, section 7.4), and ``s_axis_tready`` is held low from
-the last panel to the last egress beat.
+its own, and ``s_axis_tready`` is held low until the last egress beat
+(*Interface*, section 7.4).
 
 2.3 Rules that the design adds
 ------------------------------
@@ -561,7 +561,7 @@ The index map takes two indices a cycle, four cycles per index half-beat,
 while a half-beat arrives every cycle. A panel of n index half-beats
 needs a buffer of ceil(3n / 4) half-beats to keep the stream moving: six
 for the sustained workload and 24 for w = 4. With six, a w = 4 pair holds
-the stream for about 78 cycles, and the w = 4 rate falls to about 5.6
+the stream for about 78 cycles, and the w = 4 rate falls to at least 5.1
 FMAs a cycle.
 
 A bank takes one accumulate every two cycles, so a round needs at least
