@@ -286,12 +286,16 @@ cts-top: place-top
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_stitched.odb OUTPUT_DB=$(ENGINE_DIR)/4_cts.odb \
 	    $(OPENROAD) flow/scripts/cts_engine.tcl
 
+# Hold is repaired to 30 ps at global route, because the top's worst hold
+# paths lost up to 29.8 ps between the global route's estimate and the
+# extraction (run R36: a scan path between dispatcher flops and a stream
+# output against the neighbour's clock), where no buffer can be added.
 route-top: cts-top
 	$(STAGE) --name route-top --log $(ENGINE_DIR)/route.log \
 	    --output $(ENGINE_DIR)/5_route.odb --output $(ENGINE_DIR)/5_route.spef --output $(ENGINE_DIR)/route.rpt \
 	    $(foreach file,$(ENGINE_DIR)/4_cts.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/route.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/4_cts.odb OUTPUT_DB=$(ENGINE_DIR)/5_route.odb \
-	    ROUTE_TOP_LAYER=M7 ROUTE_SLEW_MARGIN=30 ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=18 \
+	    ROUTE_TOP_LAYER=M7 ROUTE_SLEW_MARGIN=30 ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=30 \
 	    $(OPENROAD) flow/scripts/route.tcl
 
 # Setup, hold and slew repair of the last misses on the routed

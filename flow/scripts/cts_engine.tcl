@@ -317,11 +317,13 @@ repair_clock_inverters
 
 # Only the listed nets get a tree, so the trunk and the chains stay as
 # built. The gated nets need their own entries, or their registers stay
-# on one unbuffered net.
+# on one unbuffered net. BUFx8 is left out of the list because, as the
+# parent of 19 leaf buffers in run R36, it gave one leaf 151 ps of input
+# slew against 107 ps at its sibling and 80 ps of skew between their flops.
 clock_tree_synthesis \
     -clk_nets               [concat $region_nets $gate_nets tck] \
     -root_buf               BUFx12f_ASAP7_75t_L \
-    -buf_list               {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -buf_list               {BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -repair_clock_nets
 
