@@ -286,10 +286,11 @@ cts-top: place-top
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_stitched.odb OUTPUT_DB=$(ENGINE_DIR)/4_cts.odb \
 	    $(OPENROAD) flow/scripts/cts_engine.tcl
 
-# Hold is repaired to 30 ps at global route, because the top's worst hold
-# paths lost up to 29.8 ps between the global route's estimate and the
-# extraction (run R36: a scan path between dispatcher flops and a stream
-# output against the neighbour's clock), where no buffer can be added.
+# Hold is repaired to 30 ps at global route. With 18 ps, the top's two
+# worst hold paths of run R36 (a scan path between dispatcher flops and a
+# stream output against the neighbour's clock) lost at least 29.8 ps
+# between the global route's estimate and the extraction, where no buffer
+# can be added any more.
 route-top: cts-top
 	$(STAGE) --name route-top --log $(ENGINE_DIR)/route.log \
 	    --output $(ENGINE_DIR)/5_route.odb --output $(ENGINE_DIR)/5_route.spef --output $(ENGINE_DIR)/route.rpt \
