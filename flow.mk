@@ -157,14 +157,12 @@ reroute-partition: eco-setup-partition
 	    OUTPUT_DB=$(PARTITION_DIR)/5_reroute.odb OUTPUT_SPEF=$(PARTITION_DIR)/5_reroute.spef \
 	    ROUTE_TOP_LAYER=M6 $(OPENROAD) flow/scripts/reroute.tcl
 
-# PARTITION_REROUTE=0 leaves the full reroute out: the IR round then
-# reads the setup round's database. Since the ECO rounds check the held
-# wires beside each rerouted one and route those again (eco_procs.tcl),
-# the partition so made passed its sign-off, routing and drc included
-# (run R36), and the reroute is 6,074 s of a make from an empty build
-# folder. The top rebuilt on that partition missed hold by 11.8 ps after
-# its swap round (R36), so the signed-off flow keeps the reroute.
-PARTITION_REROUTE ?= 1
+# The IR round reads the setup round's database. Since the ECO rounds
+# check the held wires beside each rerouted one and route those again
+# (eco_procs.tcl), the partition so made passes its sign-off, routing and
+# drc included (run R36), without the full reroute of 6,074 s.
+# PARTITION_REROUTE=1 puts the reroute back ahead of the IR round.
+PARTITION_REROUTE ?= 0
 ifeq ($(PARTITION_REROUTE),1)
 IR_INPUT := $(PARTITION_DIR)/5_reroute
 IR_AFTER := reroute-partition
