@@ -10,7 +10,7 @@ import random
 from engine import (Engine, config_header, descriptor_word, descriptors_header,
                     panel_half_beats, panel_values, panels_header,
                     raw_header, rhs_header)
-from fp32 import from_float, poison, secded_word
+from fp32 import add, fma, from_float, poison, secded_word
 
 # Each record line holds a 64-bit control word and a 256-bit beat.
 # Control bits [63:60] give the kind. An ingress record has the idle
@@ -562,6 +562,57 @@ def case_reset(case, rng):
         case.section(stream)
 
 
+def case_barrier(case, rng):
+    # Levels 1 to 3 twice with no idle cycle. The second solve's level-3
+    # panel is loaded before its level 1 opens, just after a solve that
+    # ended at level 3.
+    stream = Stream(rng)
+    settled = []
+    for _ in range(2):
+        rhs = right_hand_side(rng, 64)
+        lower = Supernode(8, 1, 3, 1)
+        middle = Supernode(40, 1, 1, 2)
+        upper = Supernode(30, 2, 2, 3)
+        lower.rows = [50, 30]
+        lower.values = [from_float(rng.uniform(0.25, 0.5)) for _ in range(2)]
+        upper.values = [from_float(rng.uniform(0.25, 0.5))]
+
+        # x(31) from b(30) read before the level-1 update must differ
+        update = fma(lower.values[1], rhs[8], 0)
+        early = fma(upper.values[0], rhs[30], rhs[31])
+        settled.append(fma(upper.values[0], add(rhs[30], update), rhs[31]))
+        assert early != settled[-1]
+
+        stream.config(64, 3)
+        stream.rhs(0, rhs)
+        stream.descriptors([lower, middle, upper])
+        stream.panels(0, lower)
+        stream.panels(1, middle)
+        stream.panels(2, upper)
+    egress = case.section(stream)
+    assert [egress[8 * number + 3][0] >> 224 for number in range(2)] == settled
+    assert not any(beat[1] for beat in egress)
+
+    # chains of eight levels, each updating the next level's columns, with
+    # every descriptor ahead of the panels
+    stream = Stream(rng)
+    for _ in range(5):
+        plan = []
+        columns = []
+        first = 0
+        for level in range(8):
+            width = rng.randint(1, 3)
+            plan.append([(width, width if level == 7 else width + rng.randint(1, 3))])
+            columns.append(range(first, first + width))
+            first += width
+        supernodes, unknowns = build(rng, plan, spare_rows=5,
+                                     target_rows={level: columns[level + 1] for level in range(7)})
+        solve(stream, supernodes, unknowns, right_hand_side(rng, unknowns), ahead=True)
+    egress = case.section(stream)
+    assert not any(beat[1] for beat in egress)
+    assert not case.model.notes
+
+
 # Special operands and their chances in percent: infinities, NaNs (quiet,
 # signalling, negative), zeros of both signs, a subnormal, the largest
 # finite values and the smallest normal. Panels get many smallest normals,
@@ -773,6 +824,7 @@ CASES = {
     "errors": case_errors,
     "ahead": case_ahead,
     "reset": case_reset,
+    "barrier": case_barrier,
     "special": case_special,
 }
 
