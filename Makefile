@@ -31,7 +31,7 @@ mbist-fault:
 	$(PYTHON) tests/mbist_fault/run.py --build build/mbist_fault
 
 cases:
-	$(PYTHON) model/workloads.py --out tests/cases
+	$(PYTHON) model/workloads.py --directory tests/cases
 	$(PYTHON) tests/partition/case.py --out tests/cases/partition.hex
 
 # One partition driven at its own ports, including LOADs that reach it
