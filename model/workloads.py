@@ -304,6 +304,18 @@ def case_workload(case, rng):
     case.section(stream)
 
 
+def case_workload_tall(case, rng):
+    plan = [[(4, 256)] * 96, [(16, 72)] * 16, [(32, 32)] * 2]
+    supernodes, unknowns = build(rng, plan)
+    stream = Stream(rng)
+    level_zero_packets = 48
+
+    # steady state: packets 8 to 39 of level 0
+    solve(stream, supernodes, unknowns, right_hand_side(rng, unknowns),
+          window=lambda count: (8, level_zero_packets - 8))
+    case.section(stream)
+
+
 def case_random(case, rng):
     for number in range(4):
         levels = rng.randint(2, 5)
@@ -766,6 +778,7 @@ def case_special(case, rng):
 
 CASES = {
     "workload": case_workload,
+    "workload_tall": case_workload_tall,
     "random": case_random,
     "narrow": case_narrow,
     "wide": case_wide,

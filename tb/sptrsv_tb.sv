@@ -898,6 +898,7 @@ module sptrsv_tb;
     longint unsigned cycles;
     longint unsigned rate;
     longint unsigned ready_percent_seen;
+    longint unsigned ready_floor;
     power_up();
     play(0, section_count);
     if (!window_done) begin
@@ -915,9 +916,14 @@ module sptrsv_tb;
              window_fmas, cycles, window_ready_cycles, window_valid_cycles);
     $display("FIGURE fma_per_kcycle %0d", rate);
     $display("FIGURE cycles %0d", cycle);
-    if (ready_percent_seen < 950) begin
-      fail($sformatf("s_axis_tready high on %0d.%0d%% of steady-state cycles, below 95%%",
-                     ready_percent_seen / 10, ready_percent_seen % 10));
+
+    // Panels with many index half-beats are expected to hold the stream,
+    // so their case sets its own floor in tenths of a percent.
+    ready_floor = 950;
+    void'($value$plusargs("ready_floor=%d", ready_floor));
+    if (ready_percent_seen < ready_floor) begin
+      fail($sformatf("s_axis_tready high on %0d.%0d%% of steady-state cycles, below %0d.%0d%%",
+                     ready_percent_seen / 10, ready_percent_seen % 10, ready_floor / 10, ready_floor % 10));
     end
   endtask
 
