@@ -44,7 +44,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition eco-ir-partition finish-partition
 .PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top eco-hold-top grid-top finish-top
-.PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest ci-flow ports-600ps ports-600ps-final
+.PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest check-scan-enable-selftest ci-flow ports-600ps ports-600ps-final
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
 
 # ======================================================================
@@ -410,15 +410,31 @@ check-eco-wires-selftest:
 	    grep "FAIL\|changed" $(BUILD)/eco_wires_selftest.log; echo "compare_wires rejected the moved held net as expected"; \
 	fi
 
+# The check must be seen to fail: shift constraints that hold scan_en
+# by case analysis, which leave every SE pin untimed.
+SCAN_ENABLE_SELFTEST := $(PARTITION_DIR)/scan_enable_selftest
+
+check-scan-enable-selftest: place-partition
+	@mkdir -p $(SCAN_ENABLE_SELFTEST)
+	@if $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb SDC_MODE_FILE=tests/cases/scan_en_held/shift.sdc \
+	    REPORT_DIR=$(abspath $(SCAN_ENABLE_SELFTEST)) $(OPENROAD) scripts/flow/ci_check.tcl > $(SCAN_ENABLE_SELFTEST)/ci_check.log 2>&1; then \
+	    echo "ci_check passed a held scan_en"; exit 1; \
+	elif ! grep -q "^FAIL scan_en" $(SCAN_ENABLE_SELFTEST)/ci_check.log; then \
+	    echo "ci_check failed without a FAIL scan_en line, see $(SCAN_ENABLE_SELFTEST)/ci_check.log"; exit 1; \
+	else \
+	    grep "^FAIL scan_en" $(SCAN_ENABLE_SELFTEST)/ci_check.log; echo "ci_check rejected the held scan_en as expected"; \
+	fi
+
 # Every mode's constraints on the placed partition: no unconstrained
 # endpoint, no constraint that matches nothing, legal macros and every
-# supply pin on the grid.
-ci-flow: place-partition check-floorplan-selftest
+# supply pin on the grid. Shift mode also times scan_en to every SE pin.
+ci-flow: place-partition check-floorplan-selftest check-scan-enable-selftest
 	@for mode in func shift capture mbist; do \
 	    $(call stage_env,solve_partition) INPUT_DB=$(PARTITION_DIR)/3_stitched.odb SDC_MODE_FILE=constraints/solve_partition/$$mode.sdc \
 	    $(OPENROAD) scripts/flow/ci_check.tcl > $(PARTITION_DIR)/ci_$$mode.log 2>&1 || { tail -20 $(PARTITION_DIR)/ci_$$mode.log; exit 1; }; \
 	    if grep "not found" $(PARTITION_DIR)/ci_$$mode.log | grep -v "STA-1111"; then \
 	        echo "ci-flow: $$mode constraints name objects that do not exist"; exit 1; fi; \
+	    grep "^scan_en" $(PARTITION_DIR)/ci_$$mode.log || true; \
 	    echo "ci-flow: $$mode constraints clean"; \
 	done
 	$(MAKE) --no-print-directory check-floorplan-partition

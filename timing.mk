@@ -117,7 +117,9 @@ SPEF_HEADER  := *SPEF "IEEE 1481-1998"\n*DESIGN "bad"\n*DATE ""\n*VENDOR ""\n*PR
 # A two-flop partition whose clock buffer drives 2 pF into the first
 # flop, while the second takes the pin directly, so the flat timing sees
 # an insertion far over 600 ps, a skew far over 100 ps without derates,
-# and a timing miss.
+# and a timing miss. A second pair has scan flops and a clock gate at
+# both levels, whose SE pins the shift check must find untimed once
+# scan_en is held by case analysis.
 timing-selftest-design:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/design/reports
 	@printf 'module solve_partition (clk, d, q);\n  input clk;\n  input d;\n  output q;\n  wire gclk;\n  wire n1;\n  BUFx2_ASAP7_75t_L cb (.A(clk), .Y(gclk));\n  DFFHQNx1_ASAP7_75t_L r1 (.CLK(gclk), .D(d), .QN(n1));\n  DFFHQNx1_ASAP7_75t_L r2 (.CLK(clk), .D(n1), .QN(q));\nendmodule\n' \
@@ -129,6 +131,20 @@ timing-selftest-design:
 	@printf '$(SPEF_HEADER)*D_NET gclk 2000\n*CONN\n*I cb:Y O\n*I r1:CLK I\n*CAP\n1 r1:CLK 2000\n*RES\n1 cb:Y r1:CLK 0.01\n*END\n' \
 	    > $(SELFTEST_DIR)/design/partition.spef
 	@printf '$(SPEF_HEADER)*D_NET d 1.0\n*CONN\n*P d I\n*CAP\n1 d 1.0\n*END\n' > $(SELFTEST_DIR)/design/top.spef
+	@mkdir -p $(SELFTEST_DIR)/scan/held $(SELFTEST_DIR)/scan/free
+	@printf 'module solve_partition (clk, scan_en, d, q);\n  input clk;\n  input scan_en;\n  input d;\n  output q;\n  wire gclk;\n  wire n1;\n  ICGx1_ASAP7_75t_L g1 (.CLK(clk), .ENA(d), .SE(scan_en), .GCLK(gclk));\n  SDFHx1_ASAP7_75t_L r1 (.CLK(gclk), .D(d), .SI(d), .SE(scan_en), .QN(n1));\n  SDFHx1_ASAP7_75t_L r2 (.CLK(clk), .D(n1), .SI(n1), .SE(scan_en), .QN(q));\nendmodule\n' \
+	    > $(SELFTEST_DIR)/scan/partition.v
+	@printf 'module sptrsv_engine (clk, scan_en, d, q);\n  input clk;\n  input scan_en;\n  input d;\n  output q;\n  wire n1;\n  SDFHx1_ASAP7_75t_L r0 (.CLK(clk), .D(d), .SI(d), .SE(scan_en), .QN(n1));\n  solve_partition u_part0 (.clk(clk), .scan_en(scan_en), .d(n1), .q(q));\nendmodule\n' \
+	    > $(SELFTEST_DIR)/scan/top.v
+	@printf 'create_clock -name clk -period 10000 [get_ports clk]\nset_input_delay 4000 -clock clk [get_ports {scan_en d}]\nset_output_delay 0 -clock clk [get_ports q]\n' \
+	    > $(SELFTEST_DIR)/scan/free.sdc
+	@printf 'source $(abspath $(SELFTEST_DIR))/scan/free.sdc\nset_case_analysis 1 [get_ports scan_en]\n' > $(SELFTEST_DIR)/scan/held.sdc
+	@printf '$(SPEF_HEADER)*D_NET n1 1.0\n*CONN\n*I r1:QN O\n*I r2:D I\n*CAP\n1 r2:D 1.0\n*END\n' > $(SELFTEST_DIR)/scan/partition.spef
+
+SCAN_SELFTEST_ENV := FLAT_MODE=shift FLAT_INSTANCES=u_part0 \
+	FLAT_LIBERTY="$(SELFTEST_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SELFTEST_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz" \
+	FLAT_TOP_NETLIST=$(SELFTEST_DIR)/scan/top.v FLAT_PARTITION_NETLIST=$(SELFTEST_DIR)/scan/partition.v \
+	FLAT_TOP_SPEF=$(SELFTEST_DIR)/design/top.spef FLAT_PARTITION_SPEF=$(SELFTEST_DIR)/scan/partition.spef
 
 # Bad inputs: a level folder without databases, sign-off reports with a
 # drop over its limit and one that is not JSON, a Vt mix over 32% and a
@@ -150,6 +166,12 @@ timing-selftest: timing-selftest-design
 	    sta -no_splash -threads 1 -exit scripts/timing/flat_sta.tcl,$(SELFTEST_DIR)/flat_sta.log,flat_sta.tcl over its limits)
 	@grep -q "^FAIL skew: .* without derates" $(SELFTEST_DIR)/flat_sta.log || { echo "selftest: flat_sta.tcl gave no FAIL skew line, see $(SELFTEST_DIR)/flat_sta.log"; exit 1; }
 	@grep "^FAIL skew" $(SELFTEST_DIR)/flat_sta.log
+	@$(call timing_expect_fail,env $(SCAN_SELFTEST_ENV) FLAT_SDC=$(SELFTEST_DIR)/scan/held.sdc FLAT_REPORTS=$(SELFTEST_DIR)/scan/held \
+	    sta -no_splash -threads 1 -exit scripts/timing/flat_sta.tcl,$(SELFTEST_DIR)/scan_held.log,flat_sta.tcl with scan_en held)
+	@grep -q "^FAIL scan_en" $(SELFTEST_DIR)/scan_held.log || { echo "selftest: flat_sta.tcl gave no FAIL scan_en line, see $(SELFTEST_DIR)/scan_held.log"; exit 1; }
+	@env $(SCAN_SELFTEST_ENV) FLAT_SDC=$(SELFTEST_DIR)/scan/free.sdc FLAT_REPORTS=$(SELFTEST_DIR)/scan/free \
+	    sta -no_splash -threads 1 -exit scripts/timing/flat_sta.tcl > $(SELFTEST_DIR)/scan_free.log 2>&1; \
+	    grep "^PASS scan_en" $(SELFTEST_DIR)/scan_free.log || { echo "selftest: flat_sta.tcl did not time scan_en when free, see $(SELFTEST_DIR)/scan_free.log"; exit 1; }
 	@$(call timing_expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_over --signoff $(SELFTEST_DIR)/over,$(SELFTEST_DIR)/ir_over.log,ir_sum over its limit)
 	@$(call timing_expect_fail,$(PYTHON) scripts/power/ir_sum.py --build $(SELFTEST_DIR)/ir_broken --signoff $(SELFTEST_DIR)/broken,$(SELFTEST_DIR)/ir_broken.log,ir_sum on an unreadable report)
 	@$(call timing_expect_fail,$(PYTHON) scripts/check_vt.py tests/cases/vt_bad/placed.def,$(SELFTEST_DIR)/vt.log,check_vt)

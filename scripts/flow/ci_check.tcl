@@ -14,21 +14,22 @@ set mode     [file rootname [file tail $::env(SDC_MODE_FILE)]]
 # Constraints
 # ======================================================================
 
-# Shift mode is left out of the endpoint count. With scan_en at 1 every
-# clock gate's test enable is held high, and OpenSTA then passes no edge
-# through it, so gated registers read as unconstrained there only.
 set report [file join $::env(REPORT_DIR) ci_setup_$mode.rpt]
-if {$mode eq "shift"} {
-    check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $report
-} else {
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
-}
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
 set stream [open $report]
 set findings [string trim [read $stream]]
 close $stream
 if {$findings ne ""} {
     puts "FAIL $mode: check_setup reports\n$findings"
     incr failures
+}
+
+# Shift times scan_en at the shift period
+if {$mode eq "shift"} {
+    source [file join [file dirname [info script]] .. timing scan_enable.tcl]
+    foreach corner {slow fast} {
+        incr failures [dict get [scan_enable_timing scan_en $corner] failures]
+    }
 }
 
 # ======================================================================

@@ -170,6 +170,16 @@ result setup_tns_ps [format %.1f [total_negative_slack -max]]
 result hold_wns_ps  [format %.1f $hold_slack]
 result hold_tns_ps  [format %.1f [total_negative_slack -min]]
 
+# Shift times scan_en at the shift period
+set shift_mode [expr {[setting FLAT_MODE ""] eq "shift"}]
+if {$shift_mode} {
+    source [file join [file dirname [info script]] scan_enable.tcl]
+    set scan_enable [scan_enable_timing [setting FLAT_SCAN_ENABLE scan_en]]
+    result scan_enable_pins     [dict get $scan_enable pins]
+    result scan_enable_setup_ps [dict get $scan_enable setup]
+    result scan_enable_hold_ps  [dict get $scan_enable hold]
+}
+
 foreach {delay key} {max setup min hold} {
     set path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {$path ne ""} {
@@ -311,6 +321,11 @@ set verdicts [list \
     skew        [expr {$skew <= $skew_limit}]             [format "%.1f ps without derates, limit %.0f ps (%.1f ps with the OCV derates at both ends)" $skew $skew_limit $skew_ocv] \
     annotation  [expr {$unannotated_count == 0}]          "$unannotated_count loaded drivers without parasitics" \
     parasitics  [expr {[llength $estimated] == 0}]        [expr {[llength $estimated] ? "estimated for [join $estimated { and }], not a sign-off figure" : "extracted at both levels"}]]
+if {$shift_mode} {
+    lappend verdicts scan_en [expr {[dict get $scan_enable failures] == 0}] \
+        [format "%d SE pins, worst setup %s ps, worst hold %s ps" \
+             [dict get $scan_enable pins] [dict get $scan_enable setup] [dict get $scan_enable hold]]
+}
 
 set failed 0
 foreach {name good detail} $verdicts {

@@ -124,6 +124,7 @@ def run_session(mode, corner, top, partition, arguments):
         "FLAT_PARTITION_PARASITICS": partition.parasitics,
         "FLAT_TREE_BUILT": "1" if top.tree and partition.tree else "0",
         "FLAT_SDC": str(arguments.constraints / f"{mode}.sdc"),
+        "FLAT_MODE": mode,
         "FLAT_REPORTS": str(reports),
         "FLAT_INSTANCES": arguments.instances,
     })
@@ -154,7 +155,8 @@ def run_session(mode, corner, top, partition, arguments):
         print(f"FAIL sta: no verdict in {results}, see {reports / 'flat_sta.log'}")
         failed.append("verdict")
     figures["verdict"] = "FAIL" if failed else "PASS"
-    figures["failed"] = " ".join(line.split(":")[0].split()[-1] for line in failed if line.startswith("FAIL ")) or "-"
+    names = dict.fromkeys(line.split(":")[0].split()[-1] for line in failed if line.startswith("FAIL "))
+    figures["failed"] = " ".join(names) or "-"
     return figures
 
 
@@ -187,6 +189,13 @@ def write_tables(runs, top, partition, arguments):
     for (mode, corner), figures in runs.items():
         timing.append(f"{mode} {corner} setup: {value(figures, 'setup_startpoint')} -> {value(figures, 'setup_endpoint')}")
         timing.append(f"{mode} {corner} hold:  {value(figures, 'hold_startpoint')} -> {value(figures, 'hold_endpoint')}")
+    shift = [(corner, figures) for (mode, corner), figures in runs.items() if mode == "shift"]
+    if shift:
+        timing += ["", "scan_en to every SE pin of the scan flops and clock gates, shift mode:", "",
+                   f"{'corner':<6} {'SE pins':>8} {'setup ps':>9} {'hold ps':>9}"]
+        for corner, figures in shift:
+            timing.append(f"{corner:<6} {value(figures, 'scan_enable_pins'):>8} "
+                          f"{value(figures, 'scan_enable_setup_ps'):>9} {value(figures, 'scan_enable_hold_ps'):>9}")
     timing += ["", f"Paths in full: {arguments.build}/MODE_CORNER/setup.rpt and hold.rpt"]
     (arguments.build / "timing_table.txt").write_text("\n".join(timing) + "\n")
 
