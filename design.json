@@ -94,8 +94,6 @@
    "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
    "+test=tap +tap_pause +fault_macro=panel_buffer.u_index_map.u_macro +fault_word=90 +fault_bit=31 +fault_value=0 +coupling_macro=g_panel[0].u_memory.u_macro +coupling_aggressor=17 +coupling_word=200 +coupling_bit=5",
    "+test=mbist_reset +mid_run_resets=2 +seed=3",
-   "+test=tap_reset",
-   "+test=barrier",
    "+test=special +seed=1"
   ],
   "timescale": "1ns/1ps"

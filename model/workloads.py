@@ -303,6 +303,9 @@ def case_workload(case, rng):
           window=lambda count: (4, level_zero_packets - 4))
     case.section(stream)
 
+    # back-to-back solves at full rate after the window
+    barrier_sections(case, rng)
+
 
 def case_workload_tall(case, rng):
     plan = [[(4, 256)] * 96, [(16, 72)] * 16, [(32, 32)] * 2]
@@ -574,7 +577,7 @@ def case_reset(case, rng):
         case.section(stream)
 
 
-def case_barrier(case, rng):
+def barrier_sections(case, rng):
     # Levels 1 to 3 twice with no idle cycle. The second solve's level-3
     # panel is loaded before its level 1 opens, just after a solve that
     # ended at level 3.
@@ -837,7 +840,6 @@ CASES = {
     "errors": case_errors,
     "ahead": case_ahead,
     "reset": case_reset,
-    "barrier": case_barrier,
     "special": case_special,
 }
 

@@ -1560,7 +1560,6 @@ module sptrsv_tb;
         ready_percent = 60;
       end
       "tap": case_name = "reset";
-      "tap_reset": case_name = "reset";
       "mbist_reset": case_name = "reset";
       default: ;
     endcase
@@ -1574,8 +1573,10 @@ module sptrsv_tb;
       "workload": test_workload();
       "reset": test_reset();
       "tap": test_tap();
-      "tap_reset": test_tap_reset();
-      "mbist_reset": test_mbist_reset();
+      "mbist_reset": begin
+        test_mbist_reset();
+        test_tap_reset();
+      end
       "special": begin
         test_stream();
         test_rounding();
