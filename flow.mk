@@ -314,12 +314,11 @@ eco-setup-top: route-top
 
 # Hold repair with buffers of what the swaps left, each new buffer's
 # nets and those of its row neighbours rerouted in place with every
-# other wire held (eco_procs.tcl). A database with no hold miss passes
-# through. Run R36's swaps left -11.8 ps at FF, on a scan path between
-# two dispatcher flops and on a stream output port; this round added
-# 216 buffers, and its in-place route of 1,830 nets still left 90 nets
-# to route again after three attempts, when it was stopped (R36). It is not on the way to the finish: a run that
-# takes it names its database in TOP_ROUTED below.
+# other wire held (eco_procs.tcl). A database whose hold is 4 ps or more
+# everywhere passes through. The in-place route converges only for a few
+# hundred nets: after the swaps of run R36 (-11.8 ps at FF) this round
+# added 216 buffers, and 90 of its 1,830 nets still had to be routed
+# again after three attempts, when it was stopped.
 eco-hold-top: eco-setup-top
 	$(STAGE) --name eco-hold-top --log $(ENGINE_DIR)/eco_hold.log \
 	    --output $(ENGINE_DIR)/5_eco_hold.odb --output $(ENGINE_DIR)/5_eco_hold.spef --output $(ENGINE_DIR)/eco_hold.rpt \
@@ -330,13 +329,13 @@ eco-hold-top: eco-setup-top
 	    ECO_LOG=$(ENGINE_DIR)/eco_hold.log ECO_HOLD_MARGIN=4 ROUTE_TOP_LAYER=M7 \
 	    $(OPENROAD) flow/scripts/eco_hold.tcl
 
-# The supply mesh reads the setup round's database; a run ahead of that
-# round names the routed database here, with make's -o for the round.
-TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_setup.odb
+# The supply mesh reads the hold round's database; a run ahead of that
+# round names an earlier database here, with make's -o for the rounds.
+TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_hold.odb
 
 # The supply mesh is laid again on the routed database: M8 and M9 carry
 # no signals, and the M1 to M7 shapes repeat the floorplan's.
-grid-top: eco-setup-top
+grid-top: eco-hold-top
 	$(STAGE) --name grid-top --log $(ENGINE_DIR)/grid.log \
 	    --output $(ENGINE_DIR)/5_grid.odb \
 	    $(foreach file,$(TOP_ROUTED) $(VIEW_FILES) $(STAGE_TCL) flow/scripts/power_grid_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl,--input $(file)) -- \
@@ -397,11 +396,14 @@ check-eco-wires-partition: eco-drc-partition
 	$(PYTHON) scripts/flow/compare_wires.py $(PARTITION_DIR)/5_eco_setup.def $(PARTITION_DIR)/5_eco_drc.def \
 	    --rerouted $(PARTITION_DIR)/eco_drc_rerouted.txt
 
-check-eco-wires-top: eco-setup-top
+check-eco-wires-top: eco-hold-top
 	$(call eco_def,$(ENGINE_DIR)/5_route.odb,$(ENGINE_DIR)/5_route.def)
 	$(call eco_def,$(ENGINE_DIR)/5_eco_setup.odb,$(ENGINE_DIR)/5_eco_setup.def)
 	$(PYTHON) scripts/flow/compare_wires.py $(ENGINE_DIR)/5_route.def $(ENGINE_DIR)/5_eco_setup.def \
 	    --rerouted $(ENGINE_DIR)/eco_setup_rerouted.txt
+	$(call eco_def,$(ENGINE_DIR)/5_eco_hold.odb,$(ENGINE_DIR)/5_eco_hold.def)
+	$(PYTHON) scripts/flow/compare_wires.py $(ENGINE_DIR)/5_eco_setup.def $(ENGINE_DIR)/5_eco_hold.def \
+	    --rerouted $(ENGINE_DIR)/eco_hold_rerouted.txt
 
 # The check must be seen to fail: a held net moved by one track
 check-eco-wires-selftest:
