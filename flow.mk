@@ -284,17 +284,16 @@ cts-top: place-top
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/3_stitched.odb OUTPUT_DB=$(ENGINE_DIR)/4_cts.odb \
 	    $(OPENROAD) flow/scripts/cts_engine.tcl
 
-# Hold is repaired to 30 ps at global route. With 18 ps, the top's two
-# worst hold paths of run R36 (a scan path between dispatcher flops and a
-# stream output against the neighbour's clock) lost at least 29.8 ps
-# between the global route's estimate and the extraction, where no buffer
-# can be added any more.
+# Hold is repaired to 18 ps at global route. A 30 ps margin (run R37)
+# found 7,780 endpoints, inserted 5,591 buffers in 77 min and left setup
+# at -72.1 ps, and the swap round could not mend that by Vt alone.
+# Misses that the extraction shows are left to the hold round below.
 route-top: cts-top
 	$(STAGE) --name route-top --log $(ENGINE_DIR)/route.log \
 	    --output $(ENGINE_DIR)/5_route.odb --output $(ENGINE_DIR)/5_route.spef --output $(ENGINE_DIR)/route.rpt \
 	    $(foreach file,$(ENGINE_DIR)/4_cts.odb $(VIEW_FILES) $(STAGE_TCL) flow/scripts/route.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/4_cts.odb OUTPUT_DB=$(ENGINE_DIR)/5_route.odb \
-	    ROUTE_TOP_LAYER=M7 ROUTE_SLEW_MARGIN=30 ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=30 \
+	    ROUTE_TOP_LAYER=M7 ROUTE_SLEW_MARGIN=30 ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=18 \
 	    $(OPENROAD) flow/scripts/route.tcl
 
 # Setup, hold and slew repair of the last misses on the routed
