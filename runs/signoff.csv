@@ -1,19 +1,19 @@
 name,figure,value
-solve_partition,bench_cycles,11348
+solve_partition,bench_cycles,14232
 solve_partition,bench_fma_per_kcycle,7726
 solve_partition,cell_area_um2,6367.7
 solve_partition,core_area_um2,15728.7
 solve_partition,die_area_um2,16275.5
 solve_partition,excepted_endpoints,3120
-solve_partition,exceptions,6
-solve_partition,hold_slack_ns,0.000534
+solve_partition,exceptions,5
+solve_partition,hold_slack_ns,0.002868
 solve_partition,max_delays_ns,1.111
 solve_partition,period_ns,1.111
-solve_partition,power_mw,40.1166
-solve_partition,setup_slack_ns,0.041863
+solve_partition,power_mw,38.0671
+solve_partition,setup_slack_ns,0.037963
 solve_partition,synth_cells,40770
-solve_partition,timed_endpoints,57896
-solve_partition,wire_length_um,274581
+solve_partition,timed_endpoints,64895
+solve_partition,wire_length_um,274552
 sptrsv_engine,bench_cycles,11348
 sptrsv_engine,bench_fma_per_kcycle,7726
 sptrsv_engine,cell_area_um2,6936.83

@@ -1,0 +1,143 @@
+.. ======================================================================
+.. r37_new_freeze.rst
+.. Both levels from an empty build folder on RTL 91705fd
+.. ======================================================================
+
+R37: both levels from an empty build folder on RTL 91705fd
+==========================================================
+
+Three faults of release 1.0 change what is laid out. The dispatcher
+started a supernode one level early at a solve's first opening of the
+level barrier, the TAP cleared the BIST run request one TCK edge after
+entering Test-Logic-Reset, and both levels held ``scan_en`` by case
+analysis in every sign-off mode, so that no setup or hold check started
+from it. Commits f3a2c0b (dispatcher), 91705fd (TAP) and eae9e63
+(constraints) mend them. This run lays both levels out again on a new
+machine, from an empty build folder.
+
+The run was made in a clean clone on 12 threads, in three make
+invocations: ``make handoff-partition PARTITION_REROUTE=0`` at commit
+91705fd (12:16 to 13:38 UTC), ``make -o synth-partition synth-top`` on
+2 threads beside it, and ``make signoff`` at commit ea269a6 (from
+13:39). The last found every partition stage and the top's synthesis up
+to date and ran the rest. Between the two commits only the top's flow,
+the bench and the documents changed, so the partition's stages have the
+inputs and commands of ea269a6. A first start of the partition make was
+stopped in placement and started again after the pull of the RTL fixes.
+
+1. Tests of the three faults
+----------------------------
+
+The RTL tests fail on the dispatcher and TAP of commit eae9e63 (those of
+release 1.0) and the constraint check on the constraints of commit
+7f1400d. Each passes on the mended files.
+
+====================  ==========================================  ==========================================
+Test                  Before the mend                             After
+====================  ==========================================  ==========================================
+bench, workload       row 31 of the second barrier solve          pass, 14,232 cycles, the window's 7,726
+                      3eaa845c against 3edb2171, and 11 more      FMAs per 1,000 cycles unchanged
+                      mismatches in the level chains after it
+bench, mbist_reset    each of the four stops: ``s_axis_tready``   pass, ``s_axis_tready`` high at the 4th
+                      still low 5 clk cycles after the entering   clk edge after the entering TCK edge,
+                      TCK edge                                    IDCODE read back, solve compared
+``make ci-flow``,     ``FAIL scan_en``: 6,914 of 6,914 SE pins    6,914 SE pins (6,807 scan flops, 107
+placed partition,     with no setup and no hold path, and 8,694   clock gates) timed at SS and FF, and
+shift mode            unconstrained endpoints                     no unconstrained endpoint
+====================  ==========================================  ==========================================
+
+The barrier solves and the four TAP stops join existing runs, because
+sign-off's bench takes twelve runs at most (a first try with fourteen
+failed its design check, ``bench/runs``). The flat timing's self-test
+(``make timing-selftest``) fails on a two-level scan design with
+``scan_en`` held and passes with it free. The w = 4, h = 256 rate of the
+specification was measured once on the RTL bench, with the case
+``workload_tall`` (``+test=workload +case_file=tests/cases/workload_tall.hex
++ready_floor=0``): 5.31 FMAs a cycle, and 5.36 with the generator's
+seeds 2 and 3.
+
+2. Partition
+------------
+
+==============================  ===========  ======================================
+Stage                           Time         Result
+==============================  ===========  ======================================
+synthesis to port buffers       784 s        40,770 cells at synthesis
+tree                            176 s
+route                           2,548 s      50 hold buffers at global route; 11,587
+                                             first-pass violations, 0 after 7 passes
+ECO and setup rounds            749 s        setup +36.7 ps, hold -24.0 ps in the
+                                             stages' own constraints (R28: -33.6 ps)
+IR round                        631 s        19 nets in place, 4 attempts, no
+                                             violation left
+finish and views                126 s
+==============================  ===========  ======================================
+
+The stages took 5,014 s in all, against 10,385 s for the same path in
+R28 and R36 on another machine; the route alone took 2,548 s against
+6,500 s. The partition's RTL did not change, and its stages repeat
+those of R36 (the same IR round, figures within a few ps).
+
+Its ``signoff run`` on 3 cores gives **SIGNOFF PASS**, 27 checks with
+``lock`` (excerpt in ``excerpts/r37_partition_signoff.txt``). The first
+run in the make found no locked limits beside the clone and marked
+``lock`` not applicable; it was run again, 1,884 s, with them.
+
+=============================  ==================  ==================
+Figure                         R37                 R36
+=============================  ==================  ==================
+setup, worst mode and corner   +38.0 ps            +38.0 ps
+hold, worst (FF, shift)        +2.9 ps             +2.0 ps
+IR drop, VDD and VSS           0.292%, 0.274%      0.329%, 0.328%
+power at the workload          38.07 mW            40.07 mW
+timed endpoints                64,895              57,896 (R33)
+exceptions                     5                   6 (R33)
+=============================  ==================  ==================
+
+The timed endpoints grow by the SE pins that shift mode now times from
+``scan_en``. The only statement that left the partition's constraints
+is the shift mode's case analysis on ``scan_en``, and sign-off counts
+one exception fewer. The power falls because the workload run now ends with the
+barrier solves, which lower its mean activity.
+
+3. Top
+------
+
+==============================  ===========  ======================================
+Stage                           Time         Result
+==============================  ===========  ======================================
+synthesis                       248 s        on 2 threads beside the partition
+floorplan to scan stitch        529 s
+tree                            440 s        BUFx12f alone: the south registers'
+                                             branch 540.2 to 568.3 ps at SS
+route, hold margin 30 ps        7,191 s      see below
+swap round                      161 s, stop  see below
+==============================  ===========  ======================================
+
+With the hold margin raised from 18 to 30 ps at global route, the
+repair found 7,780 endpoints (R36: 2,399 at 18 ps) and inserted 5,591
+buffers in 77 minutes, most of it in the global router's update after
+each buffer. The routed estimate then read -72.1 ps of setup, on a path
+from ``u_bank_crossbar.g_input[2].target[5]`` to
+``u_ingress.u_input.skid_data[204]/D`` whose last cell is a hold buffer
+of 99.7 ps (``hold8913``, BUFx2, RVT). Detailed routing took 26.5 min
+(14,587 first-pass violations, 0 at the end). After extraction the
+stage read setup -93.2 ps (TNS -575.5 ps), hold +3.5 ps and 24 slew
+violations in its own constraints.
+
+The swap round stopped after 161 s with its own error: the Vt-swap
+repair changed ``_52729_``, a cell on that path, from OR5x1 to OR5x2,
+and the round allows no change of size, since it keeps every wire. So
+the margin of 30 ps costs the top its setup. Commit 842bcc9 puts the
+margin back to 18 ps and keeps the tree's BUFx12f list and the hold
+round with buffers on the way to the finish.
+
+A second route with the 18 ps margin started from the same tree
+database at 16:06 UTC. It had not reached its swap round when this
+record was written, and the top was not signed off in this run.
+
+4. Open
+-------
+
+The top is not signed off on this RTL. The partition is, and its
+figures are recorded in ``runs/signoff.csv``.

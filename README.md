@@ -12,63 +12,57 @@ partition wrappers and March C- BIST on all 25 SRAM macros.
 
 ![routed block: four partitions at the corners, banks upright in the spine, macros in orange, cell density in blue](runs/top_routed.png)
 
+**The present RTL freeze is commit 91705fd.** It mends two faults of
+release 1.0: the dispatcher started a supernode one level early at a
+solve's first opening of the level barrier, and the TAP cleared the
+BIST run request one TCK edge after entering Test-Logic-Reset. The
+constraints (commit eae9e63) now time `scan_en` in shift mode at both
+levels, where release 1.0 held it by case analysis in every sign-off
+mode. On this freeze the partition is signed off: built from an empty
+build folder in run R37, its `signoff run` gives **SIGNOFF PASS**, 27
+checks with `lock` (setup +38.0 ps, hold +2.9 ps at FF, IR 0.292%).
+The top is **not signed off** on it. Rebuilt in R37 with a 30 ps hold
+margin at global route, it read -93.2 ps of setup after routing, and
+its swap round stopped; the flow is back at 18 ps for the next build
+(R37 record, section 3). Flat timing and the project checks of the
+final databases have not run on this freeze.
+
 **Release 1.0 is commit 89244c7, tagged `v1.0`.** On that commit one
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout gives
-**SIGNOFF PASS with the release bars at both levels**: the partition
-with 28 checks and the top with 30, DRC, LVS, mutants, coverage,
-`levels` and `goals` included, and every project check that the make
-runs passes: flat timing, insertion and skew, chain balance, channels,
-Vt mix, scan shift through all 40 chains, BIST through the TAP with
-faults, the four-state run, the 600 ps stream ports and the IR sum (run
-R33, 2 h 3 min). `signoff/pending` is empty.
+**SIGNOFF PASS with the release bars at both levels**, and every project
+check of the make passes (run R33). Its RTL (commit 2941335) has the two
+faults above and its constraints leave `scan_en` untimed, so its
+figures hold for that RTL and those constraints only. The make did not
+start from an empty build folder, and a make from an empty build folder
+has still not run in one go (see Open).
 
-One condition of the project's own definition of sign-off is not met:
-that make did not start from an empty build folder. Its clone held the
-stages built by R28, R30 and R31 from the same inputs, and the flow's
-stage script, which redoes a stage whenever the content of its inputs
-or its command changes, kept all 29 of them. A make from an empty build
-folder took about 9.4 h on this machine as the make stood at release
-(R33 record, section 5), about 8.3 h with the present schedule, and
-has not run in one go, so 1.0 is **not signed off** in that full sense; the sign-off command
-itself passes it with nothing open. Run R36 (after the release) signed
-the partition off without its full reroute, which would bring the make
-to about 5.8 h, but the top rebuilt on that partition missed hold by
-11.8 ps at FF, so the flow keeps the reroute by default (see Open). The other open items are listed
-under Closed and open: the thin hold margins at FF (+0.5 ps in the
-partition, +1.8 ps at the top), SDF runs without wire delays, and
-six survivors of sign-off's mutant draw that change no port. After the
-release, three of them are caught by the project's idle check (`make
-idle-mutants`), one by the arbiter's unit test, and two (sequencer
-lines 149 and 472) are proved to change no output of the sequencer
-under the rules of its inputs (`make proof-sequencer-mutants`), but
-sign-off still counts all six as survivors. The BIST with SDF delays
-now flags a failing macro (R35).
-
-The figures below come from runs R30 (partition) and R31 (top) on the
-RTL of the present freeze (commit 2941335), made with the flow of commit
-6c07640 in the clean clone (flat timing with the scripts of commit
-4b23541), unless a row names another run. R33 measured every one of
-them again on the same databases, at commit 89244c7, with the same
-values. The
-partition passes with setup +41.9 ps and hold +0.5 ps, the top with
-setup +26.4 ps and hold +1.8 ps, in every mode at SS, TT and FF. Flat
-timing of the whole block passes in all eight runs (setup +26.4 ps at
-SS, hold +1.8 ps at FF), with insertion 579.2 ps and skew 83.9 ps at SS.
-The skew is now judged on the arrivals without the OCV derates; with the
-late derate at the latest pin and the early one at the earliest it reads
-134.9 ps, which the limit no longer judges (see the targets table). The
-stream ports are clean against the chip's 600 ps clock (DR-14) for the
-first time. `signoff/pending` is empty: the partition mutant of line
-181, which survives the partition bench because, as `make
-proof-held-index` and `make proof-finish-gap` prove, no sequence at the
-partition's ports reaches it, is caught by the panel buffer's unit
-witness, which `make partition-mutants` now runs on every mutant.
+The partition's figures below come from R37 on the present freeze. The
+top's and the whole block's come from runs R31 (top) and R30
+(partition) on RTL 2941335, made with the flow of commit 6c07640 (flat
+timing with the scripts of commit 4b23541) and measured again by R33,
+unless a row names another run. There the partition passed with setup
++41.9 ps and hold +0.5 ps and the top with setup +26.4 ps and hold +1.8
+ps in every mode at SS, TT and FF, and flat timing passed in all eight
+runs (setup +26.4 ps at SS, hold +1.8 ps at FF), with insertion 579.2
+ps and skew 83.9 ps at SS (134.9 ps with the late derate at the latest
+pin and the early one at the earliest, which the limit no longer
+judges). The stream ports were clean against the chip's 600 ps clock
+(DR-14). `signoff/pending` is empty. The other open items are listed
+under Closed and open.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2941335. It holds five changes to the
+The RTL is frozen at commit 91705fd. Against release 1.0's freeze at
+2941335 it changes two things: the dispatcher compares each waiting
+slot's level with the level in force in the same cycle, so no
+supernode starts ahead of its level's barrier, and the TAP clears the
+BIST run request and loads IDCODE at the TCK edge that enters
+Test-Logic-Reset. The bench tests `workload` and `mbist_reset` fail on
+release 1.0's RTL and pass on this one (R37 record, section 1).
+
+The freeze at 2941335 held five changes to the
 earlier freeze at 0dd5cfe, each for a finding of the runs on it: the
 BIST done flags are registered in `clk` ahead of the TCK synchronizer;
 the partition's copy of the BIST request has no reset, so that a request
@@ -76,8 +70,7 @@ held through a core reset restarts no engine; the partition's unused
 `test_mode` port is removed; `dsp_desc` carries only the 30 bits that
 the partition reads; and each partition's crossbar response register
 moved into the partition, which brings the longest scan chain to 103.8%
-of the mean. The runs R18 and R19 and every test figure in the table
-below come from this RTL unless the table names an earlier run.
+of the mean.
 
 ## Targets and results
 
@@ -95,14 +88,14 @@ The table gives each target of the specification against what was measured.
 | Mutants in control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants`, top |
 | Cells at synthesis, partition and top | at most 1.5 times the limits' `cells` (78,000 and 54,000) | 40,569 and 43,758 | `synth_stat.txt`, size check of R09 and R12 |
 | Partition starting utilization | 54% | 53.6% | `check_floorplan.py` |
-| Partition setup after routing, every mode, SS/TT/FF | not negative | +41.9 ps (worst mode and corner), on the partition's own tree routed from a clean clone (R25: +40.5 ps) | partition `signoff run`, R30 |
-| Partition hold after routing, every mode | not negative | +0.5 ps (worst, FF; R25: +3.6 ps) | partition `signoff run`, R30 |
-| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | SIGNOFF PASS, 28 checks with `lock`: routing, drc, LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass (R28: IR drop failed) | partition `signoff run`, R30 |
+| Partition setup after routing, every mode, SS/TT/FF | not negative | +38.0 ps (worst mode and corner), built from an empty build folder (R30, RTL 2941335: +41.9 ps) | partition `signoff run`, R37 |
+| Partition hold after routing, every mode | not negative | +2.9 ps (worst, FF, shift, with `scan_en` timed; R30: +0.5 ps) | partition `signoff run`, R37 |
+| Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | SIGNOFF PASS, 27 checks with `lock`: routing, drc, LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass | partition `signoff run`, R37 |
 | Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +26.4 ps, hold +1.8 ps, after the top's round of 390 Vt swaps alone (R26: +25.0 and +0.7 ps) | top `signoff run`, R31 |
 | Top power at the workload | (none) | 215.1 mW, each partition counted by its own run (R26: 214.7 mW) | top `signoff run`, R31 |
-| Partition power and static IR drop | 0.4% | 40.1 mW, VDD 0.333%, VSS 0.330% (R28: 0.461% and 0.408%, fixed by `make eco-ir-partition`) | partition `signoff run`, R30 |
+| Partition power and static IR drop | 0.4% | 38.1 mW, VDD 0.292%, VSS 0.274% (R30: 40.1 mW, 0.333% and 0.330%) | partition `signoff run`, R37 |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the conditions of the four of the panel loading order are proved never to occur behind a spine that keeps the proof's rules (`make proof`) | partition `signoff --only mutants` |
-| Partition detailed routing | no violation | 0 after the route (6,500 s), the ECO rounds and the full reroute of the ECO placement (6,074 s) on 12 threads, and after the 29 nets of the IR round (R25: 0 after 7 passes) | `make reroute-partition` (R28), `make eco-ir-partition` (R30), sign-off routing check |
+| Partition detailed routing | no violation | 0 after the route (2,548 s, 7 passes on 12 threads), the ECO rounds and the 19 nets of the IR round, with no full reroute | `make eco-ir-partition` and sign-off routing check, R37 |
 | SLVT share of instances | at most 32% | 12.1% (partition), 12.4% (top), 12.1% (block), fill and taps left out (R26: 12.1%, 12.8%, 12.2%) | `make final-checks` on the final databases, R30 and R31 |
 | Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R30 and R31 |
 | Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31, R33) and with SS and with FF cell delays on the scan path from SDF of the final extraction (R34); 40 of 40 on those of R25 and R26 with SS cell delays (R29) | `make shift-sim` (R31, R33), `make sdf-shift` (R34, R29) |
@@ -406,39 +399,78 @@ Also closed, after release 1.0 (commits 67503af to fecd596 and run R36):
 * CI with these changes: 19 passed, 0 failed in a clean clone of
   31c0dc4 (`bash .ci/run` with no HOME, 34 min).
 
+Also closed, on the present freeze (commits eae9e63 to 842bcc9 and run
+R37):
+
+* The level barrier at a solve's first opening: the dispatcher compares
+  a waiting slot's level with the level in force in the same cycle, so
+  START, the barrier and `any_current` no longer read the previous
+  solve's last level. The workload run now ends with two solves of
+  levels 1 to 3 back to back and five chains of eight levels, at full
+  rate, compared bit for bit; it fails on release 1.0's dispatcher
+  (row 31 of the second solve, 3eaa845c against 3edb2171).
+* Test-Logic-Reset entered by TMS: the run request clears and IDCODE
+  loads at the entering TCK edge. The `mbist_reset` run now sets the
+  request, stops a scan in Shift-DR, Pause-DR, Shift-IR and Pause-IR,
+  enters Test-Logic-Reset by TMS, stops TCK at once, and checks
+  `s_axis_tready` within 5 `clk` cycles, IDCODE and a solve; it fails
+  on release 1.0's TAP in all four stops.
+* `scan_en` is timed in shift mode at both levels, from its 4 ns (top)
+  and 4.5 ns (partition) input delay at the 10 ns shift period, at SS
+  and FF, and the implementation stages give it the same 6 ns. CI's
+  constraint check of the placed partition (`make ci-flow`) fails
+  unless every SE pin of the scan flops and clock gates has a setup and
+  a hold path from `scan_en` in shift, with a self-test on constraints
+  that hold it, and flat timing reports and judges the same in shift
+  (self-test in `make timing-selftest`). In R37 the partition's 6,914
+  SE pins are timed and its sign-off passes with them.
+* The partition built from an empty build folder without its full
+  reroute, now the default (`PARTITION_REROUTE=1` puts it back): SIGNOFF
+  PASS, 27 checks with `lock`, in 5,014 s of stages and 1,884 s of
+  sign-off on 3 cores (R37).
+* Eight statements of the interface and the specification: the flush
+  threshold after rounding to 24 bits, an unknown packet while idle,
+  values past n in a solve with a stream error, the data bits of an
+  uncorrectable value, the beat taken after a CONFIG with no
+  supernodes, the level order after a dropped panel, the w = 4 rate (at
+  least 5.1 FMAs a cycle; 5.31 to 5.36 measured on the RTL bench in
+  R37), and where the hold after the last panel starts.
+* `make cases` passes the generator its `--directory` option; the case
+  files it writes are unchanged.
+* CI with these changes: 19 passed, 0 failed in a clean clone of
+  ea269a6 (`bash .ci/run` with no HOME and `THREADS=3` on 3 cores, 49
+  min).
+
 Open, each with its figure above:
 
-* `make signoff` from an empty build folder has not run in one go.
-  Release 1.0's make (R33) ran in a clean checkout of the release commit
-  and kept the 29 stages that R28, R30 and R31 had built in the same
-  clone from the same inputs. The default flow adds up to about 8.3 h
-  with the present schedule (R33 record, section 5, less the
-  partition's sign-off and the project checks that now run beside
-  other work), more than one session. Without the partition's reroute
-  it adds up to about 5.8 h (R36 record, section 3), but the top then
-  misses hold (next item).
-* The top's hold closure rests on its repair at global route: rebuilt
-  on the partition of R36, the top read -11.8 ps of hold at FF after
-  its swap round, on a scan path between two dispatcher flops (80 ps
-  of clock skew between them, from a BUFx8 in the top's tree that
-  drives 19 leaf buffers) and on a stream output port, where R31
-  read +0.2 ps. Scan flops have no other threshold voltage that the
-  flow may use, so swaps cannot mend it. The new hold round with
-  buffers (`make eco-hold-top`, not on the way to the finish) added
-  216 buffers, and its in-place route of 1,830 nets left wires too
-  close to held ones on 253, 139 and 90 nets after its first three
-  attempts; it was stopped in the fourth, and at that rate its ten
-  attempts do not converge (R36). The top was not
-  signed off on the partition of R36.
+* **The top is not signed off on the present freeze.** Built from an
+  empty build folder in R37 with a 30 ps hold margin at global route,
+  it got 5,591 hold buffers, read -93.2 ps of setup after routing
+  (TNS -575.5 ps), and its swap round stopped, because the Vt repair
+  changed a cell's size on the worst path. The flow is back at 18 ps,
+  and a second route of the top with it had not finished. Flat timing, the project checks of the final databases and
+  the hand-off views of the top have not run on this freeze, and
+  release 1.0's top figures above are of RTL 2941335.
+
+* `make signoff` from an empty build folder has not run in one go. In
+  R37 the partition's stages took 5,014 s and its sign-off 1,884 s
+  beside the top's stages, the top's stages up to its tree 969 s and
+  its route 7,191 s with the 30 ps hold margin (R36: 5,008 s with 18
+  ps). With the top's rounds and finish at about 900 s and its sign-off
+  run at about 3,650 s (R36, R33), the make adds up to about 4.3 h with
+  an 18 ps margin, if its rounds close.
+* The top's hold closure at 18 ps rests on the new tree (BUFx12f only,
+  against R36's BUFx8 parent of 19 leaves) and on the hold round with
+  buffers, now on the way to the finish, which passes a database with
+  4 ps or more through. Its in-place route converged for the
+  partition's 19 nets but not for the 1,830 nets of R36's top.
 * The partition's tree stage still inserts each delay buffer at its
   loads' centroid; the ECO stage `eco-ir-partition` moves the one that
-  lands beside a memory (R30). The tree stage was not changed, since
-  that means the partition's route, ECO rounds and reroute again.
-* Hold margins are thin at FF: +0.5 ps in the partition (a scan input
-  port into an index-entry register) and +1.8 ps at the top and flat
-  (a bank read register into a crossbar queue's scan input). The top
-  still adds hold buffers at global route with an 18 ps margin (2,435
-  in R31, 3,106 more at the tree stage).
+  lands beside a memory (R30, R37).
+* Hold margins are thin at FF: +2.9 ps in the partition (R37, a scan
+  input port into an index-entry register) and +1.8 ps at the top and
+  flat in release 1.0 (a bank read register into a crossbar queue's
+  scan input).
 * SDF runs leave out wire delays, the failing macro was simulated with
   SDF at SS alone, and the function bench was not run with SDF (R34,
   R35).
@@ -524,7 +556,8 @@ map read to its `dsp_done`, which the former takes as a rule).
 `make signoff FLOW_CORES=12` builds both levels from the checkout to GDS
 and hand-off views, runs each level's `signoff run` (the partition's
 beside the top's stages) and the project checks (beside the top's run),
-and the IR sum last. `PARTITION_REROUTE=0` leaves the partition's full
-reroute out (run R36: the partition passes, the top then misses hold).
-`make eco-hold-top` is the top's hold round with buffers, not on the
-way to the finish (R36).
+and the IR sum last. Stages that the present flow no longer takes stay
+in the tree: `PARTITION_REROUTE=1` puts back the partition's full
+reroute (`make reroute-partition`, the flow of release 1.0 at commit
+89244c7), and `make eco-drc-partition` is the routing-violation round
+of R22 (commit 79608d8).
