@@ -121,9 +121,9 @@ each buffer. The routed estimate then read -72.1 ps of setup, on a path
 from ``u_bank_crossbar.g_input[2].target[5]`` to
 ``u_ingress.u_input.skid_data[204]/D`` whose last cell is a hold buffer
 of 99.7 ps (``hold8913``, BUFx2, RVT). Detailed routing took 26.5 min
-(14,587 first-pass violations, 0 at the end). After extraction the
-stage read setup -93.2 ps (TNS -575.5 ps), hold +3.5 ps and 24 slew
-violations in its own constraints.
+(14,587 first-pass violations, 0 at the end). On the extracted
+database the swap round's first report read setup -93.2 ps (TNS -575.5
+ps), hold +3.5 ps and 24 slew violations in its own constraints.
 
 The swap round stopped after 161 s with its own error: the Vt-swap
 repair changed ``_52729_``, a cell on that path, from OR5x1 to OR5x2,
@@ -132,12 +132,49 @@ the margin of 30 ps costs the top its setup. Commit 842bcc9 puts the
 margin back to 18 ps and keeps the tree's BUFx12f list and the hold
 round with buffers on the way to the finish.
 
-A second route with the 18 ps margin started from the same tree
-database at 16:06 UTC. It had not reached its swap round when this
-record was written, and the top was not signed off in this run.
+A second route with the 18 ps margin (``make eco-hold-top`` at commit
+842bcc9) started from the same tree database at 16:06 UTC.
 
-4. Open
+==============================  ===========  ======================================
+Stage                           Time         Result
+==============================  ===========  ======================================
+route, hold margin 18 ps        4,010 s      2,189 hold endpoints, 2,121 buffers;
+                                             global route estimate setup +12.4 ps,
+                                             hold +8.6 ps; 0 violations after
+                                             detailed routing; extracted setup
+                                             -36.7 ps, hold -6.1 ps
+swap round                      274 s        396 swaps (415 for partition pin
+                                             slew): setup +25.7 ps, hold -6.1 ps,
+                                             24 slew violations in the stage's
+                                             constraints
+hold round                      stopped      101 endpoints under 4 ps, 63 buffers,
+                                             617 nets routed in place; wires too
+                                             close to held ones on 121 nets after
+                                             the first attempt (12 min)
+==============================  ===========  ======================================
+
+All figures are in the stages' own constraints at SS (setup) and FF
+(hold). The swap round closed setup by Vt alone, as in R31 and R36.
+The 24 slew violations were not read further. The hold round was in
+its second attempt (121 nets) when the session's time ran out, and
+the run was stopped there: the top has no finish, no sign-off run, no
+flat timing and no project checks on this freeze.
+
+4. Time
 -------
 
-The top is not signed off on this RTL. The partition is, and its
-figures are recorded in ``runs/signoff.csv``.
+The partition's stages took 5,014 s, the top's up to its tree 969 s
+(its synthesis ran beside the partition), and the top's route 7,191 s
+with the 30 ps margin and 4,010 s with 18 ps, on 12 threads. The swap
+round took 274 s. With a hold round of about 20 minutes, a finish of
+about 5 and the top's sign-off run at about 3,650 s (R33), a make from
+an empty build folder adds up to about 4.3 h on this machine, if the
+hold round closes.
+
+5. Open
+-------
+
+The top is not signed off on this RTL: its hold round, finish,
+sign-off run, flat timing and project checks are still to run. The
+partition is signed off, and its figures are recorded in
+``runs/signoff.csv``.

@@ -23,7 +23,9 @@ build folder in run R37, its `signoff run` gives **SIGNOFF PASS**, 27
 checks with `lock` (setup +38.0 ps, hold +2.9 ps at FF, IR 0.292%).
 The top is **not signed off** on it. Rebuilt in R37 with a 30 ps hold
 margin at global route, it read -93.2 ps of setup after routing, and
-its swap round stopped; the flow is back at 18 ps for the next build
+its swap round stopped. Routed again with 18 ps, as the flow now
+stands, it reached setup +25.7 ps after its swap round, with hold
+-6.1 ps at FF left to its hold round, which was stopped unfinished
 (R37 record, section 3). Flat timing and the project checks of the
 final databases have not run on this freeze.
 
@@ -437,9 +439,10 @@ R37):
   R37), and where the hold after the last panel starts.
 * `make cases` passes the generator its `--directory` option; the case
   files it writes are unchanged.
-* CI with these changes: 19 passed, 0 failed in a clean clone of
-  ea269a6 (`bash .ci/run` with no HOME and `THREADS=3` on 3 cores, 49
-  min).
+* CI with these changes: 19 passed, 0 failed in clean clones of
+  ea269a6 and 842bcc9 (`bash .ci/run` with no HOME and `THREADS=3` on
+  3 cores, 49 and 42 min); after 842bcc9 only records and documents
+  changed.
 
 Open, each with its figure above:
 
@@ -447,23 +450,28 @@ Open, each with its figure above:
   empty build folder in R37 with a 30 ps hold margin at global route,
   it got 5,591 hold buffers, read -93.2 ps of setup after routing
   (TNS -575.5 ps), and its swap round stopped, because the Vt repair
-  changed a cell's size on the worst path. The flow is back at 18 ps,
-  and a second route of the top with it had not finished. Flat timing, the project checks of the final databases and
+  changed a cell's size on the worst path. The flow is back at 18 ps.
+  Routed again with it, the top read setup +25.7 ps and hold -6.1 ps at
+  FF after its swap round, and its hold round with buffers (63 buffers,
+  617 nets in place) was stopped unfinished (R37 record, section 3).
+  Flat timing, the project checks of the final databases and
   the hand-off views of the top have not run on this freeze, and
   release 1.0's top figures above are of RTL 2941335.
 
 * `make signoff` from an empty build folder has not run in one go. In
   R37 the partition's stages took 5,014 s and its sign-off 1,884 s
-  beside the top's stages, the top's stages up to its tree 969 s and
-  its route 7,191 s with the 30 ps hold margin (R36: 5,008 s with 18
-  ps). With the top's rounds and finish at about 900 s and its sign-off
-  run at about 3,650 s (R36, R33), the make adds up to about 4.3 h with
-  an 18 ps margin, if its rounds close.
-* The top's hold closure at 18 ps rests on the new tree (BUFx12f only,
-  against R36's BUFx8 parent of 19 leaves) and on the hold round with
+  beside the top's stages, the top's stages up to its tree 969 s, its
+  route 4,010 s with the 18 ps hold margin (7,191 s with 30 ps) and its
+  swap round 274 s. With a hold round of about 20 minutes, the finish
+  and the top's sign-off run (about 3,650 s in R33), the make adds up
+  to about 4.3 h, if the hold round closes.
+* The top's hold closure at 18 ps rests on the hold round with
   buffers, now on the way to the finish, which passes a database with
-  4 ps or more through. Its in-place route converged for the
-  partition's 19 nets but not for the 1,830 nets of R36's top.
+  4 ps or more through. After R37's swap round it had 101 endpoints
+  under 4 ps (-6.1 ps worst), and its in-place route of 617 nets left
+  121 after the first attempt (12 min); it was stopped in the second.
+  The same route converged for the partition's 19 nets and not for the
+  1,830 nets of R36's top.
 * The partition's tree stage still inserts each delay buffer at its
   loads' centroid; the ECO stage `eco-ir-partition` moves the one that
   lands beside a memory (R30, R37).
