@@ -322,7 +322,7 @@ eco-hold-top: eco-setup-top
 	$(STAGE) --name eco-hold-top --log $(ENGINE_DIR)/eco_hold.log \
 	    --output $(ENGINE_DIR)/5_eco_hold.odb --output $(ENGINE_DIR)/5_eco_hold.spef --output $(ENGINE_DIR)/eco_hold.rpt \
 	    --output $(ENGINE_DIR)/eco_hold_rerouted.txt \
-	    $(foreach file,$(ENGINE_DIR)/5_eco_setup.odb $(ENGINE_DIR)/5_eco_setup.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_hold.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(foreach file,$(ENGINE_DIR)/5_eco_setup.odb $(ENGINE_DIR)/5_eco_setup.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ties.tcl flow/scripts/eco_hold.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb INPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
 	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_hold.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_hold.spef \
 	    ECO_LOG=$(ENGINE_DIR)/eco_hold.log ECO_HOLD_MARGIN=4 ROUTE_TOP_LAYER=M7 \

@@ -9,13 +9,16 @@
 # other Vt that the flow may use, and on a stream output port. This
 # round adds hold buffers where hold still misses, legalizes them with
 # every other cell locked, and routes their nets and those of their row
-# neighbours in place with every other wire held (eco_procs.tcl). A
-# database with no hold miss passes through.
+# neighbours in place with every other wire held (eco_procs.tcl). Pins
+# over their slew limit on a tie cell's net get tie cells of their own
+# in the same round (eco_ties.tcl). A database with neither passes
+# through.
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] eco_ties.tcl]
 
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(INPUT_SPEF)
@@ -50,7 +53,10 @@ report_slack "routed database, extracted"
 record_layout
 set ::rerouted {}
 
-if {[sta::worst_slack -min] < $hold_margin} {
+set over_slew [slew_violators]
+puts "pins over their slew limit: [llength $over_slew]"
+
+if {[sta::worst_slack -min] < $hold_margin || [llength $over_slew] > 0} {
     set top_layer $::env(ROUTE_TOP_LAYER)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     set_global_routing_layer_adjustment M2    0.45
@@ -58,7 +64,10 @@ if {[sta::worst_slack -min] < $hold_margin} {
     set_global_routing_layer_adjustment M4-$top_layer 0.15
     global_route -start_incremental
 
-    repair_timing -hold -hold_margin $hold_margin
+    split_tie_nets $over_slew
+    if {[sta::worst_slack -min] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
 
     set changed [place_changes]
     puts "changed instances: [llength $changed]"
@@ -68,7 +77,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
         -congestion_report_file $::env(REPORT_DIR)/congestion_eco_hold.rpt
     route_changes $::env(REPORT_DIR)/eco_hold_drc.rpt $::env(ECO_LOG) 1
 } else {
-    puts "no hold miss: the routed database passes through"
+    puts "no hold miss and no pin over its slew limit: the routed database passes through"
 }
 
 write_rerouted $::env(REPORT_DIR)/eco_hold_rerouted.txt

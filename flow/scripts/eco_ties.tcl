@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# eco_ties.tcl
+# Tie cells of their own for constant pins over their slew limit
+# ----------------------------------------------------------------------
+
+# Pins over their slew limit, as report_check_types names them
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            lappend pins $name
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "slew report line not understood: $line"
+        }
+    }
+    return $pins
+}
+
+# Synthesis drives the constant pins of a module from one tie cell, and
+# placement spreads them: at the top of run R37 one TIEHI cell drove 58
+# set and reset pins of the TAP's flops over 70 um, and 24 of them saw
+# up to 392 ps of slew at SS against Liberty's 320 ps. Each load over
+# its limit on a net that a tie cell drives gets a tie cell of its own,
+# of the same master, at the load's place; place_changes legalizes it.
+# Returns the number of cells added.
+proc split_tie_nets {pins} {
+    set added 0
+    foreach name $pins {
+        set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+        if {[llength $pin] != 1} {
+            error "split_tie_nets: no single pin $name"
+        }
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || ![regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set master [[$driver getInst] getMaster]
+        set load [$iterm getInst]
+        set tie [odb::dbInst_create $::block $master eco_tie_$added]
+        lassign [$load getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $::block eco_tie_net_$added]
+        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        $iterm disconnect
+        $iterm connect $tie_net
+        incr added
+    }
+    puts "tie cells added for pins over their slew limit: $added"
+    return $added
+}
