@@ -9,8 +9,7 @@
 # other Vt that the flow may use, and on a stream output port. This
 # round adds hold buffers where hold still misses, legalizes them with
 # every other cell locked, and routes their nets and those of their row
-# neighbours (eco_procs.tcl); the top's stage lets the router rework
-# every net (ECO_REROUTE=full, flow.mk gives the reason). Pins
+# neighbours in place with every other wire held (eco_procs.tcl). Pins
 # over their slew limit on a tie cell's net get tie cells of their own
 # in the same round (eco_ties.tcl). A database with neither passes
 # through.
@@ -77,16 +76,6 @@ if {[sta::worst_slack -min] < $hold_margin || [llength $over_slew] > 0} {
     global_route -end_incremental \
         -congestion_report_file $::env(REPORT_DIR)/congestion_eco_hold.rpt
     route_changes $::env(REPORT_DIR)/eco_hold_drc.rpt $::env(ECO_LOG) 1
-    # With ECO_REROUTE=full the router may rework any signal net, so every
-    # one is listed as rerouted for the comparison of held wiring, which
-    # then holds the supply nets alone
-    if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "full"} {
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-                dict set ::rerouted [$net getName] $net
-            }
-        }
-    }
 } else {
     puts "no hold miss and no pin over its slew limit: the routed database passes through"
 }

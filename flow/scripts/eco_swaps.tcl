@@ -55,19 +55,29 @@ proc drives_clock {inst} {
 # the timing graph, and the path objects found before it then point at
 # freed memory (the top's round of run R36 stopped on signal 11 in
 # sta::Path::vertex right after its first hold swap).
+# ECO_SWAP_HOLD_MARGIN (0 by default) is the hold slack that the swaps
+# aim at, so that the hold round after them finds nothing to buffer.
 proc hold_swaps {setup_floor} {
     set swaps 0
     set slower {SL L L R}
+    set margin [expr {[info exists ::env(ECO_SWAP_HOLD_MARGIN)] ? $::env(ECO_SWAP_HOLD_MARGIN) : 0}]
     set path_cells {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        # Data path only, from the launching register on
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 400 -endpoint_path_count 1] {
+        # Data path only, from the launching register or the input port
+        # on. A path from a port has no register clock pin, and no cell
+        # of such a path was tried before: after the top's swap round of
+        # run R37 the worst misses ran from the stream input ports into
+        # the ingress skid registers.
         set cells {}
         set data 0
         foreach pin [[$path_end path] pins] {
-            if {!$data && [get_property $pin is_register_clock]} {
+            if {!$data && ([get_property $pin is_register_clock] || [$pin is_top_level_port])} {
                 set data 1
             }
             if {!$data} {
+                continue
+            }
+            if {[$pin is_top_level_port]} {
                 continue
             }
             set cell [get_cells -of_objects $pin]
@@ -94,11 +104,11 @@ proc hold_swaps {setup_floor} {
                 incr swaps
                 puts "hold swap $name to $target, hold [format %.1f [sta::worst_slack -min]] ps"
             }
-            if {[sta::worst_slack -min] >= 0} {
+            if {[sta::worst_slack -min] >= $margin} {
                 break
             }
         }
-        if {[sta::worst_slack -min] >= 0} {
+        if {[sta::worst_slack -min] >= $margin} {
             break
         }
     }
