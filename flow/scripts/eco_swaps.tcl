@@ -64,13 +64,16 @@ proc hold_swaps {setup_floor} {
     set path_cells {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 400 -endpoint_path_count 1] {
         # Data path only, from the launching register or the input port
-        # on. A path from a port has no register clock pin, and no cell
-        # of such a path was tried before: after the top's swap round of
-        # run R37 the worst misses ran from the stream input ports into
-        # the ingress skid registers.
+        # on. The path lists its pins from the endpoint back, so they are
+        # read reversed: read as listed, the data path was the launching
+        # register's clock tree, whose buffers the round then swapped
+        # (run R36) and which drives_clock now skips, and a path from a
+        # port gave no cell at all. After the top's swap round of run R37
+        # the worst misses ran from the stream input ports into the
+        # ingress skid registers.
         set cells {}
         set data 0
-        foreach pin [[$path_end path] pins] {
+        foreach pin [lreverse [[$path_end path] pins]] {
             if {!$data && ([get_property $pin is_register_clock] || [$pin is_top_level_port])} {
                 set data 1
             }
