@@ -55,8 +55,34 @@ proc drives_clock {inst} {
 # the timing graph, and the path objects found before it then point at
 # freed memory (the top's round of run R36 stopped on signal 11 in
 # sta::Path::vertex right after its first hold swap).
+# Hold slack at an endpoint, found again by its name after each swap
+proc endpoint_hold {name} {
+    set escaped [string map {\[ \\\[ \] \\\]} $name]
+    set object [get_pins -quiet $escaped]
+    if {[llength $object] == 0} {
+        set object [get_ports -quiet $escaped]
+    }
+    if {[llength $object] != 1} {
+        error "hold_swaps: no single endpoint $name"
+    }
+    return [get_property $object slack_min]
+}
+
+# A swap is kept if its endpoint's hold improves, setup stays at or above
+# the floor and no hold slack in the design falls below its worst
+proc hold_accept {endpoint before worst setup_floor} {
+    return [expr {[sta::worst_slack -max] >= $setup_floor
+        && [endpoint_hold $endpoint] > $before + 0.01
+        && [sta::worst_slack -min] >= $worst - 0.01}]
+}
+
 # ECO_SWAP_HOLD_MARGIN (0 by default) is the hold slack that the swaps
 # aim at, so that the hold round after them finds nothing to buffer.
+# Each endpoint under it is taken in turn, worst first, and the cells of
+# its path are slowed a Vt step at a time from the endpoint back, until
+# it reaches the margin. Judged by the design's worst hold alone, as
+# before, a swap on any path but the worst was refused, and the top's
+# round of run R38 stopped after 10 swaps at -4.7 ps.
 proc hold_swaps {setup_floor} {
     set swaps 0
     set slower {SL L L R}
@@ -71,9 +97,11 @@ proc hold_swaps {setup_floor} {
         # port gave no cell at all. After the top's swap round of run R37
         # the worst misses ran from the stream input ports into the
         # ingress skid registers.
+        set pins [[$path_end path] pins]
+        set endpoint [get_full_name [lindex $pins 0]]
         set cells {}
         set data 0
-        foreach pin [lreverse [[$path_end path] pins]] {
+        foreach pin [lreverse $pins] {
             if {!$data && ([get_property $pin is_register_clock] || [$pin is_top_level_port])} {
                 set data 1
             }
@@ -88,33 +116,41 @@ proc hold_swaps {setup_floor} {
                 lappend cells [get_full_name $cell]
             }
         }
-        lappend path_cells $cells
+        lappend path_cells $endpoint $cells
     }
-    foreach cells $path_cells {
+    set tried 0
+    set reached 0
+    foreach {endpoint cells} $path_cells {
+        if {[endpoint_hold $endpoint] >= $margin} {
+            incr reached
+            continue
+        }
+        incr tried
         foreach name [lreverse $cells] {
             set inst [$::block findInst $name]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [drives_clock $inst]} {
                 continue
             }
-            set vt [vt_of $inst]
-            if {$vt eq "" || $vt eq "R"} {
-                continue
-            }
-            set target [dict get $slower $vt]
-            set hold_before [sta::worst_slack -min]
-            set accept [list expr "\[sta::worst_slack -max\] >= $setup_floor && \[sta::worst_slack -min\] > $hold_before"]
-            if {[try_swap $inst $target $accept]} {
+            while {[endpoint_hold $endpoint] < $margin} {
+                set vt [vt_of $inst]
+                if {$vt eq "" || $vt eq "R"} {
+                    break
+                }
+                set target [dict get $slower $vt]
+                set accept [list hold_accept $endpoint [endpoint_hold $endpoint] [sta::worst_slack -min] $setup_floor]
+                if {![try_swap $inst $target $accept]} {
+                    break
+                }
                 incr swaps
-                puts "hold swap $name to $target, hold [format %.1f [sta::worst_slack -min]] ps"
+                puts "hold swap $name to $target for $endpoint, [format %.1f [endpoint_hold $endpoint]] ps there, worst [format %.1f [sta::worst_slack -min]] ps"
             }
-            if {[sta::worst_slack -min] >= $margin} {
+            if {[endpoint_hold $endpoint] >= $margin} {
+                incr reached
                 break
             }
         }
-        if {[sta::worst_slack -min] >= $margin} {
-            break
-        }
     }
+    puts "hold endpoints under [format %.1f $margin] ps: [expr {[llength $path_cells] / 2}], $tried tried, $reached at the margin after the swaps"
     return $swaps
 }
 
