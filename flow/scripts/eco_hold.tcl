@@ -53,29 +53,6 @@ report_slack "routed database, extracted"
 record_layout
 set ::rerouted {}
 
-# The router leaves held (special) wires out of its corner spacing
-# check, so a net routed beside a held one can stand too close at a
-# corner; such nets are routed again in the next attempt, and in run R38
-# a quarter of them and more met another held wire each time (339 nets,
-# then 82; in an earlier try 793, 158, 89, 62 and 49). Each net routed
-# in this round gets a rule of twice the spacing on M2 to M5, which keeps
-# it clear of the corner spacing (0.02 um on M2 and M3, 0.04 um on M4 and
-# M5) of every neighbour in the directions that the router does check.
-# A net that has a rule already (the clock roots) keeps its own.
-create_ndr -name eco_space -spacing {M2:0.036 M3:0.036 M4:0.048 M5:0.048}
-rename hold_wires hold_wires_held
-proc hold_wires {} {
-    set count 0
-    dict for {name net} $::routing {
-        if {[$net getNonDefaultRule] eq "NULL"} {
-            assign_ndr -ndr eco_space -net $name
-            incr count
-        }
-    }
-    puts "nets given the double spacing rule: $count"
-    hold_wires_held
-}
-
 set over_slew [slew_violators]
 puts "pins over their slew limit: [llength $over_slew]"
 
