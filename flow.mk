@@ -311,27 +311,29 @@ eco-setup-top: route-top
 	    ECO_LOG=$(ENGINE_DIR)/eco_setup.log ROUTE_TOP_LAYER=M7 ECO_SWAP_ONLY=1 ECO_SWAP_HOLD_MARGIN=4 ECO_PIN_SLEW=120 ECO_SWAPS=$(ENGINE_DIR)/eco_swaps.txt \
 	    sh -c '$(OPENROAD) flow/scripts/eco_setup.tcl && $(OPENROAD) flow/scripts/eco_apply_swaps.tcl'
 
-# Hold repair with buffers of what the swaps left, and tie cells for
-# constant pins over their slew limit, each change's nets and those of
-# its row neighbours rerouted in place with every other wire held
-# (eco_procs.tcl). A database whose hold is 4 ps or more everywhere, with
-# no such pin, passes through, and the swap round aims at that margin.
-# The in-place route converges only for a few dozen nets: the router
-# leaves held wires out of its corner spacing check, and about a fifth
-# to a quarter of each attempt's nets stood too close to a held one. In
-# run R36, 90 of 1,830 nets were left after three attempts; in R38, 793
-# nets came down to 158, 89, 62 and 49 in four. With ECO_REROUTE=full
-# the router reworked every net of R38's top and stopped at 76
-# violations after 64 passes, among them shorts of clock nets to the
-# supply rails and to a partition, where the first route had none.
+# Hold buffers at the endpoints that sign-off's run named (hold_pins.txt),
+# and tie cells for constant pins over their slew limit, each change's
+# nets and those of its row neighbours rerouted in place with every
+# other wire held (eco_procs.tcl). With no pin named, hold is repaired
+# with a 4 ps margin instead. A database that needs neither passes
+# through. The in-place route converges only for a few dozen nets: the
+# router leaves held wires out of its corner spacing check, and a
+# quarter of each attempt's nets and more stood too close to a held one.
+# In run R38 the margin repair's 33 buffers brought 339 nets, of which
+# 82 were left after the first attempt; with 67 buffers and 24 tie
+# cells, 793 nets came down to 158, 89, 62 and 49 in four. With
+# ECO_REROUTE=full the router reworked every net of R38's top and
+# stopped at 76 violations after 64 passes, among them shorts of clock
+# nets to the supply rails and to a partition.
 eco-hold-top: eco-setup-top
 	$(STAGE) --name eco-hold-top --log $(ENGINE_DIR)/eco_hold.log \
 	    --output $(ENGINE_DIR)/5_eco_hold.odb --output $(ENGINE_DIR)/5_eco_hold.spef --output $(ENGINE_DIR)/eco_hold.rpt \
 	    --output $(ENGINE_DIR)/eco_hold_rerouted.txt \
-	    $(foreach file,$(ENGINE_DIR)/5_eco_setup.odb $(ENGINE_DIR)/5_eco_setup.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ties.tcl flow/scripts/eco_hold.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(foreach file,$(ENGINE_DIR)/5_eco_setup.odb $(ENGINE_DIR)/5_eco_setup.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_ties.tcl flow/scripts/eco_hold.tcl flow/sptrsv_engine/hold_pins.txt constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
 	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_eco_setup.odb INPUT_SPEF=$(ENGINE_DIR)/5_eco_setup.spef \
 	    OUTPUT_DB=$(ENGINE_DIR)/5_eco_hold.odb OUTPUT_SPEF=$(ENGINE_DIR)/5_eco_hold.spef \
 	    ECO_LOG=$(ENGINE_DIR)/eco_hold.log ECO_HOLD_MARGIN=4 ROUTE_TOP_LAYER=M7 \
+	    ECO_HOLD_PINS=$(abspath flow/sptrsv_engine/hold_pins.txt) ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
 	    $(OPENROAD) flow/scripts/eco_hold.tcl
 
 # The supply mesh reads the hold round's database; a run ahead of that

@@ -56,7 +56,27 @@ set ::rerouted {}
 set over_slew [slew_violators]
 puts "pins over their slew limit: [llength $over_slew]"
 
-if {[sta::worst_slack -min] < $hold_margin || [llength $over_slew] > 0} {
+# ECO_HOLD_PINS names a file of the endpoints where sign-off's own run
+# found hold misses, one pin a line ('#' starts a comment); each gets one
+# hold buffer (ECO_HOLD_CELL) in front of it, and
+# the margin repair is left out. At the top of run R38 the stage read
+# -2.6 ps at FF where sign-off read -0.09 ps at one endpoint alone, and
+# the margin repair's 33 buffers brought 339 nets into the in-place
+# route, which did not converge.
+set hold_pins {}
+if {[info exists ::env(ECO_HOLD_PINS)]} {
+    set stream [open $::env(ECO_HOLD_PINS)]
+    foreach line [split [read $stream] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend hold_pins $line
+        }
+    }
+    close $stream
+}
+
+if {[llength $hold_pins] > 0 || [llength $over_slew] > 0
+        || ([llength $hold_pins] == 0 && [sta::worst_slack -min] < $hold_margin)} {
     set top_layer $::env(ROUTE_TOP_LAYER)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     set_global_routing_layer_adjustment M2    0.45
@@ -65,7 +85,21 @@ if {[sta::worst_slack -min] < $hold_margin || [llength $over_slew] > 0} {
     global_route -start_incremental
 
     split_tie_nets $over_slew
-    if {[sta::worst_slack -min] < $hold_margin} {
+    if {[llength $hold_pins] > 0} {
+        set count 0
+        foreach name $hold_pins {
+            set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+            if {[llength $pin] != 1} {
+                error "eco_hold.tcl: no single pin $name in ECO_HOLD_PINS"
+            }
+            set before [get_property $pin slack_min]
+            insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+                -buffer_name eco_hold_buffer -net_name eco_hold_net
+            puts "hold buffer in front of $name: [format %.2f $before] to [format %.2f [get_property $pin slack_min]] ps in this session"
+            incr count
+        }
+        puts "hold buffers at named endpoints: $count"
+    } elseif {[sta::worst_slack -min] < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin
     }
 
