@@ -22,7 +22,7 @@ proc slew_violators {} {
 # Synthesis drives the constant pins of a module from one tie cell, and
 # placement spreads them: at the top of run R37 one TIEHI cell drove 58
 # set and reset pins of the TAP's flops over 70 um, and the 24 of them
-# that lay together 60 um from it saw up to 392 ps of slew at SS against
+# that lay together 60 um from it saw up to 392 ps of slew (at FF) against
 # Liberty's 320 ps. The loads over their limit on each tie cell's net
 # move to one new tie cell of the same master, at their centroid, so
 # that the round adds one cell a net (each added cell brings its row

@@ -21,13 +21,17 @@ levels, where release 1.0 held it by case analysis in every sign-off
 mode. On this freeze the partition is signed off: built from an empty
 build folder in run R37, its `signoff run` gives **SIGNOFF PASS**, 27
 checks with `lock` (setup +38.0 ps, hold +2.9 ps at FF, IR 0.292%).
-The top is **not signed off** on it. Rebuilt in R37 with a 30 ps hold
-margin at global route, it read -93.2 ps of setup after routing, and
-its swap round stopped. Routed again with 18 ps, as the flow now
-stands, it reached setup +25.7 ps after its swap round, with hold
--6.1 ps at FF left to its hold round, which was stopped unfinished
-(R37 record, section 3). Flat timing and the project checks of the
-final databases have not run on this freeze.
+The top is **not signed off** on it. Laid out in R37 and taken through
+its rounds after the route in R38, its last `signoff run` (R38, run B,
+on the hold round's database with one hold buffer and one tie cell)
+gives **SIGNOFF FAIL** with 27 checks passed (drc, LVS, routing,
+electrical, IR 1.812%, setup +25.4 ps among them) and two failed: hold
+-0.57 ps and -0.20 ps at FF at two scan inputs of one crossbar queue,
+and `rtl`, where two ingress registers depend on a register that
+synthesis left without a name (R38 record, section 3). A hold round
+with buffers at those endpoints was still routing in place when these
+figures were written. Flat timing, the project checks of the final databases
+and the top's hand-off views have not run on this freeze.
 
 **Release 1.0 is commit 89244c7, tagged `v1.0`.** On that commit one
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout gives
@@ -39,7 +43,9 @@ start from an empty build folder, and a make from an empty build folder
 has still not run in one go (see Open).
 
 The partition's figures below come from R37 on the present freeze. The
-top's and the whole block's come from runs R31 (top) and R30
+top's sign-off runs on it (R38) failed as said above, and their figures
+are in the R38 record. The top's and the whole block's figures below
+come from runs R31 (top) and R30
 (partition) on RTL 2941335, made with the flow of commit 6c07640 (flat
 timing with the scripts of commit 4b23541) and measured again by R33,
 unless a row names another run. There the partition passed with setup
@@ -444,19 +450,45 @@ R37):
   3 cores, 49 and 42 min); after 842bcc9 only records and documents
   changed.
 
+Also closed, in run R38 (commits 3b4a32d to 28580d0):
+
+* The swap round's hold swaps read each timing path from its start.
+  Read from the endpoint back, as before, they took the launching
+  register's clock tree for the data path, so no data cell of a hold
+  path was ever tried, and a path from an input port gave none; and
+  they judged each swap by the design's worst hold alone. They now go
+  endpoint by endpoint to the hold round's 4 ps: on R37's routed top,
+  148 swaps brought 71 of the 101 endpoints under 4 ps to it (worst
+  -6.1 to -2.6 ps in the stage, setup +25.7 to +16.3 ps).
+* Constant pins over their slew limit: one TIEHI cell of the top drove
+  58 set and reset pins of the TAP's flops over 70 um, 24 of them over
+  320 ps (up to 0.3918 ns at FF in sign-off's run A). The hold round
+  moves such loads to a tie cell of their own, one a net; sign-off's
+  electrical check then passes (run B, 25 of 25).
+* The hold round buffers the endpoints that a sign-off run names, in
+  place of its 4 ps margin repair, which read up to 2.5 ps worse than
+  sign-off and added 33 buffers where sign-off found one miss.
+* CI with these changes: 19 passed, 0 failed in a clean clone of
+  28580d0 (`bash .ci/run` with no HOME and `THREADS=3` on 3 cores).
+
 Open, each with its figure above:
 
-* **The top is not signed off on the present freeze.** Built from an
-  empty build folder in R37 with a 30 ps hold margin at global route,
-  it got 5,591 hold buffers, read -93.2 ps of setup after routing
-  (TNS -575.5 ps), and its swap round stopped, because the Vt repair
-  changed a cell's size on the worst path. The flow is back at 18 ps.
-  Routed again with it, the top read setup +25.7 ps and hold -6.1 ps at
-  FF after its swap round, and its hold round with buffers (63 buffers,
-  617 nets in place) was stopped unfinished (R37 record, section 3).
-  Flat timing, the project checks of the final databases and
-  the hand-off views of the top have not run on this freeze, and
-  release 1.0's top figures above are of RTL 2941335.
+* **The top is not signed off on the present freeze.** Its sign-off
+  run on the hold round's database of R38 (run B) fails two checks.
+  `slack`: hold -0.57 ps and -0.20 ps at FF in every mode, at the scan
+  inputs `head[6]` and `head[2]` of `u_bank_crossbar.g_bank[2].u_queue`.
+  The round that buffers them (`flow/sptrsv_engine/hold_pins.txt`, six
+  endpoints) routed 105 nets in place and still had 21 to route again
+  after five attempts when these figures were written, since the router leaves
+  held wires out of its corner spacing check. `rtl`: the next states
+  of `u_ingress.hold` and `u_ingress.u_input.in_ready` are not proved
+  equal to the RTL's; the final netlist's `_76511_`, nameless already in
+  the top's synthesized netlist and drawn from the dispatcher's block of
+  `solve_state`, `supernodes`, `unknowns` and `error_q`, has no partner,
+  and sign-off traces both differences to it. Which register it is was
+  not established. Flat timing, the project checks of the final
+  databases and the top's hand-off views have not run on this freeze,
+  and release 1.0's top figures above are of RTL 2941335.
 
 * `make signoff` from an empty build folder has not run in one go. In
   R37 the partition's stages took 5,014 s and its sign-off 1,884 s
@@ -465,13 +497,15 @@ Open, each with its figure above:
   swap round 274 s. With a hold round of about 20 minutes, the finish
   and the top's sign-off run (about 3,650 s in R33), the make adds up
   to about 4.3 h, if the hold round closes.
-* The top's hold closure at 18 ps rests on the hold round with
-  buffers, now on the way to the finish, which passes a database with
-  4 ps or more through. After R37's swap round it had 101 endpoints
-  under 4 ps (-6.1 ps worst), and its in-place route of 617 nets left
-  121 after the first attempt (12 min); it was stopped in the second.
-  The same route converged for the partition's 19 nets and not for the
-  1,830 nets of R36's top.
+* The top's hold round routes its nets in place with every other wire
+  held, and converges only for a few dozen nets: 31 nets closed in four
+  attempts in R38, while rounds of 105, 339 and 793 nets still had 21,
+  82 and 49 to route again when they were stopped, after five, one and
+  four attempts (R38 record, section 2). A full reroute of the routed
+  database (`ECO_REROUTE=full`) stopped at 76 violations. The round
+  therefore buffers only the endpoints that sign-off names, and a
+  `make signoff` from an empty build folder needs that list written
+  from a sign-off run of its own layout.
 * The partition's tree stage still inserts each delay buffer at its
   loads' centroid; the ECO stage `eco-ir-partition` moves the one that
   lands beside a memory (R30, R37).
