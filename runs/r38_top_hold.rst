@@ -150,9 +150,9 @@ The two misses and the three endpoints under 1.5 ps (``g_bank[2]``
 ``entry[62]`` +0.6 ps, ``g_input[1]`` ``entry[13]`` +0.7 ps,
 ``g_input[3]`` ``entry[25]`` +1.2 ps) joined the list (commit
 28580d0), and the round was run again (run C): 7 cells, 105 nets in
-place, and 30, 26, 32 and 21 nets routed again in attempts 2 to 5. It
-was still running when this record was written, and its result is not
-recorded.
+place, and 30, 26, 32, 21 and 41 nets routed again in attempts 2 to
+6; it was stopped in its sixth attempt, so no database of it was
+finished or signed off.
 
 The ``rtl`` failure is new on this freeze. The final netlist's
 ``_76511_`` is already nameless in the top's synthesized netlist
@@ -171,7 +171,8 @@ The top is not signed off on RTL 91705fd. Sign-off finds three things
 in the way: hold misses under 1 ps at scan inputs of one crossbar queue,
 which move as the in-place route of each hold round changes the wires
 around them; the in-place route itself, which converges for a few dozen
-nets (31 nets in four attempts) but not for a hundred (run C); and the
+nets (31 nets in four attempts) but not for a hundred (run C, 105
+nets, 41 left after five attempts); and the
 ``rtl`` check's two ingress registers behind the nameless ``_76511_``.
 The tie net's slew is mended (run B). Flat timing, the project checks
 and the top's hand-off views did not run on this freeze.

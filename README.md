@@ -29,8 +29,8 @@ electrical, IR 1.812%, setup +25.4 ps among them) and two failed: hold
 -0.57 ps and -0.20 ps at FF at two scan inputs of one crossbar queue,
 and `rtl`, where two ingress registers depend on a register that
 synthesis left without a name (R38 record, section 3). A hold round
-with buffers at those endpoints was still routing in place when these
-figures were written. Flat timing, the project checks of the final databases
+with buffers at those endpoints did not finish its in-place route
+(41 nets left after five attempts), and was stopped. Flat timing, the project checks of the final databases
 and the top's hand-off views have not run on this freeze.
 
 **Release 1.0 is commit 89244c7, tagged `v1.0`.** On that commit one
@@ -478,8 +478,8 @@ Open, each with its figure above:
   `slack`: hold -0.57 ps and -0.20 ps at FF in every mode, at the scan
   inputs `head[6]` and `head[2]` of `u_bank_crossbar.g_bank[2].u_queue`.
   The round that buffers them (`flow/sptrsv_engine/hold_pins.txt`, six
-  endpoints) routed 105 nets in place and still had 21 to route again
-  after five attempts when these figures were written, since the router leaves
+  endpoints) routed 105 nets in place and still had 41 to route again
+  after five attempts, when it was stopped, since the router leaves
   held wires out of its corner spacing check. `rtl`: the next states
   of `u_ingress.hold` and `u_ingress.u_input.in_ready` are not proved
   equal to the RTL's; the final netlist's `_76511_`, nameless already in
@@ -499,9 +499,9 @@ Open, each with its figure above:
   to about 4.3 h, if the hold round closes.
 * The top's hold round routes its nets in place with every other wire
   held, and converges only for a few dozen nets: 31 nets closed in four
-  attempts in R38, while rounds of 105, 339 and 793 nets still had 21,
+  attempts in R38, while rounds of 105, 339 and 793 nets still had 41,
   82 and 49 to route again when they were stopped, after five, one and
-  four attempts (R38 record, section 2). A full reroute of the routed
+  four attempts (R38 record, sections 2 and 3). A full reroute of the routed
   database (`ECO_REROUTE=full`) stopped at 76 violations. The round
   therefore buffers only the endpoints that sign-off names, and a
   `make signoff` from an empty build folder needs that list written
