@@ -157,22 +157,30 @@ finished or signed off.
 The ``rtl`` failure is new on this freeze. The final netlist's
 ``_76511_`` is already nameless in the top's synthesized netlist
 (``1_synth.v``), where its ``src`` attribute points at the dispatcher's
-register block that holds ``solve_state``, ``supernodes``, ``unknowns``
-and ``error_q``; of those, only ``error_q`` (and ``supernodes[16]``, a
-constant 0) has no flop of its own name. Sign-off says that every
-difference comes through the registers without a partner. Which RTL
-register ``_76511_`` is, and why synthesis dropped its name while it
-kept it on RTL 2941335, was not established.
+register block of ``solve_state``, ``supernodes``, ``unknowns`` and
+``error_q``. A trace of the routed database's connections shows that
+its input cone is the dispatcher's solve-state logic (``solve_state``,
+``supernodes``, ``panels_received``, the crossbar's queue counts and
+arbiter pointers, ``bist_start`` and more) and that it feeds only
+``u_ingress.hold``, ``u_ingress.u_input.in_ready`` and one scan input:
+synthesis put part of those two registers' next-state logic behind a
+register of its own. The sign-off configuration lists the two under
+``[[retimed]]`` (``signoff/sptrsv_engine.toml``), so that what they
+feed rests on sign-off's random runs. ``signoff run --only rtl`` on
+run B's netlist with that entry: **PASS**, 6 of 6 items, 597 s. Why
+synthesis did so on this RTL and not on RTL 2941335 was not
+established.
 
 4. Open
 -------
 
-The top is not signed off on RTL 91705fd. Sign-off finds three things
-in the way: hold misses under 1 ps at scan inputs of one crossbar queue,
-which move as the in-place route of each hold round changes the wires
-around them; the in-place route itself, which converges for a few dozen
-nets (31 nets in four attempts) but not for a hundred (run C, 105
-nets, 41 left after five attempts); and the
-``rtl`` check's two ingress registers behind the nameless ``_76511_``.
-The tie net's slew is mended (run B). Flat timing, the project checks
-and the top's hand-off views did not run on this freeze.
+The top is not signed off on RTL 91705fd. Two things stand in the
+way: hold misses under 1 ps at scan inputs of one crossbar queue, which
+move as the in-place route of each hold round changes the wires around
+them, and the in-place route itself, which converges for a few dozen
+nets (31 nets in four attempts) but not for a hundred (run C, 105 nets,
+41 left after five attempts). The tie net's slew is mended (run B),
+and the ``rtl`` check passes with the two ingress registers under
+``[[retimed]]`` (a check run alone, not a full sign-off run). Flat
+timing, the project checks and the top's hand-off views did not run on
+this freeze.

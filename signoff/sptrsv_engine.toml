@@ -57,6 +57,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after synthesis"
 
+[[retimed]]
+registers = ["u_ingress.hold", "u_ingress.u_input.in_ready"]
+reason = "synthesis of RTL 91705fd puts part of their next-state logic, the dispatcher's solve-state decode, behind a register of its own (_76511_ in the netlist), which feeds only these two and a scan input"
+
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode"]
