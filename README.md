@@ -474,7 +474,10 @@ Also closed, in run R38 (commits 3b4a32d to 28580d0):
   ingress registers whose next-state logic synthesis moved behind
   `_76511_` (see Open for the run).
 * CI with these changes: 19 passed, 0 failed in a clean clone of
-  28580d0 (`bash .ci/run` with no HOME and `THREADS=3` on 3 cores).
+  28580d0 (`bash .ci/run` with no HOME and `THREADS=3` on 3 cores,
+  48 min). After 28580d0 the top's sign-off configuration gained the
+  `[[retimed]]` entry (read by `signoff validate`, and run by the rtl
+  check above), one comment changed, and records and documents.
 
 Open, each with its figure above:
 
