@@ -43,7 +43,7 @@ stage_env = env NUM_CORES=$(FLOW_CORES) FLOW_VARS=$(abspath $(BUILD)/$(1)/vars.t
 	REPORT_DIR=$(abspath $(BUILD)/$(1))
 
 .PHONY: synth-partition place-partition cts-partition route-partition eco-partition eco-setup-partition eco-drc-partition reroute-partition eco-ir-partition finish-partition
-.PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top eco-hold-top grid-top finish-top
+.PHONY: handoff-partition synth-top place-top cts-top route-top eco-setup-top eco-hold-top eco-vt-hold-top grid-top finish-top
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-selftest check-scan-enable-selftest ci-flow ports-600ps ports-600ps-final
 .PHONY: check-eco-wires-partition check-eco-wires-top check-eco-wires-selftest
 
@@ -336,13 +336,23 @@ eco-hold-top: eco-setup-top
 	    ECO_HOLD_PINS=$(abspath flow/sptrsv_engine/hold_pins.txt) ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
 	    $(OPENROAD) flow/scripts/eco_hold.tcl
 
-# The supply mesh reads the hold round's database; a run ahead of that
+# Hold misses left after the hold round's route are taken by Vt swaps,
+# which move no cell and change no wire (eco_vt_hold.tcl)
+eco-vt-hold-top: eco-hold-top
+	$(STAGE) --name eco-vt-hold-top --log $(ENGINE_DIR)/eco_vt_hold.log \
+	    --output $(ENGINE_DIR)/5_vt_hold.odb --output $(ENGINE_DIR)/eco_vt_hold.rpt \
+	    $(foreach file,$(ENGINE_DIR)/5_eco_hold.odb $(ENGINE_DIR)/5_eco_hold.spef $(VIEW_FILES) $(STAGE_TCL) flow/scripts/eco_procs.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco_vt_hold.tcl constraints/sptrsv_engine/sptrsv_engine.sdc,--input $(file)) -- \
+	    $(call stage_env,sptrsv_engine) $(ENGINE_VIEWS) INPUT_DB=$(ENGINE_DIR)/5_eco_hold.odb INPUT_SPEF=$(ENGINE_DIR)/5_eco_hold.spef \
+	    OUTPUT_DB=$(ENGINE_DIR)/5_vt_hold.odb ECO_HOLD_SWAP_MARGIN=3 \
+	    $(OPENROAD) flow/scripts/eco_vt_hold.tcl
+
+# The supply mesh reads the Vt round's database; a run ahead of that
 # round names an earlier database here, with make's -o for the rounds.
-TOP_ROUTED ?= $(ENGINE_DIR)/5_eco_hold.odb
+TOP_ROUTED ?= $(ENGINE_DIR)/5_vt_hold.odb
 
 # The supply mesh is laid again on the routed database: M8 and M9 carry
 # no signals, and the M1 to M7 shapes repeat the floorplan's.
-grid-top: eco-hold-top
+grid-top: eco-vt-hold-top
 	$(STAGE) --name grid-top --log $(ENGINE_DIR)/grid.log \
 	    --output $(ENGINE_DIR)/5_grid.odb \
 	    $(foreach file,$(TOP_ROUTED) $(VIEW_FILES) $(STAGE_TCL) flow/scripts/power_grid_engine.tcl flow/sptrsv_engine/floorplan_settings.tcl,--input $(file)) -- \
@@ -403,7 +413,7 @@ check-eco-wires-partition: eco-drc-partition
 	$(PYTHON) scripts/flow/compare_wires.py $(PARTITION_DIR)/5_eco_setup.def $(PARTITION_DIR)/5_eco_drc.def \
 	    --rerouted $(PARTITION_DIR)/eco_drc_rerouted.txt
 
-check-eco-wires-top: eco-hold-top
+check-eco-wires-top: eco-vt-hold-top
 	$(call eco_def,$(ENGINE_DIR)/5_route.odb,$(ENGINE_DIR)/5_route.def)
 	$(call eco_def,$(ENGINE_DIR)/5_eco_setup.odb,$(ENGINE_DIR)/5_eco_setup.def)
 	$(PYTHON) scripts/flow/compare_wires.py $(ENGINE_DIR)/5_route.def $(ENGINE_DIR)/5_eco_setup.def \
@@ -411,6 +421,9 @@ check-eco-wires-top: eco-hold-top
 	$(call eco_def,$(ENGINE_DIR)/5_eco_hold.odb,$(ENGINE_DIR)/5_eco_hold.def)
 	$(PYTHON) scripts/flow/compare_wires.py $(ENGINE_DIR)/5_eco_setup.def $(ENGINE_DIR)/5_eco_hold.def \
 	    --rerouted $(ENGINE_DIR)/eco_hold_rerouted.txt
+	$(call eco_def,$(ENGINE_DIR)/5_vt_hold.odb,$(ENGINE_DIR)/5_vt_hold.def)
+	$(PYTHON) scripts/flow/compare_wires.py $(ENGINE_DIR)/5_eco_hold.def $(ENGINE_DIR)/5_vt_hold.def \
+	    --rerouted /dev/null
 
 # The check must be seen to fail: a held net moved by one track
 check-eco-wires-selftest:

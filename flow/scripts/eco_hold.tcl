@@ -4,15 +4,15 @@
 # ----------------------------------------------------------------------
 
 # The top's swap round (eco_setup.tcl with ECO_SWAP_ONLY=1) slows cells
-# by their threshold voltage alone. In run R36 it left -11.8 ps at FF,
-# on a scan path between two dispatcher flops, whose scan cells have no
-# other Vt that the flow may use, and on a stream output port. This
-# round adds hold buffers where hold still misses, legalizes them with
-# every other cell locked, and routes their nets and those of their row
-# neighbours in place with every other wire held (eco_procs.tcl). Pins
-# over their slew limit on a tie cell's net get tie cells of their own
-# in the same round (eco_ties.tcl). A database with neither passes
-# through.
+# by their threshold voltage alone. This round adds hold buffers: one in
+# front of each endpoint named in the ECO_HOLD_PINS file, or, where no
+# such file is given, by the resizer's repair to ECO_HOLD_MARGIN. It
+# legalizes them with every other cell locked, and routes their nets and
+# those of their row neighbours in place with every other wire held
+# (eco_procs.tcl). Pins over their slew limit on a tie cell's net get
+# tie cells of their own in the same round (eco_ties.tcl). The Vt round
+# after it (eco_vt_hold.tcl) takes what hold misses are left. A database
+# with nothing to repair passes through.
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
@@ -75,8 +75,9 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
     close $stream
 }
 
-if {[llength $hold_pins] > 0 || [llength $over_slew] > 0
-        || ([llength $hold_pins] == 0 && [sta::worst_slack -min] < $hold_margin)} {
+# The margin repair runs only where no ECO_HOLD_PINS file is given
+set margin_repair [expr {![info exists ::env(ECO_HOLD_PINS)] && [sta::worst_slack -min] < $hold_margin}]
+if {[llength $hold_pins] > 0 || [llength $over_slew] > 0 || $margin_repair} {
     set top_layer $::env(ROUTE_TOP_LAYER)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     set_global_routing_layer_adjustment M2    0.45
@@ -99,7 +100,7 @@ if {[llength $hold_pins] > 0 || [llength $over_slew] > 0
             incr count
         }
         puts "hold buffers at named endpoints: $count"
-    } elseif {[sta::worst_slack -min] < $hold_margin} {
+    } elseif {$margin_repair} {
         repair_timing -hold -hold_margin $hold_margin
     }
 
