@@ -10,13 +10,14 @@ Each run that decided something is listed below with its record. WNS,
 TNS and hold of R01 to R05 are at placement with ideal clocks and
 estimated wires. R06 to R08, R13, R17 and R27 are after the clock tree or global route, and R09 and R10
 after detailed routing and extraction, with hold at the fast corner, in
-the implementation constraints. R11, R12, R15, R16, R18 to R26, R28, R30 to R33 and R36 to R38 are the level's own sign-off
+the implementation constraints. R11, R12, R15, R16, R18 to R26, R28, R30 to R33 and R36 to R39 are the level's own sign-off
 timing (partitions by their Liberty views), worst over modes and corners;
 R33 gives the worst of both levels, and R36 and R37 the partition's alone
 (R36's top was rebuilt only to the swap round, hold -11.8 ps in that
 stage, and R37's top stopped at its swap round, setup -93.2 ps); R38
-gives the top's sign-off run B.
-R14, R29, R32, R34 and R35 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28, R30 to R33 and R36 to R38 the sign-off
+gives the top's sign-off run B, and R39 the top's sign-off run of its
+second try.
+R14, R29, R32, R34 and R35 are test simulations on final netlists, with no timing figure. DRC is the router's violation count, for R22 to R26, R28, R30 to R33 and R36 to R39 the sign-off
 routing check's markers;
 "stop" marks a run that the router ended with an error.
 
@@ -61,10 +62,11 @@ R35  both, SDF BIST, fault and FF    2941335      n/a       n/a       n/a       
 R36  partition no reroute, PASS      2941335      +38.0     0         +2.0       n/a       0     n/a
 R37  both, RTL 91705fd, part. PASS   91705fd      +38.0     0         +2.9       0         0     n/a
 R38  top, hold round, sign-off FAIL  91705fd      +25.4     0         -0.6       n/a       0     50,170
+R39  top, Vt hold round, PASS        91705fd      +21.8     0         +3.3       n/a       0     50,170
 ===  ==============================  ===========  ========  ========  =========  ========  ====  ======
 
 Each run has a record in this folder, named after its number. The
 pictures show the placed partition of R04 and the placed top of R05, and
 the routed partition and top, drawn from their DEF by the project's
 picture script. The routed pictures are drawn from the final DEFs of
-R30 (partition) and of R38's run B (top, not signed off).
+R30 (partition) and of R39's second try (top).

@@ -18,22 +18,18 @@ solve's first opening of the level barrier, and the TAP cleared the
 BIST run request one TCK edge after entering Test-Logic-Reset. The
 constraints (commit eae9e63) now time `scan_en` in shift mode at both
 levels, where release 1.0 held it by case analysis in every sign-off
-mode. On this freeze the partition is signed off: built from an empty
-build folder in run R37, its `signoff run` gives **SIGNOFF PASS**, 27
+mode. On this freeze both levels are signed off. The partition, built
+from an empty build folder in run R37, gives **SIGNOFF PASS**, 27
 checks with `lock` (setup +38.0 ps, hold +2.9 ps at FF, IR 0.292%).
-The top is **not signed off** on it. Laid out in R37 and taken through
-its rounds after the route in R38, its last `signoff run` (R38, run B,
-on the hold round's database with one hold buffer and one tie cell)
-gives **SIGNOFF FAIL** with 27 checks passed (drc, LVS, routing,
-electrical, IR 1.812%, setup +25.4 ps among them) and two failed: hold
--0.57 ps and -0.20 ps at FF at two scan inputs of one crossbar queue,
-and `rtl`, where synthesis put part of two ingress registers'
-next-state logic behind a register of its own. With those two listed
-under `[[retimed]]` in the sign-off configuration, `signoff run --only
-rtl` passes on the same netlist (R38 record, section 3). A hold round
-with buffers at those endpoints did not finish its in-place route
-(41 nets left after five attempts), and was stopped. Flat timing, the project checks of the final databases
-and the top's hand-off views have not run on this freeze.
+The top, laid out in R37 and taken through its rounds after the route
+in R38 and R39, gives **SIGNOFF PASS**, 29 checks (R39, try 2, flow of
+commit e48d78a: setup +21.8 ps, hold +3.3 ps at FF, IR 1.812%, 205.3
+mW). Flat timing of the whole block passes in all eight runs (setup
++21.8 ps at SS, hold +3.3 ps at FF), and the project checks of the
+final databases pass, as does the IR sum (2.105%) (R39). The hand-off
+views of both levels were written again from these databases (R39).
+These layouts were not built by one `make signoff` from an empty build
+folder (see Open).
 
 **Release 1.0 is commit 89244c7, tagged `v1.0`.** On that commit one
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout gives
@@ -44,21 +40,11 @@ figures hold for that RTL and those constraints only. The make did not
 start from an empty build folder, and a make from an empty build folder
 has still not run in one go (see Open).
 
-The partition's figures below come from R37 on the present freeze. The
-top's sign-off runs on it (R38) failed as said above, and their figures
-are in the R38 record. The top's and the whole block's figures below
-come from runs R31 (top) and R30
-(partition) on RTL 2941335, made with the flow of commit 6c07640 (flat
-timing with the scripts of commit 4b23541) and measured again by R33,
-unless a row names another run. There the partition passed with setup
-+41.9 ps and hold +0.5 ps and the top with setup +26.4 ps and hold +1.8
-ps in every mode at SS, TT and FF, and flat timing passed in all eight
-runs (setup +26.4 ps at SS, hold +1.8 ps at FF), with insertion 579.2
-ps and skew 83.9 ps at SS (134.9 ps with the late derate at the latest
-pin and the early one at the earliest, which the limit no longer
-judges). The stream ports were clean against the chip's 600 ps clock
-(DR-14). `signoff/pending` is empty. The other open items are listed
-under Closed and open.
+The figures below come from R37 (partition) and R39 (top and whole
+block) on the present freeze, unless a row names another run.
+Release 1.0's figures (RTL 2941335, runs R30, R31 and R33) are kept in
+brackets where a row compares them. `signoff/pending` is empty. The
+other open items are listed under Closed and open.
 
 Figures of earlier runs come from the commits named in `runs/`.
 
@@ -101,25 +87,25 @@ The table gives each target of the specification against what was measured.
 | Partition setup after routing, every mode, SS/TT/FF | not negative | +38.0 ps (worst mode and corner), built from an empty build folder (R30, RTL 2941335: +41.9 ps) | partition `signoff run`, R37 |
 | Partition hold after routing, every mode | not negative | +2.9 ps (worst, FF, shift, with `scan_en` timed; R30: +0.5 ps) | partition `signoff run`, R37 |
 | Partition DRC, LVS, equivalence, gate-level bench, electrical, clocks | clean | SIGNOFF PASS, 27 checks with `lock`: routing, drc, LVS, equiv, rtl, gatesim 24 of 24, electrical, structure and clocks pass | partition `signoff run`, R37 |
-| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +26.4 ps, hold +1.8 ps, after the top's round of 390 Vt swaps alone (R26: +25.0 and +0.7 ps) | top `signoff run`, R31 |
-| Top power at the workload | (none) | 215.1 mW, each partition counted by its own run (R26: 214.7 mW) | top `signoff run`, R31 |
+| Top setup and hold, its own timing (partitions by their Liberty), every mode | not negative | setup +21.8 ps, hold +3.3 ps at FF (+21.2 ps at SS), after the swap round, one hold buffer and 17 Vt swaps of the Vt hold round (R31, RTL 2941335: +26.4 and +1.8 ps) | top `signoff run`, R39 |
+| Top power at the workload | (none) | 205.3 mW, each partition counted by its own run (R31: 215.1 mW) | top `signoff run`, R39 |
 | Partition power and static IR drop | 0.4% | 38.1 mW, VDD 0.292%, VSS 0.274% (R30: 40.1 mW, 0.333% and 0.330%) | partition `signoff run`, R37 |
 | Mutants at the partition level | at least 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20, after checks of a near-midpoint FMA rounding, EXTEST latency and a stuck SRAM cell found by the BIST (23 in R09); the survivors are listed in the test description, where the conditions of the four of the panel loading order are proved never to occur behind a spine that keeps the proof's rules (`make proof`) | partition `signoff --only mutants` |
 | Partition detailed routing | no violation | 0 after the route (2,548 s, 7 passes on 12 threads), the ECO rounds and the 19 nets of the IR round, with no full reroute | `make eco-ir-partition` and sign-off routing check, R37 |
-| SLVT share of instances | at most 32% | 12.1% (partition), 12.4% (top), 12.1% (block), fill and taps left out (R26: 12.1%, 12.8%, 12.2%) | `make final-checks` on the final databases, R30 and R31 |
-| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R30 and R31 |
-| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R30 and R31 at zero delay (R31, R33) and with SS and with FF cell delays on the scan path from SDF of the final extraction (R34); 40 of 40 on those of R25 and R26 with SS cell delays (R29) | `make shift-sim` (R31, R33), `make sdf-shift` (R34, R29) |
+| SLVT share of instances | at most 32% | 12.1% (partition), 11.6% (top), 12.0% (block), fill and taps left out (R30 and R31: 12.1%, 12.4%, 12.1%) | `make final-checks` on the final databases, R37 and R39 |
+| Scan chains, every chain of 40 | at most 105% of the mean | 103.8% (top chains of 891 and 892 cells, partition chains of 850 and 851, mean 859.0) | `make check-chains` and `make chain-list` on the final netlists, R37 and R39 |
+| Scan shift through every chain | all 40 shift | 40 of 40 on the final netlists of R37 and R39 at zero delay (R39); on those of R30 and R31 also with SS and with FF cell delays on the scan path from SDF of the final extraction (R34), and on those of R25 and R26 with SS cell delays (R29); the SDF runs were not made on R37 and R39 | `make shift-sim` (R39), `make sdf-shift` (R34, R29) |
 | Partition scan outputs gated by scan_en | all 8 | 8 of 8 on the routed partition | `check_out_gate.py` |
-| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R30 and R31 (R31) and of R25 and R26, with a stuck cell in bits 15, 23 and 25 each flagged; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS and with FF cell delays from SDF on every cell of the R30 and R31 netlists, 29,409 cycles (R34 at SS, R35 at FF; R32 on R25 and R26), and with SS delays a stuck cell in bit 15 flagged, 0008001 (R35) | `make bist-gate` (R31, R33), `make mbist-fault`, R14, `make sdf-bist` (R34, R35, R32), `make sdf-bist-fault` (R35) |
-| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R30 and R31 (R31) |
+| Memory BIST through the TAP, 25 macros, 1.111 ns clock | pass, and flag a faulty macro | pass at gate level (zero delay) on the final netlists of R37 and R39, with a stuck cell in bits 15, 23 and 25 each flagged (R39), as on those of R30 and R31 and of R25 and R26; R14 flagged each of the 25 macros alone on the netlists of RTL 0dd5cfe; pass with SS and with FF cell delays from SDF on every cell of the R30 and R31 netlists, 29,409 cycles (R34 at SS, R35 at FF; R32 on R25 and R26), and with SS delays a stuck cell in bit 15 flagged, 0008001 (R35); the SDF runs were not made on R37 and R39 | `make bist-gate` (R39), `make mbist-fault`, R14, `make sdf-bist` (R34, R35, R32), `make sdf-bist-fault` (R35) |
+| No unknown control output after reset | none | none on the RTL and on the final netlists of both levels, 772 clock-gate enables known | `make xprop`, `make xprop-netlist` on the final netlists of R37 and R39 (R39) |
 | Protocol models | no error in under 5 minutes each | 1.99 M and 1.21 M states, no error | `make model` |
 | Clock insertion inside the partition | 300 ps of the 600 ps budget | latest register 270.6 ps (rise) and 282.0 ps (fall) at SS in the routed partition's view (R25: 294.4 ps; R09: 353 ps) | hand-off Liberty of R30 |
-| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | insertion 579.2 ps at SS and 360.6 ps at FF (with the OCV derates); skew 83.9 ps at SS and 57.5 ps at FF without the derates, 134.9 and 89.0 ps with the late derate at the latest pin and the early one at the earliest (R26: 143.8 ps at SS, with them) | `make timing-flat` on the final databases, R30 and R31 |
-| Flat timing, whole block, every mode | not negative | setup +26.4 ps at SS, hold +1.8 ps at FF and +14.7 ps at SS, shift included; 8 of 8 runs pass (R26: +25.0 ps and +0.7 ps) | `make timing-flat` on the final databases, R30 and R31 |
-| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.910%, VDD 1.695% at 215.1 mW, with 1.92 um M8 straps (R26: VSS 1.9083%); summed with the partition's 0.333%, 2.243% (`make ir-sum` of R26: 2.243%, not yet run on R31) | top `signoff run`, R31 |
-| Routing, DRC, LVS | clean | pass at both levels, 0 router violations (R24 and R22: 2 and 8 deck markers, all the partition's) | `signoff run`, R30 and R31 |
-| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup +29.0 ps at SS, input hold +92.2 ps at FF, output setup +383.1 ps at SS, output hold +5.8 ps at FF, with the engine's mean arrival at 510.1 ps (SS) and 309.8 ps (FF) against the neighbour's 600.0 and 364.4 ps (R26: -71.2 and -75.0 ps) | `make ports-600ps` on the final top, extracted, R31 |
-| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R31 |
+| Clock insertion, pin to flop, whole block | at most 600 ps, skew within 100 ps | insertion 584.0 ps at SS and 370.0 ps at FF (with the OCV derates); skew 81.4 ps at SS and 61.0 ps at FF without the derates, 133.0 and 93.2 ps with the late derate at the latest pin and the early one at the earliest (R31: 579.2 ps, 83.9 ps) | `make timing-flat` on the final databases, R37 and R39 |
+| Flat timing, whole block, every mode | not negative | setup +21.8 ps at SS, hold +3.3 ps at FF and +20.2 ps at SS, shift included; 8 of 8 runs pass; `scan_en` to 35,130 SE pins, setup +4,815.7 ps at SS, hold +42.1 ps at FF (R31: +26.4 ps and +1.8 ps) | `make timing-flat` on the final databases, R37 and R39 |
+| Static IR drop, top | 2.0% (2.4% with the partition's) | VSS 1.812%, VDD 1.609% at 205.3 mW; summed with the partition's 0.292%, 2.105% (2.631% at 1.25 times the power, against 3.0%) (R31: VSS 1.910%) | top `signoff run` and `make ir-sum`, R39 |
+| Routing, DRC, LVS | clean | pass at both levels, 0 router violations | `signoff run`, R37 and R39 |
+| Stream ports against a neighbour clocked 600 ps after the pin (DR-14) | not negative | input setup +36.6 ps at SS, input hold +85.2 ps at FF, output setup +367.9 ps at SS, output hold +5.3 ps at FF, with the engine's mean arrival at 521.4 ps (SS) and 321.4 ps (FF) against the neighbour's 600.0 and 369.8 ps (R31: +29.0, +92.2, +383.1 and +5.8 ps) | `make ports-600ps-final` on the final top, extracted, R39 |
+| Channels between the partitions | at most 12 um | 11.83 um | `make final-checks`, R39 |
 
 The planned size is corrected to the first synthesis: about 40,600 cells
 per partition and 43,750 at the top, about 206,000 in all (4 x 40,569 +
@@ -479,51 +465,69 @@ Also closed, in run R38 (commits 3b4a32d to 28580d0):
   `[[retimed]]` entry (read by `signoff validate`, and run by the rtl
   check above), one comment changed, and records and documents.
 
+Also closed, in run R39 (commits c74d44e and e48d78a, RTL 91705fd):
+
+* **The top is signed off on the present freeze**: `signoff run`
+  gives SIGNOFF PASS, 29 checks (setup +21.8 ps, hold +3.3 ps at FF,
+  IR 1.812%, 205.3 mW, 0 router violations; R39 record, section 3),
+  with flat timing (8 of 8 runs), the project checks of the final
+  databases and the IR sum passing, and the hand-off views of both
+  levels written again.
+* The top's hold misses after the hold round: a Vt round of its own
+  (`make eco-vt-hold-top`, `flow/scripts/eco_vt_hold.tcl`) slows the
+  launching register and data cells of each endpoint under 3 ps on
+  the routed, extracted database, with no cell moved and no wire
+  changed (`make check-eco-wires-top` compares it with no net
+  rerouted). Its 17 swaps took the stage's worst hold from -2.5 to
+  +0.03 ps and sign-off's from -0.57 ps (R38, run B) to +3.3 ps. The
+  swap round had never slowed a register, since `DONT_USE_CELLS`
+  names `SDF*`; the new round also starts each data path at the
+  launching register's clock pin and finds cells by their escaped
+  database names, both faults of the first trial.
+* The hold round's list of endpoints now holds one pin, found by flat
+  timing rather than by sign-off (see Open), and its route of 26 nets
+  closed in three attempts.
+* The `[[retimed]]` entry of R38 for the two ingress registers: the
+  `rtl` check passes in both of R39's top runs.
+
 Open, each with its figure above:
 
-* **The top is not signed off on the present freeze.** Its sign-off
-  run on the hold round's database of R38 (run B) fails two checks.
-  `slack`: hold -0.57 ps and -0.20 ps at FF in every mode, at the scan
-  inputs `head[6]` and `head[2]` of `u_bank_crossbar.g_bank[2].u_queue`.
-  The round that buffers them (`flow/sptrsv_engine/hold_pins.txt`, six
-  endpoints) routed 105 nets in place and still had 41 to route again
-  after five attempts, when it was stopped, since the router leaves
-  held wires out of its corner spacing check. `rtl` failed in runs A
-  and B on `u_ingress.hold` and `u_ingress.u_input.in_ready`, behind a
-  register that synthesis created (`_76511_`, fed by the dispatcher's
-  solve-state logic, feeding only those two and a scan input); listed
-  under `[[retimed]]`, the check passes on run B's netlist (`signoff run
-  --only rtl`, 597 s), and what those registers feed then rests on
-  sign-off's random runs. Flat timing, the project checks of the final
-  databases and the top's hand-off views have not run on this freeze,
-  and release 1.0's top figures above are of RTL 2941335.
+* The partition's timing views give each output one arc from `clk`,
+  its latest path, which the top's own timing and sign-off take for the
+  earliest too. In R39's first try flat timing read hold -3.7 ps at FF
+  at `u_dispatcher.done_slot_q[0]`, fed by `u_part0`'s `dsp_done_slot`
+  (210 ps from the partition's clock pin flat, 256 ps in the FF view),
+  where sign-off read +32.6 ps; that pin is in the hold round's list by
+  hand. Only flat timing sees such paths, and the top's stages do not
+  run it.
 
 * `make signoff` from an empty build folder has not run in one go. In
   R37 the partition's stages took 5,014 s and its sign-off 1,884 s
   beside the top's stages, the top's stages up to its tree 969 s, its
-  route 4,010 s with the 18 ps hold margin (7,191 s with 30 ps) and its
-  swap round 274 s. With a hold round of about 20 minutes, the finish
-  and the top's sign-off run (about 3,650 s in R33), the make adds up
-  to about 4.3 h, if the hold round closes.
+  route 4,010 s with the 18 ps hold margin and its swap round 274 s;
+  in R39 the hold round took 672 s, the Vt round, grid and finish about
+  7 minutes and the top's sign-off run about 2,200 s. The make adds up
+  to about 4 h. Its hold-pin list names the pin that flat timing found
+  on R39's layout; a new layout may need another.
 * The top's hold round routes its nets in place with every other wire
-  held, and converges only for a few dozen nets: 31 nets closed in four
-  attempts in R38, while rounds of 105, 339 and 793 nets still had 41,
-  82 and 49 to route again when they were stopped, after five, one and
-  four attempts (R38 record, sections 2 and 3). A full reroute of the routed
-  database (`ECO_REROUTE=full`) stopped at 76 violations. The round
-  therefore buffers only the endpoints that sign-off names, and a
-  `make signoff` from an empty build folder needs that list written
-  from a sign-off run of its own layout.
+  held, and converges only for a few dozen nets: 17 and 26 nets closed
+  in two and three attempts in R39, while rounds of 105, 339 and 793
+  nets in R38 still had 41, 82 and 49 to route again when they were
+  stopped (R38 record, sections 2 and 3). A full reroute of the routed
+  database (`ECO_REROUTE=full`) stopped at 76 violations. Hold misses
+  are therefore taken by Vt swaps where a top cell can be slowed, and
+  by listed buffers only where none can.
 * The partition's tree stage still inserts each delay buffer at its
   loads' centroid; the ECO stage `eco-ir-partition` moves the one that
   lands beside a memory (R30, R37).
 * Hold margins are thin at FF: +2.9 ps in the partition (R37, a scan
-  input port into an index-entry register) and +1.8 ps at the top and
-  flat in release 1.0 (a bank read register into a crossbar queue's
-  scan input).
+  input port into an index-entry register) and +3.3 ps at the top, in
+  its sign-off run and flat (R39, crossbar queue and input registers'
+  scan inputs).
 * SDF runs leave out wire delays, the failing macro was simulated with
   SDF at SS alone, and the function bench was not run with SDF (R34,
-  R35).
+  R35). No SDF run was made on the present freeze's netlists (R37 and
+  R39).
 * Six survivors of sign-off's mutant draw change no port (top:
   `supernode_sequencer.sv` line 149, `sptrsv_engine.sv` line 517,
   `bank_arbiter.sv` line 41; partition: `clock_gate.sv` line 13,
