@@ -489,6 +489,9 @@ Also closed, in run R39 (commits c74d44e and e48d78a, RTL 91705fd):
   closed in three attempts.
 * The `[[retimed]]` entry of R38 for the two ingress registers: the
   `rtl` check passes in both of R39's top runs.
+* CI with these changes: 19 passed, 0 failed in clean clones of
+  e48d78a and ec45394 (`bash .ci/run` with no HOME and `THREADS=3` on
+  3 cores, 48 and 47 min); after ec45394 only this line changed.
 
 Open, each with its figure above:
 
